@@ -1,0 +1,639 @@
+Sucrose-CXE interface
+=====================
+
+This is what is seen at the ports and registers of ``sucrose_cxe``. It is written so that
+the testbench and the reference model can be built from it alone. Where two requests can
+meet on one address or resource, the outcome is given, or it is said that the order is free.
+
+All multi-bit fields are little-endian: bit 0 is the least significant bit, and byte ``j``
+of a 256-bit beat is bits ``[8j+7:8j]``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 1.35 GHz
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``rx_clk0`` to ``rx_clk3``
+     - in
+     -
+     - recovered lane clocks, 804.9 MHz ±100 ppm
+   * - ``rx_rst0_n`` to ``rx_rst3_n``
+     - in
+     - async
+     - lane resets, active low
+   * - ``rx_data0[65:0]`` to ``rx_data3[65:0]``
+     - in
+     - ``rx_clkN``
+     - one 66-bit word of lane N per cycle, bit 0 first on the wire
+   * - ``hclk``
+     - in
+     -
+     - register bus clock, 400 MHz
+   * - ``hrst_n``
+     - in
+     - async
+     - register bus reset, active low
+   * - ``tx_valid``, ``tx_ready``
+     - out, in
+     - ``core_clk``
+     - transmit handshake
+   * - ``tx_data[255:0]``
+     - out
+     - ``core_clk``
+     - transmit beat
+   * - ``tx_first``
+     - out
+     - ``core_clk``
+     - beat starts a frame (header or grant)
+   * - ``tx_last``
+     - out
+     - ``core_clk``
+     - beat ends a frame (trailer or grant)
+   * - ``dma_rd_valid``, ``dma_rd_ready``
+     - in, out
+     - ``core_clk``
+     - host to engine handshake
+   * - ``dma_rd_data[255:0]``, ``dma_rd_last``
+     - in
+     - ``core_clk``
+     - host vector beat, and last beat of a chunk
+   * - ``dma_wr_valid``, ``dma_wr_ready``
+     - out, in
+     - ``core_clk``
+     - engine to host handshake
+   * - ``dma_wr_data[255:0]``, ``dma_wr_last``
+     - out
+     - ``core_clk``
+     - result beat, and last beat of a chunk
+   * - ``dma_wr_chunk[15:0]``
+     - out
+     - ``core_clk``
+     - chunk index of the result beat
+   * - ``ahb_*``
+     - 
+     - ``hclk``
+     - AHB-Lite subordinate: ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready`` in;
+       ``hreadyout``, ``hresp``, ``hrdata[31:0]`` out
+   * - ``irq``
+     - out
+     - ``hclk``
+     - interrupt, active high, level
+   * - ``test_clk``
+     - in
+     -
+     - scan clock, 100 MHz, used only when ``test_mode`` is high
+   * - ``test_mode``
+     - in
+     - static
+     - selects ``test_clk`` at every clock root and holds resets inactive
+   * - ``scan_en``
+     - in
+     - ``test_clk``
+     - scan shift enable
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in, out
+     - ``test_clk``
+     - scan chains (24)
+
+Every valid/ready port follows the usual rule: a beat moves in a cycle where both valid and
+ready are high, and once valid is high the sender holds it and the data until the beat
+moves. The engine never makes ``dma_rd_ready`` or ``tx_valid`` depend combinationally on
+the other side's signal.
+
+Lanes
+-----
+
+Word alignment
+~~~~~~~~~~~~~~
+
+Lane N delivers one 66-bit word per ``rx_clkN`` cycle. Bit 0 of a word is earlier on the
+wire than bit 65, and every bit of a word is earlier than every bit of the next word. The
+block boundary can lie at any of the 66 bit positions. A block is 66 consecutive wire bits.
+Its first two bits are the sync header (header bit 0 first), and the other 64 are the
+scrambled payload, payload bit 0 first.
+
+A sync header of ``01`` (bit 0 = 1, bit 1 = 0) marks a data block. A header of ``10`` (bit 0
+= 0, bit 1 = 1) marks a control block. Headers ``00`` and ``11`` are invalid.
+
+Block lock
+~~~~~~~~~~
+
+Each lane searches the 66 candidate positions as in IEEE 802.3 Clause 49.2.9.
+
+- Out of lock, a candidate position is tested header by header. An invalid header slips
+  the position by one bit and restarts the count. 64 valid headers in a row give lock.
+- In lock, headers are counted in windows of 64. A window with 16 invalid headers drops
+  lock and slips the position by one bit. A window that ends with fewer than 16 starts a new
+  window.
+
+Only blocks received in lock go further.
+
+Descrambling
+~~~~~~~~~~~~
+
+The payload is descrambled by the self-synchronizing x^58 + x^39 + 1 descrambler of
+Clause 49.2.6. With ``s[n]`` the n-th scrambled payload bit on the lane (the sync headers
+are not part of this sequence), the descrambled bit is ``d[n] = s[n] ^ s[n-39] ^ s[n-58]``.
+The descrambler runs on every block in lock, so it is correct from the 59th payload bit after
+lock. Because lock needs 64 blocks, the first block passed on is already descrambled
+correctly.
+
+Block kinds
+~~~~~~~~~~~
+
+After descrambling, payload bits ``[7:0]`` of a control block hold its type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - header
+     - type byte
+     - rest of payload
+     - treatment
+   * - data
+     - ``01``
+     -
+     - 64 data bits
+     - stored
+   * - start
+     - ``10``
+     - ``0x78``
+     - 56 bits of a header or grant beat
+     - stored, whole 64 bits with the type byte
+   * - alignment marker
+     - ``10``
+     - ``0x4B``
+     - bits [15:8] lane number, bits [63:16] zero
+     - used for deskew, then deleted
+   * - idle
+     - ``10``
+     - ``0x1E``
+     - zero
+     - deleted
+   * - other control
+     - ``10``
+     - any other
+     -
+     - counted as a lane error and deleted
+
+The link outside the engine (the testbench plays it) carries frames as columns: one block on
+each lane, lane i carrying bits ``[64i+63:64i]`` of a 256-bit beat. Idle blocks always fill
+whole columns. Every 16,384 columns the link puts one alignment-marker column on all four
+lanes. Lanes may be skewed against each other by up to 24 blocks.
+
+Deskew and lane merge
+~~~~~~~~~~~~~~~~~~~~~
+
+After a flush (reset, lost lock, overflow or misalignment), all lanes are unaligned. Each
+lane then drops the blocks it holds until it holds a marker. Alignment is reached when all
+four lanes hold a marker and the first and last of those markers reached the head of their
+lanes within 48 ``core_clk`` cycles of each other. A lane whose marker has waited longer
+than that drops it and searches on, so markers from different marker periods are never
+paired. The four markers are then dropped together.
+
+Once aligned, a column is taken only when all four lanes hold a block, and the four blocks
+form one 256-bit beat. A column of four markers is dropped. A column with markers on only
+some lanes is a misalignment: all lanes are flushed and search for the next marker column.
+A column whose lanes disagree between data and start kinds is passed to the parser as a
+framing error.
+
+Elastic buffers
+~~~~~~~~~~~~~~~
+
+Each lane has a 64-entry elastic buffer, written in its ``rx_clkN`` domain and read in
+``core_clk``. A write into a full buffer is an overflow: the block is lost, and the lane and
+then all lanes are flushed. The buffer holds 24 blocks of skew plus the pointer
+synchronization delay, so it never fills in normal operation. The lanes cannot be held off.
+
+Frames
+------
+
+Beats
+~~~~~
+
+A frame is carried as 256-bit beats at the transmit port and as columns on the lanes.
+
+- A data frame is a header beat, 64 payload beats and a trailer beat.
+- A grant frame is one beat.
+
+The header and grant beats are the only beats that start a frame. They have ``0x78`` in byte
+0 of each 64-bit lane slice (bits ``[7:0]``, ``[71:64]``, ``[135:128]``, ``[199:192]``), and
+``tx_first`` is high with them, so the link sends them as start blocks. ``tx_last`` is high
+with a trailer beat and with a grant beat. All other beats are sent as data blocks.
+
+Header and grant fields
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - [7:0], [71:64], [135:128], [199:192]
+     - block type
+     - ``0x78``
+   * - [15:8]
+     - frame type
+     - ``0x01`` data, ``0x02`` grant
+   * - [23:16]
+     - operation id
+     - 0 to 255
+   * - [27:24]
+     - round k
+     - 0 to 11
+   * - [29:28]
+     - operation
+     - 0 FP32 sum, 1 INT32 sum, 2 FP32 max, 3 FP32 min
+   * - [47:32]
+     - chunk index
+     - 0 to 65,535
+   * - [83:72]
+     - source rank
+     - 0 to 4,095
+   * - [95:84]
+     - destination rank
+     - 0 to 4,095
+   * - [255:224]
+     - grant CRC-32
+     - grant beats only
+   * - all other bits
+     - reserved
+     - sent as zero, not checked
+
+A data frame (chunk c, round k) carries the partial sum P_k of chunk c from the source rank
+to the destination rank. A grant (chunk c, round k) from rank r tells rank r XOR 2^k that r has
+reserved a slot for that rank's (c, k) data frame.
+
+Payload and trailer
+~~~~~~~~~~~~~~~~~~~
+
+A chunk is 2,048 bytes, 64 beats of 256 bits. Element e (0 to 511) of a chunk is a 32-bit word
+at beat e / 8, bits ``[32(e mod 8)+31 : 32(e mod 8)]``. The trailer holds the frame's
+CRC-32 in bits [31:0], and its other bits are zero.
+
+CRC-32
+~~~~~~
+
+The CRC is the one of IEEE 802.3: polynomial 0x04C11DB7, bits taken least significant
+first, initial value 0xFFFFFFFF and a final inversion. It equals Python's ``zlib.crc32``
+over the bytes in order, byte 0 of a beat first and the beats in frame order.
+
+- A data frame's CRC covers the header beat and the 64 payload beats, 2,080 bytes.
+- A grant's CRC covers the grant beat with bits [255:224] taken as zero, 32 bytes.
+
+Merge rules
+-----------
+
+Round k combines the local partial P_k with the partner's P'_k element by element, giving
+P_(k+1). Each rule is commutative to the bit, so both partners get identical results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - rule
+   * - FP32 sum
+     - IEEE 754 binary32 addition with round to nearest, ties to even. Subnormal inputs are
+       taken as zero of their sign, and a subnormal result becomes zero of its sign. A NaN
+       input or the sum of opposite infinities gives 0x7FC00000. Overflow gives an infinity.
+       An exact zero sum of operands of opposite sign is +0.
+   * - INT32 sum
+     - two's complement addition, wrapping
+   * - FP32 max, FP32 min
+     - subnormal inputs are taken as zero of their sign; -0 orders below +0; if either input
+       is a NaN the result is 0x7FC00000; otherwise the larger (smaller) input
+       after flushing.
+
+The round-0 frame carries P_0 as the host wrote it, and K = 0 returns P_0 to the host as it was
+written, with no flush or NaN change.
+
+Operation
+---------
+
+Start
+~~~~~
+
+Software writes RANK, OP_CFG, CHUNKS and TIMEOUT and then sets CTRL.START. The engine takes a
+copy of all four at the start, so later writes to them act only at the next start. A start
+clears every slot, the grant table entries of older operations, the sticky error, ERR_CAUSE
+and the done flag. A start while the engine is busy and without error is ignored.
+
+With K rounds (OP_CFG.ROUNDS, 0 to 12) the operation combines 2^K ranks. Rank r's partner at
+round k is r XOR 2^k. The vector is CHUNKS chunks, numbered 0 upwards in the order in which
+the host delivers them.
+
+Host read channel
+~~~~~~~~~~~~~~~~~
+
+The host delivers each chunk as 64 beats on ``dma_rd_*``, with ``dma_rd_last`` high on the
+64th beat. A beat with ``dma_rd_last`` in any other place, or a 64th beat without it, is a
+DMA framing error. ``dma_rd_ready`` is high only while an operation runs, the chunk index is
+below CHUNKS, and the window and the slots admit the chunk. It can drop between the beats of
+one chunk.
+
+A chunk is admitted when its first beat is accepted. The window admits chunk c only while
+c is less than the oldest unretired chunk plus 9.
+
+Exchange
+~~~~~~~~
+
+For each chunk c and each round k below K the engine does the following.
+
+1. It grants (c, 0) to its round-0 partner when c is admitted. It grants (c, k+1) to its
+   round-(k+1) partner when its own (c, k) data frame starts (the header beat is accepted
+   at ``tx_data``), for k + 1 < K.
+2. It sends the (c, k) data frame to its round-k partner only after it holds that partner's
+   grant for (c, k) of the current operation, and only after P_k is complete in its slot.
+   The (c, 0) frame carries P_0.
+3. It receives the partner's (c, k) frame into the slot that it granted.
+4. When P_k is local, P'_k has arrived with a good CRC, every beat of its own (c, k) frame has
+   been read, and (for k + 1 < K) it holds the grant for (c, k+1), it merges the two. For
+   k + 1 < K the result is sent as the (c, k+1) frame and also written back as P_(k+1). For
+   k + 1 = K the result goes to the host write channel. The two source slots are then free.
+
+With K = 0, each chunk is returned to the host unchanged and no frame or grant is sent.
+
+The order of frames and grants between different chunks is free, and so is the order of the
+result chunks on the host write channel. Grants are never sent inside a data frame.
+
+Transmit
+~~~~~~~~
+
+A data frame is sent as the header beat, 64 payload beats and the trailer. ``tx_valid`` may
+drop between payload beats and before the trailer. The header beat is offered only when
+payload beat 0 can be offered in the next cycle. A grant frame is one beat.
+
+Host write channel
+~~~~~~~~~~~~~~~~~~
+
+Each result chunk is 64 beats on ``dma_wr_*``, with ``dma_wr_chunk`` holding the chunk index
+on every beat and ``dma_wr_last`` on the 64th. The beats of one chunk are sent in order, with
+no other chunk's beats between them. ``dma_wr_valid`` may drop between beats. A chunk is
+retired when its last beat is accepted. The operation is done when CHUNKS chunks have
+retired.
+
+Operation ids
+~~~~~~~~~~~~~
+
+Each frame and grant carries the operation id of OP_CFG.
+
+- A grant with the current id is entered in the grant table.
+- A grant with a later id is entered too and kept with its id, and it is used when that
+  operation starts. Later is taken modulo 256: ids 1 to 127 ahead of the current one are
+  later, the others older.
+- A grant or data frame with an older id is dropped and counted in CNT_STALE. It does not stop
+  the operation.
+- A data frame with a later id cannot be legal, because no grant was sent for it. It is an
+  unexpected frame.
+
+The grant table has one entry for each chunk index modulo 32 and round. A grant arriving for
+an entry that already holds a grant of another id is a grant conflict.
+
+Errors
+~~~~~~
+
+Each error stops the operation, sets STATUS.ERROR and its ERR_CAUSE bit, and raises the error
+interrupt. The operation stops as follows: no chunk is admitted, no new frame or grant is
+started, and the beat on ``tx_data`` or ``dma_wr_data`` when the error happens is still
+delivered. A partner sees the unfinished frame as truncated when the next start arrives.
+There is no retransmission. Software starts a new operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - ERR_CAUSE bit
+     - counter
+   * - data or grant frame with a bad CRC
+     - 0
+     - CNT_CRC
+   * - unexpected frame: wrong destination, wrong source for its round, round not below K,
+       operation not the current one, no grant outstanding for (c, k), a duplicate, a later
+       id on a data frame, an unknown frame type, a framing error (mixed block kinds, or a
+       payload beat outside a frame)
+     - 1
+     - CNT_UNEXP
+   * - truncated frame: a start beat arrives while a data frame is open (the open frame is
+       discarded, and the new one is parsed)
+     - 2
+     - CNT_UNEXP
+   * - lost block lock, overflow or misalignment while a data frame is open
+     - 3
+     - CNT_LANE
+   * - progress timeout
+     - 4
+     -
+   * - grant conflict
+     - 5
+     - CNT_UNEXP
+   * - DMA framing error
+     - 6
+     -
+
+Lost lock, overflow and misalignment outside a frame are counted in CNT_LANE but do not stop
+the operation. Frames are discarded whole when they are in error; a discarded data frame
+leaves its slot reserved.
+
+The progress timeout counts ``core_clk`` cycles while some chunk of the running operation waits
+for a partner frame, and restarts whenever a data frame is received with a good CRC. It fires
+when the count reaches TIMEOUT. A TIMEOUT of 0 turns it off.
+
+Registers
+---------
+
+The register file is an AHB-Lite subordinate on ``hclk``. Only 32-bit accesses (``hsize`` =
+2) to word addresses are supported. Any other size gets an ERROR response, as does an
+access to a core-side register while the core is in reset. Address bits [31:8] are ignored.
+Offsets that are not listed read as 0 and ignore writes, with an OKAY response. IDLE and BUSY
+transfers get an OKAY response with no wait state. Every access completes with no wait
+state, and an ERROR response takes the usual two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 6 8 66
+
+   * - offset
+     - name
+     - type
+     - side
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - hclk
+     - 0x5C3E0001
+   * - 0x04
+     - CTRL
+     - RW
+     - core
+     - bit 0 START (write 1 to start; reads 0), bit 1 IRQ_DONE_EN, bit 2 IRQ_ERR_EN
+   * - 0x08
+     - RANK
+     - RW
+     - hclk
+     - [11:0] this engine's rank
+   * - 0x0C
+     - OP_CFG
+     - RW
+     - hclk
+     - [3:0] ROUNDS K (values over 12 are taken as 12), [5:4] OPERATION, [15:8] OP_ID
+   * - 0x10
+     - CHUNKS
+     - RW
+     - hclk
+     - [15:0] chunk count; 0 gives an operation that is done at once
+   * - 0x14
+     - TIMEOUT
+     - RW
+     - hclk
+     - [31:0] progress timeout in ``core_clk`` cycles, 0 for none
+   * - 0x18
+     - STATUS
+     - RO
+     - core
+     - bit 0 BUSY, bit 1 DONE, bit 2 ERROR, bit 3 ALIGNED, [7:4] lane lock, [31:16] chunks
+       retired
+   * - 0x1C
+     - ERR_CAUSE
+     - RO
+     - core
+     - sticky error causes (see Errors), cleared at start
+   * - 0x20
+     - CNT_CRC
+     - RO
+     - core
+     - [15:0] saturating count since core reset
+   * - 0x24
+     - CNT_UNEXP
+     - RO
+     - core
+     - [15:0] saturating count since core reset
+   * - 0x28
+     - CNT_STALE
+     - RO
+     - core
+     - [15:0] saturating count since core reset
+   * - 0x2C
+     - CNT_LANE
+     - RO
+     - core
+     - [15:0] saturating count since core reset
+   * - 0x30
+     - IRQ_STATUS
+     - W1C
+     - hclk
+     - bit 0 done, bit 1 error; set on the rising edge of STATUS.DONE or STATUS.ERROR as seen
+       in ``hclk``
+
+``irq`` is high while (IRQ_STATUS bit 0 and IRQ_DONE_EN) or (IRQ_STATUS bit 1 and
+IRQ_ERR_EN). IRQ_DONE_EN and IRQ_ERR_EN are kept on the hclk side, though CTRL is a core-side
+register.
+
+Configuration crosses to the core by a handshake with the data held, and STATUS, ERR_CAUSE and
+the counters are refreshed from the core continuously, so a read can show a value up to about
+30 ``hclk`` cycles old. After a start, STATUS.BUSY reads 1 within that delay.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - a bank in one cycle
+     - merge write-back, parser write, stream read, host write
+     - one access a cycle, in that priority; a parser write waits in a four-beat queue, a
+       stream read waits at issue, a host write waits with ``dma_rd_ready`` low
+   * - a slot
+     - a partner frame and a merge read
+     - a slot is read only after the frame that fills it has passed its CRC check
+   * - a slot
+     - the chunk's own frame read and its final merge
+     - the merge starts only after every beat of the frame has been read
+   * - the grant table
+     - two grants for one entry with different ids
+     - grant conflict error
+   * - the grant table
+     - a grant of the next operation before it starts
+     - kept, used when the operation starts
+   * - a register
+     - an access while the core is in reset
+     - core-side registers: ERROR response, no effect; hclk-side: normal
+   * - a register
+     - a write then a read of the same register in consecutive transfers
+     - the read returns the written value for hclk-side registers
+   * - START
+     - a start while busy
+     - ignored unless STATUS.ERROR is set
+   * - the transmit port
+     - a grant and a data frame ready together
+     - order free, never inside a data frame
+   * - the host write channel
+     - two result chunks ready together
+     - order free, never interleaved
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own
+domain. Inside the engine every functional register resets synchronously, from the
+synchronized reset of its domain, so the ports change only on their own clock edges. From
+the cycle the synchronized reset asserts, no port of that domain accepts a transfer:
+``dma_rd_ready``, ``tx_valid`` and ``dma_wr_valid`` are low, and ``ahb_hreadyout`` is high
+with an OKAY response to IDLE transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect of that reset alone
+   * - ``core_rst_n``
+     - The operation is lost. Every slot, the grant table, the scoreboard, the counters and the
+       status are cleared. The transmit and host write channels drop valid. All four elastic
+       buffers are flushed, and after the reset the lanes realign at the next marker column.
+       The register file keeps its configuration. While the core is in reset, core-side
+       registers answer with an ERROR response. After the reset STATUS reads 0 until a start.
+   * - ``rx_rstN_n``
+     - Lane N loses block lock and its elastic buffer is flushed. All four lanes realign at the
+       next marker column after lane N relocks. A data frame open at the time is an error
+       (cause 3). Other lanes and the core keep running.
+   * - ``hrst_n``
+     - The register file returns to its reset values and ``irq`` falls. The configuration
+       handshake is reset on both sides, so no transfer is repeated or lost. The running
+       operation goes on with its copy of the configuration, and STATUS shows it again once
+       the refresh resumes.
+   * - ``test_clk``
+     - has no reset of its own; in scan shift every reset is held inactive and every root
+       takes ``test_clk``.
+
+Reset values: every register of the table above reads 0 after its own reset except ID.
+
+Test
+----
+
+With ``test_mode`` high, each of the six clock roots takes ``test_clk`` and every reset is held
+inactive. ``test_mode`` changes only while all resets are asserted. With ``scan_en`` high,
+each of the 24 chains shifts one bit per ``test_clk`` edge from ``scan_in[i]`` to
+``scan_out[i]``. Chains stay within one clock domain, hold at most 1,000 flops, and exclude
+synchronizer flops. Chain assignment is given in the scan report of each build. A chain
+inverts its data, because the scan flop has only an inverted output, so ``scan_out[i]``
+gives each bit inverted an odd or even number of times as the build's scan report states.
