@@ -112,8 +112,8 @@ Ports
 
 Every valid/ready port follows the usual rule: a beat moves in a cycle where both valid and
 ready are high, and once valid is high the sender holds it and the data until the beat
-moves. The engine never makes ``dma_rd_ready`` or ``tx_valid`` depend combinationally on
-the other side's signal.
+moves. The engine never makes ``dma_rd_ready``, ``tx_valid`` or ``dma_wr_valid`` depend
+combinationally on the other side's signal.
 
 Lanes
 -----
@@ -149,9 +149,9 @@ Descrambling
 The payload is descrambled by the self-synchronizing x^58 + x^39 + 1 descrambler of
 Clause 49.2.6. With ``s[n]`` the n-th scrambled payload bit on the lane (the sync headers
 are not part of this sequence), the descrambled bit is ``d[n] = s[n] ^ s[n-39] ^ s[n-58]``.
-The descrambler runs on every block in lock, so it is correct from the 59th payload bit after
-lock. Because lock needs 64 blocks, the first block passed on is already descrambled
-correctly.
+The descrambler runs on every block at the current candidate position, in lock or not. It is
+correct from the 59th payload bit at a position, and lock needs 64 blocks, so the first block
+passed on is already descrambled correctly.
 
 Block kinds
 ~~~~~~~~~~~
@@ -190,7 +190,7 @@ After descrambling, payload bits ``[7:0]`` of a control block hold its type.
      - ``10``
      - any other
      -
-     - counted as a lane error and deleted
+     - stored as an error block, which keeps the lane's place; its column is a framing error
 
 The link outside the engine (the testbench plays it) carries frames as columns: one block on
 each lane, lane i carrying bits ``[64i+63:64i]`` of a 256-bit beat. Idle blocks always fill
@@ -210,8 +210,10 @@ paired. The four markers are then dropped together.
 Once aligned, a column is taken only when all four lanes hold a block, and the four blocks
 form one 256-bit beat. A column of four markers is dropped. A column with markers on only
 some lanes is a misalignment: all lanes are flushed and search for the next marker column.
-A column whose lanes disagree between data and start kinds is passed to the parser as a
-framing error.
+A column whose lanes disagree between data and start kinds, or that holds an error block, is
+passed to the parser as a framing error. An idle or marker block corrupted on one lane into
+another kind shifts that lane by one block, and the next marker column then shows the
+misalignment and flushes the lanes.
 
 Elastic buffers
 ~~~~~~~~~~~~~~~
@@ -424,9 +426,10 @@ There is no retransmission. Software starts a new operation.
    * - data or grant frame with a bad CRC
      - 0
      - CNT_CRC
-   * - unexpected frame: wrong destination, wrong source for its round, round not below K,
-       operation not the current one, no grant outstanding for (c, k), a duplicate, a later
-       id on a data frame, an unknown frame type, a framing error (mixed block kinds, or a
+   * - unexpected frame: wrong destination, wrong source for its round, a round of 12 or
+       more, a current-id frame or grant whose round is not below K or whose operation is not
+       the current one, no grant outstanding for (c, k), a duplicate, a later id on a data
+       frame, an unknown frame type, a framing error (mixed block kinds, an error block, or a
        payload beat outside a frame)
      - 1
      - CNT_UNEXP
@@ -611,19 +614,25 @@ with an OKAY response to IDLE transfers.
        status are cleared. The transmit and host write channels drop valid. All four elastic
        buffers are flushed, and after the reset the lanes realign at the next marker column.
        The register file keeps its configuration. While the core is in reset, core-side
-       registers answer with an ERROR response. After the reset STATUS reads 0 until a start.
+       registers answer with an ERROR response. After the reset BUSY, DONE, ERROR and the
+       retired count read 0 until a start, while ALIGNED and the lane lock bits follow the lanes.
    * - ``rx_rstN_n``
      - Lane N loses block lock and its elastic buffer is flushed. All four lanes realign at the
        next marker column after lane N relocks. A data frame open at the time is an error
        (cause 3). Other lanes and the core keep running.
    * - ``hrst_n``
      - The register file returns to its reset values and ``irq`` falls. The configuration
-       handshake is reset on both sides, so no transfer is repeated or lost. The running
+       handshake is reset on both sides, so no transfer is repeated or lost. A transfer
+       offered while ``hrst_n`` is asserted is ignored and gets an OKAY response. The running
        operation goes on with its copy of the configuration, and STATUS shows it again once
        the refresh resumes.
    * - ``test_clk``
      - has no reset of its own; in scan shift every reset is held inactive and every root
        takes ``test_clk``.
+
+Each clock must run for at least four cycles while its reset is asserted. A reset takes
+effect at the ports two to three cycles of the domain's clock after the reset pin falls, and the
+ports accept transfers again four to five cycles after it rises.
 
 Reset values: every register of the table above reads 0 after its own reset except ID.
 

@@ -104,6 +104,10 @@ gives the engine one column stream on ``core_clk``.
    * - ``lane_event``
      - 1
      - one-cycle pulse for each flush cause, for CNT_LANE
+   * - ``col_hold``
+     - 1
+     - input from the engine: take no column while high (the parser's write queue is nearly
+       full); the elastic buffers' headroom absorbs the wait
 
 Register file to engine
 -----------------------
@@ -137,7 +141,8 @@ Merge lanes
 -----------
 
 ``cxe_merge_array`` takes one 256-bit beat and gives the merged beat a fixed number of cycles
-later. It never stalls.
+later. It never stalls. The design uses ``MERGE_LANES`` = 8; the four-lane form is kept only as
+the parameter's other legal value.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +207,8 @@ arrived. It holds no slot state. Its configuration inputs are ``cfg_rank``, ``cf
    * - ``grant_valid``, ``grant_chunk[15:0]``, ``grant_round[3:0]``, ``grant_op_id[7:0]``
      - out
      - a grant with a good CRC, for this rank from the right source for its round, with the
-       current operation code, and with the current or a later id
+       current or a later id, and for the current id with the current operation code and a
+       round below K
    * - ``lookup_valid``, ``lookup_chunk[15:0]``, ``lookup_round[3:0]``
      - out
      - a data frame header passed its field checks and asks for its slot

@@ -30,7 +30,8 @@ package cxe_pkg;
   typedef enum logic [1:0] {
     KIND_DATA = 2'd0,
     KIND_START = 2'd1,
-    KIND_MARKER = 2'd2
+    KIND_MARKER = 2'd2,
+    KIND_ERROR = 2'd3
   } block_kind_t;
 
   // FRAME TYPES

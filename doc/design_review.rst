@@ -1,0 +1,197 @@
+Sucrose-CXE design review
+=========================
+
+The architecture was reviewed before design work by reviewers who had no part in it and who
+had only the requirements and the architecture. They worked concrete cases through it and
+recomputed its budgets, and each finding below has the case that fails. R1 to R21 come from
+the first review and S1 to S6 from a second review of the fixed architecture. The
+specification already carries every fix.
+
+A cover marked planned has not run yet. Bench runs are named as in the specification, the
+two protocol models run by ``make model``, and floorplan and layout runs are recorded in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - At K = 2, rank 0's round-0 merge needs rank 2's grant for (c, 1), which rank 2 gave only
+       from a slot freed by its own round-0 merge, which waits on rank 0 in turn. No rank
+       leaves round 0.
+     - serious
+     - Grants go out one round ahead, from a slot reserved when the round-k frame starts. A
+       chunk holds three slots, and the window is a span of 9 chunks.
+     - message model, deadlock check (planned). Remote ranks in the bench follow the grant
+       rule, and every run at K of 2 or more (planned).
+   * - R2
+     - When the parser and a merge stream share a bank, the bank is asked for 0.6 + 1
+       accesses a cycle and can give one. With the parser first, a write-back beat is dropped and
+       the ranks end with different sums. With streams first, the parser waits 64 cycles,
+       more than the elastic headroom.
+     - serious
+     - Slots interleaved over all banks by beat, operand slots on different residues, a
+       write-back slot clear of the reads, and the priority write-back, parser (four-beat
+       queue), stream reads, host.
+     - pipeline model, ownership and data (planned). Bank assertion in every bench run,
+       window run at maximum skew (planned).
+   * - R3
+     - With one stream at a time, the host-bound pass idles the link, about 162 Gb/s at K = 2
+       against 206.
+     - serious
+     - One framer-bound and one host-bound stream share the pipeline by credit, with a stream
+       tag.
+     - workload run, ``tx_gbps`` at K = 4, goal 200 Gb/s (planned). ``tx_gbps`` at K = 1 and 2
+       in the operations run (planned).
+   * - R4
+     - At four merge lanes a beat takes two cycles, so a frame that must leave without gaps
+       waits about 62 cycles before its header. The loop then takes 48 to 90 cycles, and the
+       framer needs a 32-beat buffer.
+     - serious
+     - ``tx_valid`` may drop between payload beats, and the header leaves only when beat 0
+       follows. Counts of 5 to 7 lanes are excluded.
+     - latency run, ``round_latency_cycles``, goal 32, at ``MERGE_LANES`` = 8 (planned)
+   * - R5
+     - A lane reset zeroes a write pointer at 40 (Gray 0111100), four bits change together,
+       and the core can capture 0101100 (55) and read 15 stale words. A short core reset
+       resumes on old pointers. Lost lock stops deskew while the healthy lanes overflow.
+     - serious
+     - A flush handshake on each lane for core reset, lane reset, lost lock and overflow,
+       after which all lanes realign at the next marker column.
+     - reset_lane and reset_core runs, lost lock in a frame and overflow in the errors run,
+       each checking recovery at the next marker (planned)
+   * - R6
+     - After an odd number of configuration transfers a core reset clears the acknowledge and
+       a held start is taken twice. An hclk reset looks like a toggle to the core, and a
+       sticky error is never sent again.
+     - serious
+     - Both handshake ends are reset by either reset, the core refreshes its status
+       continuously, and core-side registers answer ERROR while the core is in reset.
+     - reset_hclk and reset_core runs, each with an AHB-Lite access in the first cycle after
+       the reset (planned)
+   * - R7
+     - The bank array (148 um) and the lane islands (4 x 37 um) each took the full height, so
+       the register file and the core clock root landed on SRAMs. Soft blockages on the
+       logic channels and halos pushed the rest to 76 to 88% utilization.
+     - serious
+     - Islands of 32 um free a 20 um north strip. The core clock root sits in the upper
+       channel. No soft blockage where logic sits, halos of at most 1 um, and utilization
+       without macros and halos (core about 304 x 152 um).
+     - first placement and global route, congestion map and overflow in runs/ (planned)
+   * - R8
+     - The latency table left out the Gray-bus flight time.
+     - minor
+     - 0.8 cycle added, total 28.2 cycles.
+     - latency run (planned)
+   * - R9
+     - At K = 0 a chunk took a partner slot and granted a rank outside the operation.
+     - minor
+     - One slot, no grant, bypass to the host.
+     - operations run at K = 0 (planned)
+   * - R10
+     - Grants from a partner already in the next operation stopped the current one.
+     - minor
+     - Next-id grants and frames are held, and older ids are dropped and counted.
+     - operations run, back-to-back operations (planned)
+   * - R11
+     - A rank whose partner stopped hung with no interrupt.
+     - minor
+     - Progress timeout with an error.
+     - errors run (planned)
+   * - R12
+     - The host hold-off rule could admit a chunk past the window.
+     - minor
+     - Admission follows the window span.
+     - window run (planned)
+   * - R13
+     - A window without a span could alias the mod-32 grant table.
+     - minor
+     - The span of 9 keeps grants within 18 chunk indices.
+     - window run, operations run (planned)
+   * - R14
+     - ASAP7 has no mux cell, so the test clock mux as drawn could not be built, and a mux
+       switched under running clocks can clock logic out of reset.
+     - minor
+     - AND-OR cells, with every reset held across a change of ``test_mode``.
+     - scan shift simulation through every chain (planned)
+   * - R15
+     - Synchronizer flops in scan chains, and shift-mode exceptions on whole clocks, which
+       hide the hold check that ``SDFHx1`` keeps in shift.
+     - minor
+     - Synchronizer flops stay out of the chains, and shift-mode exceptions name registers.
+     - scan rules in CI, sign-off timing in ``shift`` (planned)
+   * - R16
+     - Port handshakes could accept a transfer while the logic behind them was in reset.
+     - minor
+     - Handshakes gated by the synchronized reset from the cycle it asserts.
+     - reset_core, reset_lane and reset_hclk runs (planned)
+   * - R17
+     - Only M5 reaches the macros' M4 power pins, and west pins over a flush SRAM can use
+       only M6.
+     - minor
+     - The grid lands M5 on the macros, and the pin placement keeps M6 in front of the lane
+       SRAMs.
+     - sign-off power-grid check and router DRC on the first routed run in runs/ (planned)
+   * - R18
+     - The kit Liberty adds about 3.6 mW per ``fakeram_256x64`` to the 2.5 mW estimate in
+       sign-off's power.
+     - minor
+     - The grid is sized for the larger analysed figure, 224 mW in the macros.
+     - sign-off static IR drop on the routed database (planned)
+   * - R19
+     - Hold of 55 ps at 2,368 SRAM inputs would cost 7,000 to 12,000 delay cells.
+     - minor
+     - The SRAM clock pins are tapped early.
+     - hold at FF and the count of hold cells after the first clock tree, in runs/ (planned)
+   * - R20
+     - Port registers placed freely miss sign-off's port-skew bound of 30 ps of their mean.
+     - minor
+     - Port registers sit beside their pins on a balanced branch.
+     - sign-off port-skew check after the first clock tree (planned)
+   * - R21
+     - The kit's simulation models of both memories are wrong: writes OR into the old word,
+       and the register file model has one clock.
+     - minor
+     - The project writes its own models behind the wrappers.
+     - every bench run on RTL and netlist (planned)
+   * - S1
+     - At K = 1 the final merge could free P_0 while the round-0 frame was still being read
+       from it.
+     - serious
+     - The merge waits until every read of the chunk's own (c, k) frame has been issued.
+     - message model at K = 1 (planned), operations run at K = 1 (planned)
+   * - S2
+     - Nothing marked the first beat of a frame, so a truncated frame went on to swallow the
+       grants that followed it.
+     - serious
+     - ``tx_first`` and start blocks (type 0x78) mark every header and grant beat, and a start
+       inside an open frame discards it as truncated.
+     - errors run, a truncated frame followed by grants (planned)
+   * - S3
+     - Deskew could pair markers of different marker periods.
+     - serious
+     - Markers pair only within 48 core cycles, and a column with markers on only some lanes
+       flushes all lanes.
+     - lanes run (planned)
+   * - S4
+     - Synchronizer outputs asserted asynchronously fed synchronous logic.
+     - serious
+     - Two plain flops follow every reset synchronizer, so both edges are synchronous.
+     - sign-off clock-domain-crossing check, four-state simulation after reset, reset runs
+       (planned)
+   * - S5
+     - A grant from two operations ahead had no rule.
+     - minor
+     - Grants of every later id are held with their id.
+     - operations run (planned)
+   * - S6
+     - The sizing rule could choose four merge lanes, which give about 145 Gb/s at K = 4
+       against the 200 Gb/s goal.
+     - serious
+     - ``MERGE_LANES`` is fixed at 8.
+     - workload run, ``tx_gbps`` at eight lanes (planned)

@@ -1,0 +1,741 @@
+Sucrose-CXE specification
+=========================
+
+Sucrose-CXE is the allreduce engine of one fabric port of our NIC, and the NIC has four of
+them. The host sends it a vector in 2 KB chunks, and the engine combines every chunk with
+the same chunk on the other ranks by recursive doubling. In round k, rank r swaps
+its partial sum with rank r XOR 2^k and merges the copy it receives, so after K rounds (K up
+to 12, or 4,096 ranks) every rank holds the same bits, which go back to the host. Chunks
+overlap in time. A chunk starts its next round as soon as its merge inputs are complete,
+while later chunks are still in earlier rounds.
+
+The block is one flat level, ``sucrose_cxe``, signed off in ASAP7. The ports, frame
+formats, registers, errors and the effect of each reset are specified in *Sucrose-CXE
+interface*, and the module split in *Sucrose-CXE microarchitecture*. This document gives the
+architecture, its budgets, the floorplan and the clocking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - names
+   * - level and top module
+     - ``sucrose_cxe``
+   * - clocks (SDC names are the ports)
+     - ``core_clk``, ``rx_clk0`` to ``rx_clk3``, ``hclk``, ``test_clk``
+   * - modes
+     - ``func`` (the six functional clocks), ``shift`` (scan shift, every root on
+       ``test_clk``)
+   * - resets (active low)
+     - ``core_rst_n``, ``rx_rst0_n`` to ``rx_rst3_n``, ``hrst_n``
+   * - sizing parameter
+     - ``MERGE_LANES``, fixed at 8
+
+Units and data flow
+-------------------
+
+Received data moves from the west edge eastwards into the bank array, and transmitted data
+moves back west to the framer. The host channels are on the east edge.
+
+1. **Lane front ends.** There are four, one in each ``rx_clkN`` domain. Each finds the block
+   boundary and block lock as in IEEE 802.3 Clause 49, descrambles with x^58 + x^39 + 1,
+   deletes idles and detects alignment markers. Payloads are written to an elastic buffer in
+   one ``fakeregfile_64x64`` (written on ``rx_clkN``, read on ``core_clk``), and the block
+   kinds go into a 64-entry flop array beside it. Each buffer sends a 7-bit Gray write pointer
+   to the core and receives a Gray read pointer back, eight Gray buses in all.
+2. **Deskew and lane merge.** The lanes are aligned on their markers, and one block from each
+   lane forms a 256-bit beat with per-lane kind flags.
+3. **Chunk parser.** Frames are delimited by start blocks, header fields and the CRC-32 are
+   checked, and payload beats are written into the slot that was reserved for them. Since
+   CRC-32 is linear, the four 64-bit slices are folded separately and combined in two
+   stages.
+4. **Round buffer.** Eight banks, each of four ``fakeram_256x64`` side by side, hold 32 slots
+   of one chunk (64 beats). Each macro holds one 64-bit slice of the bank's 256-bit word.
+5. **Merge lanes.** Eight lanes of 32 bits take one beat a cycle. They do FP32 sum, INT32 sum,
+   FP32 max and FP32 min, with the bit-exact rules of the interface. The FP32 adder has four
+   stages. Round 0 and K = 0 use the bypass.
+6. **Round scoreboard and send scheduler.** It keeps the state of the 32 slots and of up to 9
+   chunks in flight. It picks the next ready chunk over all 32 slots in a single cycle,
+   preferring the oldest round and taking equals round-robin.
+7. **Transmit framer.** It sends the header beat, 64 payload beats and the trailer with the
+   CRC-32, and one-beat grant frames. ``tx_first`` is high with every header and grant beat.
+
+The AHB-Lite register file on ``hclk``, the host DMA channels with their skid buffers, and a
+reset synchronizer, clock gates and a test clock mux for each domain complete the block.
+
+Round buffer and bank access
+----------------------------
+
+Beat i of slot s is stored in bank (s + i) mod 8 at word 8s + i/8. The 32 slots of 64 beats
+fill the 8 x 256 words exactly. Consecutive beats of a slot rotate through the eight banks,
+and a stream uses each bank on only one cycle in eight. Each bank takes one access a cycle.
+The steering logic selects what is written into each bank (write-back, parser or host data)
+and delivers read data to the merge operands and the bypass.
+
+A chunk's local and partner slots never share a residue mod 8, so the two operand reads of a
+beat always fall in different banks. The write-back slot must differ in residue from the
+slot already reserved for the next partner frame. This is always possible, because five
+slots are free when it is chosen and a residue has only four slots. Among those, the
+allocator picks one whose banks are clear of the stream's reads at the pipeline offset. Such a
+slot does not always exist (two residues can hold all five free slots). The stream then
+still issues, and a read that meets the write-back waits one cycle at issue.
+
+Each bank serves, in this order: merge write-back, parser write (through a queue of four
+beats), stream reads (which wait at issue) and host write (``dma_rd_ready`` low). When the
+parser queue is full the deskew stops taking columns, and the elastic buffers absorb the
+wait with their headroom (see Elastic buffers below). The demand is well under the eight
+banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requester
+     - peak per cycle
+     - mean per cycle at K = 4
+   * - stream reads (two operands)
+     - 2
+     - 576 / 449.5 = 1.28
+   * - merge write-back
+     - 1
+     - 192 / 449.5 = 0.43
+   * - parser writes
+     - 740.7 / 1242.2 = 0.60
+     - 256 / 449.5 = 0.57
+   * - host writes
+     - what is left
+     - 64 / 449.5 = 0.14
+   * - total, against 8 banks
+     - 3.6 and the host
+     - 2.42
+
+The means take one chunk every 449.5 cycles, the link rate at K = 4 (see Throughput). Each
+chunk then makes 576 reads (64 for the bypass and 128 for each of four merges), 192 write-back
+beats, 256 parser beats and 64 host beats.
+
+Exchange protocol
+-----------------
+
+Frames
+~~~~~~
+
+A data frame is a header beat, 64 payload beats and a trailer beat with the CRC-32 over the
+header and payload. A grant frame is one beat with its own CRC. Header and grant beats are
+sent as start blocks (type 0x78) with ``tx_first`` high, and every other beat as data blocks.
+A start block inside an open data frame ends that frame, which is discarded as truncated,
+and the new frame is parsed. A frame cut short by a partner that stopped can therefore not
+absorb the grants that come after it. Between frames the link carries whole idle columns,
+and every 16,384 columns a marker column.
+
+Grants one round ahead
+~~~~~~~~~~~~~~~~~~~~~~
+
+A rank may send its (c, k) frame only once the receiver has reserved a slot for it and said
+so with a grant. Admitting a chunk allocates its P_0 slot and a slot for the round-0 partner
+frame, and the grant for that slot is sent. Starting the chunk's own (c, k) frame allocates
+the slot for round k + 1 and sends its grant, for k + 1 < K. Grants are never sent inside a
+data frame, and a waiting grant goes ahead of the next data frame. When all ranks run in
+step, the (c, k+1) grant reaches the round-(k+1) partner one beat after the trailer of the
+round-k frame that this partner receives. That adds about 1.7 cycles to the round-dependency
+loop (see below), and no grant round trip lies inside the loop. Received grants are kept in
+a table of one entry for each chunk index mod 32 and round.
+
+Window
+~~~~~~
+
+Between merges a chunk occupies three slots (P_k, and the slots for P'_k and P'_(k+1)). A
+chunk is admitted only if its index is less than the oldest unretired chunk plus 9.
+
+- Slots: 9 chunks x 3 slots = 27 of the 32, which leaves 5 for merge write-back. A merge
+  holds one more slot only until its two sources are freed, so 28 is the peak.
+- Grant table: let o be our oldest unretired chunk. We receive frames only for chunks o to
+  o + 8, the chunks we hold. A partner cannot retire a chunk that we have not admitted, so
+  its oldest unretired chunk is at most o + 9, and it grants only chunks up to o + 17. The
+  grants we receive are for chunks that we have not yet sent in that round, so none is below
+  o. The 18 indices o to o + 17 are fewer than 32, and the mod-32 table cannot alias within
+  an operation.
+
+Merge at send
+~~~~~~~~~~~~~
+
+The scheduler merges chunk c of round k when all of these hold:
+
+- P_k is complete in its slot,
+- P'_k has arrived with a good CRC,
+- every read of the chunk's own (c, k) frame has been issued,
+- for k + 1 < K, the grant for (c, k+1) is held.
+
+The two slots are read in step through the merge lanes. Before the last round the result
+is sent as the (c, k+1) frame and also written to a free slot, which becomes the chunk's new
+local slot. In the last round it goes only to the host write channel, with its chunk index.
+Both source slots are released afterwards. The round-0 frame is P_0 itself, read through the
+bypass, and at K = 0 the chunk occupies one slot, sends no grant and returns P_0 to the host
+through the bypass.
+
+The third condition matters at K = 1, where the final merge can otherwise be ready while the
+round-0 frame is still being read from P_0. When both partners send together it costs
+nothing, because our own frame ends before the partner's trailer reaches our lanes.
+
+Two streams
+~~~~~~~~~~~
+
+Two streams can be open at once, one bound for the framer and one for the host write
+channel. In each cycle the issue stage picks a beat from a stream whose output buffer has a
+credit, preferring the framer, and tags the beat with its stream. Because a beat enters only
+with a credit, nothing stalls once issued, and a read that loses its bank leaves a gap in
+``tx_valid`` instead. ``dma_rd_ready`` stays low while the window admits no chunk. These are
+the only stalls, and round 0 (with K = 0) is the only bypass.
+
+Operations
+~~~~~~~~~~
+
+Frames and grants carry the operation id. Grants of every later id (1 to 127 ahead, modulo
+256) are held in the grant table with their id and used when that operation starts. Our
+round and operation checks apply to the current id only, because a later operation may
+have another K and operation. Frames and grants of older ids are counted and dropped
+without stopping the running operation. A data frame with a later id is unexpected.
+
+Errors
+~~~~~~
+
+Every error cause of the interface stops the operation with a sticky error and ``irq``, and
+a frame in error is discarded and counted. The causes are a bad CRC, an unexpected or
+truncated frame, a grant conflict, a DMA framing error, and lost lock, overflow or
+misalignment during a frame. A programmable progress timeout stops the operation in the same
+way when a waiting chunk sees no frame, so a rank whose partner stopped does not hang. The
+engine does not retransmit, and software starts a new operation.
+
+Throughput
+----------
+
+Eight merge lanes take 8 x 32 bits x 1.35 GHz = 345.6 Gb/s. The link carries 4 x 64 bits x
+804.9 MHz = 206 Gb/s of payload, which is 0.596 beats per core cycle. Per chunk and K rounds
+the pipeline makes K + 1 passes of 64 beats (the bypass, K - 1 transmit merges and the host
+merge), and the port sends K data frames of 66 beats and K grants, 67K beats in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - beats sent
+     - link cycles
+     - pipeline cycles, 8 lanes
+     - Gb/s, 8 lanes
+     - pipeline cycles, 4 lanes
+     - Gb/s, 4 lanes
+   * - 1
+     - 67
+     - 112
+     - 128
+     - 181
+     - 256
+     - 91
+   * - 2
+     - 134
+     - 225
+     - 192
+     - 206
+     - 384
+     - 121
+   * - 4
+     - 268
+     - 450
+     - 320
+     - 206
+     - 640
+     - 145
+   * - 12
+     - 804
+     - 1,348
+     - 832
+     - 206
+     - 1,664
+     - 167
+
+The port gives the larger of the two cycle counts. At K = 4 with four lanes a beat takes two
+cycles, so the five passes take 5 x 64 x 2 = 640 cycles for 268 beats, or 268 x 256 bits in
+640 x 0.741 ns = 145 Gb/s, below the 200 Gb/s goal. With eight lanes the link limits at K of 2
+or more. At K = 4 the pipeline is busy for 320 of the 450 cycles, which leaves 29% for bank
+waits. At K = 1 the
+bypass and the final merge share the pipeline, so the port stays near 175 Gb/s (181 without
+waits).
+
+``MERGE_LANES`` is therefore fixed at 8. The earlier rule that took 4 or 8, whichever came
+nearer 82,000 cells, is dropped, and the outline follows the measured eight-lane area at RTL
+freeze. The four-lane case stays in the budget table below only for reference.
+
+Round-dependency budget
+-----------------------
+
+We measure the loop from the lane input register that takes the partner frame's trailer,
+on the last lane to deliver it, to the transmit output register that sends the first beat of
+the chunk's next-round frame. The target is 32 core cycles without contention. The protocol
+fixes this latency, and extra pipeline stages only add to it, so we count every stage. One rx
+cycle is 1242.2 / 740.7 = 1.68 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+   * - align, descramble, delete and detect, SRAM write (4 rx cycles)
+     - 6.7
+   * - Gray pointer launch flop (1 rx cycle)
+     - 1.7
+   * - Gray bus flight (600 ps at most)
+     - 0.8
+   * - two-flop synchronizer and phase
+     - 3
+   * - elastic read and capture
+     - 2
+   * - deskew and merge
+     - 1
+   * - parser and CRC check
+     - 3
+   * - scoreboard update and ready-select
+     - 2
+   * - bank read issue, SRAM read, steering capture
+     - 3
+   * - merge lanes, FP32 add (5 at four lanes)
+     - 4
+   * - framer and transmit output register, less the header's one cycle
+     - 1
+   * - total
+     - 28.2
+
+The spare is 3.8 cycles. When the ranks run in step, the grant for the next round arrives one
+beat behind the trailer and takes up to 1.7 of it, which leaves about 2 cycles. Any stage
+added to the loop has to be removed somewhere else in it.
+
+Clocks, crossings, resets and test
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period in the SDC
+     - tree targets
+   * - ``core_clk``
+     - NIC core PLL, 1.35 GHz
+     - 740.7 ps
+     - skew 60 ps, insertion 380 ps
+   * - ``rx_clk0`` to ``rx_clk3``
+     - SerDes recovery, 804.9 MHz ±100 ppm
+     - 1242.2 ps (at +100 ppm)
+     - each skew 60 ps, insertion 380 ps
+   * - ``hclk``
+     - fabric, 400 MHz
+     - 2500 ps
+     -
+   * - ``test_clk``
+     - tester, 100 MHz, ``shift`` only
+     - 10000 ps
+     -
+
+Uncertainty is 22 ps for setup and 8 ps for hold. Setup is signed off at SS (0.63 V, 100 C)
+and hold at SS and FF (0.77 V, 0 C), with 5% OCV.
+
+Crossings
+~~~~~~~~~
+
+No two functional clocks are related. A signal crosses between them only through the
+two-flop synchronizer wrapper, as a Gray pointer into that wrapper, or as data that is held
+stable and qualified by a synchronized signal. Each crossing is constrained by
+``set_max_delay -ignore_clock_latency`` of 600 ps and ``set_false_path -hold``. The 600 ps is
+the Gray-bus bound from launch flop to first synchronizer, and the bits of each Gray bus must
+arrive within 120 ps of each other. Our own script reports both for all eight buses.
+
+The configuration goes to the core through a request and acknowledge handshake, with the
+data held stable. Either domain's reset, synchronized into each side, resets both ends, so a
+reset of one side can neither repeat a transfer nor lose one. Status comes back by
+continuous refresh.
+
+Elastic buffers
+~~~~~~~~~~~~~~~
+
+Each lane buffer has 64 entries and must hold the lane-to-lane skew plus the pointer delays.
+
+- Skew: the earliest lane holds its marker and what follows while the latest lane catches
+  up, at most 24 blocks.
+- Write pointer to the reader: launch 1.7, flight 0.8, synchronizer 3 and read 2 core cycles,
+  7.5 core cycles or 4.5 blocks.
+- Read pointer back to the writer: launch and flight 1.8 core cycles (1.1 rx cycles) and
+  synchronizer and phase 3 rx cycles, about 4.1 blocks.
+- Depth needed: 24 + 4.5 + 4.1 = about 33 entries, which leaves about 31 entries (52 core
+  cycles at full skew) of headroom for the parser queue.
+
+The reader is faster than the writer (1.35 GHz against 805 MHz), so the buffer does not fill
+in normal operation. A write into a full buffer is an overflow.
+
+To flush a buffer, the reader stops reading and raises a request. The writer clears its
+pointer and acknowledges, and only then does the reader clear its own. Core reset, lane
+reset, lost lock and overflow all flush this way, after which the four lanes look for the
+next marker column.
+
+Deskew
+~~~~~~
+
+Four markers are paired only if all of them reach the heads of their lanes within 48 core
+cycles. A marker that has waited longer is dropped and the lane searches on. The 48 cycles
+cover the largest skew and the difference in pointer delay between two lanes:
+
+- 24 blocks x 1242.2 ps = 29.8 ns = 40.3 core cycles,
+- one rx cycle and one core cycle of sampling difference, 2.7 core cycles,
+- 40.3 + 2.7 = 43.0 cycles, against 48.
+
+Markers of successive periods are 16,384 columns, or about 27,500 core cycles, apart, so
+markers of different periods are never paired. Once aligned, a column with markers on only
+some lanes is a misalignment, and all lanes are flushed.
+
+Resets
+~~~~~~
+
+Every domain has a reset of its own. The pin asserts it asynchronously, and
+``cxe_reset_sync`` in the domain releases it. The wrapper's two asynchronous-reset flops are
+followed by two plain flops, so both edges of the synchronized reset fall on the domain's
+clock, and no asynchronously asserted signal reaches synchronous logic. The scan flop,
+``SDFHx1``, has no asynchronous reset, and so every functional register resets
+synchronously. Every port handshake is masked by its domain's synchronized reset from the
+first cycle of reset, which keeps a port from taking a transfer that the logic behind it
+would lose. What a reset of each domain alone does is
+specified in *Sucrose-CXE interface*, section Resets. While the core is in reset, an access
+to a core-side register gets an ERROR response.
+
+Test
+~~~~
+
+With ``test_mode`` high, each of the six clock roots is switched to ``test_clk``, and the
+reset synchronizers are bypassed with their outputs inactive. There is no mux cell in ASAP7,
+and ``cxe_clock_mux`` uses AND-OR cells instead. To keep a switch of the mux from clocking
+logic that is out of reset, ``test_mode`` changes only while every reset is asserted. The
+clock gates take ``scan_en`` as their test enable.
+
+Each chain lies in one domain and holds at most 1,000 flops, and the chains of a domain are
+balanced. Both flops of every synchronizer are left out of the chains. Because ``SDFHx1``
+keeps its D hold check in ``shift``, every shift-mode exception names registers rather than a
+clock.
+
+The chain count comes from the flop estimate of 20% of 82,000 cells, about 16,400 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - flops (estimate)
+     - chains
+     - capacity
+   * - ``rx_clk0`` to ``rx_clk3``
+     - under 1,000 each (aligner, lock, descrambler, kind array, write side)
+     - 1 each, 4
+     - 4,000
+   * - ``hclk``
+     - a few hundred (register file, handshake ends)
+     - 1
+     - 1,000
+   * - ``core_clk``
+     - about 13,000
+     - 19
+     - 19,000
+   * - total
+     - about 16,400
+     - 24
+     - 24,000
+
+The 24 chains are checked against the trial netlist. A core domain of more than 19,000
+flops needs more chains, which changes the scan ports of the interface.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+We define utilization as the standard-cell area (fill, decap and tap cells excluded) divided
+by the core area that remains after the macros and their halos are removed. The routed
+database must reach 66%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - arithmetic
+     - um2
+   * - bank macros
+     - 32 x 16.72 x 42 um = 32 x 702.24
+     - 22,472
+   * - elastic macros
+     - 4 x 8.36 x 28 um = 4 x 234.08
+     - 936
+   * - halos, pin edges
+     - 32 x 42 + 4 x 28
+     - 1,456
+   * - halos, short edges that face logic
+     - 53 x 16.72 + 8 x 8.36
+     - 953
+   * - standard cells at 66%
+     - 13,500 / 0.66
+     - 20,455
+   * - core
+     - 23,408 + 2,409 + 20,455
+     - 46,272
+
+At 2:1 the height is (46,300 / 2)^0.5 = 152 um, so the core is about 304 x 152 um. Halos are
+1 um on the pin edges and on short edges that face logic, and there are none on backs that
+abut or on edges flush with the core boundary. The 53 short edges are the top edges of the
+south row and both edges of the other two rows, with the empty site outside the south row.
+The 13,500 um2 is for 82,000 cells after routing, of which about a fifth are scan flops of
+0.36 um2, plus a few thousand hold cells. Sign-off reports a utilization that includes the
+macros, about 84% for this layout, and the README says which of the two it quotes. The
+outline is set from the measured area at RTL freeze.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - region
+     - place and size
+     - contents
+   * - lane islands
+     - west edge, four of about 32 um, lane 0 north
+     - each ``fakeregfile_64x64`` flush with the edge and mirrored with its pins east, then
+       the front end, the Gray launch flops, the core-side synchronizers, and the lane's reset
+       synchronizer and test clock mux
+   * - north strip
+     - top of the west column, about 20 um
+     - register file, the ``core_clk`` and ``hclk`` reset synchronizers, the ``hclk`` test
+       clock mux
+   * - west column
+     - about 60 um wide
+     - deskew, parser, scoreboard, framer, the merge lanes' output end, transmit output
+       registers
+   * - bank array
+     - three rows of eleven columns, flush with the south edge
+     - the 32 ``fakeram_256x64``, one site empty
+   * - vertical channels
+     - five of about 8 um, one in each facing pair
+     - each bank's address, write-data and read-capture flops
+   * - horizontal channels
+     - two of about 11 um
+     - east-west traffic under the macros' M1 to M4 blockage, part of the merge lanes, the
+       ``core_clk`` root in the upper one
+   * - east channel
+     - about 20 um
+     - host DMA skid buffers against the east pins
+
+The heights fit in 152 um. The bank array takes 3 x 42 + 2 x 11 = 148 um, and the west column
+20 + 4 x 32 = 148 um. Across, 60 um of west column, 11 x 16.72 = 184 um of macros and 5 x 8 =
+40 um of channels leave 20 um for the east channel.
+
+Rules
+~~~~~
+
+- Bank columns stand in facing pairs, FN against N and never R90, with their pins on the
+  channel between them. The eleventh column faces the east channel.
+- A macro lies flush with the core boundary or at least 14 um from it, because tap
+  insertion skips rows shorter than 14 um beside a macro. The east channel is therefore at
+  least 14 um wide.
+- We put no soft blockage on a channel that holds logic.
+- Eight macros make up a slice, but a channel faces only six, so which slice goes where (and
+  which site stays empty) is decided from the congestion map of the first global route.
+- Pins on the west edge in front of a lane SRAM are on M6, the only pin layer left there, and
+  the lane's wires pass over the SRAM on M5 to M7.
+
+Clocking
+--------
+
+Roots and trees
+~~~~~~~~~~~~~~~
+
+- The ``core_clk`` pin is placed at the middle of the north edge. The root buffer and the
+  test mux are placed below it in the upper horizontal channel, close to the centre of the
+  core. The transmit port registers on the west edge and the host port registers on the east
+  edge are then about equally far from the root.
+- Each ``rx_clkN`` pin is in the middle of its lane's pin group, and its root and test mux
+  sit in the island. The tree covers the island's front end, the Gray write-pointer launch
+  flops and the SRAM's write clock.
+- ``hclk`` and ``test_clk`` enter on the north edge over the north strip. ``test_clk`` reaches
+  all six muxes, and at 100 MHz its timing is not critical.
+
+A lane's test mux and reset synchronizer stay in its island, so the lane tree does not have
+to reach the north strip.
+
+The elastic SRAM read clocks, the core-side synchronizers and the Gray read-pointer launch
+flops in the islands are on the ``core_clk`` tree.
+
+SRAM clock taps
+~~~~~~~~~~~~~~~
+
+We count 55 ps of hold at FF on each of the 2,368 bank macro inputs (32 x 74: address, write
+data, write enable and chip enable), where the kit's typical-only model gives 50 ps. A
+launching flop in the channel gives about 27 ps of clock-to-output at FF into a short wire,
+so each input misses by about 55 + 8 - 27 = 36 ps, and by 10 ps more with OCV on the
+diverging clock paths. Repaired with delay cells, that is three to five cells per input, or
+7,000 to 12,000 cells. Instead, each bank's clock pins are tapped from the tree about 45 ps
+ahead of the bank's own address and data flops. The write paths into the macros are a few
+microns of wire with several hundred picoseconds of setup slack, which pays for the early
+tap, and the read paths gain the same amount. The whole ``core_clk`` tree, taps included, is
+held to the 60 ps skew target, so the flop sinks must be balanced within about 15 ps. Any
+hold left after that is repaired with delay cells, and the number added is recorded in runs/.
+
+The kit models for both memories are typical-only (0.7 V, 25 C), so every memory timing and
+power figure here is an estimate.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every port has a register next to its pins: the lane input registers in the islands, the
+transmit output registers on the west edge, the host DMA skid-buffer registers in the east
+channel and the AHB-Lite registers in the north strip. The clock arrivals at a port's
+registers must lie within 30 ps of their mean, the bound that sign-off applies on ASAP7.
+
+Power grid and IR budget
+------------------------
+
+Signal routing stops at M7, and M8 and M9 are kept for the grid:
+
+- M1 and M2: followpins on the cell rows,
+- M5 and M6: straps, where M5 also connects the macros' horizontal M4 power pins, which no
+  other layer reaches,
+- M7: light straps, to leave room for signals,
+- M8 and M9: dense straps, and the M9 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - arithmetic
+     - value
+   * - macro power, requirement's estimate
+     - 32 x 2.5 mW + 4 x 1.2 mW
+     - 85 mW
+   * - kit Liberty power, ``fakeram_256x64``
+     - 1.345 pJ x 2 edges x 1.35 GHz
+     - 3.6 mW each
+   * - kit Liberty power, ``fakeregfile_64x64``
+     - 1.345 pJ x 2 edges x (1.35 + 0.805) GHz
+     - 5.8 mW each
+   * - macro power as analysed
+     - 32 x (2.5 + 3.6) + 4 x (1.2 + 5.8)
+     - 224 mW
+   * - IR limit at the SS supply
+     - 3% x 0.63 V
+     - 18.9 mV per rail
+   * - IR limit at the typical supply
+     - 3% x 0.70 V
+     - 21.0 mV per rail
+
+Sign-off adds the kit Liberty's own macro power to the requirement's estimate, so the
+analysed figure is the larger, and the grid is sized for it. Most of it sits over the bank
+array. Sign-off analyses at the typical corner's supply, and we size the grid for the 18.9
+mV of the SS supply, so it meets the limit at either. The drop is measured from the M9 pins.
+In the chip the drop above those pins adds to ours, so the 3% is this block's share. The
+standard-cell power is taken from the workload run's activity and has not been measured.
+
+Sizing and Vt
+-------------
+
+Each merge lane is about 3,000 cells, so the eight lanes are about 24,000 of the estimated
+82,000. ``MERGE_LANES`` is fixed at 8 (see Throughput). Sign-off fits about 110,000 cells in
+one level on our machine. A trial netlist above that would call for a change of
+``MERGE_LANES``, which is an architecture change and gets its own review, since four lanes
+miss the throughput goal.
+
+The default threshold is LVT. Critical paths may use SLVT, up to 32% of all cells, and RVT
+may replace LVT where it saves leakage. Our own script counts the SLVT share.
+
+Protocol models
+---------------
+
+The grant, slot and operation protocol is model-checked in two small Murphi models, which
+``make model`` runs outside CI.
+
+- The message model covers the exchange between ranks. A message that a state does not
+  expect is an error. It runs at four ranks (K = 2), the smallest size at which the round-1
+  grant cycle closes, with two or three chunks and a window of two, and also at K = 1.
+- The pipeline model covers the scoreboard and bank pipeline cycle by cycle, with its slot
+  table, grant table and bank timing, and only the stalls and the bypass given above.
+
+Both check slot ownership, data, order and deadlock. A model that runs past five minutes is
+cut down, and this section then says what it leaves out. No model result is recorded here
+yet. Each counterexample becomes a testbench case in tests/cases/.
+
+Verification and figures
+------------------------
+
+The testbench is written from this specification and the interface by someone other than the
+RTL's author, against a Python reference model. Its remote ranks grant only as the rule
+above allows, never freely. The bench drives the four lanes with scrambled 64b/66b blocks,
+skew, idles and markers, and compares every frame the engine sends and every result chunk
+with the reference model. A bank assertion in every run checks that no bank takes two
+accesses in a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it does
+   * - workload
+     - K = 4, every lane full, transmit credits at the link rate. It prints
+       ``FIGURE tx_gbps`` (beats accepted at ``tx_data`` in Gb/s over the steady window) and
+       gives the activity for power.
+   * - latency
+     - uncontended traffic. It prints ``FIGURE round_latency_cycles`` for the worst chunk.
+   * - reset_core, reset_lane, reset_hclk
+     - that reset alone in mid-traffic, then an access in the first cycle after it ends
+   * - errors
+     - bad CRC, lost lock in a frame, overflow, unexpected frame, truncated frame, grant
+       conflict, progress timeout, DMA framing
+   * - lanes
+     - maximum skew, markers outside the 48-cycle window, a partial marker column, lock and
+       slip
+   * - operations
+     - back-to-back operations, later and older ids, every operation, K = 0, 1, 2 and 12,
+       with ``tx_gbps`` printed at K = 1 and K = 2
+   * - window
+     - a full window at maximum skew, host hold-off
+
+Scripts of our own check what the bench and sign-off do not:
+
+- scan shift through every chain, in simulation,
+- a four-state simulation, with no control output unknown after reset,
+- utilization and the SLVT share,
+- skew and insertion of each clock tree,
+- the Gray-bus report,
+- the floorplan and scan rules, in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+   * - ``tx_gbps`` at K = 4
+     - at least 200 Gb/s
+     - not yet (206 by the table above)
+   * - ``round_latency_cycles``
+     - at most 32
+     - not yet (28.2 by the budget)
+   * - Gray-bus bit-to-bit spread
+     - under 120 ps
+     - not yet
+   * - Gray bus, launch flop to first synchronizer
+     - under 600 ps
+     - not yet
+   * - utilization
+     - 66%
+     - not yet
+   * - SLVT share
+     - at most 32% of cells
+     - not yet
+   * - static IR drop
+     - 3% per rail
+     - not yet
+   * - tree skew and insertion
+     - 60 ps and 380 ps for each tree
+     - not yet
