@@ -141,7 +141,9 @@ Each lane searches the 66 candidate positions as in IEEE 802.3 Clause 49.2.9.
   lock and slips the position by one bit. A window that ends with fewer than 16 starts a new
   window.
 
-Only blocks received in lock go further.
+Only blocks received in lock go further. A block with an invalid header received in lock is
+kept as a data block and counted in CNT_LANE, so a corrupted data block costs one frame with a
+bad CRC rather than a shifted lane.
 
 Descrambling
 ~~~~~~~~~~~~
