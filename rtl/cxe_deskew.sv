@@ -13,6 +13,7 @@ module cxe_deskew
   input  logic [LANES-1:0]              lock_lost,
   input  logic [LANES-1:0]              overflowed,
   input  logic [LANES-1:0]              lane_error,
+  input  logic                          col_hold,      // parser queue nearly full
   output logic [LANES-1:0]              pop,
   output logic                          col_valid,
   output logic [BEAT_BITS-1:0]          col_data,
@@ -29,6 +30,7 @@ module cxe_deskew
   // HEAD KINDS
   logic [LANES-1:0] marker;
   logic [LANES-1:0] start;
+  logic [LANES-1:0] error_block;
   logic             all_valid;
   logic             all_marker;
   logic             any_marker;
@@ -37,6 +39,7 @@ module cxe_deskew
     for (int lane = 0; lane < LANES; lane++) begin
       marker[lane] = head_valid[lane] && head_kind[lane] == KIND_MARKER;
       start[lane] = head_kind[lane] == KIND_START;
+      error_block[lane] = head_kind[lane] == KIND_ERROR;
     end
   end
 
@@ -58,7 +61,7 @@ module cxe_deskew
   logic take;
   logic marker_column;
 
-  assign take = aligned && all_valid && !any_marker && !flush_cause;
+  assign take = aligned && all_valid && !any_marker && !flush_cause && !col_hold;
   assign marker_column = aligned && all_marker;
 
   // MARKER SEARCH
@@ -118,7 +121,7 @@ module cxe_deskew
       lane_lock <= lane_locked;
       col_valid <= take;
       col_start <= take && &start;
-      col_mixed <= take && |start && !(&start);
+      col_mixed <= take && ((|start && !(&start)) || |error_block);
     end
   end
 

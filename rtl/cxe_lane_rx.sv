@@ -81,6 +81,8 @@ module cxe_lane_rx
           keep = 1'b0;
         end
         default: begin
+          kind = KIND_ERROR;
+          keep = 1'b1;
           lane_error = 1'b1;
         end
       endcase

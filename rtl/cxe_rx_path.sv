@@ -20,7 +20,8 @@ module cxe_rx_path
   output logic                    rx_flush,
   output logic                    aligned,
   output logic [LANES-1:0]        lane_lock,
-  output logic                    lane_event
+  output logic                    lane_event,
+  input  logic                    col_hold
 );
 
   logic [LANES-1:0][65:0] rx_data;
@@ -128,6 +129,7 @@ module cxe_rx_path
     .lock_lost   (lock_lost),
     .overflowed  (overflowed),
     .lane_error  (lane_error),
+    .col_hold      (col_hold),
     .pop         (pop),
     .col_valid   (col_valid),
     .col_data    (col_data),
