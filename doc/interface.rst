@@ -453,7 +453,8 @@ There is no retransmission. Software starts a new operation.
      -
 
 Lost lock, overflow and misalignment outside a frame are counted in CNT_LANE but do not stop
-the operation. Frames are discarded whole when they are in error; a discarded data frame
+the operation. After a flush or a discarded frame, payload beats are dropped without a further
+error until the next start beat. Frames are discarded whole when they are in error; a discarded data frame
 leaves its slot reserved.
 
 The progress timeout counts ``core_clk`` cycles while some chunk of the running operation waits

@@ -195,6 +195,17 @@ Parser
 arrived. It holds no slot state. Its configuration inputs are ``cfg_rank``, ``cfg_rounds``,
 ``cfg_operation``, ``cfg_op_id`` and ``running`` (an operation runs and has not stopped).
 
+- ``done_valid`` comes two cycles after the trailer column and ``grant_valid`` three cycles
+  after the grant column. Every error pulse and ``stale_drop`` comes exactly three cycles
+  after its column, so two events never merge into one pulse.
+- In the cycle the lookup answer arrives, ``write_valid`` and ``write_slot`` follow
+  ``lookup_hit`` and ``lookup_slot`` directly.
+- While ``running`` is low, data frames and grants of the current id are dropped with no
+  error and no lookup. A column in the same cycle as ``rx_flush`` is dropped.
+- After a reset, a flush, a discarded frame or a stray payload beat, payload columns are
+  dropped without error until the next start column, so a frame cut by realignment raises
+  one error and not one per beat.
+
 .. list-table::
    :header-rows: 1
 
@@ -233,7 +244,19 @@ Framer
 
 ``cxe_framer`` drives the transmit port. It sends grant frames and data frames, one at a time,
 never a grant inside a data frame. Its configuration inputs are ``cfg_rank``,
-``cfg_operation`` and ``cfg_op_id``, and ``stop`` keeps it from starting a new frame or grant.
+``cfg_operation`` and ``cfg_op_id``, and ``test_enable`` goes to its buffer's clock gates.
+
+- One frame may wait behind the open one, so ``frame_ready`` stays high while a frame is
+  open and none waits. A frame's payload beats are issued only after its handshake, and
+  they follow the previous frame's beats in order.
+- A pending grant goes out before a waiting header, so back-to-back frames cannot starve
+  grants. ``grant_ready`` depends only on the transmit register being empty.
+- With ``tx_ready`` high, ``beat_soon`` in cycle X puts the header on the transmit register
+  in X+1 and beat 0 in X+2. The trailer follows the last payload beat after one idle cycle,
+  because the CRC is ready two cycles after the last beat.
+- ``stop`` abandons the open and the waiting frame. The buffer drains one beat a cycle, and
+  late beats from the merge pipeline are dropped, each with a ``credit_return``, so the
+  engine's credit count stays whole.
 
 .. list-table::
    :header-rows: 1
