@@ -1,0 +1,26 @@
+// Two-clock 64x64 register file of a lane elastic buffer.
+module cxe_elastic_ram (
+  input  logic        wclk,
+  input  logic        we,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        rclk,
+  input  logic        re,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  // Whole words are always written, so the bit mask is tied high.
+  fakeregfile_64x64 u_ram (
+    .wclk(wclk),
+    .wen_in(we),
+    .waddr_in(waddr),
+    .wdata_in(wdata),
+    .wmask_in({64{1'b1}}),
+    .rclk(rclk),
+    .ren_in(re),
+    .raddr_in(raddr),
+    .rdata_out(rdata)
+  );
+
+endmodule
