@@ -1,0 +1,194 @@
+// Host read channel: port skid buffer, window hold-off, chunk framing and writes of P_0.
+module cxe_host_read
+  import cxe_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+  input  logic                  running,
+  input  logic                  test_enable,
+  input  logic [CHUNK_BITS-1:0] chunks,
+  input  logic [CHUNK_BITS-1:0] oldest_chunk,
+
+  // PORT
+  input  logic                  dma_rd_valid,
+  output logic                  dma_rd_ready,
+  input  logic [BEAT_BITS-1:0]  dma_rd_data,
+  input  logic                  dma_rd_last,
+
+  // ADMISSION
+  output logic                  admit_request,
+  input  logic                  admit_done,
+  input  logic [3:0]            admit_record,
+  input  logic [SLOT_BITS-1:0]  admit_slot,
+  output logic                  local_complete,
+  output logic [3:0]            local_complete_record,
+
+  // BANK WRITES
+  output logic                  write_valid,
+  output logic [2:0]            write_bank,
+  output logic [7:0]            write_address,
+  output logic [BEAT_BITS-1:0]  write_data,
+  input  logic                  write_grant,
+
+  output logic                  framing_error
+);
+
+  localparam int DEPTH = 3;
+
+  // SKID BUFFER
+  // The ready register assumes that a beat is taken whenever it is high and that none
+  // leaves, so it never depends on dma_rd_valid or on the bank arbitration in the same
+  // cycle. Three entries keep one beat a cycle flowing under that assumption.
+  logic [1:0]           write_pointer;
+  logic [1:0]           read_pointer;
+  logic [1:0]           count;
+  logic [DEPTH-1:0]     entry_last;
+  logic [DEPTH-1:0][BEAT_BITS-1:0] entry_data;
+  logic                 accept;
+  logic                 pop;
+
+  assign accept = dma_rd_valid & dma_rd_ready;
+
+  logic [1:0]           write_pointer_next;
+  logic [1:0]           read_pointer_next;
+
+  assign write_pointer_next = (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+  assign read_pointer_next = (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (accept) begin
+        write_pointer <= write_pointer_next;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer_next;
+      end
+      count <= count + 2'(accept) - 2'(pop);
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    cxe_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (accept && write_pointer == 2'(e)),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    logic [BEAT_BITS-1:0] stored_data;
+    logic                 stored_last;
+
+    always_ff @(posedge entry_clk) begin
+      stored_data <= dma_rd_data;
+      stored_last <= dma_rd_last;
+    end
+
+    assign entry_data[e] = stored_data;
+    assign entry_last[e] = stored_last;
+  end
+
+  // PORT COUNTERS AND HOLD-OFF
+  // A first beat is taken only while its chunk is below CHUNKS and inside the window.
+  logic [5:0]            port_beat;
+  logic [CHUNK_BITS-1:0] port_chunk;
+  logic [CHUNK_BITS-1:0] port_chunk_next;
+  logic                  current_admissible;
+  logic                  next_admissible;
+  logic                  first_allowed;
+  logic                  room;
+
+  assign port_chunk_next = port_chunk + 16'd1;
+  assign current_admissible = (port_chunk < chunks)
+                            & ((port_chunk - oldest_chunk) < 16'(WINDOW_CHUNKS));
+  assign next_admissible = (port_chunk_next < chunks)
+                         & ((port_chunk_next - oldest_chunk) < 16'(WINDOW_CHUNKS));
+  assign room = (3'(count) + 3'(dma_rd_ready)) < 3'(DEPTH);
+
+  always_comb begin
+    if (port_beat == 6'd0) begin
+      first_allowed = current_admissible;
+    end else if (port_beat == 6'd63 && dma_rd_ready) begin
+      first_allowed = next_admissible;
+    end else begin
+      first_allowed = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      port_beat <= '0;
+      port_chunk <= '0;
+      dma_rd_ready <= 1'b0;
+    end else begin
+      if (accept) begin
+        port_beat <= port_beat + 6'd1;
+        if (port_beat == 6'd63) begin
+          port_chunk <= port_chunk_next;
+        end
+      end
+      dma_rd_ready <= running & room & first_allowed;
+    end
+  end
+
+  // CHUNK WRITES
+  logic                 head_valid;
+  logic                 head_last;
+  logic [5:0]           beat;
+  logic                 admitted;
+  logic [SLOT_BITS-1:0] slot;
+  logic [3:0]           record;
+  logic                 framing_mismatch;
+
+  assign head_valid = (count != 2'd0);
+  assign head_last = entry_last[read_pointer];
+  assign framing_mismatch = head_last != (beat == 6'd63);
+
+  assign admit_request = head_valid & !admitted & (beat == 6'd0);
+  assign write_valid = head_valid & admitted & running & !framing_mismatch;
+  assign write_bank = slot[2:0] + beat[2:0];
+  assign write_address = {slot, beat[5:3]};
+  assign write_data = entry_data[read_pointer];
+  assign pop = write_valid & write_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      beat <= '0;
+      admitted <= 1'b0;
+      framing_error <= 1'b0;
+      local_complete <= 1'b0;
+    end else begin
+      framing_error <= head_valid & admitted & running & framing_mismatch;
+      local_complete <= pop & (beat == 6'd63);
+      if (admit_done) begin
+        admitted <= 1'b1;
+      end
+      if (pop) begin
+        beat <= beat + 6'd1;
+        if (beat == 6'd63) begin
+          admitted <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit_done) begin
+      slot <= admit_slot;
+      record <= admit_record;
+    end
+  end
+
+  assign local_complete_record = record;
+
+  // CHECKS
+  skid_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    !(accept && count == 2'(DEPTH) && !pop));
+
+endmodule

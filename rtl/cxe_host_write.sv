@@ -1,0 +1,230 @@
+// Host write channel: result buffer, chunk order and the port skid buffer.
+module cxe_host_write
+  import cxe_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+  input  logic                  running,
+  input  logic                  test_enable,
+
+  // RESULT BEATS
+  input  logic                  push,
+  input  logic                  push_last,
+  input  logic [BEAT_BITS-1:0]  push_data,
+  output logic                  credit_return,
+
+  // CHUNK ORDER
+  input  logic                  chunk_open,
+  input  logic [CHUNK_BITS-1:0] chunk_index,
+  input  logic [3:0]            chunk_record,
+  output logic                  chunk_queue_free,
+
+  // PORT
+  output logic                  dma_wr_valid,
+  input  logic                  dma_wr_ready,
+  output logic [BEAT_BITS-1:0]  dma_wr_data,
+  output logic                  dma_wr_last,
+  output logic [CHUNK_BITS-1:0] dma_wr_chunk,
+
+  output logic                  retire_valid,
+  output logic [3:0]            retire_record
+);
+
+  // RESULT BUFFER
+  logic [3:0]                           write_pointer;
+  logic [3:0]                           read_pointer;
+  logic [4:0]                           count;
+  logic [HOST_BUFFER-1:0]               entry_last;
+  logic [HOST_BUFFER-1:0][BEAT_BITS-1:0] entry_data;
+  logic                                 pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      count <= count + 5'(push) - 5'(pop);
+    end
+  end
+
+  for (genvar e = 0; e < HOST_BUFFER; e++) begin : g_entry
+    logic entry_clk;
+
+    cxe_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 4'(e)),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    logic [BEAT_BITS-1:0] stored_data;
+    logic                 stored_last;
+
+    always_ff @(posedge entry_clk) begin
+      stored_data <= push_data;
+      stored_last <= push_last;
+    end
+
+    assign entry_data[e] = stored_data;
+    assign entry_last[e] = stored_last;
+  end
+
+  assign credit_return = pop;
+
+  // CHUNK QUEUE
+  // At most two chunks have beats between issue and the port, because credits cover
+  // sixteen beats of a 64-beat chunk.
+  logic [1:0]                  chunk_valid;
+  logic [1:0][CHUNK_BITS-1:0]  queued_chunk;
+  logic [1:0][3:0]             queued_record;
+  logic                        chunk_pop;
+
+  assign chunk_queue_free = !chunk_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      chunk_valid <= '0;
+    end else begin
+      case ({chunk_open, chunk_pop})
+        2'b10: chunk_valid <= chunk_valid[0] ? 2'b11 : 2'b01;
+        2'b01: chunk_valid <= {1'b0, chunk_valid[1]};
+        default: chunk_valid <= chunk_valid;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chunk_pop) begin
+      queued_chunk[0] <= queued_chunk[1];
+      queued_record[0] <= queued_record[1];
+    end
+    if (chunk_open) begin
+      if (chunk_pop ? chunk_valid[1] : chunk_valid[0]) begin
+        queued_chunk[1] <= chunk_index;
+        queued_record[1] <= chunk_record;
+      end else begin
+        queued_chunk[0] <= chunk_index;
+        queued_record[0] <= chunk_record;
+      end
+    end
+  end
+
+  // PORT SKID BUFFER
+  // The buffer only feeds the skid register while it is empty, so the buffer side never
+  // sees dma_wr_ready. After an error only the beat already on the port is delivered.
+  logic                  skid_valid;
+  logic [BEAT_BITS-1:0]  skid_data;
+  logic                  skid_last;
+  logic [CHUNK_BITS-1:0] skid_chunk;
+  logic [3:0]            skid_record;
+  logic [3:0]            port_record;
+  logic                  port_free;
+  logic                  port_load;
+  logic                  port_from_skid;
+  logic                  skid_load;
+  logic                  head_last;
+
+  assign head_last = entry_last[read_pointer];
+  assign pop = (count != 5'd0) & running & !skid_valid;
+  assign chunk_pop = pop & head_last;
+  assign port_free = !dma_wr_valid | dma_wr_ready;
+  assign port_from_skid = skid_valid;
+  assign port_load = port_free & running & (skid_valid | pop);
+  assign skid_load = pop & !port_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dma_wr_valid <= 1'b0;
+    end else if (port_free) begin
+      dma_wr_valid <= port_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      skid_valid <= 1'b0;
+    end else if (skid_load) begin
+      skid_valid <= 1'b1;
+    end else if (port_free) begin
+      skid_valid <= 1'b0;
+    end
+  end
+
+  logic port_clk;
+  logic skid_clk;
+
+  cxe_clock_gate port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (test_enable),
+    .gclk        (port_clk)
+  );
+
+  cxe_clock_gate skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (port_from_skid) begin
+      dma_wr_data <= skid_data;
+      dma_wr_last <= skid_last;
+      dma_wr_chunk <= skid_chunk;
+      port_record <= skid_record;
+    end else begin
+      dma_wr_data <= entry_data[read_pointer];
+      dma_wr_last <= head_last;
+      dma_wr_chunk <= queued_chunk[0];
+      port_record <= queued_record[0];
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= entry_data[read_pointer];
+    skid_last <= head_last;
+    skid_chunk <= queued_chunk[0];
+    skid_record <= queued_record[0];
+  end
+
+  // A beat left on the port by a stopped operation still leaves after the next start, but
+  // it no longer retires a chunk.
+  logic port_current;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      port_current <= 1'b0;
+    end else if (port_free) begin
+      port_current <= port_load;
+    end
+  end
+
+  // Retirement is counted one cycle after the port, to keep dma_wr_ready off the counters.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= dma_wr_valid & dma_wr_ready & dma_wr_last & port_current;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_record <= port_record;
+  end
+
+  // CHECKS
+  buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && count == 5'(HOST_BUFFER) && !pop));
+  chunk_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    !(chunk_open && chunk_valid[1] && !chunk_pop));
+
+endmodule

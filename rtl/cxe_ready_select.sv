@@ -1,0 +1,46 @@
+// One-cycle pick of a ready chunk: lowest round first, then round-robin.
+module cxe_ready_select #(
+  parameter int ENTRIES = 9
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    clear,
+  input  logic [ENTRIES-1:0]      ready,
+  input  logic [ENTRIES-1:0][3:0] round,
+  input  logic                    take,
+  output logic [ENTRIES-1:0]      winner
+);
+
+  // Entries at or above the round-robin pointer come first.
+  logic [ENTRIES-1:0] ahead;
+
+  // PAIRWISE ORDER
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      winner[i] = ready[i];
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (i != j) begin
+          logic earlier;
+          logic preferred;
+          earlier = (ahead[i] & !ahead[j]) | ((ahead[i] == ahead[j]) & (i < j));
+          preferred = (round[i] < round[j]) | ((round[i] == round[j]) & earlier);
+          if (ready[j] && !preferred) begin
+            winner[i] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // POINTER
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      ahead <= '1;
+    end else if (take) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        ahead[i] <= |(winner & ((ENTRIES'(1) << i) - ENTRIES'(1)));
+      end
+    end
+  end
+
+endmodule
