@@ -178,14 +178,21 @@ module cxe_host_write
   always_ff @(posedge port_clk) begin
     if (port_from_skid) begin
       dma_wr_data <= skid_data;
-      dma_wr_last <= skid_last;
       dma_wr_chunk <= skid_chunk;
       port_record <= skid_record;
     end else begin
       dma_wr_data <= entry_data[read_pointer];
-      dma_wr_last <= head_last;
       dma_wr_chunk <= queued_chunk[0];
       port_record <= queued_record[0];
+    end
+  end
+
+  // The last flag is a control output, so it resets and stays out of the gated register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dma_wr_last <= 1'b0;
+    end else if (port_load) begin
+      dma_wr_last <= port_from_skid ? skid_last : head_last;
     end
   end
 
