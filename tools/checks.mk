@@ -1,0 +1,47 @@
+# SIMULATOR
+# poppy simulates in four states, and exits 1 on $error, $fatal or a failed assertion.
+SIMULATOR = poppy sim --threads 2 --build-threads 2
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
+CHECKS = build/checks
+
+.PHONY: xcheck scan_shift checks_bad_inputs
+
+# FOUR-STATE CHECK
+# The RTL instantiates a few kit cells, which take the kit's own models.
+# $(call xcheck_run,DESIGN_FILES,LOG)
+XCHECK_CELLS = -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+    -v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+xcheck_run = mkdir -p $(dir $(2)) && $(SIMULATOR) --timescale 1ns/1ps $(1) $(XCHECK_CELLS) \
+    tests/xcheck/sucrose_cxe_xcheck.sv --top sucrose_cxe_xcheck > $(2) 2>&1
+
+xcheck:
+	$(call xcheck_run,$(RTL) $(MACRO_MODELS),$(CHECKS)/xcheck/sim.log) \
+	    || { grep -E '^(ERROR|FATAL|FIGURE)' $(CHECKS)/xcheck/sim.log; exit 1; }
+	@grep -E '^(FIGURE|xcheck)' $(CHECKS)/xcheck/sim.log
+
+# SCAN SHIFT
+# The chains are read from the last layout, whose netlist is written out for the simulator.
+# $(call scan_shift_run,SOURCE,REPORT,OUT)
+SCAN_DEF ?= $(FLOW)/$(lastword $(STAGES)).def
+SCAN_REPORT ?= $(FLOW)/8_scan_stitch.scan
+scan_shift_run = mkdir -p $(3) && python3 scripts/scan_shift.py $(1) --report $(2) --out $(3) > $(3).log 2>&1 \
+    && $(SIMULATOR) -nospecify -f $(3)/files.f --top scan_shift_tb +chains=$(3)/chains.hex > $(3)/sim.log 2>&1
+
+scan_shift:
+	$(call scan_shift_run,--def $(SCAN_DEF),$(SCAN_REPORT),$(CHECKS)/scan_shift) \
+	    || { cat $(CHECKS)/scan_shift.log; grep -sE '^(ERROR|FATAL|FIGURE)' $(CHECKS)/scan_shift/sim.log; exit 1; }
+	@grep -E '^(FIGURE|scan_shift)' $(CHECKS)/scan_shift/sim.log
+
+# BAD INPUTS
+# Each simulation must fail on its case in tests/cases, and for the reason that the case holds.
+checks_bad_inputs:
+	@rm -rf $(CHECKS)/cases/xcheck.log $(CHECKS)/cases/scan_shift $(CHECKS)/cases/scan_shift.log
+	@if $(call xcheck_run,tests/cases/xcheck_unreset_output.v,$(CHECKS)/cases/xcheck.log); then \
+	    echo "xcheck passed tests/cases/xcheck_unreset_output.v"; exit 1; fi
+	@grep -h 'xcheck: tx_last unknown' $(CHECKS)/cases/xcheck.log \
+	    || { echo "xcheck failed tests/cases/xcheck_unreset_output.v for another reason"; exit 1; }
+	@if $(call scan_shift_run,--netlist tests/cases/scan_two_flop_chains.v,tests/cases/scan_wrong_length.scan,$(CHECKS)/cases/scan_shift); then \
+	    echo "scan shift passed tests/cases/scan_wrong_length.scan"; exit 1; fi
+	@grep -sh 'scan_shift: .* wrong and' $(CHECKS)/cases/scan_shift/sim.log \
+	    || { echo "scan shift failed tests/cases/scan_wrong_length.scan for another reason"; exit 1; }
