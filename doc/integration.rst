@@ -45,7 +45,7 @@ Ports and clocks
      - ``hclk``
      - 1.25 ns
    * - test
-     - ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - ``test_mode``, ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``test_clk``
      - scan ports 3 ns in ``shift``
    * - resets
@@ -101,7 +101,7 @@ Test mode
   every reset is asserted.
 - With ``test_mode`` high, all six clock roots take ``test_clk`` and every reset is held
   inactive, so the reset pins have no effect.
-- ``scan_en`` shifts all 24 chains together, one bit per ``test_clk`` edge. Chains stay inside
+- ``scan_en`` shifts all 32 chains together, one bit per ``test_clk`` edge. Chains stay inside
   one domain and hold at most 1,000 flops. The scan report of each build lists the flops of
   every chain and whether the chain inverts its data.
 - The hand-off Liberty covers ``func`` only. Shift timing is given by the SDC's ``shift`` mode.

@@ -105,10 +105,10 @@ Ports
      - in
      - ``test_clk``
      - scan shift enable
-   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
      - in, out
      - ``test_clk``
-     - scan chains (24)
+     - scan chains (32)
 
 Every valid/ready port follows the usual rule: a beat moves in a cycle where both valid and
 ready are high, and once valid is high the sender holds it and the data until the beat
@@ -644,7 +644,7 @@ Test
 
 With ``test_mode`` high, each of the six clock roots takes ``test_clk`` and every reset is held
 inactive. ``test_mode`` changes only while all resets are asserted. With ``scan_en`` high,
-each of the 24 chains shifts one bit per ``test_clk`` edge from ``scan_in[i]`` to
+each of the 32 chains shifts one bit per ``test_clk`` edge from ``scan_in[i]`` to
 ``scan_out[i]``. Chains stay within one clock domain, hold at most 1,000 flops, and exclude
 synchronizer flops. Chain assignment is given in the scan report of each build. A chain
 inverts its data, because the scan flop has only an inverted output, so ``scan_out[i]``

@@ -435,16 +435,18 @@ The chain count comes from the flop estimate of 20% of 82,000 cells, about 16,40
      - 1
      - 1,000
    * - ``core_clk``
-     - about 13,000
-     - 19
-     - 19,000
+     - about 22,500 (trial netlist)
+     - 27
+     - 27,000
    * - total
-     - about 16,400
-     - 24
-     - 24,000
+     - about 24,000 (trial netlist: 23,959 registers)
+     - 32
+     - 32,000
 
-The 24 chains are checked against the trial netlist. A core domain of more than 19,000
-flops needs more chains, which changes the scan ports of the interface.
+The first estimate was 16,400 flops and 24 chains. The trial netlist has 23,959 registers,
+most of them in the core (the grant table, the framer and host buffers and the merge
+pipeline), so the core alone needs 22 to 23 chains of 1,000 flops. We fixed the count at 32,
+which leaves the chains below 1,000 flops after hold and repair changes.
 
 Floorplan
 ---------

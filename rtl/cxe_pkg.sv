@@ -15,7 +15,7 @@ package cxe_pkg;
   localparam int CHUNK_BITS = 16;
   localparam int ELASTIC_DEPTH = 64;
   localparam int GRAY_BITS = 7;
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 32;
   localparam int FRAMER_BUFFER = 16;
   localparam int HOST_BUFFER = 16;
 
