@@ -349,8 +349,10 @@ Host read channel
 The host delivers each chunk as 64 beats on ``dma_rd_*``, with ``dma_rd_last`` high on the
 64th beat. A beat with ``dma_rd_last`` in any other place, or a 64th beat without it, is a
 DMA framing error. ``dma_rd_ready`` is high only while an operation runs, the chunk index is
-below CHUNKS, and the window and the slots admit the chunk. It can drop between the beats of
-one chunk.
+below CHUNKS, the window admits the chunk, and two free slots on different bank residues
+(mod 8) exist for its local and partner slots. It can drop between the beats of one chunk.
+The engine needs at most 29 of its 32 slots: three for each of the 9 chunks of the window,
+and two more while a merge runs at K of 3 or more.
 
 A chunk is admitted when its first beat is accepted. The window admits chunk c only while
 c is less than the oldest unretired chunk plus 9.
@@ -407,8 +409,9 @@ Each frame and grant carries the operation id of OP_CFG.
 - A data frame with a later id cannot be legal, because no grant was sent for it. It is an
   unexpected frame.
 
-The grant table has one entry for each chunk index modulo 32 and round. A grant arriving for
-an entry that already holds a grant of another id is a grant conflict.
+The grant table has one entry for each chunk index modulo 32 and round. An entry is freed
+when the data frame that it allows starts (its header is accepted at ``tx_data``). A grant
+arriving for an entry that already holds a grant of another id is a grant conflict.
 
 Errors
 ~~~~~~
@@ -432,7 +435,8 @@ There is no retransmission. Software starts a new operation.
        more, a current-id frame or grant whose round is not below K or whose operation is not
        the current one, no grant outstanding for (c, k), a duplicate, a later id on a data
        frame, an unknown frame type, a framing error (mixed block kinds, an error block, or a
-       payload beat outside a frame)
+       payload beat outside a frame), a grant for (c, k) after the (c, k) frame has started, or
+       a grant for an entry that already holds the same grant
      - 1
      - CNT_UNEXP
    * - truncated frame: a start beat arrives while a data frame is open (the open frame is
@@ -568,12 +572,15 @@ Requests that meet
    * - a bank in one cycle
      - merge write-back, parser write, stream read, host write
      - one access a cycle, in that priority; a parser write waits in a four-beat queue, a
-       stream read waits at issue, a host write waits with ``dma_rd_ready`` low
+       stream read waits at issue, a host write waits with ``dma_rd_ready`` low; both operand
+       reads of a beat issue in the same cycle or the beat waits, and when the framer-bound
+       beat cannot issue the host-bound beat may take the cycle
    * - a slot
      - a partner frame and a merge read
-     - a slot is read only after the frame that fills it has passed its CRC check
+     - a slot is read only after the frame that fills it has passed its CRC check and every
+       payload beat has been written into its bank
    * - a slot
-     - the chunk's own frame read and its final merge
+     - the chunk's own (c, k) frame read and any merge of round k
      - the merge starts only after every beat of the frame has been read
    * - the grant table
      - two grants for one entry with different ids
