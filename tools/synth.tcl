@@ -32,7 +32,8 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # held.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICGx*"]
 
-synthesize
+# The stages are hints for the equivalence proof; the netlist is the same with or without them.
+synthesize -stages [file rootname $netlist].stages
 report_results
 report_cell_usage -flat > [file rootname $netlist].cells.rpt
 write_netlist $netlist

@@ -1,0 +1,118 @@
+# EQUIVALENCE
+# eqcheck proves the netlist of the last layout stage equal to the RTL. It refuses a path through a
+# symbolic link and inputs in its own working folder, so it runs in the real folder behind
+# build/equiv, with its inputs in in/ below it.
+ifndef DESIGN
+include flow/config.mk
+endif
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH ?= build/synth
+FLOW ?= build/flow
+
+EQUIV := build/equiv
+EQUIV_STAGE := $(lastword $(STAGES))
+EQUIV_HINTS ?= $(SYNTH)/$(DESIGN).stages
+EQUIV_RTL ?= $(RTL)
+EQUIV_THREADS := 4
+EQUIV_WALL_S := 900
+
+# Every clock of both modes, with the scan path held off by scan_en.
+EQUIV_CLOCKS := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk test_clk
+EQUIV_CONSTANTS := scan_en: 0
+
+# The RTL ties scan_out low, and the chains stitched in layout drive it.
+EQUIV_REMOVED_PORTS := scan_out
+
+# Slow-corner libraries, as synthesis reads them
+EQUIV_LIB_DIR := $(realpath $(PLATFORM_DIR))/lib/NLDM
+EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+    INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+    SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) $(EQUIV_LIB_DIR)/fakeram_256x64.lib $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
+EQUIV_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: equiv equiv_bad_input equiv_force
+
+# JOB
+# golden_x is dont_care because the RTL reads a few arrays past their end (SV-276), which gives x
+# in simulation and any value in the netlist. control_rule is off because the design has several
+# clocks, so glitches and crossings are left to the crossing checks.
+equiv_comma := ,
+equiv_quoted = $(subst ' ','$(equiv_comma) ',$(patsubst %,'%',$(1)))
+define equiv_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['$(1)', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: [$(call equiv_quoted,$(EQUIV_LIBS))]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+no_guess: true
+clock: [$(call equiv_quoted,$(EQUIV_CLOCKS))]
+control_rule: off
+constants: {$(EQUIV_CONSTANTS)}
+hints: ['in/stages']
+threads: $(EQUIV_THREADS)
+budget_wall_s: $(EQUIV_WALL_S)
+report_json: '$(2)/report.json'
+log_file: '$(2)/eqcheck.log'
+endef
+
+# $(call equiv_run,JOB,OUT) leaves eqcheck's exit code in status, and 5 if it could not start.
+equiv_run = status=5; start=$$(date +%s); cd $$(readlink -f $(EQUIV)) && rm -rf $(2) && mkdir $(2) \
+    && { eqcheck --config $(1) > $(2)/run.log 2>&1; status=$$?; }; \
+    grep -sh 'Verdict:' $(2)/run.log | sed 's/^.*Verdict: //'; echo "equivalence: exit $$status in $$(( $$(date +%s) - start )) s"
+
+# REFERENCE
+# The digest changes with the content and the list of the RTL files, and only then.
+$(EQUIV)/rtl.sha: $(EQUIV_RTL) equiv_force
+	@mkdir -p $(@D)
+	@sha256sum $(EQUIV_RTL) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(EQUIV)/in/ref.v: $(EQUIV)/rtl.sha tools/equiv.mk
+	@mkdir -p $(@D)
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+	    --threads $(EQUIV_THREADS) --findings $(EQUIV)/ref.findings -o $@ $(EQUIV_RTL) > $(EQUIV)/ref.log 2>&1 \
+	    || { tail -20 $(EQUIV)/ref.log; exit 1; }
+
+# NETLIST
+# The full netlist of the routed layout, and a copy without the removed ports for the proof
+$(EQUIV)/netlist.v: $(FLOW)/$(EQUIV_STAGE).odb tools/equiv.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_DEF=$(FLOW)/$(EQUIV_STAGE).def EQUIV_NETLIST=$@ openroad -exit -no_init tools/equiv.tcl > $(EQUIV)/netlist.log 2>&1 \
+	    || { tail -20 $(EQUIV)/netlist.log; exit 1; }
+	@grep -h '^physical cells' $(EQUIV)/netlist.log
+
+$(EQUIV)/in/net.v: $(EQUIV)/netlist.v tools/equiv.py
+	@mkdir -p $(@D)
+	python3 tools/equiv.py $< $@ $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS))
+
+# HINTS
+# Synthesis writes its inner stages beside the netlist. Without them the proof finds no answer
+# within the budget.
+$(EQUIV)/in/stages/hints.lec: $(SYNTH)/$(DESIGN).v
+	@test -f $(EQUIV_HINTS)/hints.lec || { echo "equivalence: no $(EQUIV_HINTS)/hints.lec; synthesis must run with -stages"; exit 1; }
+	rm -rf $(@D)
+	cp -r $(EQUIV_HINTS) $(@D)
+
+# PROOF
+EQUIV_INPUTS := $(EQUIV)/in/ref.v $(EQUIV)/in/net.v $(EQUIV)/in/stages/hints.lec
+
+equiv: $(EQUIV_INPUTS)
+	$(file >$(EQUIV)/job.yaml,$(call equiv_job,in/net.v,out))
+	@$(call equiv_run,job.yaml,out); exit $$status
+
+# BAD INPUT
+# The proof must fail on a copy of the netlist in which one gate behind an output bit has another
+# function, and it must fail with a difference at that bit (exit 1), not for want of an answer.
+$(EQUIV)/in/net_changed_gate.v: $(EQUIV)/in/net.v tests/cases/equiv_changed_gate.py
+	python3 tests/cases/equiv_changed_gate.py $< $@ --port 'ahb_hrdata[0]' $(addprefix --lef ,$(EQUIV_LEFS))
+
+equiv_bad_input: $(EQUIV_INPUTS) $(EQUIV)/in/net_changed_gate.v
+	$(file >$(EQUIV)/job_changed_gate.yaml,$(call equiv_job,in/net_changed_gate.v,out_changed_gate))
+	@$(call equiv_run,job_changed_gate.yaml,out_changed_gate); \
+	    if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on the changed gate, not 1"; exit 1; fi; \
+	    grep -q 'Found difference for PO: ahb_hrdata\[0\]' out_changed_gate/run.log \
+	    || { echo "equivalence failed the changed gate at another point"; exit 1; }

@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import sys
+
+
+def fail(message):
+    print(f"equiv: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("copy")
+parser.add_argument("--remove-port", action="append", default=[], dest="ports")
+args = parser.parse_args()
+
+text = pathlib.Path(args.netlist).read_text()
+
+# MODULE HEADER
+header = re.match(r"\s*module\s+\S+\s*\((.*?)\);", text, re.S)
+if not header:
+    fail(f"{args.netlist}: no module header")
+names = [name.strip() for name in header.group(1).split(",")]
+missing = [port for port in args.ports if port not in names]
+if missing:
+    fail(f"{args.netlist}: no port {', '.join(missing)}")
+kept = [name for name in names if name not in args.ports]
+opening = text[: header.start(1)]
+body = text[header.end():]
+
+# DECLARATIONS
+# A removed output stays as a wire, because the cells that drove it still name its bits.
+for port in args.ports:
+    pattern = r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;)"
+    body, count = re.subn(pattern, r"\1wire\2", body, count=1, flags=re.M)
+    if count != 1:
+        fail(f"{args.netlist}: {port} is not declared as an output")
+
+pathlib.Path(args.copy).write_text(opening + ",\n    ".join(kept) + ");" + body)
+print(f"equiv: {args.copy} without {', '.join(args.ports)}")
