@@ -9,6 +9,9 @@ Conventions
 
 - Every functional register resets synchronously from its domain's synchronized reset,
   ``rst_n`` (active low). Only the reset synchronizers use the kit's asynchronous-reset flop.
+  Inside ``cxe_engine`` each group of units takes ``rst_n`` through a register of its own, so
+  the engine's registers enter and leave reset one cycle after ``rst_n``. Its port
+  handshakes are gated by ``rst_n`` itself.
 - Kit cells appear only in the wrappers: ``cxe_sync_bit``, ``cxe_reset_sync``,
   ``cxe_clock_gate``, ``cxe_clock_mux``, ``cxe_bank_ram`` and ``cxe_elastic_ram``.
 - Every crossing goes through ``cxe_sync_bit``, a Gray pointer into ``cxe_sync_bit``, or
@@ -174,6 +177,10 @@ the parameter's other legal value.
    * - ``out_valid``, ``out_data``, ``out_tag``
      - 1, 256, ``TAG_BITS``
      - ``MERGE_LATENCY`` cycles after ``in_valid``: 4 at 8 lanes, 5 at 4 lanes
+   * - ``out_copy``
+     - 256
+     - a second register of ``out_data``, for the host write channel and the write-back,
+       while ``out_data`` feeds the framer
 
 ``cxe_crc32_acc`` keeps the running CRC-32 of a frame, one beat a cycle.
 
@@ -258,8 +265,9 @@ never a grant inside a data frame. Its configuration inputs are ``cfg_rank``,
 - A pending grant goes out before a waiting header, so back-to-back frames cannot starve
   grants. ``grant_ready`` depends only on the transmit register being empty.
 - With ``tx_ready`` high, ``beat_soon`` in cycle X puts the header on the transmit register
-  in X+1 and beat 0 in X+2. The trailer follows the last payload beat after one idle cycle,
-  because the CRC is ready two cycles after the last beat.
+  in X+1 and beat 0 in X+2. The trailer follows the last payload beat after two idle
+  cycles, because the CRC takes each beat from a register of its own and is ready three
+  cycles after the last beat is loaded.
 - ``stop`` abandons the open and the waiting frame. The buffer drains one beat a cycle, and
   late beats from the merge pipeline are dropped, each with a ``credit_return``, so the
   engine's credit count stays whole.

@@ -62,6 +62,31 @@ module cxe_engine
   // and beat.
   localparam int TAG_BITS = 9;
 
+  // RESET DISTRIBUTION
+  // Each group of units takes rst_n through a register of its own, so every reset net stays
+  // local and settles early in the cycle. The units enter and leave reset one cycle after
+  // rst_n. The port handshakes are gated by rst_n itself, so the ports still refuse
+  // transfers from the first cycle of a reset.
+  logic control_rst_n;     // operation control, timeout, counters, receive status
+  logic parser_rst_n;
+  logic table_rst_n;
+  logic scoreboard_rst_n;  // scoreboard, slot allocation, grant sender
+  logic issue_rst_n;       // stream issue, round buffer, result steering
+  logic merge_rst_n;
+  logic framer_rst_n;
+  logic host_rst_n;        // host read and write channels
+
+  always_ff @(posedge clk) begin
+    control_rst_n <= rst_n;
+    parser_rst_n <= rst_n;
+    table_rst_n <= rst_n;
+    scoreboard_rst_n <= rst_n;
+    issue_rst_n <= rst_n;
+    merge_rst_n <= rst_n;
+    framer_rst_n <= rst_n;
+    host_rst_n <= rst_n;
+  end
+
   // OPERATION
   logic [RANK_BITS-1:0]  rank;
   logic [3:0]            rounds;
@@ -79,7 +104,7 @@ module cxe_engine
 
   cxe_operation_control operation_control (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (control_rst_n),
     .cfg_start     (cfg_start),
     .cfg_rank      (cfg_rank),
     .cfg_rounds    (cfg_rounds),
@@ -134,7 +159,7 @@ module cxe_engine
 
   cxe_parser parser (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (parser_rst_n),
     .cfg_rank       (rank),
     .cfg_rounds     (rounds),
     .cfg_operation  (operation),
@@ -190,7 +215,7 @@ module cxe_engine
 
   cxe_grant_table grant_table (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (table_rst_n),
     .clear          (clear),
     .current_id     (op_id),
     .grant_valid    (grant_valid),
@@ -233,7 +258,7 @@ module cxe_engine
 
   cxe_slot_alloc slot_alloc (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (scoreboard_rst_n),
     .clear                (clear),
     .release_mask         (release_mask),
     .writeback_request    (writeback_request),
@@ -267,7 +292,7 @@ module cxe_engine
 
   cxe_grant_sender grant_sender (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (scoreboard_rst_n),
     .clear       (clear),
     .rank        (rank),
     .admit_push  (admit_grant_push),
@@ -322,7 +347,7 @@ module cxe_engine
 
   cxe_scoreboard scoreboard (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (scoreboard_rst_n),
     .clear                   (clear),
     .running                 (running),
     .rounds                  (rounds),
@@ -441,7 +466,7 @@ module cxe_engine
     .MERGE_LANES (MERGE_LANES)
   ) stream_issue (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (issue_rst_n),
     .clear                   (clear),
     .running                 (running),
     .rank                    (rank),
@@ -513,19 +538,20 @@ module cxe_engine
   logic [TAG_BITS-1:0]  merge_in_tag;
   logic                 merge_out_valid;
   logic [BEAT_BITS-1:0] merge_out_data;
+  logic [BEAT_BITS-1:0] merge_out_copy;
   logic [TAG_BITS-1:0]  merge_out_tag;
 
   cxe_round_buffer #(
     .TAG_BITS (TAG_BITS)
   ) round_buffer (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (issue_rst_n),
     .clear             (clear),
     .test_enable       (test_enable),
     .writeback_valid   (writeback_valid),
     .writeback_bank    (writeback_bank),
     .writeback_address (writeback_address),
-    .writeback_data    (merge_out_data),
+    .writeback_data    (merge_out_copy),
     .parser_valid      (parser_write_valid & frame_accepted),
     .parser_slot       (parser_write_slot),
     .parser_beat       (parser_write_beat),
@@ -560,7 +586,7 @@ module cxe_engine
     .TAG_BITS    (TAG_BITS)
   ) merge_array (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (merge_rst_n),
     .test_enable  (test_enable),
     .in_valid     (merge_in_valid),
     .in_operation (operation),
@@ -570,6 +596,7 @@ module cxe_engine
     .in_tag       (merge_in_tag),
     .out_valid    (merge_out_valid),
     .out_data     (merge_out_data),
+    .out_copy     (merge_out_copy),
     .out_tag      (merge_out_tag)
   );
 
@@ -584,7 +611,7 @@ module cxe_engine
     .TAG_BITS    (TAG_BITS)
   ) result_steer (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (issue_rst_n),
     .issue_valid           (read_valid),
     .merge_in_valid        (merge_in_valid),
     .merge_in_tag          (merge_in_tag),
@@ -611,7 +638,7 @@ module cxe_engine
 
   cxe_framer framer (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (framer_rst_n),
     .test_enable   (test_enable),
     .cfg_rank      (rank),
     .cfg_operation (operation),
@@ -648,7 +675,7 @@ module cxe_engine
 
   cxe_host_read host_read (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (host_rst_n),
     .clear                 (clear),
     .running               (running),
     .test_enable           (test_enable),
@@ -674,13 +701,13 @@ module cxe_engine
 
   cxe_host_write host_write (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (host_rst_n),
     .clear            (clear),
     .running          (running),
     .test_enable      (test_enable),
     .push             (host_push),
     .push_last        (host_last),
-    .push_data        (merge_out_data),
+    .push_data        (merge_out_copy),
     .credit_return    (host_credit_return),
     .chunk_open       (host_open),
     .chunk_index      (host_chunk),
@@ -696,8 +723,8 @@ module cxe_engine
   );
 
   // PORT HANDSHAKES IN RESET
-  // The registers behind these outputs reset one edge after rst_n falls, so the handshakes
-  // are also gated by rst_n itself and no transfer moves in the first cycle of a reset.
+  // The registers behind these outputs reset two edges after rst_n falls, so the handshakes
+  // are also gated by rst_n itself and no transfer moves in the first cycles of a reset.
   assign tx_valid = framer_tx_valid & rst_n;
   assign dma_rd_ready = read_port_ready & rst_n;
   assign dma_wr_valid = write_port_valid & rst_n;
@@ -707,7 +734,7 @@ module cxe_engine
 
   cxe_progress_timer progress_timer (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (control_rst_n),
     .running  (running),
     .waiting  (waiting),
     .progress (done_valid & done_good & frame_accepted),
@@ -728,7 +755,7 @@ module cxe_engine
 
   cxe_event_counters event_counters (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (control_rst_n),
     .crc_event         (err_crc),
     .unexpected_events ({grant_conflict, err_truncated, err_unexpected}),
     .stale_event       (stale_drop),
@@ -741,7 +768,7 @@ module cxe_engine
 
   // RECEIVE STATUS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       st_aligned <= 1'b0;
       st_lane_lock <= '0;
     end else begin

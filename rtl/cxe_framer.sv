@@ -76,18 +76,19 @@ module cxe_framer (
   logic [3:0]  next_round;
   logic [11:0] next_dest;
   logic [6:0]  payload_sent;
-  logic        crc_settling;
+  logic [1:0]  crc_settling;
   logic        payload_done;
 
   // BUFFER STATE
   logic [BUFFER_BITS-1:0] write_pointer;
-  logic [BUFFER_BITS-1:0] read_pointer;
+  logic [FRAMER_BUFFER-1:0] read_select;  // one-hot, so the head is an AND-OR of registers
   logic [BUFFER_BITS:0]   buffer_count;
   logic                   buffer_empty;
   logic [255:0]           buffer_head;
 
   // TRANSMIT LOADS
-  logic tx_free;
+  logic skid_valid;
+  logic push_free;
   logic beat_near;
   logic load_grant;
   logic load_header;
@@ -99,17 +100,17 @@ module cxe_framer (
 
   assign buffer_empty = (buffer_count == '0);
   assign payload_done = payload_sent[6];
-  assign tx_free = !tx_valid | tx_ready;
+  assign push_free = !skid_valid;
   assign beat_near = beat_soon | beat_valid | !buffer_empty;
 
   // Grants go only between frames and win over a waiting header. They wait for an empty
   // transmit register, so grant_ready never depends on tx_ready.
   assign grant_ready = !stop && !tx_valid && (!frame_open || header_pending);
   assign load_grant = grant_valid & grant_ready;
-  assign load_header = !stop && frame_open && header_pending && !grant_valid && beat_near && tx_free;
+  assign load_header = !stop && frame_open && header_pending && !grant_valid && beat_near && push_free;
   assign load_payload = !stop && frame_open && !header_pending && !payload_done
-                     && (beat_valid || !buffer_empty) && tx_free;
-  assign load_trailer = !stop && frame_open && !header_pending && payload_done && !crc_settling && tx_free;
+                     && (beat_valid || !buffer_empty) && push_free;
+  assign load_trailer = !stop && frame_open && !header_pending && payload_done && !(|crc_settling) && push_free;
 
   // Beats that arrive with no frame open are left over from a stop and are dropped.
   assign drop_beat = !frame_open & (beat_valid | !buffer_empty);
@@ -160,14 +161,14 @@ module cxe_framer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       payload_sent <= '0;
-      crc_settling <= 1'b0;
+      crc_settling <= '0;
     end else begin
       if (load_trailer || stop) begin
         payload_sent <= '0;
       end else if (load_payload) begin
         payload_sent <= payload_sent + 7'd1;
       end
-      crc_settling <= load_payload;
+      crc_settling <= {crc_settling[0], load_payload};
     end
   end
 
@@ -180,7 +181,12 @@ module cxe_framer (
   // A beat that finds the buffer empty goes straight to the transmit register.
   assign buffer_write = beat_valid & !(beat_leaves & buffer_empty);
   assign buffer_read = beat_leaves & !buffer_empty;
-  assign buffer_head = entry[read_pointer];
+  always_comb begin
+    buffer_head = '0;
+    for (int i = 0; i < FRAMER_BUFFER; i++) begin
+      buffer_head = buffer_head | (entry[i] & {256{read_select[i]}});
+    end
+  end
 
   for (genvar i = 0; i < FRAMER_BUFFER; i++) begin : g_entry
     cxe_clock_gate gate (
@@ -202,7 +208,7 @@ module cxe_framer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= FRAMER_BUFFER'(1);
       buffer_count <= '0;
       credit_return <= 1'b0;
     end else begin
@@ -210,7 +216,7 @@ module cxe_framer (
         write_pointer <= write_pointer + 1'b1;
       end
       if (buffer_read) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[FRAMER_BUFFER-2:0], read_select[FRAMER_BUFFER-1]};
       end
       if (buffer_write && !buffer_read) begin
         buffer_count <= buffer_count + 1'b1;
@@ -222,21 +228,49 @@ module cxe_framer (
   end
 
   // FRAME CRC
+  // The CRC takes each header and payload beat from a register of its own, one cycle after
+  // it is loaded for transmit. The merged beat already fans out to the buffer, the host side
+  // and the write-back, and the slice XOR trees do not fit behind it in the same cycle.
   logic [255:0] header_beat;
   logic [255:0] payload_beat;
+  logic         crc_clk;
+  logic [255:0] crc_beat;
+  logic         crc_valid;
+  logic         crc_first;
   logic [31:0]  frame_crc;
 
   assign header_beat = start_beat(FRAME_DATA, open_round, open_chunk, open_dest, cfg_rank,
                                   cfg_operation, cfg_op_id);
   assign payload_beat = buffer_empty ? beat_data : buffer_head;
 
+  cxe_clock_gate crc_gate (
+    .clk         (clk),
+    .enable      (frame_open & (header_pending | beat_valid | !buffer_empty)),
+    .test_enable (test_enable),
+    .gclk        (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc_beat <= header_pending ? header_beat : payload_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_valid <= 1'b0;
+      crc_first <= 1'b0;
+    end else begin
+      crc_valid <= load_header | load_payload;
+      crc_first <= load_header;
+    end
+  end
+
   cxe_crc32_acc crc_acc (
     .clk      (clk),
     .rst_n    (rst_n),
-    .in_valid (load_header | load_payload),
-    .in_first (load_header),
+    .in_valid (crc_valid),
+    .in_first (crc_first),
     .in_grant (1'b0),
-    .in_data  (header_pending ? header_beat : payload_beat),
+    .in_data  (crc_beat),
     .crc      (frame_crc)
   );
 
@@ -261,11 +295,38 @@ module cxe_framer (
   assign grant_crc = ~(grant_init_term ^ grant_slice_term[31:0] ^ grant_slice_term[63:32]
                      ^ grant_slice_term[95:64] ^ grant_slice_term[127:96]);
 
-  // TRANSMIT REGISTER
-  logic load_any;
-  logic tx_header;
+  // TRANSMIT REGISTER AND SKID
+  // The framer loads a beat whenever the skid register is empty, and a beat that meets a
+  // stalled port waits in the skid. Only the transmit register's load then depends on the
+  // late tx_ready. A stop drops the skid, so no frame starts after it.
+  logic         load_any;
+  logic [255:0] load_data;
+  logic         port_free;
+  logic         skid_clk;
+  logic [255:0] skid_data;
+  logic         skid_first;
+  logic         skid_last;
+  logic         skid_header;
+  logic         skid_send;
+  logic         port_clk;
+  logic         tx_header;
 
   assign load_any = load_grant | load_header | load_payload | load_trailer;
+  assign port_free = !tx_valid | tx_ready;
+  assign skid_send = skid_valid & !stop;
+
+  // The beat is chosen from state alone.
+  always_comb begin
+    if (load_grant) begin
+      load_data = {grant_crc, grant_fields[GRANT_CRC_LSB-1:0]};
+    end else if (header_pending) begin
+      load_data = header_beat;
+    end else if (!payload_done) begin
+      load_data = payload_beat;
+    end else begin
+      load_data = {224'd0, frame_crc};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,27 +334,43 @@ module cxe_framer (
       tx_first <= 1'b0;
       tx_last <= 1'b0;
       tx_header <= 1'b0;
-    end else if (tx_free) begin
-      tx_valid <= load_any;
-      tx_first <= load_grant | load_header;
-      tx_last <= load_grant | load_trailer;
-      tx_header <= load_header;
+      skid_valid <= 1'b0;
+    end else if (port_free) begin
+      tx_valid <= skid_send | load_any;
+      tx_first <= skid_send ? skid_first : (load_grant | load_header);
+      tx_last <= skid_send ? skid_last : (load_grant | load_trailer);
+      tx_header <= skid_send ? skid_header : load_header;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid | load_any) & !stop;
     end
   end
 
-  // The beat is chosen from state alone, so the late tx_ready reaches only the load enable.
-  always_ff @(posedge clk) begin
-    if (tx_free && load_any) begin
-      if (load_grant) begin
-        tx_data <= {grant_crc, grant_fields[GRANT_CRC_LSB-1:0]};
-      end else if (header_pending) begin
-        tx_data <= header_beat;
-      end else if (!payload_done) begin
-        tx_data <= payload_beat;
-      end else begin
-        tx_data <= {224'd0, frame_crc};
-      end
-    end
+  // The transmit data register is clock gated, so tx_ready reaches one gate enable and not
+  // the load of every data bit.
+  cxe_clock_gate port_gate (
+    .clk         (clk),
+    .enable      (port_free & (skid_valid | load_any)),
+    .test_enable (test_enable),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    tx_data <= skid_valid ? skid_data : load_data;
+  end
+
+  cxe_clock_gate skid_gate (
+    .clk         (clk),
+    .enable      (load_any),
+    .test_enable (test_enable),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= load_data;
+    skid_first <= load_grant | load_header;
+    skid_last <= load_grant | load_trailer;
+    skid_header <= load_header;
   end
 
   // FRAME STARTED
@@ -305,8 +382,10 @@ module cxe_framer (
     end
   end
 
+  // The open frame does not change while its header is on the port, so the fields are
+  // taken in every such cycle, without tx_ready.
   always_ff @(posedge clk) begin
-    if (tx_valid && tx_ready && tx_header) begin
+    if (tx_valid && tx_header) begin
       started_chunk <= open_chunk;
       started_round <= open_round;
     end

@@ -40,35 +40,40 @@ module cxe_host_read
   // The ready register assumes that a beat is taken whenever it is high and that none
   // leaves, so it never depends on dma_rd_valid or on the bank arbitration in the same
   // cycle. Three entries keep one beat a cycle flowing under that assumption.
-  logic [1:0]           write_pointer;
+  // dma_rd_valid arrives late in the cycle, so an accepted beat reaches only the entry's
+  // clock gate and full flag, the one-hot write pointer and one register (accepted). The
+  // port counters follow from accepted a cycle later.
+  logic [DEPTH-1:0]     write_select;
   logic [1:0]           read_pointer;
+  logic [DEPTH-1:0]     entry_full;
   logic [1:0]           count;
   logic [DEPTH-1:0]     entry_last;
   logic [DEPTH-1:0][BEAT_BITS-1:0] entry_data;
   logic                 accept;
+  logic                 accepted;
   logic                 pop;
 
   assign accept = dma_rd_valid & dma_rd_ready;
-
-  logic [1:0]           write_pointer_next;
-  logic [1:0]           read_pointer_next;
-
-  assign write_pointer_next = (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
-  assign read_pointer_next = (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+  assign count = 2'(entry_full[0]) + 2'(entry_full[1]) + 2'(entry_full[2]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      write_pointer <= '0;
+      write_select <= 3'b001;
       read_pointer <= '0;
-      count <= '0;
+      entry_full <= '0;
+      accepted <= 1'b0;
     end else begin
       if (accept) begin
-        write_pointer <= write_pointer_next;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= read_pointer_next;
+        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
       end
-      count <= count + 2'(accept) - 2'(pop);
+      for (int e = 0; e < DEPTH; e++) begin
+        entry_full[e] <= (entry_full[e] & !(pop && read_pointer == 2'(e)))
+                       | (accept & write_select[e]);
+      end
+      accepted <= accept;
     end
   end
 
@@ -77,7 +82,7 @@ module cxe_host_read
 
     cxe_clock_gate entry_gate (
       .clk         (clk),
-      .enable      (accept && write_pointer == 2'(e)),
+      .enable      (accept & write_select[e]),
       .test_enable (test_enable),
       .gclk        (entry_clk)
     );
@@ -95,26 +100,50 @@ module cxe_host_read
   end
 
   // PORT COUNTERS AND HOLD-OFF
-  // A first beat is taken only while its chunk is below CHUNKS and inside the window.
+  // A first beat is taken only while its chunk is below CHUNKS and inside the window. The
+  // counters lag the port by one beat (accepted), so the beat about to be taken is found
+  // from both. A chunk that has just ended steps the chunk counter in the same cycle.
+  // The window checks are registered, a cycle behind the counters. The oldest chunk only
+  // grows, so a late view of it is safe, and in the cycle after a step the check of the next
+  // chunk is the one of the current chunk.
   logic [5:0]            port_beat;
   logic [CHUNK_BITS-1:0] port_chunk;
   logic [CHUNK_BITS-1:0] port_chunk_next;
+  logic                  chunk_step;
+  logic                  chunk_stepped;
+  logic                  next_is_first;
+  logic                  next_is_last;
   logic                  current_admissible;
   logic                  next_admissible;
   logic                  first_allowed;
   logic                  room;
 
+  assign chunk_step = accepted & (port_beat == 6'd63);
+  assign next_is_first = !accepted & (port_beat == 6'd0);
+  assign next_is_last = accepted ? (port_beat == 6'd62) : (port_beat == 6'd63);
   assign port_chunk_next = port_chunk + 16'd1;
-  assign current_admissible = (port_chunk < chunks)
-                            & ((port_chunk - oldest_chunk) < 16'(WINDOW_CHUNKS));
-  assign next_admissible = (port_chunk_next < chunks)
-                         & ((port_chunk_next - oldest_chunk) < 16'(WINDOW_CHUNKS));
   assign room = (3'(count) + 3'(dma_rd_ready)) < 3'(DEPTH);
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      current_admissible <= 1'b0;
+      next_admissible <= 1'b0;
+      chunk_stepped <= 1'b0;
+    end else begin
+      current_admissible <= (port_chunk < chunks)
+                          & ((port_chunk - oldest_chunk) < 16'(WINDOW_CHUNKS));
+      next_admissible <= (port_chunk_next < chunks)
+                       & ((port_chunk_next - oldest_chunk) < 16'(WINDOW_CHUNKS));
+      chunk_stepped <= chunk_step;
+    end
+  end
+
   always_comb begin
-    if (port_beat == 6'd0) begin
-      first_allowed = current_admissible;
-    end else if (port_beat == 6'd63 && dma_rd_ready) begin
+    if (chunk_step) begin
+      first_allowed = next_admissible;
+    end else if (next_is_first) begin
+      first_allowed = chunk_stepped ? next_admissible : current_admissible;
+    end else if (next_is_last && dma_rd_ready) begin
       first_allowed = next_admissible;
     end else begin
       first_allowed = 1'b1;
@@ -127,11 +156,11 @@ module cxe_host_read
       port_chunk <= '0;
       dma_rd_ready <= 1'b0;
     end else begin
-      if (accept) begin
+      if (accepted) begin
         port_beat <= port_beat + 6'd1;
-        if (port_beat == 6'd63) begin
-          port_chunk <= port_chunk_next;
-        end
+      end
+      if (chunk_step) begin
+        port_chunk <= port_chunk_next;
       end
       dma_rd_ready <= running & room & first_allowed;
     end
@@ -146,7 +175,7 @@ module cxe_host_read
   logic [3:0]           record;
   logic                 framing_mismatch;
 
-  assign head_valid = (count != 2'd0);
+  assign head_valid = entry_full[read_pointer];
   assign head_last = entry_last[read_pointer];
   assign framing_mismatch = head_last != (beat == 6'd63);
 
@@ -189,6 +218,6 @@ module cxe_host_read
 
   // CHECKS
   skid_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !(accept && count == 2'(DEPTH) && !pop));
+    !(accept && (&entry_full) && !pop));
 
 endmodule

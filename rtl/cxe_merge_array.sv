@@ -14,6 +14,7 @@ module cxe_merge_array #(
   input  logic [TAG_BITS-1:0] in_tag,
   output logic                out_valid,
   output logic [255:0]        out_data,
+  output logic [255:0]        out_copy,
   output logic [TAG_BITS-1:0] out_tag
 );
 
@@ -56,6 +57,7 @@ module cxe_merge_array #(
   logic [LANE_WIDTH-1:0] lane_a;
   logic [LANE_WIDTH-1:0] lane_b;
   logic [LANE_WIDTH-1:0] lane_out;
+  logic [LANE_WIDTH-1:0] lane_copy;
 
   if (HALVES) begin : g_halves
     logic         hold_clk;
@@ -65,6 +67,7 @@ module cxe_merge_array #(
     logic [1:0]   hold_operation;
     logic         hold_bypass;
     logic [127:0] low_result;
+    logic [127:0] low_copy;
     logic         second_half;
 
     // The high half waits one cycle in the hold registers.
@@ -102,9 +105,11 @@ module cxe_merge_array #(
 
     always_ff @(posedge low_clk) begin
       low_result <= lane_out;
+      low_copy <= lane_copy;
     end
 
     assign out_data = {lane_out, low_result};
+    assign out_copy = {lane_copy, low_copy};
   end else begin : g_full
     assign lane_a = in_a;
     assign lane_b = in_b;
@@ -112,6 +117,7 @@ module cxe_merge_array #(
     assign lane_bypass = in_bypass;
     assign stage_enable = valid_stage[3:0];
     assign out_data = lane_out;
+    assign out_copy = lane_copy;
   end
 
   // STAGE CLOCK GATES
@@ -132,7 +138,8 @@ module cxe_merge_array #(
       .in_bypass    (lane_bypass),
       .in_a         (lane_a[32*i+31:32*i]),
       .in_b         (lane_b[32*i+31:32*i]),
-      .out_data     (lane_out[32*i+31:32*i])
+      .out_data     (lane_out[32*i+31:32*i]),
+      .out_copy     (lane_copy[32*i+31:32*i])
     );
   end
 

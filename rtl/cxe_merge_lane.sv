@@ -5,13 +5,18 @@ module cxe_merge_lane (
   input  logic        in_bypass,
   input  logic [31:0] in_a,
   input  logic [31:0] in_b,
-  output logic [31:0] out_data
+  output logic [31:0] out_data,
+  output logic [31:0] out_copy
 );
 
   import cxe_pkg::*;
 
   logic [31:0] float_sum;
-  logic [31:0] extreme;
+  logic [31:0] a_flushed;
+  logic [31:0] b_flushed;
+  logic        take_b;
+  logic        invalid;
+  logic        extreme_used;
   logic [31:0] side_result;
   logic        use_sum;
 
@@ -23,13 +28,21 @@ module cxe_merge_lane (
     .sum       (float_sum)
   );
 
-  // ONE-STAGE RESULTS
+  // TWO-STAGE RESULTS
+  // The first side stage holds the bypass, the integer sum or the flushed a, with the flushed
+  // b and the min/max decision beside it. The second stage picks b or the NaN, so the order
+  // compare does not also drive the 32-bit selection in the first cycle.
   cxe_fp32_minmax minmax (
     .a          (in_a),
     .b          (in_b),
     .select_max (in_operation == OP_FMAX),
-    .result     (extreme)
+    .a_flushed  (a_flushed),
+    .b_flushed  (b_flushed),
+    .take_b     (take_b),
+    .invalid    (invalid)
   );
+
+  assign extreme_used = !in_bypass && (in_operation == OP_FMAX || in_operation == OP_FMIN);
 
   always_comb begin
     if (in_bypass) begin
@@ -37,7 +50,7 @@ module cxe_merge_lane (
     end else if (in_operation == OP_ISUM) begin
       side_result = in_a + in_b;
     end else begin
-      side_result = extreme;
+      side_result = a_flushed;
     end
   end
 
@@ -45,6 +58,9 @@ module cxe_merge_lane (
 
   // DELAY TO THE ADDER LATENCY
   logic [31:0] side_first;
+  logic [31:0] other_first;
+  logic        take_other_first;
+  logic        invalid_first;
   logic [31:0] side_second;
   logic [31:0] side_third;
   logic        sum_first;
@@ -53,11 +69,20 @@ module cxe_merge_lane (
 
   always_ff @(posedge stage_clk[0]) begin
     side_first <= side_result;
+    other_first <= b_flushed;
+    take_other_first <= extreme_used & take_b;
+    invalid_first <= extreme_used & invalid;
     sum_first <= use_sum;
   end
 
   always_ff @(posedge stage_clk[1]) begin
-    side_second <= side_first;
+    if (invalid_first) begin
+      side_second <= FP32_CANONICAL_NAN;
+    end else if (take_other_first) begin
+      side_second <= other_first;
+    end else begin
+      side_second <= side_first;
+    end
     sum_second <= sum_first;
   end
 
@@ -66,9 +91,16 @@ module cxe_merge_lane (
     sum_third <= sum_second;
   end
 
-  // OUTPUT REGISTER
+  // OUTPUT REGISTERS
+  // The result is registered twice, one copy for the framer and one for the host side and
+  // the write-back, so that neither register drives both ends of the floorplan.
+  logic [31:0] result;
+
+  assign result = sum_third ? float_sum : side_third;
+
   always_ff @(posedge stage_clk[3]) begin
-    out_data <= sum_third ? float_sum : side_third;
+    out_data <= result;
+    out_copy <= result;
   end
 
 endmodule

@@ -49,7 +49,17 @@ module cxe_operation_control
   logic [31:0]           pending_timeout;
 
   assign start_accept = cfg_start & (!busy | error) & !start_pending;
-  assign clear = start_pending & drained;
+
+  // The clear resets most of the engine, so it comes from a register and reaches its wide
+  // fan-out early in the cycle. Nothing issues while the start waits, so the engine stays
+  // drained for that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear <= 1'b0;
+    end else begin
+      clear <= start_pending & drained & !clear;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start_accept) begin

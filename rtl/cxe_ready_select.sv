@@ -2,13 +2,13 @@
 module cxe_ready_select #(
   parameter int ENTRIES = 9
 ) (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    clear,
-  input  logic [ENTRIES-1:0]      ready,
-  input  logic [ENTRIES-1:0][3:0] round,
-  input  logic                    take,
-  output logic [ENTRIES-1:0]      winner
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            clear,
+  input  logic [ENTRIES-1:0]              ready,
+  input  logic [ENTRIES-1:0][ENTRIES-1:0] below,  // below[i][j]: entry i has the lower round
+  input  logic                            take,
+  output logic [ENTRIES-1:0]              winner
 );
 
   // Entries at or above the round-robin pointer come first.
@@ -23,7 +23,7 @@ module cxe_ready_select #(
           logic earlier;
           logic preferred;
           earlier = (ahead[i] & !ahead[j]) | ((ahead[i] == ahead[j]) & (i < j));
-          preferred = (round[i] < round[j]) | ((round[i] == round[j]) & earlier);
+          preferred = below[i][j] | (!below[j][i] & earlier);
           if (ready[j] && !preferred) begin
             winner[i] = 1'b0;
           end

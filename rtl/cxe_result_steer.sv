@@ -77,6 +77,17 @@ module cxe_result_steer
   always_ff @(posedge clk) begin
     writeback_bank <= BANKS'(1) << (early_slot[2:0] + early_tag[2:0]);
     writeback_address <= {early_slot, early_tag[5:3]};
+    writeback_done_record <= instance_record[early_tag[TAG_INSTANCE]];
+  end
+
+  // The end of a write-back stream is also found a cycle early, because the scoreboard
+  // decodes its record in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_done <= 1'b0;
+    end else begin
+      writeback_done <= early_valid & early_tag[TAG_WRITEBACK] & (early_tag[5:0] == 6'd63);
+    end
   end
 
   // ROUTES
@@ -85,8 +96,6 @@ module cxe_result_steer
   assign host_push = out_valid & out_tag[TAG_HOST];
   assign host_last = (out_beat == 6'd63);
   assign writeback_valid = out_valid & out_tag[TAG_WRITEBACK];
-  assign writeback_done = writeback_valid & (out_beat == 6'd63);
-  assign writeback_done_record = instance_record[out_tag[TAG_INSTANCE]];
 
   // BEATS IN FLIGHT
   logic [3:0] in_flight;

@@ -128,6 +128,8 @@ module cxe_round_buffer
     end
   end
 
+  // The address is loaded in every cycle, the host address when no access is chosen, so the
+  // register has no hold path behind the heavy macro pins. The macros ignore it without ce.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (writeback_select[b]) begin
@@ -140,9 +142,11 @@ module cxe_round_buffer
         bank_address[b] <= read_a_address;
       end else if (read_b_select[b]) begin
         bank_address[b] <= read_b_address;
-      end else if (host_select[b]) begin
+      end else begin
         bank_address[b] <= host_address;
-        bank_source[b] <= SOURCE_HOST;
+        if (host_select[b]) begin
+          bank_source[b] <= SOURCE_HOST;
+        end
       end
     end
   end

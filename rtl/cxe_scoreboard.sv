@@ -138,6 +138,7 @@ module cxe_scoreboard
   logic [RECORDS-1:0]                  issued;
   logic [RECORDS-1:0]                  grant_held;
   logic [RECORDS-1:0]                  lookup_pending;
+  logic [RECORDS-1:0]                  last_round;      // round + 1 == rounds
 
   // RING
   logic [3:0]            admit_pointer;
@@ -150,7 +151,6 @@ module cxe_scoreboard
   endfunction
 
   // DERIVED STATE
-  logic [RECORDS-1:0]      last_round;
   logic [RECORDS-1:0]      needs_grant;
   logic [RECORDS-1:0][3:0] need_round;
   logic [RECORDS-1:0]      ready_framer;
@@ -159,7 +159,6 @@ module cxe_scoreboard
 
   always_comb begin
     for (int j = 0; j < RECORDS; j++) begin
-      last_round[j] = (round[j] + 4'd1 == rounds);
       partner_arrived[j] = (partner_state[j] == SLOT_ARRIVED);
       need_round[j] = (phase[j] == PHASE_SEND) ? 4'd0 : round[j] + 4'd1;
       needs_grant[j] = active[j] & !retired[j]
@@ -171,6 +170,20 @@ module cxe_scoreboard
       ready_host[j] = active[j] & local_ready[j]
                     & (((phase[j] == PHASE_MERGE) & issued[j] & partner_arrived[j] & last_round[j])
                        | (phase[j] == PHASE_COPY));
+    end
+  end
+
+  // ROUND ORDER
+  // The round compares of the framer-bound choice are registered. A record's round changes
+  // only when it is admitted or opens a stream, and it is not ready in the next cycle, so
+  // the order is exact wherever it is used (checked below).
+  logic [RECORDS-1:0][RECORDS-1:0] round_below;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RECORDS; i++) begin
+      for (int j = 0; j < RECORDS; j++) begin
+        round_below[i][j] <= (round[i] < round[j]);
+      end
     end
   end
 
@@ -192,7 +205,7 @@ module cxe_scoreboard
     .rst_n  (rst_n),
     .clear  (clear),
     .ready  (ready_framer),
-    .round  (round),
+    .below  (round_below),
     .take   (framer_take),
     .winner (framer_winner)
   );
@@ -204,7 +217,7 @@ module cxe_scoreboard
     .rst_n  (rst_n),
     .clear  (clear),
     .ready  (ready_host),
-    .round  ('0),
+    .below  ('0),
     .take   (host_take),
     .winner (host_winner)
   );
@@ -462,6 +475,7 @@ module cxe_scoreboard
             lookup_pending[j] <= (rounds > 4'd1);
           end else begin
             round[j] <= round[j] + 4'd1;
+            last_round[j] <= (round[j] + 4'd2 == rounds);
             local_ready[j] <= 1'b0;
             partner_slot[j] <= next_slot[j];
             partner_state[j] <= next_update;
@@ -481,6 +495,7 @@ module cxe_scoreboard
           retired[j] <= 1'b0;
           chunk[j] <= admit_chunk;
           round[j] <= '0;
+          last_round[j] <= (rounds == 4'd1);
           phase[j] <= (rounds == 4'd0) ? PHASE_COPY : PHASE_SEND;
           local_slot[j] <= alloc_local_slot;
           local_ready[j] <= 1'b0;
@@ -546,6 +561,11 @@ module cxe_scoreboard
       partner_done[j] |-> (chunk[j] == done_chunk && round[j] == done_round));
     next_end_matches : assert property (@(posedge clk) disable iff (!rst_n)
       next_done[j] |-> (chunk[j] == done_chunk && round[j] + 4'd1 == done_round));
+  end
+
+  for (genvar j = 0; j < RECORDS; j++) begin : g_order_check
+    order_current : assert property (@(posedge clk) disable iff (!rst_n)
+      ready_framer[j] |-> $stable(round[j]));
   end
 
   lookup_hits_one_slot : assert property (@(posedge clk) disable iff (!rst_n)

@@ -222,13 +222,16 @@ module cxe_stream_issue
       framer_beat <= '0;
       frame_chunk <= framer_chunk;
       frame_round <= framer_round;
-      frame_dest <= rank ^ (RANK_BITS'(1) << framer_round);
     end else if (issue_framer) begin
       framer_a_bank <= framer_a_bank + 3'd1;
       framer_b_bank <= framer_b_bank + 3'd1;
       framer_beat <= framer_beat + 6'd1;
     end
   end
+
+  // The destination is decoded from the registered round, so the decode stays out of the
+  // cycle of the stream choice.
+  assign frame_dest = rank ^ (RANK_BITS'(1) << frame_round);
 
   // Two write-back slots are kept, because the next stream can open while the write-backs
   // of the last one are still in the merge lanes.
