@@ -110,11 +110,16 @@
   "bench": {
     "top": "sucrose_cxe_tb",
     "files": [
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeregfile_64x64.sv",
       "tb/cxe_tb_pkg.sv",
       "tb/sucrose_cxe_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
