@@ -109,14 +109,15 @@ gives the engine one column stream on ``core_clk``.
      - one-cycle pulse for each flush cause, for CNT_LANE
    * - ``col_hold``
      - 1
-     - input from the engine: take no column while high (a beat waits in the parser's write
-       queue); the elastic buffers' headroom absorbs the wait
+     - input from the engine: take no column while high (two beats wait in the parser's
+       write queue); the elastic buffers' headroom absorbs the wait
 
 A merge stream whose reads follow the banks of an incoming partner frame can settle one
 cycle behind the parser, and its write-backs then take the parser's banks every time.
 The engine therefore holds a write-back stream's reads while two parser beats are queued,
-and holds the column stream while any beat is queued. The four entries take the beats that
-are already in the deskew and the parser when the hold rises.
+and holds the column stream at the same point. Every beat spends one cycle in the queue, so a
+hold at one beat would stop the columns for every beat. Two beats are still in the deskew and
+the parser when the hold rises, and the four entries take them.
 
 Register file to engine
 -----------------------

@@ -89,9 +89,9 @@ module cxe_round_buffer
   );
 
   // COLUMN HOLD
-  // Up to three beats are already in the deskew and the parser when the hold rises, so the
-  // columns stop as soon as one beat waits, and the four entries take those in flight.
-  assign col_hold = |queue_entry_valid;
+  // Every parser beat spends one cycle in the queue, so the hold waits for a second one. Two
+  // more beats are then still in the deskew and the parser, and the four entries take them.
+  assign col_hold = parser_backlog;
 
   // BANK ARBITRATION
   // Write-back first, then the parser, then the issued stream read, then the host.
