@@ -457,7 +457,10 @@ There is no retransmission. Software starts a new operation.
      -
 
 Lost lock, overflow and misalignment outside a frame are counted in CNT_LANE but do not stop
-the operation. After a flush or a discarded frame, payload beats are dropped without a further
+the operation. CNT_LANE counts events rather than blocks: each invalid header received in lock,
+each error block and each flush cause adds one, and events that reach the core in the same
+``core_clk`` cycle add one together. Once an operation has stopped on an error, frames and grants
+of its id are dropped without a further error or count. After a flush or a discarded frame, payload beats are dropped without a further
 error until the next start beat. Frames are discarded whole when they are in error; a discarded data frame
 leaves its slot reserved.
 
@@ -550,7 +553,8 @@ state, and an ERROR response takes the usual two cycles.
      - W1C
      - hclk
      - bit 0 done, bit 1 error; set on the rising edge of STATUS.DONE or STATUS.ERROR as seen
-       in ``hclk``
+       in ``hclk``; an operation of zero chunks started while DONE reads 1 can end before DONE
+       is seen low, and then sets no done bit
 
 ``irq`` is high while (IRQ_STATUS bit 0 and IRQ_DONE_EN) or (IRQ_STATUS bit 1 and
 IRQ_ERR_EN). IRQ_DONE_EN and IRQ_ERR_EN are kept on the hclk side, though CTRL is a core-side
