@@ -81,9 +81,9 @@ module cxe_grant_sender
   end
 
   // CHECKS
-  admit_push_while_held : assert property (@(posedge clk) disable iff (!rst_n)
+  admit_push_while_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(admit_push && admit_held));
-  start_push_while_held : assert property (@(posedge clk) disable iff (!rst_n)
+  start_push_while_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(start_push && start_held));
 
 endmodule

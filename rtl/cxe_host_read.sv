@@ -217,7 +217,7 @@ module cxe_host_read
   assign local_complete_record = record;
 
   // CHECKS
-  skid_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  skid_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(accept && (&entry_full) && !pop));
 
 endmodule

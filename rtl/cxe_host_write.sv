@@ -229,9 +229,9 @@ module cxe_host_write
   end
 
   // CHECKS
-  buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && count == 5'(HOST_BUFFER) && !pop));
-  chunk_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  chunk_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(chunk_open && chunk_valid[1] && !chunk_pop));
 
 endmodule

@@ -111,7 +111,7 @@ module cxe_result_steer
   assign pipeline_empty = (in_flight == 4'd0);
 
   // CHECKS
-  lanes_match_shadow : assert property (@(posedge clk) disable iff (!rst_n)
+  lanes_match_shadow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (merge_out_valid == out_valid) && (!out_valid || merge_out_tag == out_tag));
 
 endmodule

@@ -289,16 +289,16 @@ module cxe_round_buffer
 
   // CHECKS
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    one_access_per_bank : assert property (@(posedge clk) disable iff (!rst_n)
+    one_access_per_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0({writeback_select[b], parser_select[b], read_a_select[b], read_b_select[b],
                 host_select[b]}));
   end
 
-  parser_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  parser_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(parser_valid && queue_full && !queue_pop));
 
   for (genvar e = 0; e < 4; e++) begin : g_order_check
-    read_behind_queued_write : assert property (@(posedge clk) disable iff (!rst_n)
+    read_behind_queued_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(queue_entry_valid[e]
         && ((read_valid && read_a_bank == queue_entry_bank[e] && read_a_address == queue_entry_address[e])
             || (read_b_valid && read_b_bank == queue_entry_bank[e]

@@ -557,18 +557,18 @@ module cxe_scoreboard
 
   // CHECKS
   for (genvar j = 0; j < RECORDS; j++) begin : g_done_check
-    partner_end_matches : assert property (@(posedge clk) disable iff (!rst_n)
+    partner_end_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       partner_done[j] |-> (chunk[j] == done_chunk && round[j] == done_round));
-    next_end_matches : assert property (@(posedge clk) disable iff (!rst_n)
+    next_end_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       next_done[j] |-> (chunk[j] == done_chunk && round[j] + 4'd1 == done_round));
   end
 
   for (genvar j = 0; j < RECORDS; j++) begin : g_order_check
-    order_current : assert property (@(posedge clk) disable iff (!rst_n)
+    order_current : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       ready_framer[j] |-> $stable(round[j]));
   end
 
-  lookup_hits_one_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  lookup_hits_one_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(partner_hit | next_hit));
 
 endmodule

@@ -117,7 +117,7 @@ module cxe_slot_alloc
   end
 
   // CHECKS
-  release_of_free_slot : assert property (@(posedge clk) disable iff (!rst_n || clear)
+  release_of_free_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear)
     (release_mask & free) == '0);
 
 endmodule

@@ -309,9 +309,9 @@ module cxe_stream_issue
   end
 
   // CHECKS
-  framer_credit_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  framer_credit_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     framer_credits <= 5'(FRAMER_BUFFER));
-  host_credit_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  host_credit_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     host_credits <= 5'(HOST_BUFFER));
 
 endmodule
