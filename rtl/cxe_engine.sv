@@ -212,6 +212,7 @@ module cxe_engine
   logic [3:0]            commit_round;
   logic                  commit_current;
   logic                  grant_conflict;
+  logic                  grant_duplicate;
 
   cxe_grant_table grant_table (
     .clk            (clk),
@@ -237,7 +238,8 @@ module cxe_engine
     .commit_chunk   (commit_chunk),
     .commit_round   (commit_round),
     .commit_current (commit_current),
-    .conflict       (grant_conflict)
+    .conflict       (grant_conflict),
+    .duplicate      (grant_duplicate)
   );
 
   // SLOT ALLOCATION
@@ -745,7 +747,7 @@ module cxe_engine
   always_comb begin
     error_events = '0;
     error_events[ERR_CRC] = err_crc;
-    error_events[ERR_UNEXPECTED] = err_unexpected;
+    error_events[ERR_UNEXPECTED] = err_unexpected | grant_duplicate;
     error_events[ERR_TRUNCATED] = err_truncated;
     error_events[ERR_LANE] = err_lane;
     error_events[ERR_TIMEOUT] = timeout_expired;
@@ -757,7 +759,7 @@ module cxe_engine
     .clk               (clk),
     .rst_n             (control_rst_n),
     .crc_event         (err_crc),
-    .unexpected_events ({grant_conflict, err_truncated, err_unexpected}),
+    .unexpected_events ({grant_conflict | grant_duplicate, err_truncated, err_unexpected}),
     .stale_event       (stale_drop),
     .lane_event        (lane_event),
     .crc_count         (st_cnt_crc),

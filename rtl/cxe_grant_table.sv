@@ -33,7 +33,8 @@ module cxe_grant_table
   output logic [CHUNK_BITS-1:0] commit_chunk,
   output logic [3:0]            commit_round,
   output logic                  commit_current,
-  output logic                  conflict
+  output logic                  conflict,
+  output logic                  duplicate
 );
 
   localparam int ROWS = 32;
@@ -187,6 +188,7 @@ module cxe_grant_table
   logic       held_older;
   logic       grant_access;
   logic       grant_conflict;
+  logic       grant_duplicate;
   logic       grant_enter;
   logic       scrub_clear;
 
@@ -198,7 +200,8 @@ module cxe_grant_table
   assign consume_read = used_valid && read_row == used_row && read_round == used_round;
   assign grant_access = (read_kind == ACCESS_GRANT) & !consume_read;
   assign grant_conflict = grant_access & held_valid & (held_id != read_grant_id) & !held_older;
-  assign grant_enter = grant_access & !grant_conflict;
+  assign grant_duplicate = grant_access & held_valid & (held_id == read_grant_id);
+  assign grant_enter = grant_access & !grant_conflict & !grant_duplicate;
   assign scrub_clear = (read_kind == ACCESS_SCRUB) & held_valid & held_older & !forwarded;
 
   assign result_valid = (read_kind == ACCESS_LOOKUP) & !clear;
@@ -210,6 +213,7 @@ module cxe_grant_table
   assign commit_round = read_round;
   assign commit_current = (read_grant_id == current_id);
   assign conflict = grant_conflict;
+  assign duplicate = grant_duplicate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
