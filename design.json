@@ -132,7 +132,8 @@
       "+test=back_to_back",
       "+test=rounds",
       "+test=operations",
-      "+test=skew_window"
+      "+test=skew_window",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",

@@ -28,6 +28,7 @@ CASES = {
     "ops_fmin": (0x3C5, 2, model.FP32_MIN, 2, "special", 15),
     "window": (0x4D8, 2, model.FP32_SUM, 12, "normal", 16),
     "small": (0x2E9, 2, model.FP32_SUM, 4, "normal", 17),
+    "window_k3": (0x1B7, 3, model.FP32_SUM, 10, "normal", 18),
 }
 
 SPECIAL_VALUES = [
