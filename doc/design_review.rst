@@ -7,7 +7,7 @@ recomputed its budgets, and each finding below has the case that fails. R1 to R2
 the first review and S1 to S6 from a second review of the fixed architecture. The
 specification already carries every fix.
 
-A cover marked planned has not run yet. Bench runs are named as in the specification, the
+A cover marked planned has not run yet. The figures come from commit 6f16669. Bench runs are named as in the specification, the
 two protocol models run by ``make model``, and floorplan and layout runs are recorded in
 runs/.
 
@@ -27,8 +27,9 @@ runs/.
      - serious
      - Grants go out one round ahead, from a slot reserved when the round-k frame starts. A
        chunk holds three slots, and the window is a span of 9 chunks.
-     - message model, deadlock check (planned). Remote ranks in the bench follow the grant
-       rule, and every run at K of 2 or more (planned).
+     - ``exchange_k2`` passes and ``exchange_grant_after_merge`` finds the deadlock (make
+       model). Bench: the remote ranks follow the grant rule in every run, and the protocol run
+       plays the R1 order; passes.
    * - R2
      - When the parser and a merge stream share a bank, the bank is asked for 0.6 + 1
        accesses a cycle and can give one. With the parser first, a write-back beat is dropped and
@@ -38,16 +39,17 @@ runs/.
      - Slots interleaved over all banks by beat, operand slots on different residues, a
        write-back slot clear of the reads, and the priority write-back, parser (four-beat
        queue), stream reads, host.
-     - pipeline model, ownership and data (planned). Bank assertion in every bench run,
-       window run at maximum skew (planned).
+     - ``pipeline_k2``, ``pipeline_window`` and ``pipeline_shared_residue`` (make model). The
+       RTL asserts one access per bank per cycle and no queue overflow in every bench run;
+       skew_window and workload pass with them.
    * - R3
      - With one stream at a time, the host-bound pass idles the link, about 162 Gb/s at K = 2
        against 206.
      - serious
      - One framer-bound and one host-bound stream share the pipeline by credit, with a stream
        tag.
-     - workload run, ``tx_gbps`` at K = 4, goal 200 Gb/s (planned). ``tx_gbps`` at K = 1 and 2
-       in the operations run (planned).
+     - workload run, ``tx_gbps`` 206.1 at K = 4 (goal 200); rounds (K = 1) 206.0 and
+       back_to_back (K = 2) 206.1.
    * - R4
      - At four merge lanes a beat takes two cycles, so a frame that must leave without gaps
        waits about 62 cycles before its header. The loop then takes 48 to 90 cycles, and the
@@ -55,7 +57,7 @@ runs/.
      - serious
      - ``tx_valid`` may drop between payload beats, and the header leaves only when beat 0
        follows. Counts of 5 to 7 lanes are excluded.
-     - latency run, ``round_latency_cycles``, goal 32, at ``MERGE_LANES`` = 8 (planned)
+     - latency run, ``round_latency_cycles`` 22.6 (goal 32) at ``MERGE_LANES`` = 8.
    * - R5
      - A lane reset zeroes a write pointer at 40 (Gray 0111100), four bits change together,
        and the core can capture 0101100 (55) and read 15 stale words. A short core reset
@@ -63,8 +65,8 @@ runs/.
      - serious
      - A flush handshake on each lane for core reset, lane reset, lost lock and overflow,
        after which all lanes realign at the next marker column.
-     - reset_lane and reset_core runs, lost lock in a frame and overflow in the errors run,
-       each checking recovery at the next marker (planned)
+     - reset_lanes and reset_core runs, lost lock and overflow in mid-frame in errors_link,
+       each checking realignment at the next marker; pass.
    * - R6
      - After an odd number of configuration transfers a core reset clears the acknowledge and
        a held start is taken twice. An hclk reset looks like a toggle to the core, and a
@@ -73,7 +75,7 @@ runs/.
      - Both handshake ends are reset by either reset, the core refreshes its status
        continuously, and core-side registers answer ERROR while the core is in reset.
      - reset_hclk and reset_core runs, each with an AHB-Lite access in the first cycle after
-       the reset (planned)
+       the reset, and a check that no start repeats; pass.
    * - R7
      - The bank array (148 um) and the lane islands (4 x 37 um) each took the full height, so
        the register file and the core clock root landed on SRAMs. Soft blockages on the
@@ -87,32 +89,32 @@ runs/.
      - The latency table left out the Gray-bus flight time.
      - minor
      - 0.8 cycle added, total 28.2 cycles.
-     - latency run (planned)
+     - latency run, 22.6 cycles measured.
    * - R9
      - At K = 0 a chunk took a partner slot and granted a rank outside the operation.
      - minor
      - One slot, no grant, bypass to the host.
-     - operations run at K = 0 (planned)
+     - rounds run at K = 0; passes.
    * - R10
      - Grants from a partner already in the next operation stopped the current one.
      - minor
      - Next-id grants and frames are held, and older ids are dropped and counted.
-     - operations run, back-to-back operations (planned)
+     - back_to_back run (partners one operation ahead) and errors_frame (two ahead); pass.
    * - R11
      - A rank whose partner stopped hung with no interrupt.
      - minor
      - Progress timeout with an error.
-     - errors run (planned)
+     - errors_frame run, progress timeout and TIMEOUT = 0; passes.
    * - R12
      - The host hold-off rule could admit a chunk past the window.
      - minor
      - Admission follows the window span.
-     - window run (planned)
+     - skew_window run, window reaches exactly 9 chunks; passes.
    * - R13
      - A window without a span could alias the mod-32 grant table.
      - minor
      - The span of 9 keeps grants within 18 chunk indices.
-     - window run, operations run (planned)
+     - skew_window and protocol runs (full window at K = 3); pass.
    * - R14
      - ASAP7 has no mux cell, so the test clock mux as drawn could not be built, and a mux
        switched under running clocks can clock logic out of reset.
@@ -129,7 +131,8 @@ runs/.
      - Port handshakes could accept a transfer while the logic behind them was in reset.
      - minor
      - Handshakes gated by the synchronized reset from the cycle it asserts.
-     - reset_core, reset_lane and reset_hclk runs (planned)
+     - reset_core, reset_lanes and reset_hclk runs, and the bench's check that no valid or
+       ready follows the other side within a cycle; pass.
    * - R17
      - Only M5 reaches the macros' M4 power pins, and west pins over a flush SRAM can use
        only M6.
@@ -158,26 +161,29 @@ runs/.
        and the register file model has one clock.
      - minor
      - The project writes its own models behind the wrappers.
-     - every bench run on RTL and netlist (planned)
+     - every bench run on the RTL with the project's memory models; pass.
    * - S1
      - At K = 1 the final merge could free P_0 while the round-0 frame was still being read
        from it.
      - serious
      - The merge waits until every read of the chunk's own (c, k) frame has been issued.
-     - message model at K = 1 (planned), operations run at K = 1 (planned)
+     - ``exchange_k1_early_merge`` and ``exchange_k2_early_merge`` fail as expected, and
+       ``exchange_k1`` passes (make model). Bench: protocol run, early merge at K = 1 and
+       K = 2 with the link held; passes.
    * - S2
      - Nothing marked the first beat of a frame, so a truncated frame went on to swallow the
        grants that followed it.
      - serious
      - ``tx_first`` and start blocks (type 0x78) mark every header and grant beat, and a start
        inside an open frame discards it as truncated.
-     - errors run, a truncated frame followed by grants (planned)
+     - errors_frame run, a truncated frame followed by grants of a new operation; passes.
    * - S3
      - Deskew could pair markers of different marker periods.
      - serious
      - Markers pair only within 48 core cycles, and a column with markers on only some lanes
        flushes all lanes.
-     - lanes run (planned)
+     - errors_link run, a partial marker column in and between frames and a marker too late to
+       pair; passes.
    * - S4
      - Synchronizer outputs asserted asynchronously fed synchronous logic.
      - serious
@@ -188,10 +194,11 @@ runs/.
      - A grant from two operations ahead had no rule.
      - minor
      - Grants of every later id are held with their id.
-     - operations run (planned)
+     - ``exchange_back_to_back`` passes and ``exchange_later_grant_dropped`` deadlocks (make
+       model). Bench: errors_frame, grants one and two operations ahead; passes.
    * - S6
      - The sizing rule could choose four merge lanes, which give about 145 Gb/s at K = 4
        against the 200 Gb/s goal.
      - serious
      - ``MERGE_LANES`` is fixed at 8.
-     - workload run, ``tx_gbps`` at eight lanes (planned)
+     - workload run, ``tx_gbps`` 206.1 at eight lanes (goal 200).
