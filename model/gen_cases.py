@@ -26,9 +26,11 @@ CASES = {
     "ops_isum": (0x3C5, 2, model.INT32_SUM, 2, "integer", 13),
     "ops_fmax": (0x3C5, 2, model.FP32_MAX, 2, "special", 14),
     "ops_fmin": (0x3C5, 2, model.FP32_MIN, 2, "special", 15),
+    "ops_flarge": (0x0E6, 1, model.FP32_SUM, 2, "large", 19),
     "window": (0x4D8, 2, model.FP32_SUM, 12, "normal", 16),
     "small": (0x2E9, 2, model.FP32_SUM, 4, "normal", 17),
     "window_k3": (0x1B7, 3, model.FP32_SUM, 10, "normal", 18),
+    "k2_rows": (0x2E9, 2, model.FP32_SUM, 17, "normal", 20),
 }
 
 SPECIAL_VALUES = [
@@ -53,6 +55,10 @@ def random_vectors(rng, ranks, chunks, data):
         vectors = sign | (exponent << 23) | mantissa
         zero = rng.random(shape) < 0.01
         return np.where(zero, sign, vectors).astype(np.uint32)
+    if data == "large":
+        # Exponents 252 to 254 overflow to infinity in about a third of the sums.
+        exponent = rng.integers(252, 255, shape, dtype=np.uint64).astype(np.uint32)
+        return (sign | (exponent << 23) | mantissa).astype(np.uint32)
     exponent = rng.integers(1, 255, shape, dtype=np.uint64).astype(np.uint32)
     vectors = sign | (exponent << 23) | mantissa
     pick = rng.integers(0, len(SPECIAL_VALUES), shape)
