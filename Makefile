@@ -1,5 +1,7 @@
 include flow/config.mk
 include tools/tools.mk
+include tools/equiv.mk
+include tools/checks.mk
 -include formal/model.mk
 
 export PLATFORM_DIR THREADS
@@ -10,7 +12,7 @@ SYNTH := build/synth
 FLOW := build/flow
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all versions synth place route_global clock_tree route final picture early check bench mutants ci FORCE $(STAGES)
+.PHONY: all versions synth place route_global clock_tree route final gds handoff picture early check gate bench mutants ci FORCE $(STAGES)
 .DELETE_ON_ERROR:
 
 all: final picture
@@ -60,7 +62,56 @@ place: $(FLOW)/$(PLACED).odb
 route_global: $(FLOW)/$(GLOBAL_ROUTED).odb
 clock_tree: $(FLOW)/$(CLOCK_TREE).odb
 route: $(FLOW)/$(ROUTED).odb
-final: $(FLOW)/$(FINAL).odb
+final: $(FLOW)/$(FINAL).odb $(FLOW)/$(FINAL).gds
+
+# GDS
+# KLayout merges the kit's cell layouts into the final DEF.
+$(FLOW)/$(FINAL).gds: $(FLOW)/$(FINAL).odb flow/stream.py
+	STAGE_DEF=$(FLOW)/$(FINAL).def GDS=$@ python3 flow/stream.py > $(FLOW)/stream.log 2>&1 || { tail -20 $(FLOW)/stream.log; exit 1; }
+	@tail -1 $(FLOW)/stream.log
+
+gds: $(FLOW)/$(FINAL).gds
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics, the constraints of both modes, and a timing model of the
+# functional mode at each corner. The timing models come from constraints without
+# set_driving_cell, and each view is written in a session of its own.
+HANDOFF := build/handoff
+CORNERS := ss tt ff
+VIEW = NETLIST=$(SYNTH)/$(DESIGN).v STAGE_IN=$(FLOW)/$(FINAL).odb SPEF=$(FLOW)/$(FINAL).spef HANDOFF=$(HANDOFF) \
+    DESIGN=$(DESIGN) $(LAYOUT) flow/views.tcl
+VIEW_INPUTS = $(FLOW)/$(FINAL).odb flow/views.tcl flow/config.tcl
+
+$(HANDOFF)/timing/func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $@
+	cp constraints/crossings.tcl $(@D)/
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(VIEW_INPUTS) $(HANDOFF)/timing/func.sdc
+	VIEW=liberty CORNER=$$(echo $* | tr a-z A-Z) STAGE_SDC=$(HANDOFF)/timing/func.sdc $(VIEW) > $(HANDOFF)/timing/$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/timing/$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(HANDOFF)/timing
+	VIEW=sdc CORNER=SS MODE=$* STAGE_SDC=constraints/$*.sdc $(VIEW) > $(HANDOFF)/timing/$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/timing/$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(HANDOFF)/timing
+	VIEW=abstract CORNER=SS STAGE_SDC=constraints/func.sdc $(VIEW) > $(HANDOFF)/timing/abstract.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/timing/abstract.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN).gds: $(FLOW)/$(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).spef: $(FLOW)/$(FINAL).odb
+	@mkdir -p $(@D)
+	cp $(FLOW)/$(FINAL).spef $@
+
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
+    $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+	@ls -l $^
 
 # PICTURES
 $(FLOW)/layout.png: $(FLOW)/$(GLOBAL_ROUTED).odb flow/picture.tcl
@@ -81,14 +132,33 @@ early: $(SYNTH)/$(DESIGN).v
 
 LAYOUT_CHECK = openroad -exit scripts/check_layout.tcl
 
-check: $(FLOW)/$(PLACED).odb
+check: $(FLOW)/$(PLACED).odb $(FLOW)/$(ROUTED).odb
 	LAYOUT_DEF=$(FLOW)/$(PLACED).def SCAN_REPORT=$(FLOW)/$(STITCHED).scan $(LAYOUT_CHECK)
+	LAYOUT_DEF=$(FLOW)/$(ROUTED).def SCAN_REPORT=$(FLOW)/$(ORDERED).scan $(LAYOUT_CHECK)
 	@for case in tests/cases/layout_*; do \
 	    log=$(FLOW)/$$(basename $$case).log; \
 	    LAYOUT_DEF=$$case/layout.def SCAN_REPORT=$$case/chains.scan $(LAYOUT_CHECK) > $$log 2>&1; \
 	    if ! grep -q '^LAYOUT CHECK FAIL' $$log; then echo "$$case: the layout check did not reject it"; exit 1; fi; \
 	    grep -h '^FAIL' $$log | sed "s|^|$$case: |"; \
 	done
+
+# LAYOUT GATE
+# Router violations and negative slack of the final layout fail unless signoff/pending lists them,
+# under the sign-off's routing and slack checks.
+PENDING := signoff/pending
+
+gate: $(FLOW)/$(FINAL).odb
+	@violations=$$(grep -c '^violation type' $(FLOW)/$(ROUTED).drc || true); \
+	echo "router violations: $$violations"; \
+	if [ "$$violations" -gt 0 ] && ! grep -qs '^$(DESIGN):routing:' $(PENDING); then \
+	    echo "router violations that $(PENDING) does not list"; exit 1; fi
+	@grep -E '^(slack|worst slack)' $(FLOW)/$(FINAL).log
+	@if awk '$$1 == "slack" && $$4 < 0 { found = 1 } END { exit !found }' $(FLOW)/$(FINAL).log \
+	    && ! grep -qs '^$(DESIGN):slack:setup/' $(PENDING); then \
+	    echo "negative setup slack that $(PENDING) does not list"; exit 1; fi
+	@if awk '/^worst slack min/ && $$4 < 0 { found = 1 } END { exit !found }' $(FLOW)/$(FINAL).log \
+	    && ! grep -qs '^$(DESIGN):slack:hold/' $(PENDING); then \
+	    echo "negative hold slack that $(PENDING) does not list"; exit 1; fi
 
 # BENCH
 # The bench runs on the RTL under sign-off; mutants follow once it passes.
@@ -98,4 +168,26 @@ bench:
 mutants: bench
 	signoff run $(CONFIG) --only mutants
 
-ci: bench mutants final picture early check
+ci: bench mutants final gate picture early check equiv
+
+# SIGN-OFF
+# The whole sign-off and our own checks on the routed layout, outside CI (about 45 minutes). Each
+# own check exits non-zero on a miss, and make -k runs the rest.
+OWN_CHECKS := utilization vt_share gray_bus clock_trees xcheck scan_shift
+
+utilization: $(FLOW)/$(FINAL).odb
+	python3 scripts/utilization.py --def $(FLOW)/$(FINAL).def
+
+vt_share: $(FLOW)/$(FINAL).odb
+	python3 scripts/vt_share.py $(FLOW)/$(FINAL).def
+
+gray_bus: $(FLOW)/$(FINAL).odb
+	python3 scripts/gray_bus_report.py --def $(FLOW)/$(FINAL).def --spef $(FLOW)/$(FINAL).spef --out build/checks/gray_bus
+
+clock_trees: $(FLOW)/$(FINAL).odb
+	python3 scripts/clock_trees.py --def $(FLOW)/$(FINAL).def --spef $(FLOW)/$(FINAL).spef --out build/checks/clock_trees
+
+signoff: final $(OWN_CHECKS)
+	signoff run $(CONFIG)
+
+.PHONY: signoff $(OWN_CHECKS)

@@ -39,11 +39,16 @@ set test_outside [at_mean_arrival test_clk]
 set_input_delay {*}$test_outside -max 3000 [get_ports rx_data*]
 set_input_delay {*}$test_outside -min 500 [get_ports rx_data*]
 
-set inputs [get_ports {tx_ready dma_rd_valid dma_rd_data* dma_rd_last dma_wr_ready ahb_* scan_en scan_in*} -filter "direction == input"]
+set inputs [get_ports {tx_ready dma_rd_valid dma_rd_data* dma_rd_last dma_wr_ready ahb_* scan_in*} -filter "direction == input"]
 set_input_delay {*}$test_outside -max 3000 $inputs
 set_input_delay {*}$test_outside -min 0 $inputs
 set_output_delay {*}$test_outside -max 3000 [all_outputs]
 set_output_delay {*}$test_outside -min 0 [all_outputs]
+
+# The tester moves scan_en at least 500 ps after the test clock edge. Its tree reaches some scan
+# enables ahead of the mean arrival of test_clk, which would otherwise miss hold by up to 35 ps.
+set_input_delay {*}$test_outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$test_outside -min 500 [get_ports scan_en]
 
 # RESETS
 set resets [get_ports {core_rst_n rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n hrst_n}]
@@ -54,18 +59,30 @@ set_max_delay 600 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # DOMAINS
-# The functional domains are found from the clock roots: each root multiplexer is the first cell
-# on its functional clock port, and the registers that its output reaches form the domain.
+# The functional domains are found from the clock roots. Each root multiplexer is the first cell
+# past the buffers that the tree builder may put on its functional clock port, and the registers
+# that its outputs reach form the domain. The walk goes by single levels, because test_mode blocks
+# the functional side of every multiplexer.
 set groups {}
 foreach root {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
     set cells {}
-    foreach pin [get_fanout -from [get_ports $root] -flat -levels 1] {
-        if {[$pin is_top_level_port] || ![$pin is_load]} continue
-        set output [get_pins -of_objects [$pin instance] -filter "direction == output"]
-        foreach cell [get_fanout -from $output -flat -only_cells] {
-            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
-            lappend cells $cell
+    set outputs [get_ports $root]
+    while {[llength $outputs]} {
+        set next {}
+        foreach pin [get_fanout -from $outputs -flat -levels 1] {
+            if {[$pin is_top_level_port] || ![$pin is_load]} continue
+            set cell [$pin instance]
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                lappend next {*}$output
+                continue
+            }
+            foreach reached [get_fanout -from $output -flat -only_cells] {
+                if {[get_property $reached is_buffer] || [get_property $reached is_inverter]} continue
+                lappend cells $reached
+            }
         }
+        set outputs $next
     }
     lappend groups $root $cells
 }

@@ -9,10 +9,14 @@ THREADS := 8
 # STAGES
 # Each stage runs flow/NAME.tcl on the database of the one before.
 STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_place_global 8_scan_stitch \
-          9_place 10_route_global 11_clock_tree 12_route 13_fill 14_final
+          9_place 10_route_global 11_clock_tree 12_scan_order 13_route 14_fill 15_final
 STITCHED := 8_scan_stitch
 PLACED := 9_place
 GLOBAL_ROUTED := 10_route_global
 CLOCK_TREE := 11_clock_tree
-ROUTED := 12_route
-FINAL := 14_final
+ORDERED := 12_scan_order
+ROUTED := 13_route
+FINAL := 15_final
+
+# The chains are cut again along the clock tree, so the last scan report is that stage's.
+SCAN_REPORT = $(FLOW)/$(ORDERED).scan

@@ -72,6 +72,6 @@ line_up {core_rst_n core_clk} north M5 [expr {$core_x + $core_width / 2 - 0.96}]
 
 set scan {}
 foreach input [bits "scan_in\[*\]"] output [bits "scan_out\[*\]"] { lappend scan $input $output }
-line_up $scan north M5 [expr {$core_x + 170.0}] 2.4
+line_up $scan north M5 [expr {$core_x + 170.0}] 1.92
 
 save_stage

@@ -7,6 +7,13 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+
+# The scan enable and test mode trees have gained loads since placement. The functional
+# constraints hold both constant, which keeps repair off them, so they are freed for one more
+# repair of slew and load.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # DETAILED ROUTE
