@@ -1,0 +1,54 @@
+Runs
+====
+
+One row a run that decided something. Slack is the worst at SS unless marked; hold is the worst
+of any mode and corner. Area is the standard-cell area without fill and taps, as sign-off
+counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 1 trial synthesis (:doc:`01_trial_synthesis`)
+     - synthesis
+     - -218 ps (ideal clocks)
+     - 
+     - 
+     - 
+     - 
+     - 11,365 um2
+   * - 2 first layout (:doc:`02_first_layout`)
+     - detailed route
+     - -231 ps
+     - -82.7 ns
+     - -4 ps
+     - 0
+     - 2 router
+     - 16,141 um2 (movable)
+   * - 3 first sign-off (:doc:`03_first_signoff`)
+     - GDS, sign-off
+     - -128.8 ps
+     - -0.71 ns
+     - -531 ps (shift); +3.2 ps in func
+     - 0
+     - 0
+     - 15,769 um2
+   * - 4 second sign-off (:doc:`04_second_signoff`)
+     - GDS, sign-off
+     - -219.1 ps
+     - -3.10 ns
+     - -139 ps (shift); +6.8 ps in func
+     - 0
+     - 0
+     - 15,606 um2
+
+Synthesis at the timing fixes (commit 7870601) gave +77.7 ps worst core slack with ideal clocks
+and no wires, 80,947 cells and 25,125 registers; that run is described in commit 7870601's
+message and in run 3.
