@@ -49,6 +49,20 @@ counts it.
      - 0
      - 15,606 um2
 
+   * - 5 CI rehearsal from a clean clone (commit 2ee11ab)
+     - GDS, the flow's own timing
+     - -239.8 ps
+     - -8.42 ns
+     - -3.7 ps (func, flow estimate)
+     - 0
+     - 0 router
+     - 15,525 um2 (routed, 76.3% by the plan's definition)
+
+Run 5 is ``.ci/run`` in a fresh clone with an empty HOME: 15 minutes for the bench, mutants,
+the flow to GDS, the layout gate, the picture, the early sign-off, the layout check and
+equivalence (exit 0 in 21 s). Its slack comes from the flow's own extraction, not from
+sign-off, and no whole sign-off has run on it.
+
 Synthesis at the timing fixes (commit 7870601) gave +77.7 ps worst core slack with ideal clocks
 and no wires, 80,947 cells and 25,125 registers; that run is described in commit 7870601's
 message and in run 3.
