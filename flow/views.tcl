@@ -35,7 +35,7 @@ switch $view {
     }
     sdc {
         # The constraints as the timer holds them, with each port's reference pin resolved on this
-        # layout, so that they stand without the sign-off helper.
+        # layout, so that they stand without the sign-off SDC procedures.
         write_sdc -no_timestamp $out/$::env(DESIGN)_$::env(MODE).sdc
     }
 }
