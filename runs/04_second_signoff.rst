@@ -88,3 +88,46 @@ Diagnosis
 - The shift hold misses are inside the lane domains, which the flow repairs only in func.
 - The core tree meets neither limit by a small margin, because the SRAM clock pins hang on
   the register tree. Tapping them early, as the plan asks, is the next change to the tree.
+
+Hold padding and the SRAM clock taps
+------------------------------------
+
+Counted after routing on one netlist (RTL of commit 7870601):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - hold buffers
+     - on scan-in pins
+     - on SRAM pins
+     - core WNS at route
+   * - chains stitched before the tree
+     - 17,146
+     - 14,755
+     - 526
+     - -137.5 ps
+   * - chains recut in clock-tree order (kept)
+     - 4,271
+     - 40
+     - 615
+     - -143.3 ps
+   * - and SRAM leaf buffers moved up the tree
+     - 4,336
+     - 12
+     - 351
+     - -163.8 ps
+   * - and SRAM taps through extra buffers
+     - 5,585
+     - 31
+     - 338
+     - -186.2 ps
+
+The plan expected 7,000 to 12,000 hold cells at the SRAM inputs without early taps. We measured
+526 to 615. The tree's delay is mostly distance from the root, so a higher tap saves about as
+much as its new wire costs, and both tap variants made setup worse. The committed flow
+therefore has no early SRAM taps. The plan's tap rule stays open together with the core tree's
+insertion target, which it was meant to help.
+
+The shift budget of ``scan_en`` assumes that the tester holds it for 500 ps after the test clock
+edge. That figure is ours, not the specification's, and the tester's own figure must replace it.
