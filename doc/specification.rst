@@ -591,7 +591,7 @@ Port registers
 ~~~~~~~~~~~~~~
 
 Every port has a register next to its pins: the lane input registers in the islands, the
-transmit output registers on the west edge, the host DMA skid-buffer registers in the east
+transmit output registers on the west edge, the host DMA port registers in the east
 channel and the AHB-Lite registers in the north strip. The clock arrivals at a port's
 registers must lie within 30 ps of their mean, the bound that sign-off applies on ASAP7.
 

@@ -34,46 +34,62 @@ module cxe_host_read
   output logic                  framing_error
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
+
+  // PORT REGISTER
+  // The port's inputs are registered before any decision, because dma_rd_valid arrives late
+  // in the cycle and a clock gate's enable is due before the registers' clock edge.
+  logic                 port_accept;
+  logic                 accepted;
+  logic [BEAT_BITS-1:0] port_data;
+  logic                 port_last;
+
+  assign port_accept = dma_rd_valid & dma_rd_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      accepted <= 1'b0;
+    end else begin
+      accepted <= port_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= dma_rd_data;
+    port_last <= dma_rd_last;
+  end
 
   // SKID BUFFER
   // The ready register assumes that a beat is taken whenever it is high and that none
   // leaves, so it never depends on dma_rd_valid or on the bank arbitration in the same
-  // cycle. Three entries keep one beat a cycle flowing under that assumption.
-  // dma_rd_valid arrives late in the cycle, so an accepted beat reaches only the entry's
-  // clock gate and full flag, the one-hot write pointer and one register (accepted). The
-  // port counters follow from accepted a cycle later.
+  // cycle. With the beat in the port register also counted, four entries keep one beat a
+  // cycle flowing.
   logic [DEPTH-1:0]     write_select;
   logic [1:0]           read_pointer;
   logic [DEPTH-1:0]     entry_full;
-  logic [1:0]           count;
+  logic [2:0]           count;
   logic [DEPTH-1:0]     entry_last;
   logic [DEPTH-1:0][BEAT_BITS-1:0] entry_data;
-  logic                 accept;
-  logic                 accepted;
   logic                 pop;
 
-  assign accept = dma_rd_valid & dma_rd_ready;
-  assign count = 2'(entry_full[0]) + 2'(entry_full[1]) + 2'(entry_full[2]);
+  assign count = 3'(entry_full[0]) + 3'(entry_full[1]) + 3'(entry_full[2]) + 3'(entry_full[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      write_select <= 3'b001;
+      write_select <= 4'b0001;
       read_pointer <= '0;
       entry_full <= '0;
-      accepted <= 1'b0;
     end else begin
-      if (accept) begin
+      if (accepted) begin
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+        read_pointer <= read_pointer + 2'd1;
       end
       for (int e = 0; e < DEPTH; e++) begin
         entry_full[e] <= (entry_full[e] & !(pop && read_pointer == 2'(e)))
-                       | (accept & write_select[e]);
+                       | (accepted & write_select[e]);
       end
-      accepted <= accept;
     end
   end
 
@@ -82,7 +98,7 @@ module cxe_host_read
 
     cxe_clock_gate entry_gate (
       .clk         (clk),
-      .enable      (accept & write_select[e]),
+      .enable      (accepted & write_select[e]),
       .test_enable (test_enable),
       .gclk        (entry_clk)
     );
@@ -91,8 +107,8 @@ module cxe_host_read
     logic                 stored_last;
 
     always_ff @(posedge entry_clk) begin
-      stored_data <= dma_rd_data;
-      stored_last <= dma_rd_last;
+      stored_data <= port_data;
+      stored_last <= port_last;
     end
 
     assign entry_data[e] = stored_data;
@@ -122,7 +138,7 @@ module cxe_host_read
   assign next_is_first = !accepted & (port_beat == 6'd0);
   assign next_is_last = accepted ? (port_beat == 6'd62) : (port_beat == 6'd63);
   assign port_chunk_next = port_chunk + 16'd1;
-  assign room = (3'(count) + 3'(dma_rd_ready)) < 3'(DEPTH);
+  assign room = (count + 3'(accepted) + 3'(dma_rd_ready)) < 3'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -218,6 +234,6 @@ module cxe_host_read
 
   // CHECKS
   skid_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(accept && (&entry_full) && !pop));
+    !(accepted && (&entry_full) && !pop));
 
 endmodule

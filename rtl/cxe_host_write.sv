@@ -120,6 +120,9 @@ module cxe_host_write
   // PORT SKID BUFFER
   // The buffer only feeds the skid register while it is empty, so the buffer side never
   // sees dma_wr_ready. After an error only the beat already on the port is delivered.
+  // dma_wr_ready arrives late in the cycle, so it reaches only flop enables and never a
+  // clock gate: the skid register takes every popped beat, and the port register holds its
+  // beat through a plain enable.
   logic                  skid_valid;
   logic [BEAT_BITS-1:0]  skid_data;
   logic                  skid_last;
@@ -127,80 +130,77 @@ module cxe_host_write
   logic [3:0]            skid_record;
   logic [3:0]            port_record;
   logic                  port_free;
+  logic                  next_valid;
   logic                  port_load;
-  logic                  port_from_skid;
-  logic                  skid_load;
   logic                  head_last;
 
   assign head_last = entry_last[read_pointer];
   assign pop = (count != 5'd0) & running & !skid_valid;
   assign chunk_pop = pop & head_last;
   assign port_free = !dma_wr_valid | dma_wr_ready;
-  assign port_from_skid = skid_valid;
-  assign port_load = port_free & running & (skid_valid | pop);
-  assign skid_load = pop & !port_free;
+  assign next_valid = running & (skid_valid | pop);
+  assign port_load = port_free & next_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dma_wr_valid <= 1'b0;
     end else if (port_free) begin
-      dma_wr_valid <= port_load;
+      dma_wr_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       skid_valid <= 1'b0;
-    end else if (skid_load) begin
-      skid_valid <= 1'b1;
+    end else if (pop) begin
+      skid_valid <= !port_free;
     end else if (port_free) begin
       skid_valid <= 1'b0;
     end
   end
 
-  logic port_clk;
   logic skid_clk;
-
-  cxe_clock_gate port_gate (
-    .clk         (clk),
-    .enable      (port_load),
-    .test_enable (test_enable),
-    .gclk        (port_clk)
-  );
 
   cxe_clock_gate skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (pop),
     .test_enable (test_enable),
     .gclk        (skid_clk)
   );
-
-  always_ff @(posedge port_clk) begin
-    if (port_from_skid) begin
-      dma_wr_data <= skid_data;
-      dma_wr_chunk <= skid_chunk;
-      port_record <= skid_record;
-    end else begin
-      dma_wr_data <= entry_data[read_pointer];
-      dma_wr_chunk <= queued_chunk[0];
-      port_record <= queued_record[0];
-    end
-  end
-
-  // The last flag is a control output, so it resets and stays out of the gated register.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dma_wr_last <= 1'b0;
-    end else if (port_load) begin
-      dma_wr_last <= port_from_skid ? skid_last : head_last;
-    end
-  end
 
   always_ff @(posedge skid_clk) begin
     skid_data <= entry_data[read_pointer];
     skid_last <= head_last;
     skid_chunk <= queued_chunk[0];
     skid_record <= queued_record[0];
+  end
+
+  // The port register's input is chosen from registers alone, ahead of the enable.
+  logic [BEAT_BITS-1:0]  next_data;
+  logic [CHUNK_BITS-1:0] next_chunk;
+  logic [3:0]            next_record;
+  logic                  next_last;
+
+  assign next_data = skid_valid ? skid_data : entry_data[read_pointer];
+  assign next_chunk = skid_valid ? skid_chunk : queued_chunk[0];
+  assign next_record = skid_valid ? skid_record : queued_record[0];
+  assign next_last = skid_valid ? skid_last : head_last;
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      dma_wr_data <= next_data;
+      dma_wr_chunk <= next_chunk;
+      port_record <= next_record;
+    end
+  end
+
+  // The last flag is a control output, so it resets.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dma_wr_last <= 1'b0;
+    end else if (port_load) begin
+      dma_wr_last <= next_last;
+    end
   end
 
   // A beat left on the port by a stopped operation still leaves after the next start, but
