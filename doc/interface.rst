@@ -410,8 +410,13 @@ Each frame and grant carries the operation id of OP_CFG.
   unexpected frame.
 
 The grant table has one entry for each chunk index modulo 32 and round. An entry is freed
-when the data frame that it allows starts (its header is accepted at ``tx_data``). A grant
-arriving for an entry that already holds a grant of another id is a grant conflict.
+when the data frame that it allows is scheduled, which is at the latest when its header beat
+is first offered on ``tx_data``. A grant arriving for an entry that already holds a grant of
+another id is a grant conflict. A grant of a later id for the entry of a frame that is being
+scheduled is therefore a conflict before the frame is scheduled and held once the header is
+offered, and either of the two in between. A second current-id grant for (c, k) is
+unexpected in every case, as a duplicate before the frame is scheduled and as a late grant
+after.
 
 Errors
 ~~~~~~

@@ -213,6 +213,7 @@ module cxe_engine
   logic                  commit_current;
   logic                  grant_conflict;
   logic                  grant_duplicate;
+  logic                  late_grant;
 
   cxe_grant_table grant_table (
     .clk            (clk),
@@ -382,6 +383,7 @@ module cxe_engine
     .grant_chunk             (grant_chunk),
     .grant_round             (grant_round),
     .grant_current           (grant_op_id == op_id),
+    .late_grant              (late_grant),
     .table_lookup_valid      (table_lookup_valid),
     .table_lookup_row        (table_lookup_row),
     .table_lookup_round      (table_lookup_round),
@@ -747,7 +749,7 @@ module cxe_engine
   always_comb begin
     error_events = '0;
     error_events[ERR_CRC] = err_crc;
-    error_events[ERR_UNEXPECTED] = err_unexpected | grant_duplicate;
+    error_events[ERR_UNEXPECTED] = err_unexpected | grant_duplicate | late_grant;
     error_events[ERR_TRUNCATED] = err_truncated;
     error_events[ERR_LANE] = err_lane;
     error_events[ERR_TIMEOUT] = timeout_expired;
@@ -759,7 +761,7 @@ module cxe_engine
     .clk               (clk),
     .rst_n             (control_rst_n),
     .crc_event         (err_crc),
-    .unexpected_events ({grant_conflict | grant_duplicate, err_truncated, err_unexpected}),
+    .unexpected_events ({grant_conflict | grant_duplicate | late_grant, err_truncated, err_unexpected}),
     .stale_event       (stale_drop),
     .lane_event        (lane_event),
     .crc_count         (st_cnt_crc),

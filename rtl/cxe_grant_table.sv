@@ -165,14 +165,20 @@ module cxe_grant_table
     end
   end
 
+  // Rounds of 12 and above never reach this stage. The index is still held in range, so
+  // every read is defined.
+  logic [3:0] entry_round;
+
+  assign entry_round = (address_round < 4'(MAX_ROUNDS)) ? address_round : 4'd0;
+
   always_ff @(posedge clk) begin
     read_row <= address_row;
     read_round <= address_round;
     read_record <= address_record;
     read_chunk <= address_chunk;
     read_grant_id <= address_id;
-    read_valid <= entry_valid[address_row][address_round];
-    read_id <= entry_id[address_row][address_round];
+    read_valid <= entry_valid[address_row][entry_round];
+    read_id <= entry_id[address_row][entry_round];
   end
 
   // DECISION STAGE

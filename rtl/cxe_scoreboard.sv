@@ -42,6 +42,7 @@ module cxe_scoreboard
   input  logic [CHUNK_BITS-1:0] grant_chunk,
   input  logic [3:0]            grant_round,
   input  logic                  grant_current,
+  output logic                  late_grant,
   output logic                  table_lookup_valid,
   output logic [4:0]            table_lookup_row,
   output logic [3:0]            table_lookup_round,
@@ -373,6 +374,56 @@ module cxe_scoreboard
     end
   end
 
+  // LATE GRANTS
+  // A current grant for a (c, k) whose frame has opened, or for a chunk older than the
+  // window, is unexpected. A record has opened its frames up to its round once it has left
+  // PHASE_SEND. A second grant for a (c, k) whose first is held is a duplicate, which the
+  // table reports unless the frame opens within two cycles and cancels the grant there, so
+  // such a grant is checked again against the record two cycles later.
+  logic [RECORDS-1:0] late_match;
+  logic [RECORDS-1:0] repeat_match;
+  logic [RECORDS-1:0] repeat_held;
+  logic [RECORDS-1:0] repeat_checked;
+  logic [RECORDS-1:0] repeat_opened;
+  logic [3:0]         repeat_round;
+  logic [3:0]         repeat_checked_round;
+  logic               grant_checked;
+  logic               late_seen;
+
+  assign grant_checked = grant_valid & grant_current & running & (grant_round < rounds);
+
+  always_comb begin
+    for (int j = 0; j < RECORDS; j++) begin
+      late_match[j] = active[j] & (chunk[j] == grant_chunk)
+                    & ((phase[j] == PHASE_MERGE) | (phase[j] == PHASE_FINAL))
+                    & (grant_round <= round[j]);
+      repeat_match[j] = needs_grant[j] & grant_held[j] & (chunk[j] == grant_chunk)
+                      & (need_round[j] == grant_round);
+      repeat_opened[j] = repeat_checked[j]
+                       & ((phase[j] == PHASE_MERGE) | (phase[j] == PHASE_FINAL))
+                       & (repeat_checked_round <= round[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      late_seen <= 1'b0;
+      repeat_held <= '0;
+      repeat_checked <= '0;
+      late_grant <= 1'b0;
+    end else begin
+      late_seen <= grant_checked & ((|late_match) | (grant_chunk < oldest_chunk));
+      repeat_held <= grant_checked ? repeat_match : '0;
+      repeat_checked <= repeat_held;
+      late_grant <= running & (late_seen | (|repeat_opened));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    repeat_round <= grant_round;
+    repeat_checked_round <= repeat_round;
+  end
+
   // NEXT PARTNER SLOT AT A FRAME START
   logic [RECORDS-1:0] started_match;
 
@@ -399,10 +450,15 @@ module cxe_scoreboard
     end
   end
 
+  // Record numbers stop at RECORDS - 1, and the index is held there so that every read is
+  // defined.
+  logic [3:0] next_index;
+
+  assign next_index = (next_record < 4'(RECORDS)) ? next_record : 4'd0;
   assign alloc_next_request = next_pending;
   assign start_grant_push = alloc_next_grant;
-  assign start_grant_chunk = chunk[next_record];
-  assign start_grant_round = round[next_record] + 4'd1;
+  assign start_grant_chunk = chunk[next_index];
+  assign start_grant_round = round[next_index] + 4'd1;
 
   // RECORD UPDATE
   always_ff @(posedge clk) begin
@@ -519,7 +575,10 @@ module cxe_scoreboard
   // RING POINTERS
   logic ring_advance;
 
-  assign ring_advance = active[oldest_pointer] & retired[oldest_pointer];
+  logic [3:0] oldest_index;
+
+  assign oldest_index = (oldest_pointer < 4'(RECORDS)) ? oldest_pointer : 4'd0;
+  assign ring_advance = active[oldest_index] & retired[oldest_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
