@@ -2,8 +2,8 @@ Sucrose-CXE integration notes
 =============================
 
 ``sucrose_cxe`` is one flat hard block in ASAP7, one for each fabric port, with 36 SRAMs
-inside. Its outline is a 2:1 rectangle of about 304 x 152 um, an estimate until RTL freeze,
-when it is set from the measured area. It runs from six clocks that are asynchronous to each
+inside. Its outline, fixed at RTL freeze from the measured area, is a 2:1 die of 319.68 x
+162.00 um around a 315.36 x 157.68 um core. It runs from six clocks that are asynchronous to each
 other, and every port is timed against its own clock at the block's pin. These notes give
 what the chip needs. The port behaviour, registers and reset effects are specified in
 *Sucrose-CXE interface*.
@@ -211,7 +211,7 @@ README's table gives the measured values as they land.
      - not measured
    * - outline
      - 2:1, 66% utilization
-     - estimated 304 x 152 um
+     - die 319.68 x 162.00 um, core 315.36 x 157.68 um, fixed at RTL freeze
    * - macro timing and power
      - kit models
      - estimates, because the kit's memory models are typical only

@@ -489,8 +489,15 @@ abut or on edges flush with the core boundary. The 53 short edges are the top ed
 south row and both edges of the other two rows, with the empty site outside the south row.
 The 13,500 um2 is for 82,000 cells after routing, of which about a fifth are scan flops of
 0.36 um2, plus a few thousand hold cells. Sign-off reports a utilization that includes the
-macros, about 84% for this layout, and the README says which of the two it quotes. The
-outline is set from the measured area at RTL freeze.
+macros, about 84% for this layout, and the README says which of the two it quotes.
+
+The outline was set again from the measured area at RTL freeze (RTL of commit f6d9900). On the
+first outline of 302.4 x 151.2 um the routed layout held 16,160 um2 of standard cells
+(106,897 cells), and the macros with their halos took 25,865 um2 of the core. 66% then needs
+24,485 um2 of free core and a core of 50,350 um2, or 317.3 x 158.7 um at 2:1. On the 2.16 um
+grid the largest 2:1 outline that keeps at least 66% at that area is 315.36 x 157.68 um
+(49,727 um2, 67.7%), and the die is 319.68 x 162.00 um. The 1.7 points above the target
+allow for a smaller repair on the wider core.
 
 Regions
 ~~~~~~~
@@ -531,7 +538,9 @@ Regions
 
 The heights fit in 152 um. The bank array takes 3 x 42 + 2 x 11 = 148 um, and the west column
 20 + 4 x 32 = 148 um. Across, 60 um of west column, 11 x 16.72 = 184 um of macros and 5 x 8 =
-40 um of channels leave 20 um for the east channel.
+40 um of channels leave 20 um for the east channel. The layout keeps the east channel at 14 um,
+so on the frozen outline of 315.36 x 157.68 um the west column is 77 um wide and the horizontal
+channels are 15.8 um high.
 
 Rules
 ~~~~~
