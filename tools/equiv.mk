@@ -33,9 +33,9 @@ EQUIV_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22
 .PHONY: equiv equiv_bad_input equiv_force
 
 # JOB
-# golden_x is dont_care because the RTL reads a few arrays past their end (SV-276), which gives x
-# in simulation and any value in the netlist. control_rule is off because the design has several
-# clocks, so glitches and crossings are left to the crossing checks.
+# golden_x is free, so an x of the RTL is never taken as a value that suits the netlist; the RTL
+# reads no array past its end (no SV-276 at synthesis). control_rule is off because the design
+# has several clocks, so glitches and crossings are left to the crossing checks.
 equiv_comma := ,
 equiv_quoted = $(subst ' ','$(equiv_comma) ',$(patsubst %,'%',$(1)))
 define equiv_job
@@ -46,7 +46,7 @@ verilog_design1_top: '$(DESIGN)'
 verilog_design2_top: '$(DESIGN)'
 liberty_files: [$(call equiv_quoted,$(EQUIV_LIBS))]
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 no_guess: true
 clock: [$(call equiv_quoted,$(EQUIV_CLOCKS))]
