@@ -15,21 +15,27 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Slow corner for setup, fast corner for hold; both carry every Vt that synthesis may pick.
+proc liberty_files {suffix} {
+    global lib_dir macro_masters
+    set files {}
+    foreach vt {LVT SLVT RVT} {
+        foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz} {
+            lappend files $lib_dir/[string map [list % ${vt}_${suffix}_nldm] asap7sc7p5t_$group]
+        }
+    }
+    foreach macro $macro_masters { lappend files $lib_dir/$macro.lib }
+    return $files
+}
+
 proc read_libraries {} {
-    global platform lib_dir macro_masters
+    global platform macro_masters
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
     foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
 
     define_corners slow fast
     foreach {corner suffix} {slow SS fast FF} {
-        foreach vt {LVT SLVT RVT} {
-            foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz} {
-                set file [string map [list % ${vt}_${suffix}_nldm] asap7sc7p5t_$group]
-                read_liberty -corner $corner $lib_dir/$file
-            }
-        }
-        foreach macro $macro_masters { read_liberty -corner $corner $lib_dir/$macro.lib }
+        foreach file [liberty_files $suffix] { read_liberty -corner $corner $file }
     }
 }
 
