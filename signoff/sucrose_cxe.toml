@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/sucrose_cxe.v"
-def = "build/flow/15_final.def"
-gds = "build/flow/15_final.gds"
+def = "build/flow/16_final.def"
+gds = "build/flow/16_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] config.tcl]
+load_stage 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# TIMING ECO ON THE ROUTED LAYOUT
+# Repair at global route prices wires by estimate, and the last few setup misses show only once
+# the routed wires are extracted. The routed layout is extracted here, setup is repaired against
+# those parasitics with a small margin, the changed cells are legalized, and only the nets whose
+# pins changed or moved are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(STAGE_OUT).spef
+read_spef $::env(STAGE_OUT).spef
+report_clock_slack
+
+# Each net's pins and their cells' places and masters, to find what the repair touched.
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set before [net_signatures]
+global_route -start_incremental
+# Only the cells of failing paths change (few cells), and no logic is rebuilt, so that the rest
+# of the routing stands.
+repair_timing -setup -setup_margin 5 -few_cells -skip_pin_swap
+detailed_placement
+set after [net_signatures]
+
+set touched 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+puts "eco: $touched nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(STAGE_OUT).drc -droute_end_iter 30 -verbose 1
+
+report_clock_slack
+report_worst_slack -min
+
+save_stage
