@@ -27,12 +27,10 @@ def parse(log_path):
             fail("layout: " + line[len("UTIL error "):])
         elif words[1] == "core" and len(words) == 6:
             core = tuple(float(word) for word in words[2:6])
-        elif words[1] == "macro" and len(words) in (7, 11):
+        elif words[1] == "macro" and len(words) == 11:
             box = tuple(float(word) for word in words[3:7])
-            halo = tuple(float(word) for word in words[7:11]) if len(words) == 11 else None
+            halo = tuple(float(word) for word in words[7:11])
             macros.append((words[2], box, halo))
-        elif words[1] == "macro" and len(words) == 8 and words[7] == "none":
-            macros.append((words[2], tuple(float(word) for word in words[3:7]), None))
         elif words[1] == "area" and len(words) == 5:
             areas[words[2]] = (int(words[3]), float(words[4]))
         elif words[1] == "done" and len(words) == 3:
@@ -64,10 +62,6 @@ def union_area(boxes):
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell utilization outside the macros and halos")
     parser.add_argument("--def", dest="def_file", type=pathlib.Path, required=True)
-    parser.add_argument("--halo-x", type=float, default=1.0,
-                        help="halo in um on the west and east edges of a macro that the DEF gives none")
-    parser.add_argument("--halo-y", type=float, default=1.0,
-                        help="halo in um on the south and north edges of a macro that the DEF gives none")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/checks/utilization"))
     parser.add_argument("--openroad", default="openroad")
     args = parser.parse_args()
@@ -90,13 +84,10 @@ def main():
     # back or beyond the core edge takes nothing.
     blocked = []
     macro_area = 0.0
-    halos_from_def = 0
+    halo_sides = []
     for name, box, halo in macros:
         macro_area += (box[2] - box[0]) * (box[3] - box[1])
-        if halo is None:
-            halo = (args.halo_x, args.halo_y, args.halo_x, args.halo_y)
-        else:
-            halos_from_def += 1
+        halo_sides.extend(halo)
         wide = (max(core[0], box[0] - halo[0]), max(core[1], box[1] - halo[1]),
                 min(core[2], box[2] + halo[2]), min(core[3], box[3] + halo[3]))
         if wide[0] < wide[2] and wide[1] < wide[3]:
@@ -121,9 +112,8 @@ def main():
     for name in ("tap", "fill", "decap"):
         count, area = areas[name]
         print(f"{name + ' cells (' + str(count) + ')':<40}{area:>12.1f}")
-    if halos_from_def < len(macros):
-        print(f"note: {len(macros) - halos_from_def} macros have no halo in the DEF and take "
-              f"{args.halo_x} um west and east, {args.halo_y} um south and north")
+    print(f"note: halos are the DEF's, or else the strips that the rows leave free beside each macro "
+          f"(here {min(halo_sides):.2f} to {max(halo_sides):.2f} um a side)")
 
     print(f"FIGURE utilization_pct {plan_pct:.2f}")
     print(f"FIGURE signoff_utilisation_pct {signoff_pct:.2f}")

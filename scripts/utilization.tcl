@@ -22,6 +22,35 @@ set core [$block getCoreArea]
 puts [format "UTIL core %.4f %.4f %.4f %.4f" [expr {[$core xMin] / $micron}] [expr {[$core yMin] / $micron}] \
     [expr {[$core xMax] / $micron}] [expr {[$core yMax] / $micron}]]
 
+# KEEP-OUTS
+# A macro without a halo in the DEF keeps out what its rows leave free: on each side, the strip
+# up to the nearest row that runs along that side, if one lies within 3 um. A side that meets
+# another macro or the core edge, or whose rows lie farther off, keeps out nothing.
+set rows [lmap row [$block getRows] { $row getBBox }]
+proc keep_outs {box} {
+    global rows micron
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    set limit [expr {3.0 * $micron}]
+    set gaps [dict create west $limit south $limit east $limit north $limit]
+    foreach row $rows {
+        set rx0 [$row xMin]; set ry0 [$row yMin]; set rx1 [$row xMax]; set ry1 [$row yMax]
+        if {$ry0 < $y1 && $ry1 > $y0} {
+            if {$rx1 <= $x0} { dict set gaps west [expr {min([dict get $gaps west], $x0 - $rx1)}] }
+            if {$rx0 >= $x1} { dict set gaps east [expr {min([dict get $gaps east], $rx0 - $x1)}] }
+        }
+        if {$rx0 < $x1 && $rx1 > $x0} {
+            if {$ry1 <= $y0} { dict set gaps south [expr {min([dict get $gaps south], $y0 - $ry1)}] }
+            if {$ry0 >= $y1} { dict set gaps north [expr {min([dict get $gaps north], $ry0 - $y1)}] }
+        }
+    }
+    set margins {}
+    foreach side {west south east north} {
+        set gap [dict get $gaps $side]
+        lappend margins [format %.4f [expr {$gap >= $limit ? 0.0 : $gap / $micron}]]
+    }
+    return [join $margins]
+}
+
 # INSTANCES BY CLASS
 set area [dict create logic 0.0 fill 0.0 decap 0.0 tap 0.0]
 set count [dict create logic 0 fill 0 decap 0 tap 0 macro 0]
@@ -35,7 +64,7 @@ foreach inst [$block getInsts] {
         set box [$inst getBBox]
         set halo [$inst getHalo]
         if {$halo eq "NULL"} {
-            set margins none
+            set margins [keep_outs $box]
         } else {
             set margins [format "%.4f %.4f %.4f %.4f" [expr {[$halo xMin] / $micron}] \
                 [expr {[$halo yMin] / $micron}] [expr {[$halo xMax] / $micron}] [expr {[$halo yMax] / $micron}]]
