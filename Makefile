@@ -12,7 +12,7 @@ SYNTH := build/synth
 FLOW := build/flow
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all versions synth place route_global clock_tree route final gds handoff picture early check gate bench mutants ci FORCE $(STAGES)
+.PHONY: all versions synth place route_global clock_tree route final gds handoff picture small_pictures early check gate bench mutants ci FORCE $(STAGES)
 .DELETE_ON_ERROR:
 
 all: final picture
@@ -118,7 +118,17 @@ $(FLOW)/layout.png: $(FLOW)/$(GLOBAL_ROUTED).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(FLOW)/$(GLOBAL_ROUTED).def PICTURE=$@ CONGESTION=$(FLOW)/congestion.png \
 	    openroad -gui -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
 
-picture: $(FLOW)/layout.png
+$(FLOW)/routed.png: $(FLOW)/$(FINAL).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(FLOW)/$(FINAL).def PICTURE=$@ \
+	    openroad -gui -exit flow/picture.tcl > $(FLOW)/routed_picture.log 2>&1 || { tail -20 $(FLOW)/routed_picture.log; exit 1; }
+
+picture: $(FLOW)/layout.png $(FLOW)/routed.png
+
+# The README's picture (doc/layout.png) and a run record's are reduced copies of routed.png,
+# made with ImageMagick outside CI.
+small_pictures: $(FLOW)/routed.png
+	convert $< -resize 480x -colors 64 $(FLOW)/routed_480.png
+	convert $< -resize 960x -colors 64 $(FLOW)/routed_960.png
 
 # CHECKS
 # The early sign-off holds the constraints and taps to the locked limits, on the placed layout
@@ -161,9 +171,10 @@ gate: $(FLOW)/$(FINAL).odb
 	    echo "negative hold slack that $(PENDING) does not list"; exit 1; fi
 
 # BENCH
-# The bench runs on the RTL under sign-off; mutants follow once it passes.
+# The bench runs on the RTL under sign-off, with its coverage since RTL freeze; mutants follow
+# once it passes.
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage
 
 mutants: bench
 	signoff run $(CONFIG) --only mutants

@@ -16,8 +16,11 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 save_image -area $area -resolution 0.1 $::env(PICTURE)
 
 # CONGESTION MAP
-# The router that placed the design writes no picture, so the open global router routes the same
+# Drawn for a placed layout alone. The router that placed the design writes no picture, so the open global router routes the same
 # placement on the same layers for the map. Macros show as full, since they block M1 to M4.
+if {![info exists ::env(CONGESTION)]} {
+    return
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -allow_congestion
 gui::set_display_controls "Nets/*" visible false
