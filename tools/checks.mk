@@ -5,7 +5,7 @@ KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
 CHECKS = build/checks
 
-.PHONY: xcheck scan_shift checks_bad_inputs
+.PHONY: xcheck scan_shift round_latency checks_bad_inputs
 
 # FOUR-STATE CHECK
 # The RTL instantiates a few kit cells, which take the kit's own models.
@@ -19,6 +19,16 @@ xcheck:
 	$(call xcheck_run,$(RTL) $(MACRO_MODELS),$(CHECKS)/xcheck/sim.log) \
 	    || { grep -E '^(ERROR|FATAL|FIGURE)' $(CHECKS)/xcheck/sim.log; exit 1; }
 	@grep -E '^(FIGURE|xcheck)' $(CHECKS)/xcheck/sim.log
+
+# ROUND LATENCY
+# The bench's uncontended run on the RTL, whose figure is handed over with the views.
+BENCH_FILES = $(MACRO_MODELS) tb/cxe_tb_pkg.sv tb/sucrose_cxe_tb.sv
+
+round_latency:
+	mkdir -p $(CHECKS)/latency && $(SIMULATOR) --timescale 1ns/1ps $(RTL) $(BENCH_FILES) $(XCHECK_CELLS) \
+	    --top sucrose_cxe_tb +test=latency > $(CHECKS)/latency/sim.log 2>&1 \
+	    || { grep -E '^(BENCH|ERROR|FATAL)' $(CHECKS)/latency/sim.log; exit 1; }
+	@grep -E '^(FIGURE round_latency_cycles|BENCH PASS)' $(CHECKS)/latency/sim.log
 
 # SCAN SHIFT
 # The chains are read from the last layout, whose netlist is written out for the simulator.
