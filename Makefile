@@ -12,7 +12,7 @@ SYNTH := build/synth
 FLOW := build/flow
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all versions synth place route_global clock_tree route final gds handoff picture small_pictures early check gate bench mutants ci FORCE $(STAGES)
+.PHONY: all versions synth place route_global clock_tree route final gds handoff handoff_reports picture small_pictures early check gate bench mutants ci FORCE $(STAGES)
 .DELETE_ON_ERROR:
 
 all: final picture
@@ -109,9 +109,21 @@ $(HANDOFF)/$(DESIGN).spef: $(FLOW)/$(FINAL).odb
 	@mkdir -p $(@D)
 	cp $(FLOW)/$(FINAL).spef $@
 
+# The Gray-bus report of the routed layout, its scan chains (each chain's clock, length and
+# inversion, then its flops from scan_in) and the simulated round latency go with the views, and
+# so do the source constraints, which give the reason for every exception that the written SDC
+# files hold without comments.
+handoff_reports: gray_bus round_latency
+	@mkdir -p $(HANDOFF)/constraints
+	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
+	cp build/checks/gray_bus/gray_bus_report.txt $(HANDOFF)/gray_bus_report.txt
+	cp $(FLOW)/$(ORDERED).scan $(HANDOFF)/$(DESIGN).scan
+	grep '^FIGURE round_latency_cycles' build/checks/latency/sim.log > $(HANDOFF)/round_latency.txt
+
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
-    $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-	@ls -l $^
+    $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
+    handoff_reports
+	@ls -l $(filter-out handoff_reports,$^) $(HANDOFF)/gray_bus_report.txt $(HANDOFF)/round_latency.txt $(HANDOFF)/$(DESIGN).scan
 
 # PICTURES
 $(FLOW)/layout.png: $(FLOW)/$(GLOBAL_ROUTED).odb flow/picture.tcl
