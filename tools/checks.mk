@@ -5,7 +5,7 @@ KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
 CHECKS = build/checks
 
-.PHONY: xcheck scan_shift round_latency checks_bad_inputs
+.PHONY: xcheck scan_shift round_latency unit_control checks_bad_inputs
 
 # FOUR-STATE CHECK
 # The RTL instantiates a few kit cells, which take the kit's own models.
@@ -29,6 +29,11 @@ round_latency:
 	    --top sucrose_cxe_tb +test=latency > $(CHECKS)/latency/sim.log 2>&1 \
 	    || { grep -E '^(BENCH|ERROR|FATAL)' $(CHECKS)/latency/sim.log; exit 1; }
 	@grep -E '^(FIGURE round_latency_cycles|BENCH PASS)' $(CHECKS)/latency/sim.log
+
+# UNIT BENCH OF THE READY-SELECT
+# The script runs the RTL and the cases that must fail under the simulator given here.
+unit_control:
+	SIMULATOR="$(SIMULATOR)" WORK=$(CHECKS)/unit/control bash tests/unit/control/run.sh
 
 # SCAN SHIFT
 # The chains are read from the last layout, whose netlist is written out for the simulator.
