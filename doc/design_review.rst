@@ -7,9 +7,10 @@ recomputed its budgets, and each finding below has the case that fails. R1 to R2
 the first review and S1 to S6 from a second review of the fixed architecture. The
 specification already carries every fix.
 
-A cover marked planned has not run yet. The figures come from commit 6f16669. Bench runs are named as in the specification, the
-two protocol models run by ``make model``, and floorplan and layout runs are recorded in
-runs/.
+Bench figures come from commit 6f16669 and were measured again in run 7 (commit 6103d17),
+unchanged. Bench runs are named as in the specification, the two protocol models run by
+``make model``, and floorplan and layout runs are recorded in runs/. Runs 7 and 8 are the whole
+sign-off and our own checks on the frozen RTL and outline.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +85,8 @@ runs/.
      - Islands of 32 um free a 20 um north strip. The core clock root sits in the upper
        channel. No soft blockage where logic sits, halos of at most 1 um, and utilization
        without macros and halos (core about 304 x 152 um).
-     - first placement and global route, congestion map and overflow in runs/ (planned)
+     - global route without overflow in every run from run 2, with the congestion maps of
+       runs 2 and 7 in runs/; routed utilization 69.25% on the frozen outline (run 7).
    * - R8
      - The latency table left out the Gray-bus flight time.
      - minor
@@ -120,13 +122,15 @@ runs/.
        switched under running clocks can clock logic out of reset.
      - minor
      - AND-OR cells, with every reset held across a change of ``test_mode``.
-     - scan shift simulation through every chain (planned)
+     - scan shift simulation through all 32 chains of the routed layout, 25,439 flops and
+       0 bad bits (run 8); sign-off's clocks check in both modes passes (run 7).
    * - R15
      - Synchronizer flops in scan chains, and shift-mode exceptions on whole clocks, which
        hide the hold check that ``SDFHx1`` keeps in shift.
      - minor
      - Synchronizer flops stay out of the chains, and shift-mode exceptions name registers.
-     - scan rules in CI, sign-off timing in ``shift`` (planned)
+     - layout check in CI (210 synchronizer flops, none in a chain); sign-off slack and
+       crossings in ``shift`` pass (run 7).
    * - R16
      - Port handshakes could accept a transfer while the logic behind them was in reset.
      - minor
@@ -139,23 +143,27 @@ runs/.
      - minor
      - The grid lands M5 on the macros, and the pin placement keeps M6 in front of the lane
        SRAMs.
-     - sign-off power-grid check and router DRC on the first routed run in runs/ (planned)
+     - sign-off grid, routing and drc checks pass, with 0 router violations (runs 4 and 7).
    * - R18
      - The kit Liberty adds about 3.6 mW per ``fakeram_256x64`` to the 2.5 mW estimate in
        sign-off's power.
      - minor
      - The grid is sized for the larger analysed figure, 224 mW in the macros.
-     - sign-off static IR drop on the routed database (planned)
+     - sign-off ir passes on the routed database: 1.28% on VDD and 1.23% on VSS at 284.3 mW
+       (run 8).
    * - R19
      - Hold of 55 ps at 2,368 SRAM inputs would cost 7,000 to 12,000 delay cells.
      - minor
-     - The SRAM clock pins are tapped early.
-     - hold at FF and the count of hold cells after the first clock tree, in runs/ (planned)
+     - Early SRAM clock taps were built in two forms and dropped, because each made setup
+       worse and saved few hold cells (run 4 record). Hold cells repair the SRAM inputs.
+     - sign-off hold at FF passes, +11.0 ps (run 7); 3,925 hold cells in all, of which 619
+       drive SRAM pins (run 8 layout).
    * - R20
      - Port registers placed freely miss sign-off's port-skew bound of 30 ps of their mean.
      - minor
-     - Port registers sit beside their pins on a balanced branch.
-     - sign-off port-skew check after the first clock tree (planned)
+     - The tree builder balances port registers with the rest, within its 30 ps skew bound,
+       and the host port registers are held beside their east pins during global placement.
+     - sign-off clocks check, port skew in both modes, passes (runs 4 and 7).
    * - R21
      - The kit's simulation models of both memories are wrong: writes OR into the old word,
        and the register file model has one clock.
@@ -188,8 +196,8 @@ runs/.
      - Synchronizer outputs asserted asynchronously fed synchronous logic.
      - serious
      - Two plain flops follow every reset synchronizer, so both edges are synchronous.
-     - sign-off clock-domain-crossing check, four-state simulation after reset, reset runs
-       (planned)
+     - sign-off crossings check passes (run 7); four-state simulation after reset, no control
+       output unknown (run 8); the six reset runs pass (run 7).
    * - S5
      - A grant from two operations ahead had no rule.
      - minor

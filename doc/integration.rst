@@ -2,8 +2,8 @@ Sucrose-CXE integration notes
 =============================
 
 ``sucrose_cxe`` is one flat hard block in ASAP7, one for each fabric port, with 36 SRAMs
-inside. Its outline, fixed at RTL freeze from the measured area, is a 2:1 die of 319.68 x
-162.00 um around a 315.36 x 157.68 um core. It runs from six clocks that are asynchronous to each
+inside. Its outline, fixed at RTL freeze from the measured area, is a 2:1 die of 315.36 x
+159.84 um around a 311.04 x 155.52 um core. It runs from six clocks that are asynchronous to each
 other, and every port is timed against its own clock at the block's pin. These notes give
 what the chip needs. The port behaviour, registers and reset effects are specified in
 *Sucrose-CXE interface*.
@@ -138,13 +138,16 @@ chip grid connects to them from above.
 The static IR limit is 3% per rail, measured from the M9 pins. The chip's own drop down to
 those pins adds to the block's, so the chip's budget for this supply must leave the block
 its full 3%. The grid is sized for 18.9 mV (3% of the SS corner's 0.63 V) and about 224 mW
-in the macros. The standard-cell power, and so the block's total current, has not been
-measured.
+in the macros. Sign-off measured 284.3 mW for the whole block at TT on the sustained workload,
+and a static drop of 8.94 mV (1.28%) on VDD and 1.23% on VSS, fed at the M9 pins (run 8). The
+macros' share rests on their typical-only views, so both figures are estimates.
 
 Hand-off
 --------
 
-The Makefile builds every view from the routed database.
+``make handoff`` builds every view from the routed database into ``build/handoff/``. Each
+timing model is written in a session of its own, from constraints without
+``set_driving_cell``, so that the clock port's driver is not counted into every arc.
 
 .. list-table::
    :header-rows: 1
@@ -152,66 +155,69 @@ The Makefile builds every view from the routed database.
 
    * - view
      - contents
-     - state
+     - file
    * - GDS
      - layout with the kit's cells and macros merged
-     - not built yet
+     - ``sucrose_cxe.gds``
    * - LEF
      - abstract: outline, pins, M9 supply pins, obstructions
-     - not built yet
+     - ``sucrose_cxe.lef``
    * - Liberty
-     - timing model of the ``func`` mode, slow and fast corners
-     - not built yet
+     - timing model of the ``func`` mode at SS, TT and FF
+     - ``sucrose_cxe_ss.lib`` and so on
    * - netlist
-     - routed Verilog netlist with the SRAMs as cells
-     - not built yet
+     - routed Verilog netlist with the SRAMs as cells, without fill, decap and tap cells
+     - ``sucrose_cxe.v``
    * - SPEF
-     - parasitics of the routed block
-     - not built yet
+     - parasitics of the routed block, extracted with the kit's rules
+     - ``sucrose_cxe.spef``
    * - SDC
-     - ``func`` and ``shift`` modes, with the reason for every exception written beside it
-     - not written yet
+     - ``func`` and ``shift`` modes as the timer holds them on this layout, and the source
+       constraints, whose comments give the reason for every exception
+     - ``sucrose_cxe_func.sdc``, ``sucrose_cxe_shift.sdc``, ``constraints/``
    * - Gray-bus report
      - for each of the eight buses, the bit-to-bit spread and the delay from launch flop to
-       first synchronizer
-     - not measured yet
+       first synchronizer, at SS
+     - ``gray_bus_report.txt``
    * - round latency
      - ``round_latency_cycles`` from the simulated uncontended run
-     - not measured yet
+     - ``round_latency.txt``
    * - scan report
-     - flops of each chain and the inversion of each chain
-     - not built yet
+     - the 32 chains, each with its clock, length and inversion, then its flops from
+       ``scan_in``
+     - ``sucrose_cxe.scan``
 
 Figures
 -------
 
-Every figure below is a target or an estimate until the run that measures it has passed. The
-README's table gives the measured values as they land.
+Measured on the routed layout of runs 7 and 8 (the frozen RTL of commit f6d9900). The README
+keeps the full table of targets and results.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - state
+     - measured
    * - transmit throughput at K = 4
      - at least 200 Gb/s
-     - not measured (206 Gb/s estimated)
+     - 206.1 Gb/s (bench)
    * - round latency
      - at most 32 core cycles
-     - not measured (28.2 estimated)
+     - 22.7 cycles (bench)
    * - Gray bus, bit-to-bit spread
      - under 120 ps
-     - not measured
+     - 57.6 ps at SS
    * - Gray bus, launch flop to first synchronizer
      - under 600 ps
-     - not measured
+     - 180.7 ps at SS
    * - static IR drop
      - 3% per rail
-     - not measured
+     - 1.28% (VDD), 1.23% (VSS)
    * - outline
      - 2:1, 66% utilization
-     - die 319.68 x 162.00 um, core 315.36 x 157.68 um, fixed at RTL freeze
+     - die 315.36 x 159.84 um, core 311.04 x 155.52 um, fixed at RTL freeze; 69.25%
+       utilization by the plan's definition (run 7)
    * - macro timing and power
      - kit models
      - estimates, because the kit's memory models are typical only

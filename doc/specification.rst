@@ -492,12 +492,15 @@ The 13,500 um2 is for 82,000 cells after routing, of which about a fifth are sca
 macros, about 84% for this layout, and the README says which of the two it quotes.
 
 The outline was set again from the measured area at RTL freeze (RTL of commit f6d9900). On the
-first outline of 302.4 x 151.2 um the routed layout held 16,160 um2 of standard cells
-(106,897 cells), and the macros with their halos took 25,865 um2 of the core. 66% then needs
-24,485 um2 of free core and a core of 50,350 um2, or 317.3 x 158.7 um at 2:1. On the 2.16 um
-grid the largest 2:1 outline that keeps at least 66% at that area is 315.36 x 157.68 um
-(49,727 um2, 67.7%), and the die is 319.68 x 162.00 um. The 1.7 points above the target
-allow for a smaller repair on the wider core.
+first outline of 302.4 x 151.2 um the routed layout held 16,160 um2 of standard cells, and a
+2:1 core of 315.36 x 157.68 um was sized from it with the keep-outs taken as 1 um all round.
+Measured with the keep-outs that the rows actually leave (up to 1 um beside a pin edge and
+about 0.5 um above and below a macro), that core reached only 64.8%. The frozen outline is one
+2.16 um step smaller, a 311.04 x 155.52 um core (48,373 um2) in a 315.36 x 159.84 um die
+(50,407 um2). Its routed layout holds 15,920 um2 of standard cells over 22,989 um2 of core
+outside the macros and their keep-outs, or 69.25%. 66% falls between the two grid steps, and
+the frozen outline is the larger one that reaches it. Sign-off's own figure for the same layout
+is 81.8%.
 
 Regions
 ~~~~~~~
@@ -539,8 +542,8 @@ Regions
 The heights fit in 152 um. The bank array takes 3 x 42 + 2 x 11 = 148 um, and the west column
 20 + 4 x 32 = 148 um. Across, 60 um of west column, 11 x 16.72 = 184 um of macros and 5 x 8 =
 40 um of channels leave 20 um for the east channel. The layout keeps the east channel at 14 um,
-so on the frozen outline of 315.36 x 157.68 um the west column is 77 um wide and the horizontal
-channels are 15.8 um high.
+so on the frozen outline of 311.04 x 155.52 um the west column is 73.1 um wide and the
+horizontal channels are 14.8 um high.
 
 Rules
 ~~~~~
@@ -728,25 +731,25 @@ Scripts of our own check what the bench and sign-off do not:
      - measured
    * - ``tx_gbps`` at K = 4
      - at least 200 Gb/s
-     - not yet (206 by the table above)
+     - 206.1 Gb/s (run 8; 206 by the table above)
    * - ``round_latency_cycles``
      - at most 32
-     - not yet (28.2 by the budget)
+     - 22.7 (run 8; 28.2 by the budget)
    * - Gray-bus bit-to-bit spread
      - under 120 ps
-     - not yet
+     - 57.6 ps (run 8)
    * - Gray bus, launch flop to first synchronizer
      - under 600 ps
-     - not yet
+     - 180.7 ps (run 8)
    * - utilization
      - 66%
-     - not yet
+     - 69.25% (run 8)
    * - SLVT share
      - at most 32% of cells
-     - not yet
+     - 16.68% (run 8)
    * - static IR drop
      - 3% per rail
-     - not yet
+     - 1.28% (run 8)
    * - tree skew and insertion
      - 60 ps and 380 ps for each tree
-     - not yet
+     - core 52.1 ps and 360.0 ps, lanes at most 5.8 ps and 152.7 ps (run 8)

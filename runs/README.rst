@@ -57,6 +57,35 @@ counts it.
      - 0
      - 0 router
      - 15,525 um2 (routed, 76.3% by the plan's definition)
+   * - 6 host ports, RTL freeze, outline (:doc:`06_rtl_freeze`)
+     - GDS, slack and electrical sign-off
+     - -46.9 ps, then +4.9 ps (flow) after the ECO stage
+     - not recorded
+     - +1.0 ps (FF, flow)
+     - 0
+     - 0 router
+     - 15,779 um2 (64.82% on the 315.36 x 157.68 um core)
+   * - 7 first passing sign-off (:doc:`07_first_pass`)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +5.4 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 15,921 um2 (69.25% on the frozen 311.04 x 155.52 um core)
+   * - 8 run 7's flow rebuilt, own checks (:doc:`08_rebuilt_signoff`)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +5.4 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 15,921 um2 (69.25%)
+
+Run 7's figures are in ``signoff.csv``, written by sign-off's ``--record``. Its layout picture
+is ``07_routed_layout.png`` and its global-route congestion map ``07_congestion.png``, reduced
+copies of what ``make picture`` draws (``make small_pictures``). Run 8 is the same flow rebuilt
+in a new checkout, and its sign-off found every recorded figure again.
 
 Run 5 is ``.ci/run`` in a fresh clone with an empty HOME: 15 minutes for the bench, mutants,
 the flow to GDS, the layout gate, the picture, the early sign-off, the layout check and
