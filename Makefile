@@ -136,11 +136,13 @@ $(FLOW)/routed.png: $(FLOW)/$(FINAL).odb flow/picture.tcl
 
 picture: $(FLOW)/layout.png $(FLOW)/routed.png
 
-# The README's picture (doc/layout.png) and a run record's are reduced copies of routed.png,
-# made with ImageMagick outside CI.
-small_pictures: $(FLOW)/routed.png
-	convert $< -resize 480x -colors 64 $(FLOW)/routed_480.png
-	convert $< -resize 960x -colors 64 $(FLOW)/routed_960.png
+# The README's picture (doc/layout.png) and the pictures in runs/ are reduced copies, made with
+# ImageMagick outside CI.
+small_pictures: $(FLOW)/routed.png $(FLOW)/layout.png
+	convert $(FLOW)/routed.png -resize 480x -colors 64 $(FLOW)/routed_480.png
+	convert $(FLOW)/routed.png -resize 960x -colors 64 $(FLOW)/routed_960.png
+	convert $(FLOW)/layout.png -resize 960x -colors 64 $(FLOW)/placed_960.png
+	convert $(FLOW)/congestion.png -resize 700x -colors 64 $(FLOW)/congestion_700.png
 
 # CHECKS
 # The early sign-off holds the constraints and taps to the locked limits, on the placed layout

@@ -82,9 +82,10 @@ counts it.
      - 0
      - 15,921 um2 (69.25%)
 
-Run 7's figures are in ``signoff.csv``, written by sign-off's ``--record``. Its layout picture
-is ``07_routed_layout.png`` and its global-route congestion map ``07_congestion.png``, reduced
-copies of what ``make picture`` draws (``make small_pictures``). Run 8 is the same flow rebuilt
+Run 7's figures are in ``signoff.csv``, written by sign-off's ``--record``. Its pictures are
+``07_placed_layout.png`` (after global route, supply grid hidden), ``07_routed_layout.png`` and
+the global-route congestion map ``07_congestion.png``, reduced copies of what ``make picture``
+draws (``make small_pictures``). Run 8 is the same flow rebuilt
 in a new checkout, and its sign-off found every recorded figure again.
 
 Run 5 is ``.ci/run`` in a fresh clone with an empty HOME: 15 minutes for the bench, mutants,
