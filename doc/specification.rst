@@ -704,7 +704,8 @@ accesses in a cycle.
      - that reset alone in mid-traffic, then an access in the first cycle after it ends
    * - errors
      - bad CRC, lost lock in a frame, overflow, unexpected frame, truncated frame, grant
-       conflict, progress timeout, DMA framing
+       conflict, progress timeout, DMA framing, and each lane's buffer filled with the core
+       clock held (64 blocks pass and the 65th overflows, from four start entries)
    * - lanes
      - maximum skew, markers outside the 48-cycle window, a partial marker column, lock and
        slip
