@@ -81,6 +81,14 @@ counts it.
      - 0
      - 0
      - 15,921 um2 (69.25%)
+   * - 9 full-buffer case and unit bench (:doc:`09_final_signoff`)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +5.4 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 15,921 um2 (69.25%)
 
 Run 7's figures are in ``signoff.csv``, written by sign-off's ``--record``. Its pictures are
 ``07_placed_layout.png`` (after global route, supply grid hidden), ``07_routed_layout.png`` and
