@@ -135,10 +135,3 @@ reason = "the register file takes single 32-bit accesses to word offsets below 2
 [power]
 mode = "func"
 workload = "test=workload"
-
-# OUTLINE
-# The outline was fixed at RTL freeze (commit f6d9900) from the routed standard-cell area of the
-# frozen RTL: a 311.04 x 155.52 um core in a 315.36 x 159.84 um die (flow/floorplan.tcl).
-[[goal]]
-figure = "die_area_um2"
-max = 50407.2
