@@ -4,12 +4,17 @@ Sucrose-CXE integration notes
 ``sucrose_cxe`` is one flat hard block in ASAP7, one for each fabric port, with 36 SRAMs
 inside. Its outline, fixed at RTL freeze from the measured area, is a 2:1 die of 315.36 x
 159.84 um around a 311.04 x 155.52 um core. It runs from six clocks that are asynchronous to each
-other, and every port is timed against its own clock at the block's pin. These notes give
-what the chip needs. The port behaviour, registers and reset effects are specified in
-*Sucrose-CXE interface*.
+other. The port behaviour, registers and reset effects are specified in *Sucrose-CXE
+interface*, and these notes give what the chip needs around them.
 
-Ports and clocks
-----------------
+Every measured figure below names the run that made it (the runs are listed in
+``runs/README.rst``). Runs 7, 8 and 9 share one routed layout. The hand-off views and our own
+checks come from run 8, and the sign-off figures from run 9. A new layout changes every figure
+of these runs that the layout makes. The bench figures (throughput and round latency) change
+only with the RTL.
+
+Ports
+-----
 
 .. list-table::
    :header-rows: 1
@@ -47,151 +52,597 @@ Ports and clocks
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``test_clk``
-     - scan ports 3 ns in ``shift``
+     - 3 ns in ``shift``
    * - resets
      - ``core_rst_n``, ``rx_rst0_n`` to ``rx_rst3_n``, ``hrst_n``
      - asynchronous
      -
 
+The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output. No port
+is on a divided or generated clock. The engine never makes ``dma_rd_ready``, ``tx_valid`` or
+``dma_wr_valid`` depend combinationally on the other side.
+
+The register file does not read ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``,
+``ahb_haddr[1:0]`` or ``ahb_haddr[31:8]``. These pins have no timing arcs in the Liberty views,
+but the chip should still drive them.
+
+Clocks
+------
+
 .. list-table::
    :header-rows: 1
+   :widths: 16 26 12 22 24
 
    * - clock
-     - frequency
+     - source
      - period in the SDC
+     - tree in the block (run 8)
+     - mean arrival at the registers, SS / TT / FF (run 9)
    * - ``core_clk``
-     - 1.35 GHz, NIC core PLL
+     - NIC core PLL, 1.35 GHz
      - 740.7 ps
+     - skew 52.1 ps, insertion 360.0 ps
+     - 300.3 / 228.8 / 190.5 ps
    * - ``rx_clk0`` to ``rx_clk3``
-     - 804.9 MHz ±100 ppm, SerDes recovery
+     - SerDes recovery, 804.9 MHz ±100 ppm
      - 1242.2 ps
+     - skew at most 5.8 ps, insertion at most 152.7 ps
+     - 114.0 to 137.5 / 85.3 to 102.2 / 69.6 to 83.2 ps
    * - ``hclk``
-     - 400 MHz, fabric
+     - fabric, 400 MHz
      - 2500 ps
+     - no target
+     - 99.0 / 74.3 / 60.9 ps
    * - ``test_clk``
-     - 100 MHz, tester, ``shift`` only
+     - tester, 100 MHz, ``shift`` only
      - 10000 ps
+     - shares the six trees
+     - 334.0 / 255.0 / 211.9 ps
 
-The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output. The
-lane budget is taken against ``rx_clkN`` at our pin, so each lane's data and clock must be
-routed from the SerDes as one matched group, with the SerDes beside the west edge. No port
-is on a divided or generated clock. The engine never makes ``dma_rd_ready`` or ``tx_valid``
-depend combinationally on the other side.
+Each clock is defined at its pin with no source latency, a 50% duty cycle, 22 ps of setup
+uncertainty and 8 ps of hold uncertainty. Jitter and skew outside the block must be covered by
+the chip's own timing. The rx periods are taken at +100 ppm.
+
+The lanes are timed against ``rx_clkN`` at the block's pin. Each ``rx_dataN`` bit is taken to
+arrive 500 ps after the rising edge of its clock, as both the earliest and the latest arrival,
+so each lane's data and clock must be routed from the SerDes as one matched group, with the
+SerDes beside the west edge.
+
+Every other clocked port is timed against the mean arrival of its clock at the block's
+registers. The hand-off SDC fixes that reference as a ``-reference_pin`` on one register whose
+arrival lies nearest the mean. Seen from the clock pin, a budget therefore moves by the mean
+arrival in the table above. A host input, for example, is taken to arrive 405 ps after
+``core_clk`` reaches the registers, which is 300.3 ps after the edge at the ``core_clk`` pin at
+SS (run 9). The registers of each port lie close to their clock's mean arrival, within the
+bound that sign-off's clocks check applies on ASAP7 (passed in run 9).
+
+The chip times the block with the Liberty views, which contain the block's clock insertion, or
+flat with the netlist and SPEF. Note that the block's worst setup slack, +5.4 ps at SS (run 9),
+is on a host read input (``dma_rd_data[202]``), so the 405 ps host input budget has almost no
+margin left.
 
 Resets
 ------
 
-- Each reset is asserted asynchronously and released through a synchronizer in its own
-  domain, so the chip may drive the reset pins with no timing relation to any clock.
-- The synchronizer is followed by two plain flops, and the functional registers reset
-  synchronously. A port can therefore still complete a transfer in the first two cycles of
-  its clock after the reset pin falls, and it accepts the next transfer four to five cycles
-  after the pin rises.
-- Every clock must run while its reset is asserted, for at least four of its cycles, because
-  the registers behind it reset on clock edges.
-- Each reset may be asserted alone, at any time, and its effect on the other domains is
-  specified in the interface. While ``core_rst_n`` is asserted, core-side registers answer
-  with an ERROR response.
-- The AHB-Lite manager should be reset with ``hrst_n``.
+.. list-table::
+   :header-rows: 1
 
-Test mode
----------
+   * - reset pin
+     - synchronized into
+   * - ``core_rst_n``
+     - ``core_clk``, ``hclk``, ``rx_clk0`` to ``rx_clk3``
+   * - ``hrst_n``
+     - ``hclk``, ``core_clk``
+   * - ``rx_rstN_n``
+     - ``rx_clkN``, ``core_clk``
+
+- Each reset is asserted asynchronously and released through a reset synchronizer in every
+  domain that it reaches. The synchronizer has two asynchronous-reset flops followed by two plain
+  flops, so the chip may drive the reset pins with no timing relation to any clock.
+- A reset takes effect at the ports two to three cycles of the domain's clock after the pin
+  falls, and the ports accept transfers again four to five cycles after it rises.
+- Every clock that a reset reaches must run for at least four of its cycles while the reset is
+  asserted, because the registers behind it reset on clock edges.
+- Each reset may be asserted alone, at any time, and its effect on the other domains is
+  specified in *Sucrose-CXE interface*, section Resets. While ``core_rst_n`` is asserted,
+  core-side registers answer with an ERROR response.
+- The AHB-Lite manager should be reset with ``hrst_n``.
+- The Liberty views show each reset pin as a setup check against every clock that it reaches.
+  These checks stand for the block's internal 600 ps bound (exceptions F3 and S2 below). The
+  chip should time its reset nets as asynchronous, with a bound of its own, and not as
+  clocked paths.
+
+Test mode and scan
+------------------
 
 - ``test_mode`` is static. It must be low in functional operation and may change only while
   every reset is asserted.
-- With ``test_mode`` high, all six clock roots take ``test_clk`` and every reset is held
-  inactive, so the reset pins have no effect.
+- With ``test_mode`` high, all six clock roots take ``test_clk`` and every reset synchronizer
+  is held released, so the reset pins have no effect.
 - ``scan_en`` shifts all 32 chains together, one bit per ``test_clk`` edge. Chains stay inside
-  one domain and hold at most 1,000 flops. The scan report of each build lists the flops of
-  every chain and whether the chain inverts its data.
+  one domain and hold at most 1,000 flops. In run 8 they held 25,439 flops, at most 860 in one
+  chain. The scan report lists every chain's clock, length and inversion, then its flops from
+  ``scan_in``.
+- The flops of every synchronizer and reset synchronizer are outside the chains, and pattern
+  generation must treat them as non-scan flops of unknown state.
+- The SRAMs have no test bypass and the block has no memory test. Their read data is unknown
+  to pattern generation.
 - The hand-off Liberty covers ``func`` only. Shift timing is given by the SDC's ``shift`` mode.
+
+In ``shift`` every clocked port is timed against the mean arrival of ``test_clk`` at the
+registers with 3 ns in and out. The lanes keep a 500 ps minimum input delay, and so does
+``scan_en``. Setup between domains is timed at the 10 ns period, and hold between domains is not
+(exception S4).
+
+Scan enable and the tester
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift constraints assume that the tester holds ``scan_en`` for 500 ps after the test clock
+edge. The figure is ours and not the specification's. It is counted from the mean arrival of
+``test_clk`` at the registers, so at the block's ``test_clk`` pin it asks that ``scan_en`` stays
+stable for at least 0.83 ns after the edge (500 ps plus the 334.0 ps mean arrival at SS, run 9),
+and settles no later than 3 ns after the mean arrival. The chip's own skew between the two
+pins adds to this.
+
+The layout itself needs far less. With the assumed 500 ps, the worst hold slack at a pin that
+``scan_en`` drives is +479.9 ps at FF and +486.6 ps at SS (run 9), so about 0.35 ns after the edge at the
+``test_clk`` pin would do on this layout. The assumption stays open until the tester's own figure
+replaces it. That figure then becomes the minimum input delay of ``scan_en`` in the shift
+constraints and the lower bound of the ``scan_en`` shift budget in the sign-off configuration,
+and slack is run again.
+
+Captures between domains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``test_clk`` the six trees keep the balance that each was built with for its own clock,
+and their skew against each other is not controlled. On the layout of run 3, where the shift
+constraints left these captures unbounded, hold from ``hclk`` into the core missed by up to
+531 ps at SS. S4 removes hold on the 258 capture pins between domains. In a shift cycle that is
+safe, because each of them is a scan D pin that ``scan_en`` deselects or a flop outside the
+chains (layout check, run 8). In a capture cycle ``scan_en`` is low, the D pins are live, and
+the captured value can come from either side of the launching edge.
+
+Pattern generation must therefore mask every capture between domains, taking the capturing
+flop as unknown after each capture pulse. In run 8 these are 177 scan flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - count
+     - domain
+     - launched from
+   * - ``u_cfg_cdc.cfg_*`` (configuration copies)
+     - 74
+     - ``core_clk``
+     - ``hclk``
+   * - ``u_cfg_cdc.status_*`` (status copies)
+     - 95
+     - ``hclk``
+     - ``core_clk``
+   * - ``u_rx_path.g_lane[*].u_read.pending_kind[*]``
+     - 8
+     - ``core_clk``
+     - ``rx_clkN``
+
+The exact list is the ``-to`` pins of the ten ``set_false_path -hold`` commands between
+domains in ``sucrose_cxe_shift.sdc`` that belong to flops in the scan report. The other 81 pins
+are synchronizer first stages, which are outside the chains. The list must be taken again from
+each new hand-off.
+
+Capturing one domain at a time is not possible from the block's pins. All six roots take the
+same ``test_clk``, and in a capture cycle the clock gates follow their functional enables, so
+there is no per-domain clock control. Coverage of the paths between domains would need a test
+clock for each root, which is a change to the block.
 
 Pins and supply
 ---------------
 
+The pins are placed by ``flow/pins.tcl``, and the table gives their centres as the run 8 LEF
+holds them (x from the west edge, y from the south edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 12 8
+
+   * - edge
+     - layer
+     - pins and place
+     - pitch
+     - count
+   * - west
+     - M6
+     - lane N group: ``rx_dataN[32:0]``, ``rx_clkN``, ``rx_dataN[65:33]``, from y = 113.17
+       (lane 0), 81.17, 49.17 and 17.17 um, with ``rx_clkN`` at y = 119.50, 87.50, 55.50 and
+       23.50 um
+     - 0.192 um
+     - 268
+   * - west
+     - M6
+     - ``tx_data`` slice of lane N (bits 64N to 64N + 63) below its lane group, from y = 99.15,
+       67.15, 35.15 and 3.15 um
+     - 0.192 um
+     - 256
+   * - west
+     - M6
+     - ``tx_valid``, ``tx_ready``, ``tx_first``, ``tx_last`` between lanes 1 and 2, y = 63.18 to
+       63.76 um
+     - 0.192 um
+     - 4
+   * - east
+     - M4
+     - ``dma_rd_valid``, ``dma_rd_ready``, ``dma_rd_last``, ``dma_rd_data[255:0]`` from y = 14.17
+       um, then ``dma_wr_valid``, ``dma_wr_ready``, ``dma_wr_last``, ``dma_wr_chunk[15:0]``,
+       ``dma_wr_data[255:0]`` up to y = 142.09 um
+     - 0.24 um
+     - 534
+   * - north
+     - M5
+     - the ``ahb_*`` address and control inputs, ``hclk`` (x = 26.70 um), ``hrst_n``,
+       ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hwdata``, ``ahb_hrdata`` and ``irq``, from x = 4.14
+       to 59.34 um
+     - 0.48 um
+     - 116
+   * - north
+     - M5
+     - ``rx_rst0_n`` to ``rx_rst3_n``, ``test_clk`` (x = 65.00 um), ``test_mode``, ``scan_en``,
+       x = 61.16 to 66.92 um
+     - 0.96 um
+     - 7
+   * - north
+     - M5
+     - ``core_rst_n`` and ``core_clk`` at mid-width, x = 156.73 and 157.69 um
+     - 0.96 um
+     - 2
+   * - north
+     - M5
+     - ``scan_in[i]`` and ``scan_out[i]`` in pairs, x = 172.14 to 293.10 um
+     - 1.92 um
+     - 64
+   * - south
+     - none
+     -
+     -
+     - 0
+
+The LEF obstructs M1 to M9 over the whole outline, so the chip routes no signal across the
+block. Signals use M1 to M7 inside it, and M8 and M9 carry its grid.
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 29 for each net, 1.6 um wide,
+running north to south from y = 2.15 to 157.69 um. They alternate at 10.8 um for each net, with
+the first ``VSS`` strap at x = 4.06 um and the first ``VDD`` strap at x = 7.26 um. They stop
+short of the die edge, and ASAP7 has only V9 and the Pad layer above M9, so the chip grid must
+connect to them from above through V9. Note that the LEF obstruction on M9 also covers the
+strap shapes. No chip-level connection to them has been tried.
+
+IR drop
+~~~~~~~
+
+The static IR limit is 3% per rail, measured from the M9 pins, which is 18.9 mV at the SS
+corner's 0.63 V and 21.0 mV at the typical 0.70 V. The block's grid is sized to meet it alone.
+The chip's own drop down to those pins adds to the block's.
+
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins
-     - count
-   * - west
-     - ``rx_data0`` to ``rx_data3`` with each ``rx_clkN`` in the middle of its lane's group,
-       lane 0 northmost, and the transmit port
-     - 528
-   * - east
-     - host DMA read and write
-     - 534
-   * - north
-     - ``core_clk`` at mid-width, ``hclk``, ``test_clk``, the six resets, ``ahb_*``, ``irq``,
-       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 173
-   * - south
-     - none
+   * - rail
+     - block's static drop (run 9)
+     - worst point
+     - left of 3% for the chip
+   * - ``VDD``
+     - 1.28% (8.94 mV)
+     - lane 3's register file
+     - 1.72%
+   * - ``VSS``
+     - 1.23% (8.59 mV)
+     - lane 2's register file
+     - 1.77%
+
+Sign-off analysed the drop at the typical supply with the workload's 284.3 mW, fed at the 29
+pin shapes of each rail as ideal sources. The SRAM power rests on typical-only views and on
+the specification's estimates (2.5 mW for each 256x64 and 1.2 mW for each 64x64), so both drops
+are estimates. A chip that holds the whole hierarchy to 3% per rail has the last column for
+its own grid on this layout. A chip that gives the block its full 3% needs no update when the
+block's figure changes.
+
+Power
+~~~~~
+
+Sign-off measured 284.3 mW at TT in ``func`` on the bench's workload run (K = 4, every lane
+full), over 6,253 ns (run 9). The Liberty views carry no power, so the chip takes the figure from
+here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW (run 9)
+   * - SRAMs
+     - 230.0
+   * - sequential cells
+     - 26.7
+   * - combinational cells
+     - 15.9
+   * - clock trees
+     - 11.7
+   * - total
+     - 284.3
+
+The SRAM figure is an estimate, for the reason given under IR drop. The activity comes from a
+simulation without cell delays, so glitch power is left out. Leakage is 4.8 mW of the total.
+
+Timing exceptions
+-----------------
+
+The constraints hold ten exceptions, six in ``func`` and four in ``shift``, and sign-off's
+exceptions check counted the same ten in run 9. Each has its reason as a comment above it in the
+source constraints, which the table cites by file and line. The written hand-off SDC files keep
+none of these comments, because the timer's writer drops them. The hand-off therefore also
+carries the commented source constraints in ``build/handoff/constraints/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 17 20 29 12
+
+   * - id
+     - constraint
+     - scope
+     - reason
+     - shown safe by
+     - reason kept in
+   * - F1
+     - ``set_case_analysis 0`` on ``test_mode``
+     - ``func``, port ``test_mode``
+     - Functional mode, every clock root passes its own clock.
+     - ``shift`` times the other value, and sign-off's slack check times both modes at every
+       corner (run 9).
+     - ``constraints/func.sdc:32``
+   * - F2
+     - ``set_case_analysis 0`` on ``scan_en``
+     - ``func``, port ``scan_en``
+     - Functional mode, the scan flops take D and the clock gates follow their enables.
+     - ``shift`` times ``scan_en``, and sign-off's constrained check finds no inserted enable
+       held at one value in every mode (run 9). Sign-off's equivalence checks compare the
+       netlist with ``scan_en`` at 0 (the ``[[inserted]]`` entry), and our scan shift
+       simulation passes all 32 chains (run 8).
+     - ``constraints/func.sdc:34``
+   * - F3
+     - ``set_max_delay 600 -ignore_clock_latency -from`` the reset pins
+     - ``func``, the six reset ports to the asynchronous pins of the first two flops of the 16
+       reset synchronizers (32 pins)
+     - Asynchronous resets take a bound in place of a clocked budget.
+     - ``[[crossing]]`` entry of scheme reset (``core_rst_n``, ``rx_rst*_n``, ``hrst_n``):
+       32 crossings with the synchronizer structure (crossings check, run 9). Bench runs
+       ``reset_core``, ``reset_hclk`` and ``reset_lanes``.
+     - ``constraints/func.sdc:106``
+   * - F4
+     - ``set_false_path -hold -from`` the reset pins
+     - as F3
+     - No removal check. A release close to the clock edge is absorbed by the synchronizer.
+     - as F3
+     - ``constraints/func.sdc:109``
+   * - F5
+     - ``set_max_delay 600 -ignore_clock_latency -from`` launching registers ``-to`` capturing
+       pins, once for each pair of domains
+     - ``func``, ten pairs: ``rx_clkN`` to ``core_clk`` (13 pins each), ``core_clk`` to
+       ``rx_clkN`` (8 each), ``hclk`` to ``core_clk`` (77), ``core_clk`` to ``hclk`` (97),
+       258 capture pins from 762 registers (run 8)
+     - Asynchronous clocks. The capture is a synchronizer's first stage, or data that a
+       synchronized handshake or Gray pointer qualifies. 600 ps is the Gray-bus limit from
+       launch flop to first synchronizer.
+     - Crossings check, 0 unlisted crossings in ``func`` (run 9), with the ``[[crossing]]``
+       entries synchroniser ``write_gray``/``read_gray`` (56), synchroniser flush and
+       handshake (25), qualified ``cfg_held`` (74), qualified ``status_held`` (95) and
+       qualified ``kinds`` (512). The bound is met on every pair (slack check, run 9). The
+       Gray-bus report (run 8). Bench case ``errors_link`` with full buffers, which catches a
+       stopped synchronizer stage (run 9).
+     - ``constraints/func.sdc:115``
+   * - F6
+     - ``set_false_path -hold`` on the same pairs
+     - as F5
+     - Hold has no meaning between asynchronous clocks.
+     - as F5, and the bound of F5 stays on every path
+     - ``constraints/func.sdc:119``
+   * - S1
+     - ``set_case_analysis 1`` on ``test_mode``
+     - ``shift``, port ``test_mode``
+     - Scan shift, every root passes ``test_clk`` and every reset synchronizer is held
+       released.
+     - ``func`` times the other value. Crossings check, no register without a clock in
+       ``shift`` (run 9). Our scan shift simulation (run 8).
+     - ``constraints/shift.sdc:28``
+   * - S2
+     - ``set_max_delay 600 -ignore_clock_latency -from`` the reset pins
+     - ``shift``, as F3
+     - as F3
+     - ``[[crossing]]`` entry of scheme other for ``shift``, which sign-off takes on its reason
+       and does not verify. With ``test_mode`` high the synchronizer outputs are forced
+       inactive.
+     - ``constraints/shift.sdc:55``
+   * - S3
+     - ``set_false_path -hold -from`` the reset pins
+     - ``shift``, as F3
+     - as F4
+     - as S2
+     - ``constraints/shift.sdc:58``
+   * - S4
+     - ``set_false_path -hold -from`` launching registers ``-to`` capturing pins, once for each
+       pair of domains
+     - ``shift``, the same ten pairs and 258 capture pins as F5, all on ``test_clk``
+     - The functional trees are balanced each on its own, so on ``test_clk`` their skew
+       against each other is unbounded. Each capture is a D pin that ``scan_en`` deselects or a
+       flop outside the chains.
+     - Layout check item ``shift_exceptions``, 258 of 258 captures (run 8). Sign-off's
+       exceptions check leaves this one to the project. Capture cycles are not covered and are
+       masked by pattern generation (see Captures between domains).
+     - ``constraints/shift.sdc:93``
+
+The constraints hold no ``set_multicycle_path``, ``set_disable_timing``,
+``set_clock_groups`` or ``set_min_delay``. ``-ignore_clock_latency`` appears only in F3, F5
+and S2. It makes each bound a pure data-path limit from the launching clock pin or port to the
+capturing pin, without the trees on either side.
+
+The written SDC expands the loop over pairs of domains into one command for each pair, with
+the registers and pins named one by one. We counted the commands with ``grep -c`` in the
+run 8 hand-off files, and they match the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - ``func`` from the table
+     - ``sucrose_cxe_func.sdc``
+     - ``shift`` from the table
+     - ``sucrose_cxe_shift.sdc``
+   * - ``set_case_analysis``
+     - 2 (F1, F2)
+     - 2
+     - 1 (S1)
+     - 1
+   * - ``set_max_delay``
+     - 11 (F3, and F5 for 10 pairs)
+     - 11
+     - 1 (S2)
+     - 1
+   * - ``set_false_path``
+     - 11 (F4, and F6 for 10 pairs)
+     - 11
+     - 11 (S3, and S4 for 10 pairs)
+     - 11
+   * - other exception commands
      - 0
+     - 0
+     - 0
+     - 0
+   * - with ``-ignore_clock_latency``
+     - 11
+     - 11
+     - 1
+     - 1
 
-The LEF gives each pin's layer and position. Signals use M1 to M7 inside the block, and M8
-and M9 carry its grid, so the chip routes no signals across it. The supply pins ``VDD`` and
-``VSS`` are the block's M9 straps, which run north to south across the whole block, and the
-chip grid connects to them from above.
+Sign-off also records that the exceptions cover 902 endpoints (run 9). That figure is held by
+its record check, so an exception that widens on a new layout shows there.
 
-The static IR limit is 3% per rail, measured from the M9 pins. The chip's own drop down to
-those pins adds to the block's, so the chip's budget for this supply must leave the block
-its full 3%. The grid is sized for 18.9 mV (3% of the SS corner's 0.63 V) and about 224 mW
-in the macros. Sign-off measured 284.3 mW for the whole block at TT on the sustained workload,
-and a static drop of 8.94 mV (1.28%) on VDD and 1.23% on VSS, fed at the M9 pins (run 8). The
-macros' share rests on their typical-only views, so both figures are estimates.
+The exceptions of F3 to F6 and S2 to S4 name the block's own registers and pins. The Liberty
+views already contain their effect. A chip that times the block flat must apply them with the
+block's instance path in front of each name, from the hand-off SDC of the same layout.
 
-Hand-off
---------
+Other constraints that carry an assumption, although they are not exceptions:
+
+- The lane inputs take 500 ps as both minimum and maximum input delay, against the clock at
+  the pin.
+- ``scan_en`` takes a 500 ps minimum input delay in ``shift``, the tester assumption above.
+- In ``func`` each stitched scan port is timed against its chain's domain clock with a nominal
+  100 ps outside the block.
+- The SRAM cells carry 10% derates in place of 5%, because their models are typical only.
+- Every port budget in ``shift``, and every one but the lanes' in ``func``, counts from a
+  ``-reference_pin`` at the mean clock arrival, which the hand-off SDC resolves for this
+  layout.
+
+Hand-off views
+--------------
 
 ``make handoff`` builds every view from the routed database into ``build/handoff/``. Each
 timing model is written in a session of its own, from constraints without
-``set_driving_cell``, so that the clock port's driver is not counted into every arc.
+``set_driving_cell``, so that the clock port's driver is not counted into every arc. The views
+now in ``build/handoff/`` were made from the run 8 layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 18 30 52
 
    * - view
-     - contents
      - file
+     - use
    * - GDS
-     - layout with the kit's cells and macros merged
      - ``sucrose_cxe.gds``
+     - the layout, with the kit's cells and SRAM macros merged, for the chip's stream-out
    * - LEF
-     - abstract: outline, pins, M9 supply pins, obstructions
      - ``sucrose_cxe.lef``
+     - the abstract for chip floorplan and routing: outline, pins, M9 supply pins,
+       obstructions on M1 to M9
    * - Liberty
-     - timing model of the ``func`` mode at SS, TT and FF
-     - ``sucrose_cxe_ss.lib`` and so on
+     - ``sucrose_cxe_ss.lib``, ``sucrose_cxe_tt.lib``, ``sucrose_cxe_ff.lib``
+     - timing model of the ``func`` mode at SS, TT and FF for chip timing, with the block's
+       clock insertion and its exceptions inside
    * - netlist
-     - routed Verilog netlist with the SRAMs as cells, without fill, decap and tap cells
      - ``sucrose_cxe.v``
+     - routed Verilog with the scan chains and the SRAMs as cells, without fill, decap, tap
+       cells or supply pins, for flat timing and gate-level simulation
    * - SPEF
-     - parasitics of the routed block, extracted with the kit's rules
      - ``sucrose_cxe.spef``
+     - parasitics of the routed block for flat timing, extracted by the flow with the kit's
+       rules, which ASAP7 gives as one set for every corner
    * - SDC
-     - ``func`` and ``shift`` modes as the timer holds them on this layout, and the source
-       constraints, whose comments give the reason for every exception
-     - ``sucrose_cxe_func.sdc``, ``sucrose_cxe_shift.sdc``, ``constraints/``
+     - ``sucrose_cxe_func.sdc``, ``sucrose_cxe_shift.sdc``
+     - both modes as the timer holds them on this layout, with every name resolved and no
+       comments
+   * - source constraints
+     - ``constraints/``
+     - ``func.sdc``, ``shift.sdc`` and ``crossings.tcl`` as committed, with the reason for
+       every exception
    * - Gray-bus report
-     - for each of the eight buses, the bit-to-bit spread and the delay from launch flop to
-       first synchronizer, at SS
      - ``gray_bus_report.txt``
+     - for each of the eight buses, the bit-to-bit spread and the delay from launch flop to
+       first synchronizer at SS, then every bit
    * - round latency
-     - ``round_latency_cycles`` from the simulated uncontended run
      - ``round_latency.txt``
+     - ``round_latency_cycles`` from the simulated uncontended run
    * - scan report
-     - the 32 chains, each with its clock, length and inversion, then its flops from
-       ``scan_in``
      - ``sucrose_cxe.scan``
+     - the 32 chains, each with its clock, length and inversion, then its flops from
+       ``scan_in``, for pattern generation
+
+Gray buses
+~~~~~~~~~~
+
+Our own script reports each bus at SS with the parasitics of the routed layout (run 8). The
+limits are 120 ps of spread and 600 ps of delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - launch clock
+     - spread
+     - worst delay
+   * - lane 0 write pointer
+     - ``rx_clk0``
+     - 34.3 ps
+     - 165.0 ps
+   * - lane 1 write pointer
+     - ``rx_clk1``
+     - 7.1 ps
+     - 132.9 ps
+   * - lane 2 write pointer
+     - ``rx_clk2``
+     - 57.6 ps
+     - 180.7 ps
+   * - lane 3 write pointer
+     - ``rx_clk3``
+     - 8.4 ps
+     - 134.6 ps
+   * - lane 0 read pointer
+     - ``core_clk``
+     - 3.4 ps
+     - 135.0 ps
+   * - lane 1 read pointer
+     - ``core_clk``
+     - 21.4 ps
+     - 152.7 ps
+   * - lane 2 read pointer
+     - ``core_clk``
+     - 29.7 ps
+     - 154.3 ps
+   * - lane 3 read pointer
+     - ``core_clk``
+     - 4.4 ps
+     - 137.6 ps
 
 Figures
 -------
 
-Measured on the routed layout of runs 7 and 8 (the frozen RTL of commit f6d9900). The README
-keeps the full table of targets and results.
+The README keeps the full table of targets and results.
 
 .. list-table::
    :header-rows: 1
@@ -199,25 +650,64 @@ keeps the full table of targets and results.
    * - figure
      - target
      - measured
+     - run
    * - transmit throughput at K = 4
      - at least 200 Gb/s
      - 206.1 Gb/s (bench)
-   * - round latency
+     - 7, 8, 9
+   * - round latency, uncontended
      - at most 32 core cycles
-     - 22.7 cycles (bench)
+     - 22.7 cycles (bench). ``round_latency.txt`` holds the same figure from the simulator's
+       own run of that case.
+     - 7, 8, 9 (the file from run 8)
    * - Gray bus, bit-to-bit spread
      - under 120 ps
      - 57.6 ps at SS
+     - 8
    * - Gray bus, launch flop to first synchronizer
      - under 600 ps
      - 180.7 ps at SS
+     - 8
+   * - setup and hold, worst of both modes and every corner
+     - 0
+     - +5.4 ps, +11.0 ps
+     - 9
    * - static IR drop
      - 3% per rail
-     - 1.28% (VDD), 1.23% (VSS)
+     - 1.28% (VDD), 1.23% (VSS), estimates
+     - 9
+   * - power on the workload
+     -
+     - 284.3 mW at TT, estimate
+     - 9
    * - outline
      - 2:1, 66% utilization
-     - die 315.36 x 159.84 um, core 311.04 x 155.52 um, fixed at RTL freeze; 69.25%
-       utilization by the plan's definition (run 7)
-   * - macro timing and power
-     - kit models
-     - estimates, because the kit's memory models are typical only
+     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 69.25%
+       utilization by the plan's definition
+     - 7, 8
+   * - crossings found by sign-off
+     -
+     - 794, none unlisted
+     - 9
+   * - scan chains
+     - at most 1,000 flops each
+     - 32 chains, 25,439 flops, longest 860
+     - 8
+
+What the views do not cover
+---------------------------
+
+- The ``shift`` mode has no Liberty view. Test timing at the chip needs the netlist, the SPEF
+  and ``sucrose_cxe_shift.sdc``.
+- The Liberty views hold no power and no noise data. Their SRAM arcs come from typical-only
+  models with doubled derates, so every path through an SRAM is an estimate.
+- The SRAM timing, the block's power and the IR drop are estimates, for the same reason.
+- IR drop is static only. Dynamic drop and electromigration were not analysed, and the kit
+  has no antenna rules.
+- Sign-off's DRC runs the kit's deck on a sample of the die's windows (103 of 512 in run 8).
+  ASAP7 has no LVS deck, so LVS traces metal to the cells' pins and extracts no device. The
+  SRAMs are black boxes in both.
+- The GDS has filler and decap cells in every row but no metal fill.
+- The hand-off SDC names the instances of this netlist only, and it keeps no reasons.
+- No test patterns are delivered, and the block has no at-speed test or memory test.
+- The scan enable hold of 500 ps is our assumption until the tester's figure replaces it.
