@@ -229,9 +229,25 @@ module cxe_host_write
   end
 
   // CHECKS
-  buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks start only after rst_n has been low for three cycles. The last two synchronizer
+  // flops and the engine's reset register have no reset of their own, so from a random start
+  // state rst_n can read high, or fall for up to two cycles and rise again, before every unit
+  // has been cleared.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(push && count == 5'(HOST_BUFFER) && !pop));
-  chunk_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  chunk_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(chunk_open && chunk_valid[1] && !chunk_pop));
+`endif
 
 endmodule

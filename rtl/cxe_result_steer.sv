@@ -111,7 +111,23 @@ module cxe_result_steer
   assign pipeline_empty = (in_flight == 4'd0);
 
   // CHECKS
-  lanes_match_shadow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks start only after rst_n has been low for three cycles. The last two synchronizer
+  // flops and the engine's reset register have no reset of their own, so from a random start
+  // state rst_n can read high, or fall for up to two cycles and rise again, before every unit
+  // has been cleared.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  lanes_match_shadow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (merge_out_valid == out_valid) && (!out_valid || merge_out_tag == out_tag));
+`endif
 
 endmodule

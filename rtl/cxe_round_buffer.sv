@@ -288,21 +288,38 @@ module cxe_round_buffer
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start only after rst_n has been low for three cycles. The last two synchronizer
+  // flops and the engine's reset register have no reset of their own, so from a random start
+  // state rst_n can read high, or fall for up to two cycles and rise again, before every unit
+  // has been cleared.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    one_access_per_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_access_per_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       $onehot0({writeback_select[b], parser_select[b], read_a_select[b], read_b_select[b],
                 host_select[b]}));
   end
 
-  parser_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  parser_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(parser_valid && queue_full && !queue_pop));
 
   for (genvar e = 0; e < 4; e++) begin : g_order_check
-    read_behind_queued_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_behind_queued_write : assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || !checks_on)
       !(queue_entry_valid[e]
         && ((read_valid && read_a_bank == queue_entry_bank[e] && read_a_address == queue_entry_address[e])
             || (read_b_valid && read_b_bank == queue_entry_bank[e]
                 && read_b_address == queue_entry_address[e]))));
   end
+`endif
 
 endmodule

@@ -615,19 +615,35 @@ module cxe_scoreboard
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start only after rst_n has been low for three cycles. The last two synchronizer
+  // flops and the engine's reset register have no reset of their own, so from a random start
+  // state rst_n can read high, or fall for up to two cycles and rise again, before every unit
+  // has been cleared.
+  logic [2:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n === 1'b0};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar j = 0; j < RECORDS; j++) begin : g_done_check
-    partner_end_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    partner_end_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       partner_done[j] |-> (chunk[j] == done_chunk && round[j] == done_round));
-    next_end_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    next_end_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       next_done[j] |-> (chunk[j] == done_chunk && round[j] + 4'd1 == done_round));
   end
 
   for (genvar j = 0; j < RECORDS; j++) begin : g_order_check
-    order_current : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    order_current : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       ready_framer[j] |-> $stable(round[j]));
   end
 
-  lookup_hits_one_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  lookup_hits_one_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $onehot0(partner_hit | next_hit));
+`endif
 
 endmodule
