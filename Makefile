@@ -2,6 +2,7 @@ include flow/config.mk
 include tools/tools.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/random_start.mk
 -include formal/model.mk
 
 export PLATFORM_DIR THREADS
