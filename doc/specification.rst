@@ -256,9 +256,41 @@ The port gives the larger of the two cycle counts. At K = 4 with four lanes a be
 cycles, so the five passes take 5 x 64 x 2 = 640 cycles for 268 beats, or 268 x 256 bits in
 640 x 0.741 ns = 145 Gb/s, below the 200 Gb/s goal. With eight lanes the link limits at K of 2
 or more. At K = 4 the pipeline is busy for 320 of the 450 cycles, which leaves 29% for bank
-waits. At K = 1 the
-bypass and the final merge share the pipeline, so the port stays near 175 Gb/s (181 without
-waits).
+waits.
+
+At K = 1 the table gives the rate of a long operation, and a short one sends faster. Each chunk
+sends one 66-beat frame and one grant, 67 beats or 112.4 cycles at the link rate, and passes the
+issue stage twice, once for its round-0 frame through the bypass and once for its host merge.
+The issue stage takes one beat per cycle and prefers the framer, so the frames leave at the link
+rate and the host merges get the 112.4 - 64 = 48.4 cycles that each frame leaves over. The
+merges therefore fall behind by at least 1 - 48.4 / 64 = 0.24 chunks per frame, and the window
+of 9 chunks fills after at most 9 / 0.24 = 37 frames. From then on a chunk is admitted only when
+one retires, and each chunk costs its 128 issue cycles plus the cycles that its host merge loses
+to busy banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K = 1 operation
+     - cycles per chunk
+     - Gb/s
+   * - before the window fills
+     - 112.4
+     - 206
+   * - after it, without bank waits
+     - 128
+     - 181
+   * - after it, measured over 128 chunks
+     - 143.2
+     - 161.7
+
+Each rate is 67 x 256 bits over the cycles per chunk at 0.7407 ns. The bench's K = 1 operation
+(``rounds``, 16 chunks) ends before the window fills, so its ``tx_gbps`` of 206.0 is the link
+rate and not the sustained rate at K = 1. The last row comes from the same run with a 128-chunk
+case, for which the bench's limit of 32 chunks was raised. There the window filled after 20
+frames, because the merges also lost cycles to busy banks. Over the steady part the issue stage
+sent 4,826 frame beats and 4,843 host beats in 10,801 cycles. Of the 1,132 idle cycles, 1,090
+held a host beat off a busy bank, which is 14.5 cycles per chunk or 11% of the 128.
 
 ``MERGE_LANES`` is therefore fixed at 8. The earlier rule that took 4 or 8, whichever came
 nearer 82,000 cells, is dropped, and the outline follows the measured eight-lane area at RTL
