@@ -351,6 +351,8 @@ The host delivers each chunk as 64 beats on ``dma_rd_*``, with ``dma_rd_last`` h
 DMA framing error. ``dma_rd_ready`` is high only while an operation runs, the chunk index is
 below CHUNKS, the window admits the chunk, and two free slots on different bank residues
 (mod 8) exist for its local and partner slots. It can drop between the beats of one chunk.
+Which slots are taken follows the allocation order given in the specification (Round buffer
+and bank access).
 The engine needs at most 29 of its 32 slots: three for each of the 9 chunks of the window,
 and two more while a merge runs at K of 3 or more.
 

@@ -81,6 +81,17 @@ allocator picks one whose banks are clear of the stream's reads at the pipeline 
 slot does not always exist (two residues can hold all five free slots). The stream then
 still issues, and a read that meets the write-back waits one cycle at issue.
 
+Slots are allocated in the order of the events that need them, at most one allocation a cycle,
+with merge write-back first, then the next partner slot, then admission. Slot s lies in residue
+s mod 8 and row s / 8. An allocation takes the lowest residue that holds a free slot, and the
+lowest free row in it. An admission takes its local slot this way, and its partner slot in the
+lowest other residue that holds a free slot. The write-back slot takes the lowest residue that
+holds a free slot, differs from the residue of the chunk's next partner slot and has its bank
+clear of the stream's reads at the pipeline offset. If no such residue exists, it takes the
+lowest residue that holds a free slot and differs from that of the next partner slot. The
+order is fixed so that the testbench can drive the buffer into a state that depends on it,
+such as free slots left on only two residues.
+
 Each bank serves, in this order: merge write-back, parser write (through a queue of four
 beats), stream reads (which wait at issue) and host write (``dma_rd_ready`` low). When the
 parser queue is full the deskew stops taking columns, and the elastic buffers absorb the
