@@ -32,6 +32,43 @@ global_route -start_incremental
 # Only the cells of failing paths change (few cells), and no logic is rebuilt, so that the rest
 # of the routing stands.
 repair_timing -setup -setup_margin 5 -few_cells -skip_pin_swap
+
+# HOLD IN BOTH MODES
+# The last hold misses, against the extracted wires, are repaired in the functional and the shift
+# mode at once, as before routing.
+set spef $::env(STAGE_OUT).spef
+set_mode func
+read_sdc $::env(STAGE_SDC)
+set_mode shift
+define_scene shift_slow -mode shift -liberty [liberty_files SS]
+define_scene shift_fast -mode shift -liberty [liberty_files FF]
+foreach scene {slow fast shift_slow shift_fast} { read_spef -corner $scene $spef }
+read_sdc [file join [file dirname [info script]] .. constraints shift.sdc]
+set_mode func
+
+# Only endpoints that miss an 8 ps margin are repaired. The margin is given as extra hold
+# uncertainty, with the repair's own margin just under zero, because with a margin of its own the
+# repair also pads every endpoint that meets hold narrowly, and on the port paths that costs
+# setup.
+set worst_hold 1.0
+foreach mode {func shift} {
+    set_mode $mode
+    set worst_hold [expr {min($worst_hold, [sta::worst_slack_cmd min])}]
+}
+puts [format "eco: worst hold %.1f ps before repair" [expr {$worst_hold * 1e12}]]
+if {$worst_hold < 8e-12} {
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold 16 [all_clocks]
+    }
+    set_mode func
+    repair_timing -hold -hold_margin -0.01
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold 8 [all_clocks]
+    }
+}
+set_mode func
 detailed_placement
 set after [net_signatures]
 

@@ -7,28 +7,6 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup
 
-# BOTH MODES
-# Hold is repaired in the functional and the shift mode at once, so that the delay cells that
-# shift needs on the port paths are placed with the functional setup checks in view. The first
-# mode name takes over the constraints read so far, so the functional ones are read again under
-# it. Shift gets both corners before its constraints are read, because the port budgets refer to
-# the mean test clock arrival that these corners give.
-set_mode func
-read_sdc $::env(STAGE_SDC)
-set_mode shift
-define_scene shift_slow -mode shift -liberty [liberty_files SS]
-define_scene shift_fast -mode shift -liberty [liberty_files FF]
-estimate_parasitics -global_routing
-read_sdc [file join [file dirname [info script]] .. constraints shift.sdc]
-set_mode func
-
-# The SRAM inputs get 10 ps more hold margin than the rest, because the estimate here has come
-# out up to 14 ps optimistic against extraction there, and the SRAM models are typical only.
-set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input && is_clock"]
-set_clock_uncertainty -hold 18 $sram_clocks
-repair_timing -hold -hold_margin 10
-unset_clock_uncertainty -hold $sram_clocks
-
 # The scan enable and test mode trees have gained loads since placement. The functional
 # constraints hold both constant, which keeps repair off them, so they are freed for one more
 # repair of slew and load.

@@ -222,6 +222,23 @@ close $report
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup
+
+# HOLD IN BOTH MODES
+# Hold is repaired here, on the placement estimate, in the functional and the shift mode at once.
+# Its clock arrivals lie within a few picoseconds of the extracted tree, where the global-route
+# estimate puts them 15 to 25 ps late and so repairs hold that the routed layout does not miss.
+# The first mode name takes over the constraints read so far, so the functional ones are read
+# again under it. Shift gets both corners before its constraints are read, because the port
+# budgets refer to the mean test clock arrival that these corners give.
+set_mode func
+read_sdc $::env(STAGE_SDC)
+set_mode shift
+define_scene shift_slow -mode shift -liberty [liberty_files SS]
+define_scene shift_fast -mode shift -liberty [liberty_files FF]
+estimate_parasitics -placement
+read_sdc [file join [file dirname [info script]] .. constraints shift.sdc]
+set_mode func
+
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
