@@ -18,8 +18,10 @@ foreach macro $macro_masters { read_liberty $lib_dir/$macro.lib }
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc $::env(STAGE_SDC)
+# The parasitics come ahead of the constraints, whose port budgets take the register nearest the
+# mean clock arrival of the extracted tree.
 read_spef $::env(SPEF)
+read_sdc $::env(STAGE_SDC)
 set_thread_count $::env(THREADS)
 
 switch $view {
@@ -31,7 +33,7 @@ switch $view {
     }
     abstract {
         write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
-        write_verilog -remove_cells [get_lib_cells {*/FILLER* */DECAP* */TAPCELL*}] $out/$::env(DESIGN).v
+        write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out/$::env(DESIGN).v
     }
     sdc {
         # The constraints as the timer holds them, with each port's reference pin resolved on this
