@@ -217,3 +217,21 @@ signoff: final $(OWN_CHECKS)
 	signoff run $(CONFIG)
 
 .PHONY: signoff $(OWN_CHECKS)
+
+# REPORTS
+# The run record's tables: the hold cells of the routed layout by class, with sign-off's hold
+# slack and power at their sinks, and sign-off's worst setup and hold endpoints in each mode.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+hold_cells: $(FLOW)/$(FINAL).odb
+	@mkdir -p build/checks/hold_cells
+	LAYOUT_DEF=$(FLOW)/$(FINAL).def FUNC_SDC=constraints/func.sdc REPORT=build/checks/hold_cells/chains.tsv \
+	    openroad -exit scripts/hold_cells.tcl > build/checks/hold_cells/chains.log 2>&1 \
+	    || { tail -20 build/checks/hold_cells/chains.log; exit 1; }
+	python3 scripts/hold_cells.py --chains build/checks/hold_cells/chains.tsv \
+	    --power $(SIGNOFF_OUT)/power/instances.tsv --timing $(SIGNOFF_OUT)/timing
+
+worst_paths:
+	python3 scripts/worst_paths.py --timing $(SIGNOFF_OUT)/timing
+
+.PHONY: hold_cells worst_paths
