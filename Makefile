@@ -73,15 +73,25 @@ $(FLOW)/$(FINAL).gds: $(FLOW)/$(FINAL).odb flow/stream.py
 
 gds: $(FLOW)/$(FINAL).gds
 
+# EXTRACTION
+# The final layout's parasitics for timing, the own checks and the hand-off come from the open
+# extractor with the kit's rules, as sign-off's do.
+EXTRACTED := $(FLOW)/$(FINAL)_extracted.spef
+
+$(EXTRACTED): $(FLOW)/$(FINAL).odb flow/extract.tcl
+	STAGE_DEF=$(FLOW)/$(FINAL).def SPEF=$@.tmp openroad -exit flow/extract.tcl > $(FLOW)/extract.log 2>&1 \
+	    || { tail -20 $(FLOW)/extract.log; exit 1; }
+	@mv $@.tmp $@
+
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, parasitics, the constraints of both modes, and a timing model of the
 # functional mode at each corner. The timing models come from constraints without
 # set_driving_cell, and each view is written in a session of its own.
 HANDOFF := build/handoff
 CORNERS := ss tt ff
-VIEW = NETLIST=$(SYNTH)/$(DESIGN).v STAGE_IN=$(FLOW)/$(FINAL).odb SPEF=$(FLOW)/$(FINAL).spef HANDOFF=$(HANDOFF) \
+VIEW = NETLIST=$(SYNTH)/$(DESIGN).v STAGE_IN=$(FLOW)/$(FINAL).odb SPEF=$(EXTRACTED) HANDOFF=$(HANDOFF) \
     DESIGN=$(DESIGN) $(LAYOUT) flow/views.tcl
-VIEW_INPUTS = $(FLOW)/$(FINAL).odb flow/views.tcl flow/config.tcl
+VIEW_INPUTS = $(FLOW)/$(FINAL).odb $(EXTRACTED) flow/views.tcl flow/config.tcl
 
 $(HANDOFF)/timing/func.sdc: $(CONSTRAINTS)
 	@mkdir -p $(@D)
@@ -106,9 +116,9 @@ $(HANDOFF)/$(DESIGN).gds: $(FLOW)/$(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).spef: $(FLOW)/$(FINAL).odb
+$(HANDOFF)/$(DESIGN).spef: $(EXTRACTED)
 	@mkdir -p $(@D)
-	cp $(FLOW)/$(FINAL).spef $@
+	cp $(EXTRACTED) $@
 
 # The Gray-bus report of the routed layout, its scan chains (each chain's clock, length and
 # inversion, then its flops from scan_in) and the simulated round latency go with the views, and
@@ -172,16 +182,28 @@ check: $(FLOW)/$(PLACED).odb $(FLOW)/$(ROUTED).odb
 # under the sign-off's routing and slack checks.
 PENDING := signoff/pending
 
-gate: $(FLOW)/$(FINAL).odb
+# The final layout is timed in both modes, one corner a session, with its extracted parasitics.
+TIMING_RUNS := func_SS func_FF shift_SS shift_FF
+TIMING_LOGS := $(foreach run,$(TIMING_RUNS),$(FLOW)/timing_$(run).log)
+
+$(FLOW)/timing_%.log: $(FLOW)/$(FINAL).odb $(EXTRACTED) flow/timing.tcl $(CONSTRAINTS)
+	STAGE_IN=$(FLOW)/$(FINAL).odb SPEF=$(EXTRACTED) STAGE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	    CORNER=$(word 2,$(subst _, ,$*)) THREADS=2 $(LAYOUT) flow/timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+gate: $(FLOW)/$(FINAL).odb $(TIMING_LOGS)
 	@violations=$$(grep -c '^violation type' $(FLOW)/$(ROUTED).drc || true); \
 	echo "router violations: $$violations"; \
 	if [ "$$violations" -gt 0 ] && ! grep -qs '^$(DESIGN):routing:' $(PENDING); then \
 	    echo "router violations that $(PENDING) does not list"; exit 1; fi
-	@grep -E '^(slack|worst slack)' $(FLOW)/$(FINAL).log
-	@if awk '$$1 == "slack" && $$4 < 0 { found = 1 } END { exit !found }' $(FLOW)/$(FINAL).log \
+	@for log in $(TIMING_LOGS); do \
+	    if ! grep -q '^worst slack min' $$log || ! grep -q '^slack ' $$log; then echo "$$log: no slack report"; exit 1; fi; \
+	    grep -E '^(slack|worst slack)' $$log | sed "s|^|$$(basename $$log .log): |"; \
+	done
+	@if awk '$$1 == "slack" && $$4 < 0 { found = 1 } END { exit !found }' $(TIMING_LOGS) \
 	    && ! grep -qs '^$(DESIGN):slack:setup/' $(PENDING); then \
 	    echo "negative setup slack that $(PENDING) does not list"; exit 1; fi
-	@if awk '/^worst slack min/ && $$4 < 0 { found = 1 } END { exit !found }' $(FLOW)/$(FINAL).log \
+	@if awk '/^worst slack min/ && $$4 < 0 { found = 1 } END { exit !found }' $(TIMING_LOGS) \
 	    && ! grep -qs '^$(DESIGN):slack:hold/' $(PENDING); then \
 	    echo "negative hold slack that $(PENDING) does not list"; exit 1; fi
 
@@ -207,11 +229,11 @@ utilization: $(FLOW)/$(FINAL).odb
 vt_share: $(FLOW)/$(FINAL).odb
 	python3 scripts/vt_share.py $(FLOW)/$(FINAL).def
 
-gray_bus: $(FLOW)/$(FINAL).odb
-	python3 scripts/gray_bus_report.py --def $(FLOW)/$(FINAL).def --spef $(FLOW)/$(FINAL).spef --out build/checks/gray_bus
+gray_bus: $(FLOW)/$(FINAL).odb $(EXTRACTED)
+	python3 scripts/gray_bus_report.py --def $(FLOW)/$(FINAL).def --spef $(EXTRACTED) --out build/checks/gray_bus
 
-clock_trees: $(FLOW)/$(FINAL).odb
-	python3 scripts/clock_trees.py --def $(FLOW)/$(FINAL).def --spef $(FLOW)/$(FINAL).spef --out build/checks/clock_trees
+clock_trees: $(FLOW)/$(FINAL).odb $(EXTRACTED)
+	python3 scripts/clock_trees.py --def $(FLOW)/$(FINAL).def --spef $(EXTRACTED) --out build/checks/clock_trees
 
 signoff: final $(OWN_CHECKS)
 	signoff run $(CONFIG)
