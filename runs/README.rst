@@ -89,8 +89,16 @@ counts it.
      - 0
      - 0
      - 15,921 um2 (69.25%)
+   * - 10 hold repair at its cause, gate timed like sign-off (:doc:`10_hold_repair`)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +13.9 ps
+     - 0
+     - +7.9 ps (shift, FF)
+     - 0
+     - 0
+     - 15,678 um2 (68.20%)
 
-Run 7's figures are in ``signoff.csv``, written by sign-off's ``--record``. Its pictures are
+Run 10's figures are in ``signoff.csv``, written by sign-off's ``--record`` (run 7's before it). Its pictures are
 ``07_placed_layout.png`` (after global route, supply grid hidden), ``07_routed_layout.png`` and
 the global-route congestion map ``07_congestion.png``, reduced copies of what ``make picture``
 draws (``make small_pictures``). Run 8 is the same flow rebuilt

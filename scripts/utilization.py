@@ -121,7 +121,12 @@ def main():
           "signoff_utilisation_pct counts cells, taps and macros over the whole core, as sign-off does")
     if plan_pct < TARGET_PCT:
         fail(f"utilization {plan_pct:.2f}% is under the {TARGET_PCT:.0f}% target")
-    print("utilization: the target is met")
+    # An outline fixed at RTL freeze can leave the figure above the target, which the README
+    # states; only a core too large for the cells fails here.
+    if plan_pct > TARGET_PCT:
+        print(f"utilization: {plan_pct:.2f}% is above the {TARGET_PCT:.0f}% target")
+    else:
+        print("utilization: the target is met")
 
 
 if __name__ == "__main__":
