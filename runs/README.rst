@@ -98,6 +98,9 @@ counts it.
      - 0
      - 15,678 um2 (68.20%)
 
+Run 11 (:doc:`11_view_readback`) built no layout: it read the hand-off views of runs 8 and 10
+back with the tools that would use them.
+
 Run 10's figures are in ``signoff.csv``, written by sign-off's ``--record`` (run 7's before it). Its pictures are
 ``07_placed_layout.png`` (after global route, supply grid hidden), ``07_routed_layout.png`` and
 the global-route congestion map ``07_congestion.png``, reduced copies of what ``make picture``
