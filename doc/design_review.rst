@@ -49,8 +49,9 @@ sign-off and our own checks on the frozen RTL and outline.
      - serious
      - One framer-bound and one host-bound stream share the pipeline by credit, with a stream
        tag.
-     - workload run, ``tx_gbps`` 206.1 at K = 4 (goal 200); rounds (K = 1) 206.0 and
-       back_to_back (K = 2) 206.1.
+     - workload run, ``tx_gbps`` 206.1 at K = 4 (goal 200); back_to_back (K = 2) 206.1;
+       rounds (K = 1) 206.0 over 16 chunks, which end before the window fills (a long K = 1
+       operation runs near 162, as the specification derives).
    * - R4
      - At four merge lanes a beat takes two cycles, so a frame that must leave without gaps
        waits about 62 cycles before its header. The loop then takes 48 to 90 cycles, and the
@@ -156,8 +157,8 @@ sign-off and our own checks on the frozen RTL and outline.
      - minor
      - Early SRAM clock taps were built in two forms and dropped, because each made setup
        worse and saved few hold cells (run 4 record). Hold cells repair the SRAM inputs.
-     - sign-off hold at FF passes, +11.0 ps (run 7); 3,925 hold cells in all, of which 619
-       drive SRAM pins (run 8 layout).
+     - sign-off hold passes, +7.9 ps (run 10); 1,359 hold cells in all, of which 410 drive
+       SRAM pins (run 10 layout, ``make hold_cells``).
    * - R20
      - Port registers placed freely miss sign-off's port-skew bound of 30 ps of their mean.
      - minor

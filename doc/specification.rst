@@ -775,25 +775,25 @@ Scripts of our own check what the bench and sign-off do not:
      - measured
    * - ``tx_gbps`` at K = 4
      - at least 200 Gb/s
-     - 206.1 Gb/s (run 8; 206 by the table above)
+     - 206.1 Gb/s (run 10; 206 by the table above)
    * - ``round_latency_cycles``
      - at most 32
-     - 22.7 (run 8; 28.2 by the budget)
+     - 22.7 (run 10; 28.2 by the budget)
    * - Gray-bus bit-to-bit spread
      - under 120 ps
-     - 57.6 ps (run 8)
+     - 52.3 ps (run 10)
    * - Gray bus, launch flop to first synchronizer
      - under 600 ps
-     - 180.7 ps (run 8)
+     - 174.1 ps (run 10)
    * - utilization
      - 66%
-     - 69.25% (run 8)
+     - 68.20% (run 10), above the target because the outline was frozen on the core's 2.16 um step
    * - SLVT share
      - at most 32% of cells
-     - 16.68% (run 8)
+     - 17.42% (run 10)
    * - static IR drop
      - 3% per rail
-     - 1.28% (run 8)
+     - 1.28% (run 10)
    * - tree skew and insertion
      - 60 ps and 380 ps for each tree
-     - core 52.1 ps and 360.0 ps, lanes at most 5.8 ps and 152.7 ps (run 8)
+     - core 49.3 ps and 342.7 ps, lanes at most 5.2 ps and 149.6 ps (run 10)
