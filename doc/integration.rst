@@ -8,10 +8,10 @@ other. The port behaviour, registers and reset effects are specified in *Sucrose
 interface*, and these notes give what the chip needs around them.
 
 Every measured figure below names the run that made it (the runs are listed in
-``runs/README.rst``). Runs 7, 8 and 9 share one routed layout. The hand-off views and our own
-checks come from run 8, and the sign-off figures from run 9. A new layout changes every figure
-of these runs that the layout makes. The bench figures (throughput and round latency) change
-only with the RTL.
+``runs/README.rst``). Run 10 rebuilt the layout of runs 7 to 9 from the clock tree onwards and
+passed the whole sign-off. The sign-off figures, the hand-off views and our own checks all come
+from run 10, and run 11 read its views back. A new layout changes every figure that the layout
+makes. The bench figures (throughput and round latency) change only with the RTL.
 
 Ports
 -----
@@ -76,28 +76,28 @@ Clocks
    * - clock
      - source
      - period in the SDC
-     - tree in the block (run 8)
-     - mean arrival at the registers, SS / TT / FF (run 9)
+     - tree in the block (run 10)
+     - mean arrival at the registers, SS / TT / FF (run 10)
    * - ``core_clk``
      - NIC core PLL, 1.35 GHz
      - 740.7 ps
-     - skew 52.1 ps, insertion 360.0 ps
-     - 300.3 / 228.8 / 190.5 ps
+     - skew 49.3 ps, insertion 342.7 ps
+     - 297.6 / 226.8 / 188.9 ps
    * - ``rx_clk0`` to ``rx_clk3``
      - SerDes recovery, 804.9 MHz ±100 ppm
      - 1242.2 ps
-     - skew at most 5.8 ps, insertion at most 152.7 ps
-     - 114.0 to 137.5 / 85.3 to 102.2 / 69.6 to 83.2 ps
+     - skew at most 5.2 ps, insertion at most 149.6 ps
+     - 114.1 to 137.1 / 85.3 to 101.9 / 69.6 to 83.0 ps
    * - ``hclk``
      - fabric, 400 MHz
      - 2500 ps
      - no target
-     - 99.0 / 74.3 / 60.9 ps
+     - 98.9 / 74.3 / 60.9 ps
    * - ``test_clk``
      - tester, 100 MHz, ``shift`` only
      - 10000 ps
      - shares the six trees
-     - 334.0 / 255.0 / 211.9 ps
+     - 350.4 / 270.7 / 227.0 ps
 
 Each clock is defined at its pin with no source latency, a 50% duty cycle, 22 ps of setup
 uncertainty and 8 ps of hold uncertainty. Jitter and skew outside the block must be covered by
@@ -112,13 +112,14 @@ Every other clocked port is timed against the mean arrival of its clock at the b
 registers. The hand-off SDC fixes that reference as a ``-reference_pin`` on one register whose
 arrival lies nearest the mean. Seen from the clock pin, a budget therefore moves by the mean
 arrival in the table above. A host input, for example, is taken to arrive 405 ps after
-``core_clk`` reaches the registers, which is 300.3 ps after the edge at the ``core_clk`` pin at
-SS (run 9). The registers of each port lie close to their clock's mean arrival, within the
-bound that sign-off's clocks check applies on ASAP7 (passed in run 9).
+``core_clk`` reaches the registers, which is 297.6 ps after the edge at the ``core_clk`` pin at
+SS (run 10). The registers of each port lie close to their clock's mean arrival, within the
+bound that sign-off's clocks check applies on ASAP7 (passed in run 10).
 
 The chip times the block with the Liberty views, which contain the block's clock insertion, or
-flat with the netlist and SPEF. Note that the block's worst setup slack, +5.4 ps at SS (run 9),
-is on a host read input (``dma_rd_data[202]``), so the 405 ps host input budget has almost no
+flat with the netlist and SPEF. The block's worst setup slack, +13.9 ps at SS (run 10), is on
+the host read port's admission compare inside the block. The tightest port is the host input
+``dma_wr_ready``, at +17.4 ps at SS (run 10), so the 405 ps host input budget has little
 margin left.
 
 Resets
@@ -160,7 +161,7 @@ Test mode and scan
 - With ``test_mode`` high, all six clock roots take ``test_clk`` and every reset synchronizer
   is held released, so the reset pins have no effect.
 - ``scan_en`` shifts all 32 chains together, one bit per ``test_clk`` edge. Chains stay inside
-  one domain and hold at most 1,000 flops. In run 8 they held 25,439 flops, at most 860 in one
+  one domain and hold at most 1,000 flops. In run 10 they held 25,439 flops, at most 860 in one
   chain. The scan report lists every chain's clock, length and inversion, then its flops from
   ``scan_in``.
 - The flops of every synchronizer and reset synchronizer are outside the chains, and pattern
@@ -180,16 +181,16 @@ Scan enable and the tester
 The shift constraints assume that the tester holds ``scan_en`` for 500 ps after the test clock
 edge. The figure is ours and not the specification's. It is counted from the mean arrival of
 ``test_clk`` at the registers, so at the block's ``test_clk`` pin it asks that ``scan_en`` stays
-stable for at least 0.83 ns after the edge (500 ps plus the 334.0 ps mean arrival at SS, run 9),
+stable for at least 0.85 ns after the edge (500 ps plus the 350.4 ps mean arrival at SS, run 10),
 and settles no later than 3 ns after the mean arrival. The chip's own skew between the two
 pins adds to this.
 
 The layout itself needs far less. With the assumed 500 ps, the worst hold slack at a pin that
-``scan_en`` drives is +479.9 ps at FF and +486.6 ps at SS (run 9), so about 0.35 ns after the edge at the
-``test_clk`` pin would do on this layout. The assumption stays open until the tester's own figure
-replaces it. That figure then becomes the minimum input delay of ``scan_en`` in the shift
-constraints and the lower bound of the ``scan_en`` shift budget in the sign-off configuration,
-and slack is run again.
+``scan_en`` drives is +474.1 ps at FF and +480.4 ps at SS (run 10), so about 0.37 ns after the
+edge at the ``test_clk`` pin would do on this layout. The assumption stays open until the
+tester's own figure replaces it. That figure then becomes the minimum input delay of
+``scan_en`` in the shift constraints and the lower bound of the ``scan_en`` shift budget in the
+sign-off configuration, and slack is run again.
 
 Captures between domains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,11 +200,11 @@ and their skew against each other is not controlled. On the layout of run 3, whe
 constraints left these captures unbounded, hold from ``hclk`` into the core missed by up to
 531 ps at SS. S4 removes hold on the 258 capture pins between domains. In a shift cycle that is
 safe, because each of them is a scan D pin that ``scan_en`` deselects or a flop outside the
-chains (layout check, run 8). In a capture cycle ``scan_en`` is low, the D pins are live, and
+chains (layout check, run 10). In a capture cycle ``scan_en`` is low, the D pins are live, and
 the captured value can come from either side of the launching edge.
 
 Pattern generation must therefore mask every capture between domains, taking the capturing
-flop as unknown after each capture pulse. In run 8 these are 177 scan flops:
+flop as unknown after each capture pulse. In run 10 these are 177 scan flops:
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +239,7 @@ clock for each root, which is a change to the block.
 Pins and supply
 ---------------
 
-The pins are placed by ``flow/pins.tcl``, and the table gives their centres as the run 8 LEF
+The pins are placed by ``flow/pins.tcl``, and the table gives their centres as the run 10 LEF
 holds them (x from the west edge, y from the south edge).
 
 .. list-table::
@@ -326,7 +327,7 @@ The chip's own drop down to those pins adds to the block's.
    :header-rows: 1
 
    * - rail
-     - block's static drop (run 9)
+     - block's static drop (run 10)
      - worst point
      - left of 3% for the chip
    * - ``VDD``
@@ -334,11 +335,11 @@ The chip's own drop down to those pins adds to the block's.
      - lane 3's register file
      - 1.72%
    * - ``VSS``
-     - 1.23% (8.59 mV)
+     - 1.23% (8.58 mV)
      - lane 2's register file
      - 1.77%
 
-Sign-off analysed the drop at the typical supply with the workload's 284.3 mW, fed at the 29
+Sign-off analysed the drop at the typical supply with the workload's 284.0 mW, fed at the 29
 pin shapes of each rail as ideal sources. The SRAM power rests on typical-only views and on
 the specification's estimates (2.5 mW for each 256x64 and 1.2 mW for each 64x64), so both drops
 are estimates. A chip that holds the whole hierarchy to 3% per rail has the last column for
@@ -348,25 +349,25 @@ block's figure changes.
 Power
 ~~~~~
 
-Sign-off measured 284.3 mW at TT in ``func`` on the bench's workload run (K = 4, every lane
-full), over 6,253 ns (run 9). The Liberty views carry no power, so the chip takes the figure from
+Sign-off measured 284.0 mW at TT in ``func`` on the bench's workload run (K = 4, every lane
+full), over 6,253 ns (run 10). The Liberty views carry no power, so the chip takes the figure from
 here.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - mW (run 9)
+     - mW (run 10)
    * - SRAMs
      - 230.0
    * - sequential cells
-     - 26.7
+     - 26.8
    * - combinational cells
-     - 15.9
+     - 15.6
    * - clock trees
      - 11.7
    * - total
-     - 284.3
+     - 284.0
 
 The SRAM figure is an estimate, for the reason given under IR drop. The activity comes from a
 simulation without cell delays, so glitch power is left out. Leakage is 4.8 mW of the total.
@@ -375,7 +376,7 @@ Timing exceptions
 -----------------
 
 The constraints hold ten exceptions, six in ``func`` and four in ``shift``, and sign-off's
-exceptions check counted the same ten in run 9. Each has its reason as a comment above it in the
+exceptions check counted the same ten in run 10. Each has its reason as a comment above it in the
 source constraints, which the table cites by file and line. The written hand-off SDC files keep
 none of these comments, because the timer's writer drops them. The hand-off therefore also
 carries the commented source constraints in ``build/handoff/constraints/``.
@@ -395,16 +396,16 @@ carries the commented source constraints in ``build/handoff/constraints/``.
      - ``func``, port ``test_mode``
      - Functional mode, every clock root passes its own clock.
      - ``shift`` times the other value, and sign-off's slack check times both modes at every
-       corner (run 9).
+       corner (run 10).
      - ``constraints/func.sdc:32``
    * - F2
      - ``set_case_analysis 0`` on ``scan_en``
      - ``func``, port ``scan_en``
      - Functional mode, the scan flops take D and the clock gates follow their enables.
      - ``shift`` times ``scan_en``, and sign-off's constrained check finds no inserted enable
-       held at one value in every mode (run 9). Sign-off's equivalence checks compare the
+       held at one value in every mode (run 10). Sign-off's equivalence checks compare the
        netlist with ``scan_en`` at 0 (the ``[[inserted]]`` entry), and our scan shift
-       simulation passes all 32 chains (run 8).
+       simulation passes all 32 chains (run 10).
      - ``constraints/func.sdc:34``
    * - F3
      - ``set_max_delay 600 -ignore_clock_latency -from`` the reset pins
@@ -412,7 +413,7 @@ carries the commented source constraints in ``build/handoff/constraints/``.
        reset synchronizers (32 pins)
      - Asynchronous resets take a bound in place of a clocked budget.
      - ``[[crossing]]`` entry of scheme reset (``core_rst_n``, ``rx_rst*_n``, ``hrst_n``):
-       32 crossings with the synchronizer structure (crossings check, run 9). Bench runs
+       32 crossings with the synchronizer structure (crossings check, run 10). Bench runs
        ``reset_core``, ``reset_hclk`` and ``reset_lanes``.
      - ``constraints/func.sdc:106``
    * - F4
@@ -426,16 +427,16 @@ carries the commented source constraints in ``build/handoff/constraints/``.
        pins, once for each pair of domains
      - ``func``, ten pairs: ``rx_clkN`` to ``core_clk`` (13 pins each), ``core_clk`` to
        ``rx_clkN`` (8 each), ``hclk`` to ``core_clk`` (77), ``core_clk`` to ``hclk`` (97),
-       258 capture pins from 762 registers (run 8)
+       258 capture pins from 762 registers (run 10)
      - Asynchronous clocks. The capture is a synchronizer's first stage, or data that a
        synchronized handshake or Gray pointer qualifies. 600 ps is the Gray-bus limit from
        launch flop to first synchronizer.
-     - Crossings check, 0 unlisted crossings in ``func`` (run 9), with the ``[[crossing]]``
+     - Crossings check, 0 unlisted crossings in ``func`` (run 10), with the ``[[crossing]]``
        entries synchroniser ``write_gray``/``read_gray`` (56), synchroniser flush and
        handshake (25), qualified ``cfg_held`` (74), qualified ``status_held`` (95) and
-       qualified ``kinds`` (512). The bound is met on every pair (slack check, run 9). The
-       Gray-bus report (run 8). Bench case ``errors_link`` with full buffers, which catches a
-       stopped synchronizer stage (run 9).
+       qualified ``kinds`` (512). The bound is met on every pair (slack check, run 10). The
+       Gray-bus report (run 10). Bench case ``errors_link`` with full buffers, which catches a
+       stopped synchronizer stage (run 10).
      - ``constraints/func.sdc:115``
    * - F6
      - ``set_false_path -hold`` on the same pairs
@@ -449,7 +450,7 @@ carries the commented source constraints in ``build/handoff/constraints/``.
      - Scan shift, every root passes ``test_clk`` and every reset synchronizer is held
        released.
      - ``func`` times the other value. Crossings check, no register without a clock in
-       ``shift`` (run 9). Our scan shift simulation (run 8).
+       ``shift`` (run 10). Our scan shift simulation (run 10).
      - ``constraints/shift.sdc:28``
    * - S2
      - ``set_max_delay 600 -ignore_clock_latency -from`` the reset pins
@@ -472,7 +473,7 @@ carries the commented source constraints in ``build/handoff/constraints/``.
      - The functional trees are balanced each on its own, so on ``test_clk`` their skew
        against each other is unbounded. Each capture is a D pin that ``scan_en`` deselects or a
        flop outside the chains.
-     - Layout check item ``shift_exceptions``, 258 of 258 captures (run 8). Sign-off's
+     - Layout check item ``shift_exceptions``, 258 of 258 captures (run 10). Sign-off's
        exceptions check leaves this one to the project. Capture cycles are not covered and are
        masked by pattern generation (see Captures between domains).
      - ``constraints/shift.sdc:93``
@@ -484,7 +485,7 @@ capturing pin, without the trees on either side.
 
 The written SDC expands the loop over pairs of domains into one command for each pair, with
 the registers and pins named one by one. We counted the commands with ``grep -c`` in the
-run 8 hand-off files, and they match the table.
+run 10 hand-off files, and they match the table.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +521,7 @@ run 8 hand-off files, and they match the table.
      - 1
      - 1
 
-Sign-off also records that the exceptions cover 902 endpoints (run 9). That figure is held by
+Sign-off also records that the exceptions cover 902 endpoints (run 10). That figure is held by
 its record check, so an exception that widens on a new layout shows there.
 
 The exceptions of F3 to F6 and S2 to S4 name the block's own registers and pins. The Liberty
@@ -542,10 +543,11 @@ Other constraints that carry an assumption, although they are not exceptions:
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database into ``build/handoff/``. Each
-timing model is written in a session of its own, from constraints without
-``set_driving_cell``, so that the clock port's driver is not counted into every arc. The views
-now in ``build/handoff/`` were made from the run 8 layout.
+``make handoff`` builds every view from the routed database into ``build/handoff/``. Each view
+is written in a session of its own, with the extracted parasitics read before the constraints.
+The timing models take constraints without ``set_driving_cell``, so that the clock port's driver
+is not counted into every arc. The views now in ``build/handoff/`` were made from the run 10
+layout, the same routed database that sign-off read.
 
 .. list-table::
    :header-rows: 1
@@ -564,19 +566,22 @@ now in ``build/handoff/`` were made from the run 8 layout.
    * - Liberty
      - ``sucrose_cxe_ss.lib``, ``sucrose_cxe_tt.lib``, ``sucrose_cxe_ff.lib``
      - timing model of the ``func`` mode at SS, TT and FF for chip timing, with the block's
-       clock insertion and its exceptions inside
+       clock insertion and its exceptions inside. The instance needs a derate (see Reading the
+       views back).
    * - netlist
      - ``sucrose_cxe.v``
      - routed Verilog with the scan chains and the SRAMs as cells, without fill, decap, tap
        cells or supply pins, for flat timing and gate-level simulation
    * - SPEF
      - ``sucrose_cxe.spef``
-     - parasitics of the routed block for flat timing, extracted by the flow with the kit's
-       rules, which ASAP7 gives as one set for every corner
+     - parasitics of the routed block for flat timing, extracted by the open extractor
+       (OpenRCX) with the kit's rules, as sign-off extracts it. ASAP7 gives one set of rules
+       for every corner.
    * - SDC
      - ``sucrose_cxe_func.sdc``, ``sucrose_cxe_shift.sdc``
      - both modes as the timer holds them on this layout, with every name resolved and no
-       comments
+       comments. The reference registers of the port budgets are resolved on the extracted
+       layout at SS, so the files are for SS.
    * - source constraints
      - ``constraints/``
      - ``func.sdc``, ``shift.sdc`` and ``crossings.tcl`` as committed, with the reason for
@@ -593,11 +598,74 @@ now in ``build/handoff/`` were made from the run 8 layout.
      - the 32 chains, each with its clock, length and inversion, then its flops from
        ``scan_in``, for pattern generation
 
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+We read the run 10 views back with the open tools that an integrator would use. The abstract
+was placed in an empty top, the GDS was compared with the LEF, the netlist, SPEF and written SDC
+were timed flat against sign-off, and each Liberty model was timed in an empty top against the
+flat layout at its own corner. In the empty top each port keeps its hand-off budget, counted
+from the reference register's clock arrival in the flat reading, with a ``BUFx2_ASAP7_75t_R``
+driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading is recorded as
+run 11, and it is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - view
+     - read by
+     - result
+   * - LEF
+     - OpenROAD, the block placed as a fixed macro in an empty top
+     - outline 315.36 x 159.84 um, and all 1,253 pins placed at their LEF shapes
+   * - GDS
+     - KLayout
+     - top cell, outline and pin layers agree with the LEF, and so do all 1,253 pin shapes and
+       labels
+   * - netlist, SPEF and SDC
+     - OpenSTA, one mode and corner in each session
+     - worst setup +15.3 ps and worst hold +9.5 ps, against sign-off's +13.9 ps and +7.9 ps.
+       Every other worst slack of both modes is within 2.9 ps of sign-off's, except ``func``
+       setup at TT and FF (see below).
+   * - Liberty at SS, TT and FF
+     - OpenSTA, the model in an empty top against the flat netlist at the same corner
+     - on the worst bit of eight port groups, setup and hold, the model is within -0.5 to
+       +1.8 ps of the flat slack, except the ``tx_ready`` hold arc
+
+The chip must derate the model's instance by cell delay, as the empty top does:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 0.95 [get_cells u_block]
+   set_timing_derate -cell_delay -late 1.05 [get_cells u_block]
+
+Here ``u_block`` stands for the block's instance. The model's clock-to-output arcs carry no
+OCV derate, while its setup and hold arcs already contain it. A cell-delay derate leaves the
+check arcs as they are, so ``-cell_check`` must not be used.
+
+At TT and FF the flat reading's worst setup, on the host input ``dma_wr_ready``, is 7.0 ps and
+5.8 ps above sign-off's (+102.5 against +95.5 ps at TT, +140.3 against +134.5 ps at FF). This
+is because the written SDC holds one set of reference registers, resolved at SS, where sign-off
+resolves them at each corner. A chip that times the block flat at TT or FF with the written SDC
+should allow for it on the ``core_clk`` ports.
+
+The model's hold arc for ``tx_ready`` is 3.8 ps pessimistic at SS, 3.5 ps at TT and 3.0 ps at
+FF against the flat layout. Its cause was not found. The model's minimum period is also
+pessimistic on ``hclk`` (21.0 ps at SS) and on ``rx_clk1`` at SS (10.6 ps), where the slack is
+over 500 ps.
+
+The reading did not cover DRC, LVS, the GDS below the top cell, the LEF obstructions or a route
+at the top. The models were compared on eight port groups only (``tx_data``, ``tx_valid``,
+``tx_ready``, ``dma_rd_data``, ``dma_wr_data``, ``ahb_hrdata``, ``ahb_hwdata`` and
+``rx_data0``), so the scan, reset, ``irq`` and AHB control ports and ``dma_wr_ready`` were not
+compared. The ``shift`` mode was read at SS and FF only.
+
 Gray buses
 ~~~~~~~~~~
 
-Our own script reports each bus at SS with the parasitics of the routed layout (run 8). The
-limits are 120 ps of spread and 600 ps of delay.
+Our own script reports each bus at SS with the extracted parasitics of the routed layout
+(run 10). The limits are 120 ps of spread and 600 ps of delay.
 
 .. list-table::
    :header-rows: 1
@@ -608,36 +676,36 @@ limits are 120 ps of spread and 600 ps of delay.
      - worst delay
    * - lane 0 write pointer
      - ``rx_clk0``
-     - 34.3 ps
-     - 165.0 ps
+     - 33.7 ps
+     - 162.0 ps
    * - lane 1 write pointer
      - ``rx_clk1``
-     - 7.1 ps
-     - 132.9 ps
+     - 7.2 ps
+     - 131.8 ps
    * - lane 2 write pointer
      - ``rx_clk2``
-     - 57.6 ps
-     - 180.7 ps
+     - 52.3 ps
+     - 174.1 ps
    * - lane 3 write pointer
      - ``rx_clk3``
-     - 8.4 ps
-     - 134.6 ps
+     - 7.2 ps
+     - 130.7 ps
    * - lane 0 read pointer
      - ``core_clk``
-     - 3.4 ps
-     - 135.0 ps
+     - 2.6 ps
+     - 132.4 ps
    * - lane 1 read pointer
      - ``core_clk``
-     - 21.4 ps
-     - 152.7 ps
+     - 18.3 ps
+     - 148.3 ps
    * - lane 2 read pointer
      - ``core_clk``
-     - 29.7 ps
-     - 154.3 ps
+     - 27.9 ps
+     - 150.6 ps
    * - lane 3 read pointer
      - ``core_clk``
-     - 4.4 ps
-     - 137.6 ps
+     - 5.8 ps
+     - 135.8 ps
 
 Figures
 -------
@@ -654,45 +722,45 @@ The README keeps the full table of targets and results.
    * - transmit throughput at K = 4
      - at least 200 Gb/s
      - 206.1 Gb/s (bench)
-     - 7, 8, 9
+     - 7 to 10
    * - round latency, uncontended
      - at most 32 core cycles
      - 22.7 cycles (bench). ``round_latency.txt`` holds the same figure from the simulator's
        own run of that case.
-     - 7, 8, 9 (the file from run 8)
+     - 7 to 10 (the file from run 10)
    * - Gray bus, bit-to-bit spread
      - under 120 ps
-     - 57.6 ps at SS
-     - 8
+     - 52.3 ps at SS
+     - 10
    * - Gray bus, launch flop to first synchronizer
      - under 600 ps
-     - 180.7 ps at SS
-     - 8
+     - 174.1 ps at SS
+     - 10
    * - setup and hold, worst of both modes and every corner
      - 0
-     - +5.4 ps, +11.0 ps
-     - 9
+     - +13.9 ps, +7.9 ps
+     - 10
    * - static IR drop
      - 3% per rail
      - 1.28% (VDD), 1.23% (VSS), estimates
-     - 9
+     - 10
    * - power on the workload
      -
-     - 284.3 mW at TT, estimate
-     - 9
+     - 284.0 mW at TT, estimate
+     - 10
    * - outline
      - 2:1, 66% utilization
-     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 69.25%
+     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 68.20%
        utilization by the plan's definition
-     - 7, 8
+     - 10
    * - crossings found by sign-off
      -
      - 794, none unlisted
-     - 9
+     - 10
    * - scan chains
      - at most 1,000 flops each
      - 32 chains, 25,439 flops, longest 860
-     - 8
+     - 10
 
 What the views do not cover
 ---------------------------
@@ -704,7 +772,7 @@ What the views do not cover
 - The SRAM timing, the block's power and the IR drop are estimates, for the same reason.
 - IR drop is static only. Dynamic drop and electromigration were not analysed, and the kit
   has no antenna rules.
-- Sign-off's DRC runs the kit's deck on a sample of the die's windows (103 of 512 in run 8).
+- Sign-off's DRC runs the kit's deck on a sample of the die's windows (103 of 512 in run 10).
   ASAP7 has no LVS deck, so LVS traces metal to the cells' pins and extracts no device. The
   SRAMs are black boxes in both.
 - The GDS has filler and decap cells in every row but no metal fill.

@@ -132,7 +132,8 @@ classes.
    * - host write port (``dma_wr_ready`` to ``dma_wr_data`` enables)
      - func, SS setup
      - +17.4 ps
-     - one input fans out to 256 register enables inside a 335 ps budget
+     - one input fans out to 256 register enables within the 335 ps that its 405 ps
+       budget leaves
      - a buffer tree placed along the port registers
    * - lane synchronizers, merge lane stage to stage, AHB write data
      - func, SS hold

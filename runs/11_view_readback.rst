@@ -90,9 +90,12 @@ Second reading, views of run 10
      - +9.5
      - +7.9
 
-At SS the reading is within 1.4 ps of sign-off. At TT and FF the functional setup reads 7.0
-and 5.8 ps better, because the written SDC holds one set of reference registers, resolved at
-SS, where sign-off resolves them at each corner. The worst hold, in ``shift`` at FF, reads
+At SS the reading is within 1.4 ps of sign-off. At TT and FF the functional setup, on the
+host write port's ``dma_wr_ready``, reads 7.0 and 5.8 ps better. The written SDC holds one set
+of reference registers, resolved at SS, where sign-off resolves them at each corner, and at TT
+and FF sign-off's register arrives 7.7 and 6.5 ps later than the written one, which fits. At SS
+a gap of 7.6 ps between the two registers appears too, yet the slacks agree there, so the
+cause is likely but not proven. The worst hold, in ``shift`` at FF, reads
 1.6 ps better. Sign-off's worst is on the host read port's inputs, whose budget is measured
 from the test clock's mean arrival, which its own session picks per corner.
 
