@@ -12,3 +12,4 @@ ASAP7 block that takes four recovered lane clocks into a 1.35 GHz core.
    microarchitecture
    integration
    design_review
+   release

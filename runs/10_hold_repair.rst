@@ -1,5 +1,5 @@
 Run 10: hold repair at its cause, the worst paths, and a gate that times like sign-off
-=====================================================================================
+======================================================================================
 
 Runs 7 to 9 closed with 3,925 hold cells and 5.4 ps of setup margin. This run takes both to
 their cause. The RTL (only its simulation checks changed, commit 3ec8604, and synthesis gives

@@ -97,6 +97,14 @@ counts it.
      - 0
      - 0
      - 15,678 um2 (68.20%)
+   * - 12 release 1.0, clean checkout (:doc:`12_release`)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +13.9 ps
+     - 0
+     - +7.9 ps (shift, FF)
+     - 0
+     - 0
+     - 15,678 um2 (68.20%)
 
 Run 11 (:doc:`11_view_readback`) built no layout: it read the hand-off views of runs 8 and 10
 back with the tools that would use them.
