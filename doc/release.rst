@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``sucrose_cxe`` is the commit that completes these notes, tagged ``v1.0``. It holds the frozen RTL
+Release 1.0 of ``sucrose_cxe`` is commit 8c20bd6, tagged ``v1.0``. It holds the frozen RTL
 (logic unchanged since commit f6d9900), the frozen outline of 315.36 x 159.84 um, and the flow
 whose layout run 10 signed off. The release run built everything from a clean checkout with an
 empty build folder by ``make signoff`` at commit a4a109c, whose design, constraints and flow
