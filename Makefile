@@ -178,9 +178,9 @@ check: $(FLOW)/$(PLACED).odb $(FLOW)/$(ROUTED).odb
 	done
 
 # LAYOUT GATE
-# Router violations and negative slack of the final layout fail unless signoff/pending lists them,
+# Router violations and negative slack of the final layout fail unless tb/pending lists them,
 # under the sign-off's routing and slack checks.
-PENDING := signoff/pending
+PENDING := tb/pending
 
 # The final layout is timed in both modes, one corner a session, with its extracted parasitics.
 TIMING_RUNS := func_SS func_FF shift_SS shift_FF
