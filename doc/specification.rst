@@ -624,20 +624,81 @@ to reach the north strip.
 The elastic SRAM read clocks, the core-side synchronizers and the Gray read-pointer launch
 flops in the islands are on the ``core_clk`` tree.
 
-SRAM clock taps
-~~~~~~~~~~~~~~~
+SRAM clock gates
+~~~~~~~~~~~~~~~~
 
-We count 55 ps of hold at FF on each of the 2,368 bank macro inputs (32 x 74: address, write
-data, write enable and chip enable), where the kit's typical-only model gives 50 ps. A
-launching flop in the channel gives about 27 ps of clock-to-output at FF into a short wire,
-so each input misses by about 55 + 8 - 27 = 36 ps, and by 10 ps more with OCV on the
-diverging clock paths. Repaired with delay cells, that is three to five cells per input, or
-7,000 to 12,000 cells. Instead, each bank's clock pins are tapped from the tree about 45 ps
-ahead of the bank's own address and data flops. The write paths into the macros are a few
-microns of wire with several hundred picoseconds of setup slack, which pays for the early
-tap, and the read paths gain the same amount. The whole ``core_clk`` tree, taps included, is
-held to the 60 ps skew target, so the flop sinks must be balanced within about 15 ps. Any
-hold left after that is repaired with delay cells, and the number added is recorded in runs/.
+Every macro clock pin is driven through a gate of its own, the ``cxe_clock_gate`` wrapper
+around ``ICGx1``. The kit's SRAM views charge 1.345 pJ for every clock transition whether the
+macro is selected or not, and in the workload the macros are idle most of the time. The
+release 1.0 layout at the workload (run 10, from sign-off's power report and the workload's
+activity) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - count
+     - enable high
+     - clock pin power
+     - share of 284.0 mW
+     - saved by gating
+   * - bank SRAM ``clk``
+     - 32
+     - 25.8% of cycles
+     - 116.2 mW
+     - 40.9%
+     - about 86 mW
+   * - register file ``rclk`` (``core_clk``)
+     - 4
+     - 50.8%
+     - 14.5 mW
+     - 5.1%
+     - about 7 mW
+   * - register file ``wclk`` (``rx_clkN``)
+     - 4
+     - 85.2%
+     - 8.7 mW
+     - 3.0%
+     - about 1.3 mW
+
+All three show a gain well above the cost of a gate (a few microwatts), so all 40 pins are
+gated. The figures rest on the kit's view, which charges a deselected edge as much as an
+access. A compiled SRAM whose idle clock costs less would save less.
+
+- Gate and enable. Each bank SRAM has its own gate, enabled by its chip enable, which is the
+  bank's registered enable (``bank_enable``). Each register file has one gate per port,
+  enabled by the port's own enable (``ram_we`` in the lane domain, ``ram_re`` in the core).
+  One gate per SRAM rather than per bank keeps every gated wire a few microns long, because the
+  four SRAMs of a bank lie in different columns.
+- Enable timing. The gate's latch is open while its clock is low and holds through the high
+  phase, so the enable must settle before the rising edge at which the macro samples the same
+  enable. The bank enable is launched from a register one cycle earlier. The register file
+  enables are combinational from core or lane registers and already meet the macro's 50 ps
+  setup, so the gate's own setup, at a clock edge one gate delay earlier, is the new check.
+  Sign-off times it as a clock gating check at every corner.
+- No cycle changes. A macro edge with its enable low does nothing, and the read data holds.
+  A gated edge is therefore one that would have done nothing, and no port sees a different
+  cycle. Back-to-back accesses keep the gate open, and the macro then sees the free-running
+  clock.
+- Resets. The enables reset synchronously to zero, so every gate is closed from the second
+  edge of a reset. The first access after reset raises its enable in the first cycle, and the
+  gate passes the next edge, at which the macro samples the access, exactly as without the
+  gate.
+- Test. ``scan_en`` is the gate's test enable, as on every other gate. In ``shift`` the gates
+  pass every ``test_clk`` edge. In capture the gate follows its enable, so the enable logic is
+  testable. The macros are in no chain, and the gates are not scan cells.
+- Clock tree. The gate's clock pin is a sink of the domain's tree, and the macro pin hangs
+  behind it. Our own tree script counts the gated macro clock pins among the sinks of the
+  ``core_clk`` tree, held to the same 60 ps skew and 380 ps insertion.
+- Placement. Each gate stands in the row of its macro's clock pin, just clear of the keep-out,
+  and the placer draws the enable register toward it.
+
+The plan first called for tapping the bank clock pins about 45 ps early to save delay cells
+on their 55 ps of hold at FF. Both forms of early tap that we built made setup worse (see the
+record of run 4), so none is built, and hold at the macro inputs is repaired with delay cells
+(410 at the SRAM inputs in run 10). A gated macro pin lies one gate later than a flop at the
+same depth unless the tree builder takes the gate into account, which would need more of them.
+The number is recorded with each run.
 
 The kit models for both memories are typical-only (0.7 V, 25 C), so every memory timing and
 power figure here is an estimate.
@@ -688,7 +749,10 @@ Signal routing stops at M7, and M8 and M9 are kept for the grid:
 
 Sign-off adds the kit Liberty's own macro power to the requirement's estimate, so the
 analysed figure is the larger, and the grid is sized for it. Most of it sits over the bank
-array. Sign-off analyses at the typical corner's supply, and we size the grid for the 18.9
+array. The table gives the macros with their clocks running in every cycle, which is what the
+grid was sized for. With the SRAM clock gates the workload clocks each bank SRAM in about a
+quarter of the cycles, so the analysed macro power falls to about 140 mW and the grid keeps
+that margin. Sign-off analyses at the typical corner's supply, and we size the grid for the 18.9
 mV of the SS supply, so it meets the limit at either. The drop is measured from the M9 pins.
 In the chip the drop above those pins adds to ours, so the 3% is this block's share. The
 standard-cell power is taken from the workload run's activity and has not been measured.
