@@ -242,7 +242,8 @@ signoff: final $(OWN_CHECKS)
 
 # REPORTS
 # The run record's tables: the hold cells of the routed layout by class, with sign-off's hold
-# slack and power at their sinks, and sign-off's worst setup and hold endpoints in each mode.
+# slack and power at their sinks, sign-off's worst setup and hold endpoints in each mode, and
+# power by group, unit and macro clock pin.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
 hold_cells: $(FLOW)/$(FINAL).odb
@@ -256,4 +257,9 @@ hold_cells: $(FLOW)/$(FINAL).odb
 worst_paths:
 	python3 scripts/worst_paths.py --timing $(SIGNOFF_OUT)/timing
 
-.PHONY: hold_cells worst_paths
+# Power by sign-off's groups and by unit, and each macro clock pin's power and enable rate, from
+# the last sign-off's power report and workload activity.
+power_report:
+	python3 scripts/power_report.py --signoff $(SIGNOFF_OUT)
+
+.PHONY: hold_cells worst_paths power_report
