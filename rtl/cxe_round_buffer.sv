@@ -210,12 +210,13 @@ module cxe_round_buffer
 
     for (genvar s = 0; s < 4; s++) begin : g_slice
       cxe_bank_ram ram (
-        .clk   (clk),
-        .ce    (bank_enable[b]),
-        .we    (bank_write[b]),
-        .addr  (bank_address[b]),
-        .wdata (bank_write_data[64*s+63:64*s]),
-        .rdata (bank_read_data[b][64*s+63:64*s])
+        .clk         (clk),
+        .test_enable (test_enable),
+        .ce          (bank_enable[b]),
+        .we          (bank_write[b]),
+        .addr        (bank_address[b]),
+        .wdata       (bank_write_data[64*s+63:64*s]),
+        .rdata       (bank_read_data[b][64*s+63:64*s])
       );
     end
   end

@@ -78,14 +78,15 @@ module cxe_rx_path
     );
 
     cxe_elastic_ram u_ram (
-      .wclk  (rx_clk[lane]),
-      .we    (ram_we[lane]),
-      .waddr (ram_waddr[lane]),
-      .wdata (ram_wdata[lane]),
-      .rclk  (core_clk),
-      .re    (ram_re[lane]),
-      .raddr (ram_raddr[lane]),
-      .rdata (ram_rdata[lane])
+      .test_enable (scan_en),
+      .wclk        (rx_clk[lane]),
+      .we          (ram_we[lane]),
+      .waddr       (ram_waddr[lane]),
+      .wdata       (ram_wdata[lane]),
+      .rclk        (core_clk),
+      .re          (ram_re[lane]),
+      .raddr       (ram_raddr[lane]),
+      .rdata       (ram_rdata[lane])
     );
 
     cxe_elastic_read u_read (
