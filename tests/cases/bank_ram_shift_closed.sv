@@ -1,0 +1,30 @@
+// Bank SRAM whose clock gate ignores test_enable, so that shift clocks the SRAM only when enabled.
+module cxe_bank_ram (
+  input  logic        clk,
+  input  logic        test_enable,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic ram_clk;
+
+  cxe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gclk        (ram_clk)
+  );
+
+  fakeram_256x64 u_ram (
+    .clk(ram_clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
