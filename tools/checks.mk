@@ -5,7 +5,7 @@ KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
 CHECKS = build/checks
 
-.PHONY: xcheck scan_shift round_latency unit_control checks_bad_inputs
+.PHONY: xcheck scan_shift round_latency unit_control unit_gating checks_bad_inputs
 
 # FOUR-STATE CHECK
 # The RTL instantiates a few kit cells, which take the kit's own models.
@@ -34,6 +34,12 @@ round_latency:
 # The script runs the RTL and the cases that must fail under the simulator given here.
 unit_control:
 	SIMULATOR="$(SIMULATOR)" WORK=$(CHECKS)/unit/control bash tests/unit/control/run.sh
+
+# UNIT BENCHES OF THE SRAM CLOCK GATES
+# The script runs the RTL and the cases that must fail under the simulator given here, with
+# the kit's clock gate model.
+unit_gating:
+	SIMULATOR="$(SIMULATOR)" WORK=$(CHECKS)/unit/gating bash tests/unit/gating/run.sh
 
 # SCAN SHIFT
 # The chains are read from the last layout, whose netlist is written out for the simulator.
