@@ -136,11 +136,66 @@ foreach bterm [$block getBTerms] {
 }
 puts "port registers placed beside their pins: $placed"
 
+# SRAM CLOCK GATES
+# Each macro clock pin has a gate of its own, which is held in the row of the pin, just clear of
+# the keep-out, during global placement. The gated wire then stays a few microns long, and the
+# placer draws the gate's enable register toward it.
+set gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match *clk [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
+
+        set pin [$iterm getBBox]
+        set pin_x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+        set pin_y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        set macro [$inst getBBox]
+        set macro_x0 [ord::dbu_to_microns [$macro xMin]]
+        set macro_x1 [ord::dbu_to_microns [$macro xMax]]
+        set width [ord::dbu_to_microns [[$driver getMaster] getWidth]]
+        set height [ord::dbu_to_microns [[$driver getMaster] getHeight]]
+        set outward [expr {$pin_x - $macro_x0 < $macro_x1 - $pin_x ? -1 : 1}]
+        set row [expr {int(max(0, min($pin_y, $core_y1 - $height) - $core_y0) / $row_height)}]
+
+        # The nearest free place in the pin's row, else the rows below it.
+        set found 0
+        for {set down 0} {$down < 20 && !$found} {incr down} {
+            set y [expr {$core_y0 + ($row - $down) * $row_height}]
+            for {set step 0} {$step < 20} {incr step} {
+                if {$outward < 0} {
+                    set x [expr {$macro_x0 - 1.0 - $width - $step * $width}]
+                } else {
+                    set x [expr {$macro_x1 + 1.0 + $step * $width}]
+                }
+                set x [expr {round($x / $site_width) * $site_width}]
+                if {[clear_of_others $y $x [expr {$x + $width}]] && [clear_of_macros $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {!$found} { error "no room for the clock gate of [$inst getName]/[[$iterm getMTerm] getName]" }
+        dict lappend taken [format %.3f $y] [list $x [expr {$x + $width}]]
+        $driver setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $driver setPlacementStatus FIRM
+        lappend gates $driver
+    }
+}
+puts "SRAM clock gates placed beside their pins: [llength $gates]"
+if {[llength $gates] != 40} { error "expected 40 SRAM clock gates, found [llength $gates]" }
+
 # GLOBAL PLACEMENT
 # Timing-driven, at a target a little above the cells' share of the free rows, so that repair and
-# the clock tree find room where the logic is. The port registers are then free again, for the
-# legalizer.
+# the clock tree find room where the logic is. The port registers and clock gates are then free
+# again, for the legalizer.
 global_placement -timing_driven -routability_driven -density 0.72
-foreach inst $port_registers { $inst setPlacementStatus PLACED }
+foreach inst [concat $port_registers $gates] { $inst setPlacementStatus PLACED }
 
 save_stage
