@@ -138,6 +138,43 @@ foreach inst $macros {
 verdict [expr {![llength $turned]}] macro_orientation "[llength $turned] macros turned or misplaced [lrange $turned 0 2]"
 verdict [expr {![llength $blocked]}] macro_pin_faces "[llength $blocked] pin edges blocked [lrange $blocked 0 2]"
 
+# SRAM CLOCK GATES
+# Each macro clock pin is reached from a clock gate, through the tree's buffers at most, and the
+# gate stands within 10 um of the pin.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+set ungated {}
+set far {}
+set gated 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {![string match *clk [[$iterm getMTerm] getName]]} continue
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+        while {$driver ne "" && [regexp {^(BUFx|CKINV|INVx)} [[[$driver getInst] getMaster] getName]]} {
+            set input [lindex [lmap other [[$driver getInst] getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }] 0]
+            set driver [expr {[$input getNet] eq "NULL" ? "" : [net_driver [$input getNet]]}]
+        }
+        if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            lappend ungated $pin_name
+            continue
+        }
+        lassign [box [$driver getInst]] gx0 gy0 gx1 gy1
+        lassign [rect [$iterm getBBox]] px0 py0 px1 py1
+        set distance [expr {abs(($gx0 + $gx1 - $px0 - $px1) / 2) + abs(($gy0 + $gy1 - $py0 - $py1) / 2)}]
+        if {$distance > 10.0} { lappend far "$pin_name [format %.1f $distance]" }
+        incr gated
+    }
+}
+verdict [expr {![llength $ungated]}] sram_clock_gates "$gated macro clock pins gated, [llength $ungated] not [lrange $ungated 0 2]"
+verdict [expr {![llength $far]}] sram_gate_places "[llength $far] gates over 10 um from their pins [lrange $far 0 2]"
+
 # PIN SIDES
 set sides {
     {rx_data* rx_clk* tx_*} west

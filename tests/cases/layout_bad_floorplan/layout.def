@@ -8,7 +8,7 @@ ROW ROW_0 asap7sc7p5t 2160 2160 N DO 1800 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 1800 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 2160 50220 N DO 200 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 24000 50220 N DO 400 BY 1 STEP 54 0 ;
-COMPONENTS 7 ;
+COMPONENTS 8 ;
     - ram_turned fakeram_256x64 + FIXED ( 5000 6000 ) E ;
     - file_inside fakeregfile_64x64 + FIXED ( 20000 50000 ) N ;
     - first SDFHx1_ASAP7_75t_R + PLACED ( 2160 2160 ) N ;
@@ -16,6 +16,7 @@ COMPONENTS 7 ;
     - sync_first SDFHx1_ASAP7_75t_R + PLACED ( 6480 2160 ) N ;
     - sync_second DFFHQNx1_ASAP7_75t_R + PLACED ( 8640 2160 ) N ;
     - stray SDFHx1_ASAP7_75t_R + PLACED ( 10800 2160 ) N ;
+    - far_gate ICGx1_ASAP7_75t_R + PLACED ( 80028 80190 ) N ;
 END COMPONENTS
 PINS 8 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
@@ -35,7 +36,7 @@ PINS 8 ;
     - rx_data0[0] + NET rx_data0[0] + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M4 ( 0 -12 ) ( 200 12 ) + PLACED ( 0 60048 ) N ;
 END PINS
-NETS 9 ;
+NETS 10 ;
     - core_clk ( PIN core_clk ) ( first CLK ) ( sync_first CLK ) ( sync_second CLK ) ( stray CLK ) ;
     - hclk ( PIN hclk ) ( bus_flop CLK ) ;
     - scan_en ( PIN scan_en ) ( first SE ) ( bus_flop SE ) ( sync_first SE ) ( stray SE ) ;
@@ -45,5 +46,6 @@ NETS 9 ;
     - meta ( sync_first QN ) ( sync_second D ) ( PIN scan_out[0] ) ;
     - synced ( sync_second QN ) ( stray D ) ( stray SI ) ;
     - test_mode ( PIN test_mode ) ;
+    - gated ( far_gate GCLK ) ( ram_turned clk ) ;
 END NETS
 END DESIGN
