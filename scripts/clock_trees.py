@@ -29,8 +29,8 @@ def parse(log_path):
             fail("timer: " + line[len("TREE error "):])
         elif words[1] == "parasitics" and len(words) == 3:
             parasitics = words[2]
-        elif words[1] == "sink" and len(words) == 5 and words[2] in sinks:
-            sinks[words[2]].append((float(words[3]), words[4]))
+        elif words[1] == "sink" and len(words) == 6 and words[2] in sinks and words[4] in ("flop", "macro"):
+            sinks[words[2]].append((float(words[3]), words[5], words[4]))
         elif words[1] == "clock" and len(words) == 4:
             counted[words[2]] = int(words[3])
         elif words[1] == "done" and len(words) == 2:
@@ -76,7 +76,8 @@ def main():
         fail(f"the timer exited with {status} ({log_path})")
 
     # TREES
-    # Latencies are late arrivals at SS with the constraints' derate, at flip-flop clock pins.
+    # Latencies are late arrivals at SS with the constraints' derate, at flip-flop clock pins and
+    # at the macro clock pins behind their gates. Skew and insertion are over both.
     print(f"{'clock':<10}{'sinks':>8}{'min ps':>10}{'max ps':>10}{'skew ps':>10}  latest sink")
     misses = []
     figures = []
@@ -86,6 +87,11 @@ def main():
         skew = latest[0] - earliest[0]
         insertion = latest[0]
         print(f"{clock:<10}{len(latencies):>8}{earliest[0]:>10.1f}{latest[0]:>10.1f}{skew:>10.1f}  {latest[1]}")
+        for kind in ("flop", "macro"):
+            part = [sink for sink in latencies if sink[2] == kind]
+            if part:
+                print(f"  {kind + 's':<8}{len(part):>8}{part[0][0]:>10.1f}{part[-1][0]:>10.1f}"
+                      f"{part[-1][0] - part[0][0]:>10.1f}")
         figures.append(f"FIGURE {clock}_skew_ps {skew:.1f}")
         figures.append(f"FIGURE {clock}_insertion_ps {insertion:.1f}")
         if skew > SKEW_LIMIT_PS:

@@ -39,27 +39,43 @@ if {$::env(PARASITICS) eq "estimate"} {
 sta::find_timing
 
 # SINKS
-# The SRAM clock pins are tapped early on purpose, so only flip-flops count as sinks.
+# Flip-flop clock pins and the macro clock pins behind their gates both count. A macro's two
+# clock pins can lie in two domains, so each pin is given to the clock that reaches it.
+proc sink_latency {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} { error "no clock arrival at [get_full_name $pin]" }
+    set source [lindex [$path pins] end]
+    set source_path [sta::vertex_worst_arrival_path_rf [lindex [$source vertices] 0] rise max]
+    set edge [expr {$source_path eq "NULL" ? 0.0 : [$source_path arrival]}]
+    list [get_full_name $source] [expr {([$path arrival] - $edge) * 1e12}]
+}
+
+set counts {}
 foreach clock $::env(TREE_CLOCKS) {
     if {![llength [get_clocks -quiet $clock]]} { error "no clock $clock in the constraints" }
-    set sinks 0
+    dict set counts $clock 0
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {[[$inst getMaster] isBlock]} continue
-
-        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-        if {$path eq "NULL"} { error "no clock arrival at [get_full_name $pin]" }
-        set source [lindex [$path pins] end]
-        if {[get_full_name $source] ne $clock} {
-            error "the clock at [get_full_name $pin] comes from [get_full_name $source], not $clock"
-        }
-        set source_path [sta::vertex_worst_arrival_path_rf [lindex [$source vertices] 0] rise max]
-        set edge [expr {$source_path eq "NULL" ? 0.0 : [$source_path arrival]}]
-        puts [format "TREE sink %s %.2f %s" $clock [expr {([$path arrival] - $edge) * 1e12}] \
-            [regsub -all {\\} [get_full_name $pin] {}]]
-        incr sinks
+        lassign [sink_latency $pin] source latency
+        if {$source ne $clock} { error "the clock at [get_full_name $pin] comes from $source, not $clock" }
+        puts [format "TREE sink %s %.2f flop %s" $clock $latency [regsub -all {\\} [get_full_name $pin] {}]]
+        dict incr counts $clock
     }
-    puts "TREE clock $clock $sinks"
+}
+
+foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst ref_name] ni {fakeram_256x64 fakeregfile_64x64}} continue
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin lib_pin_name] ni {clk rclk wclk}} continue
+        lassign [sink_latency $pin] source latency
+        if {![dict exists $counts $source]} { error "the clock at [get_full_name $pin] comes from $source" }
+        puts [format "TREE sink %s %.2f macro %s" $source $latency [regsub -all {\\} [get_full_name $pin] {}]]
+        dict incr counts $source
+    }
+}
+dict for {clock count} $counts {
+    puts "TREE clock $clock $count"
 }
 puts "TREE done"
 
