@@ -4,8 +4,9 @@ Sucrose-CXE design review
 The architecture was reviewed before design work by reviewers who had no part in it and who
 had only the requirements and the architecture. They worked concrete cases through it and
 recomputed its budgets, and each finding below has the case that fails. R1 to R21 come from
-the first review and S1 to S6 from a second review of the fixed architecture. The
-specification already carries every fix.
+the first review and S1 to S6 from a second review of the fixed architecture. G1 to G4 come
+from a review of the SRAM clock gates of release 1.1, given the requirements and the changed
+specification alone. The specification already carries every fix.
 
 Bench figures come from commit 6f16669 and were measured again in run 7 (commit 6103d17),
 unchanged. Bench runs are named as in the specification, the two protocol models run by
@@ -211,3 +212,47 @@ sign-off and our own checks on the frozen RTL and outline.
      - serious
      - ``MERGE_LANES`` is fixed at 8.
      - workload run, ``tx_gbps`` 206.1 at eight lanes (goal 200).
+   * - G1
+     - The plan made each gate's clock pin a tree sink. An ``ICGx1`` into the 25 fF macro
+       clock pin takes 119 to 133 ps at SS (SLVT) and 59 to 66 ps at FF, so every gated macro
+       pin would land that much after the flops: core skew of 60 ps or more and insertion above
+       380 ps, and each lane tree from 5.2 ps to over 60 ps of skew.
+     - serious
+     - The tree builder drives each gated pin through a buffer of its own behind the gate and
+       taps the gate early by both delays, so the macro pin is balanced with the flops. Our
+       tree script counts all 40 gated pins, the four write clocks in the lane trees included.
+     - Tree script on run 13: core skew 44.3 ps and insertion 345.8 ps with the 36 core macro
+       pins at 305.5 to 327.9 ps inside the flops' 301.6 to 345.8 ps; lane trees at most 6.2
+       and 144.9 ps.
+   * - G2
+     - With the macro pin a gate delay late, each of the 2,936 macro inputs misses its 50 ps
+       hold (plus 8 ps uncertainty) at FF by 70 to 78 ps more than in run 10, about 6,000
+       delay cells. A write of word A followed by a read of word B in the next cycle would then
+       write into B.
+     - serious
+     - As G1: with the macro pin back at flop depth, hold at the macro inputs is as in run 10.
+     - Sign-off hold in both modes at SS, TT and FF on run 13, and the count of delay cells at
+       the macro inputs against run 10's 410 (``runs/13_sram_clock_gates.rst``).
+   * - G3
+     - An ``ICGx1`` driving the macro pin directly gives a rise slew of 251 to 281 ps at SS in
+       SLVT (291 to 325 ps in LVT), beyond the kit's 320 ps default and the clock pin slew limit
+       of 60 ps at TT.
+     - serious
+     - As G1: a buffer behind each gate drives the pin.
+     - Run 13 after the tree: 16 to 20 ps at TT on all 40 pins; sign-off clocks and electrical
+       checks pass.
+   * - G4
+     - The gated macro power was given as about 140 mW, which is the figure with only the
+       banks gated; with all 40 pins it is 224.2 - 94.6 = 129.6 mW. The 25.8% bank enable is
+       the workload's average, while the steady link rate gives 30.3%, or about 81 mW saved on
+       the banks.
+     - minor
+     - The specification states about 130 mW and both enable figures.
+     - Sign-off power on run 13 (``runs/13_sram_clock_gates.rst``).
+
+The same review found no fault in the registered bank enable at SS (667 ps budget at the
+gate), the combinational read enable (the gate's setup moves it by less than 25 ps), the lane
+write enable, the first access after a core or lane reset, back-to-back accesses on one bank,
+scan shift and capture with ``scan_en`` as the test enable, glitches on the gated clock, or the
+gates' own power (about 3 uW each). The unit benches of the gates (``make unit_gating``) test
+the reset, back-to-back and shift cases, and run 13 gives the enable slacks.

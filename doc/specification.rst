@@ -661,9 +661,12 @@ activity) gives:
      - 3.0%
      - about 1.3 mW
 
-All three show a gain well above the cost of a gate (a few microwatts), so all 40 pins are
-gated. The figures rest on the kit's view, which charges a deselected edge as much as an
-access. A compiled SRAM whose idle clock costs less would save less.
+The enable shares are averages over the whole workload run, its fill and drain included. At the
+steady link rate the bank demand (see Round buffer and bank access) is 2.42 accesses a cycle
+over eight banks, or 30.3%, which would save about 81 mW on the banks. All three show a gain
+well above the cost of a gate (about 3 uW), so all 40 pins are gated. The figures rest on the
+kit's view, which charges a deselected edge as much as an access. A compiled SRAM whose idle
+clock costs less would save less.
 
 - Gate and enable. Each bank SRAM has its own gate, enabled by its chip enable, which is the
   bank's registered enable (``bank_enable``). Each register file has one gate per port,
@@ -687,9 +690,13 @@ access. A compiled SRAM whose idle clock costs less would save less.
 - Test. ``scan_en`` is the gate's test enable, as on every other gate. In ``shift`` the gates
   pass every ``test_clk`` edge. In capture the gate follows its enable, so the enable logic is
   testable. The macros are in no chain, and the gates are not scan cells.
-- Clock tree. The gate's clock pin is a sink of the domain's tree, and the macro pin hangs
-  behind it. Our own tree script counts the gated macro clock pins among the sinks of the
-  ``core_clk`` tree, held to the same 60 ps skew and 380 ps insertion.
+- Clock tree. An ``ICGx1`` driving a macro clock pin of 25 fF directly would take 120 to
+  160 ps at SS and give a slew of 250 to 400 ps, far beyond the clock slew limit, and the pin
+  would land one such delay after the flops. The tree builder therefore drives each gated
+  macro pin through a buffer of its own behind the gate, and taps the gate earlier in the tree
+  by the gate's and the buffer's delay, so that the macro pin, not the gate, is balanced with
+  the flops. Our own tree script counts the 40 gated macro clock pins among the sinks of their
+  trees, held to the same 60 ps skew and 380 ps insertion.
 - Placement. Each gate stands in the row of its macro's clock pin, just clear of the keep-out,
   and the placer draws the enable register toward it.
 
@@ -751,8 +758,9 @@ Sign-off adds the kit Liberty's own macro power to the requirement's estimate, s
 analysed figure is the larger, and the grid is sized for it. Most of it sits over the bank
 array. The table gives the macros with their clocks running in every cycle, which is what the
 grid was sized for. With the SRAM clock gates the workload clocks each bank SRAM in about a
-quarter of the cycles, so the analysed macro power falls to about 140 mW and the grid keeps
-that margin. Sign-off analyses at the typical corner's supply, and we size the grid for the 18.9
+quarter of the cycles, so the analysed macro power falls to about 130 mW and the grid keeps
+that margin. The gates pass every edge in ``shift`` and when every bank is busy, so the grid
+stays sized for the ungated figure. Sign-off analyses at the typical corner's supply, and we size the grid for the 18.9
 mV of the SS supply, so it meets the limit at either. The drop is measured from the M9 pins.
 In the chip the drop above those pins adds to ours, so the 3% is this block's share. The
 standard-cell power is taken from the workload run's activity and has not been measured.

@@ -105,11 +105,20 @@ counts it.
      - 0
      - 0
      - 15,678 um2 (68.20%)
+   * - 13 a clock gate on every SRAM clock pin, 190.0 mW (:doc:`13_sram_clock_gates`)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +15.2 ps
+     - 0
+     - +9.4 ps (func and shift, FF)
+     - 0
+     - 0
+     - 15,818 um2 (68.81%)
 
 Run 11 (:doc:`11_view_readback`) built no layout: it read the hand-off views of runs 8 and 10
 back with the tools that would use them.
 
-Run 10's figures are in ``signoff.csv``, written by sign-off's ``--record`` (run 7's before it). Its pictures are
+Run 13's figures are in ``signoff.csv``, written by sign-off's ``--record`` (runs 10 and 7 before
+it), and its routed picture is ``13_routed_layout.png``. Run 7's pictures are
 ``07_placed_layout.png`` (after global route, supply grid hidden), ``07_routed_layout.png`` and
 the global-route congestion map ``07_congestion.png``, reduced copies of what ``make picture``
 draws (``make small_pictures``). Run 8 is the same flow rebuilt

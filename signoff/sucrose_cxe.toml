@@ -135,3 +135,10 @@ reason = "the register file takes single 32-bit accesses to word offsets below 2
 [power]
 mode = "func"
 workload = "test=workload"
+
+# POWER GOAL
+# Release 1.1 gates every SRAM clock pin. The figure rests on the kit's SRAM views, which charge a
+# deselected clock edge as much as an access, so it is an estimate.
+[[goal]]
+figure = "power_mw"
+max = 205
