@@ -8,10 +8,12 @@ other. The port behaviour, registers and reset effects are specified in *Sucrose
 interface*, and these notes give what the chip needs around them.
 
 Every measured figure below names the run that made it (the runs are listed in
-``runs/README.rst``). Run 10 rebuilt the layout of runs 7 to 9 from the clock tree onwards and
-passed the whole sign-off. The sign-off figures, the hand-off views and our own checks all come
-from run 10, and run 11 read its views back. A new layout changes every figure that the layout
-makes. The bench figures (throughput and round latency) change only with the RTL.
+``runs/README.rst``). Release 1.1 is run 13, which put a clock gate on every SRAM clock pin,
+rebuilt the layout from synthesis and passed the whole sign-off. The sign-off figures, the
+hand-off views and our own checks all come from run 13. Run 11 read back the views of run 10,
+and that reading was not repeated for release 1.1. A new layout changes every figure that the
+layout makes. The bench figures (throughput and round latency) change only with the RTL, and
+the gates left them as they were.
 
 Ports
 -----
@@ -76,32 +78,40 @@ Clocks
    * - clock
      - source
      - period in the SDC
-     - tree in the block (run 10)
-     - mean arrival at the registers, SS / TT / FF (run 10)
+     - tree in the block (run 13)
+     - mean arrival at the registers, SS / TT / FF (run 13)
    * - ``core_clk``
      - NIC core PLL, 1.35 GHz
      - 740.7 ps
-     - skew 49.3 ps, insertion 342.7 ps
-     - 297.6 / 226.8 / 188.9 ps
+     - skew 44.3 ps, insertion 345.8 ps
+     - 301.8 / 230.0 / 191.7 ps
    * - ``rx_clk0`` to ``rx_clk3``
      - SerDes recovery, 804.9 MHz ±100 ppm
      - 1242.2 ps
-     - skew at most 5.2 ps, insertion at most 149.6 ps
-     - 114.1 to 137.1 / 85.3 to 101.9 / 69.6 to 83.0 ps
+     - skew at most 6.2 ps, insertion at most 144.9 ps
+     - 120.9 to 133.3 / 91.2 to 99.8 / 75.0 to 81.8 ps
    * - ``hclk``
      - fabric, 400 MHz
      - 2500 ps
      - no target
-     - 98.9 / 74.3 / 60.9 ps
+     - 103.2 / 77.6 / 63.7 ps
    * - ``test_clk``
      - tester, 100 MHz, ``shift`` only
      - 10000 ps
      - shares the six trees
-     - 350.4 / 270.7 / 227.0 ps
+     - 333.9 / 256.0 / 213.6 ps
 
 Each clock is defined at its pin with no source latency, a 50% duty cycle, 22 ps of setup
 uncertainty and 8 ps of hold uncertainty. Jitter and skew outside the block must be covered by
 the chip's own timing. The rx periods are taken at +100 ppm.
+
+Each SRAM clock pin has a clock gate of its own inside the block, 40 ``ICGx1_ASAP7_75t_SL``
+cells in all. Thirty-six are on ``core_clk`` (the 32 bank SRAMs and the read clocks of the four
+register files) and four are on ``rx_clkN`` (the register files' write clocks). Each gate is
+enabled by its SRAM's own access enable, and ``scan_en`` opens every gate in ``shift``. The gates
+add no port and no timing exception. Their enables have at least +104.8 ps of setup slack at SS
+and +77.0 ps of hold slack at FF (run 13). The tree figures above count the 40 gated SRAM clock
+pins among the sinks.
 
 The lanes are timed against ``rx_clkN`` at the block's pin. Each ``rx_dataN`` bit is taken to
 arrive 500 ps after the rising edge of its clock, as both the earliest and the latest arrival,
@@ -112,15 +122,14 @@ Every other clocked port is timed against the mean arrival of its clock at the b
 registers. The hand-off SDC fixes that reference as a ``-reference_pin`` on one register whose
 arrival lies nearest the mean. Seen from the clock pin, a budget therefore moves by the mean
 arrival in the table above. A host input, for example, is taken to arrive 405 ps after
-``core_clk`` reaches the registers, which is 297.6 ps after the edge at the ``core_clk`` pin at
-SS (run 10). The registers of each port lie close to their clock's mean arrival, within the
-bound that sign-off's clocks check applies on ASAP7 (passed in run 10).
+``core_clk`` reaches the registers, which is 301.8 ps after the edge at the ``core_clk`` pin at
+SS (run 13). The registers of each port lie close to their clock's mean arrival, within the
+bound that sign-off's clocks check applies on ASAP7 (passed in run 13).
 
 The chip times the block with the Liberty views, which contain the block's clock insertion, or
-flat with the netlist and SPEF. The block's worst setup slack, +13.9 ps at SS (run 10), is on
-the host read port's admission compare inside the block. The tightest port is the host input
-``dma_wr_ready``, at +17.4 ps at SS (run 10), so the 405 ps host input budget has little
-margin left.
+flat with the netlist and SPEF. The block's worst setup slack, +15.2 ps at SS (run 13), is on
+the host input ``dma_wr_ready`` into the host write port's registers. That port is therefore
+the tightest, and the 405 ps host input budget has little margin left.
 
 Resets
 ------
@@ -161,13 +170,16 @@ Test mode and scan
 - With ``test_mode`` high, all six clock roots take ``test_clk`` and every reset synchronizer
   is held released, so the reset pins have no effect.
 - ``scan_en`` shifts all 32 chains together, one bit per ``test_clk`` edge. Chains stay inside
-  one domain and hold at most 1,000 flops. In run 10 they held 25,439 flops, at most 860 in one
+  one domain and hold at most 1,000 flops. In run 13 they held 25,439 flops, at most 860 in one
   chain. The scan report lists every chain's clock, length and inversion, then its flops from
   ``scan_in``.
 - The flops of every synchronizer and reset synchronizer are outside the chains, and pattern
   generation must treat them as non-scan flops of unknown state.
 - The SRAMs have no test bypass and the block has no memory test. Their read data is unknown
   to pattern generation.
+- The 40 SRAM clock gates take ``scan_en`` as their test enable, so in shift they pass every
+  ``test_clk`` edge to the SRAMs. They are not scan cells, and in a capture cycle they follow
+  their enables.
 - The hand-off Liberty covers ``func`` only. Shift timing is given by the SDC's ``shift`` mode.
 
 In ``shift`` every clocked port is timed against the mean arrival of ``test_clk`` at the
@@ -181,12 +193,12 @@ Scan enable and the tester
 The shift constraints assume that the tester holds ``scan_en`` for 500 ps after the test clock
 edge. The figure is ours and not the specification's. It is counted from the mean arrival of
 ``test_clk`` at the registers, so at the block's ``test_clk`` pin it asks that ``scan_en`` stays
-stable for at least 0.85 ns after the edge (500 ps plus the 350.4 ps mean arrival at SS, run 10),
+stable for at least 0.83 ns after the edge (500 ps plus the 333.9 ps mean arrival at SS, run 13),
 and settles no later than 3 ns after the mean arrival. The chip's own skew between the two
 pins adds to this.
 
 The layout itself needs far less. With the assumed 500 ps, the worst hold slack at a pin that
-``scan_en`` drives is +474.1 ps at FF and +480.4 ps at SS (run 10), so about 0.37 ns after the
+``scan_en`` drives is +467.5 ps at FF and +467.0 ps at SS (run 13), so about 0.37 ns after the
 edge at the ``test_clk`` pin would do on this layout. The assumption stays open until the
 tester's own figure replaces it. That figure then becomes the minimum input delay of
 ``scan_en`` in the shift constraints and the lower bound of the ``scan_en`` shift budget in the
@@ -195,16 +207,16 @@ sign-off configuration, and slack is run again.
 Captures between domains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-On ``test_clk`` the six trees keep the balance that each was built with for its own clock,
-and their skew against each other is not controlled. On the layout of run 3, where the shift
-constraints left these captures unbounded, hold from ``hclk`` into the core missed by up to
-531 ps at SS. S4 removes hold on the 258 capture pins between domains. In a shift cycle that is
+On ``test_clk`` the six trees keep the balance that each was built with for its own clock, and
+their skew against each other is not controlled. On the layout of run 3, where the shift
+constraints left these captures unbounded, hold from ``hclk`` into the core missed by up to 531
+ps at SS. S4 removes hold on the 258 capture pins between domains. In a shift cycle that is
 safe, because each of them is a scan D pin that ``scan_en`` deselects or a flop outside the
-chains (layout check, run 10). In a capture cycle ``scan_en`` is low, the D pins are live, and
+chains (layout check, run 13). In a capture cycle ``scan_en`` is low, the D pins are live, and
 the captured value can come from either side of the launching edge.
 
 Pattern generation must therefore mask every capture between domains, taking the capturing
-flop as unknown after each capture pulse. In run 10 these are 177 scan flops:
+flop as unknown after each capture pulse. In run 13 these are 177 scan flops:
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +251,7 @@ clock for each root, which is a change to the block.
 Pins and supply
 ---------------
 
-The pins are placed by ``flow/pins.tcl``, and the table gives their centres as the run 10 LEF
+The pins are placed by ``flow/pins.tcl``, and the table gives their centres as the run 13 LEF
 holds them (x from the west edge, y from the south edge).
 
 .. list-table::
@@ -311,10 +323,10 @@ block. Signals use M1 to M7 inside it, and M8 and M9 carry its grid.
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 29 for each net, 1.6 um wide,
 running north to south from y = 2.15 to 157.69 um. They alternate at 10.8 um for each net, with
-the first ``VSS`` strap at x = 4.06 um and the first ``VDD`` strap at x = 7.26 um. They stop
-short of the die edge, and ASAP7 has only V9 and the Pad layer above M9, so the chip grid must
-connect to them from above through V9. Note that the LEF obstruction on M9 also covers the
-strap shapes. No chip-level connection to them has been tried.
+the first ``VSS`` strap's left edge at x = 4.06 um and the first ``VDD`` strap's at x = 7.26 um.
+They stop short of the die edge, and ASAP7 has only V9 and the Pad layer above M9, so the chip
+grid must connect to them from above through V9. Note that the LEF obstruction on M9 also covers
+the strap shapes. No chip-level connection to them has been tried.
 
 IR drop
 ~~~~~~~
@@ -327,47 +339,51 @@ The chip's own drop down to those pins adds to the block's.
    :header-rows: 1
 
    * - rail
-     - block's static drop (run 10)
+     - block's static drop (run 13)
      - worst point
      - left of 3% for the chip
    * - ``VDD``
-     - 1.28% (8.94 mV)
+     - 0.92% (6.41 mV)
      - lane 3's register file
-     - 1.72%
+     - 2.08%
    * - ``VSS``
-     - 1.23% (8.58 mV)
+     - 0.89% (6.20 mV)
      - lane 2's register file
-     - 1.77%
+     - 2.11%
 
-Sign-off analysed the drop at the typical supply with the workload's 284.0 mW, fed at the 29
+Sign-off analysed the drop at the typical supply with the workload's 190.0 mW, fed at the 29
 pin shapes of each rail as ideal sources. The SRAM power rests on typical-only views and on
 the specification's estimates (2.5 mW for each 256x64 and 1.2 mW for each 64x64), so both drops
 are estimates. A chip that holds the whole hierarchy to 3% per rail has the last column for
-its own grid on this layout. A chip that gives the block its full 3% needs no update when the
-block's figure changes.
+its own grid on this layout. With every bank busy the SRAM clock gates pass every edge, so the
+SRAMs then draw what they drew without gates in release 1.0, where the drop was 1.28% (VDD)
+and 1.23% (VSS) at 284.0 mW (run 10). A chip that gives the block its full 3% needs no update
+when the block's figure changes.
 
 Power
 ~~~~~
 
-Sign-off measured 284.0 mW at TT in ``func`` on the bench's workload run (K = 4, every lane
-full), over 6,253 ns (run 10). The Liberty views carry no power, so the chip takes the figure from
-here.
+Sign-off measured 190.0 mW at TT in ``func`` on the bench's workload run (K = 4, every lane
+full), over 6,253 ns (run 13), against 284.0 mW before the SRAM clock gates (run 10). The
+figure is an estimate on the kit's SRAM view, which charges a deselected clock edge as much as
+an access, so a compiled SRAM with a cheaper idle clock saves less. The Liberty views carry no
+power, so the chip takes the figure from here.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - mW (run 10)
+     - mW (run 13)
    * - SRAMs
-     - 230.0
+     - 135.2
    * - sequential cells
-     - 26.8
+     - 26.7
    * - combinational cells
-     - 15.6
+     - 16.1
    * - clock trees
-     - 11.7
+     - 12.0
    * - total
-     - 284.0
+     - 190.0
 
 The SRAM figure is an estimate, for the reason given under IR drop. The activity comes from a
 simulation without cell delays, so glitch power is left out. Leakage is 4.8 mW of the total.
@@ -376,9 +392,10 @@ Timing exceptions
 -----------------
 
 The constraints hold ten exceptions, six in ``func`` and four in ``shift``, and sign-off's
-exceptions check counted the same ten in run 10. Each has its reason as a comment above it in the
-source constraints, which the table cites by file and line. The written hand-off SDC files keep
-none of these comments, because the timer's writer drops them. The hand-off therefore also
+exceptions check counted the same ten in run 13. The SRAM clock gates added none. Each has its
+reason as a comment above it in the source constraints, which the table cites by file and line.
+The written hand-off SDC files keep none of these comments, because the timer's writer drops
+them. The hand-off therefore also
 carries the commented source constraints in ``build/handoff/constraints/``.
 
 .. list-table::
@@ -396,16 +413,16 @@ carries the commented source constraints in ``build/handoff/constraints/``.
      - ``func``, port ``test_mode``
      - Functional mode, every clock root passes its own clock.
      - ``shift`` times the other value, and sign-off's slack check times both modes at every
-       corner (run 10).
+       corner (run 13).
      - ``constraints/func.sdc:32``
    * - F2
      - ``set_case_analysis 0`` on ``scan_en``
      - ``func``, port ``scan_en``
      - Functional mode, the scan flops take D and the clock gates follow their enables.
      - ``shift`` times ``scan_en``, and sign-off's constrained check finds no inserted enable
-       held at one value in every mode (run 10). Sign-off's equivalence checks compare the
+       held at one value in every mode (run 13). Sign-off's equivalence checks compare the
        netlist with ``scan_en`` at 0 (the ``[[inserted]]`` entry), and our scan shift
-       simulation passes all 32 chains (run 10).
+       simulation passes all 32 chains (run 13).
      - ``constraints/func.sdc:34``
    * - F3
      - ``set_max_delay 600 -ignore_clock_latency -from`` the reset pins
@@ -413,7 +430,7 @@ carries the commented source constraints in ``build/handoff/constraints/``.
        reset synchronizers (32 pins)
      - Asynchronous resets take a bound in place of a clocked budget.
      - ``[[crossing]]`` entry of scheme reset (``core_rst_n``, ``rx_rst*_n``, ``hrst_n``):
-       32 crossings with the synchronizer structure (crossings check, run 10). Bench runs
+       32 crossings with the synchronizer structure (crossings check, run 13). Bench runs
        ``reset_core``, ``reset_hclk`` and ``reset_lanes``.
      - ``constraints/func.sdc:106``
    * - F4
@@ -427,16 +444,16 @@ carries the commented source constraints in ``build/handoff/constraints/``.
        pins, once for each pair of domains
      - ``func``, ten pairs: ``rx_clkN`` to ``core_clk`` (13 pins each), ``core_clk`` to
        ``rx_clkN`` (8 each), ``hclk`` to ``core_clk`` (77), ``core_clk`` to ``hclk`` (97),
-       258 capture pins from 762 registers (run 10)
+       258 capture pins from 762 registers (run 13)
      - Asynchronous clocks. The capture is a synchronizer's first stage, or data that a
        synchronized handshake or Gray pointer qualifies. 600 ps is the Gray-bus limit from
        launch flop to first synchronizer.
-     - Crossings check, 0 unlisted crossings in ``func`` (run 10), with the ``[[crossing]]``
+     - Crossings check, 0 unlisted crossings in ``func`` (run 13), with the ``[[crossing]]``
        entries synchroniser ``write_gray``/``read_gray`` (56), synchroniser flush and
        handshake (25), qualified ``cfg_held`` (74), qualified ``status_held`` (95) and
-       qualified ``kinds`` (512). The bound is met on every pair (slack check, run 10). The
-       Gray-bus report (run 10). Bench case ``errors_link`` with full buffers, which catches a
-       stopped synchronizer stage (run 10).
+       qualified ``kinds`` (512). The bound is met on every pair (slack check, run 13). The
+       Gray-bus report (run 13). Bench case ``errors_link`` with full buffers, which catches a
+       stopped synchronizer stage (run 13).
      - ``constraints/func.sdc:115``
    * - F6
      - ``set_false_path -hold`` on the same pairs
@@ -450,7 +467,7 @@ carries the commented source constraints in ``build/handoff/constraints/``.
      - Scan shift, every root passes ``test_clk`` and every reset synchronizer is held
        released.
      - ``func`` times the other value. Crossings check, no register without a clock in
-       ``shift`` (run 10). Our scan shift simulation (run 10).
+       ``shift`` (run 13). Our scan shift simulation (run 13).
      - ``constraints/shift.sdc:28``
    * - S2
      - ``set_max_delay 600 -ignore_clock_latency -from`` the reset pins
@@ -473,7 +490,7 @@ carries the commented source constraints in ``build/handoff/constraints/``.
      - The functional trees are balanced each on its own, so on ``test_clk`` their skew
        against each other is unbounded. Each capture is a D pin that ``scan_en`` deselects or a
        flop outside the chains.
-     - Layout check item ``shift_exceptions``, 258 of 258 captures (run 10). Sign-off's
+     - Layout check item ``shift_exceptions``, 258 of 258 captures (run 13). Sign-off's
        exceptions check leaves this one to the project. Capture cycles are not covered and are
        masked by pattern generation (see Captures between domains).
      - ``constraints/shift.sdc:93``
@@ -485,7 +502,7 @@ capturing pin, without the trees on either side.
 
 The written SDC expands the loop over pairs of domains into one command for each pair, with
 the registers and pins named one by one. We counted the commands with ``grep -c`` in the
-run 10 hand-off files, and they match the table.
+run 13 hand-off files, and they match the table.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +538,7 @@ run 10 hand-off files, and they match the table.
      - 1
      - 1
 
-Sign-off also records that the exceptions cover 902 endpoints (run 10). That figure is held by
+Sign-off also records that the exceptions cover 902 endpoints (run 13). That figure is held by
 its record check, so an exception that widens on a new layout shows there.
 
 The exceptions of F3 to F6 and S2 to S4 name the block's own registers and pins. The Liberty
@@ -546,7 +563,7 @@ Hand-off views
 ``make handoff`` builds every view from the routed database into ``build/handoff/``. Each view
 is written in a session of its own, with the extracted parasitics read before the constraints.
 The timing models take constraints without ``set_driving_cell``, so that the clock port's driver
-is not counted into every arc. The views now in ``build/handoff/`` were made from the run 10
+is not counted into every arc. The views now in ``build/handoff/`` were made from the run 13
 layout, the same routed database that sign-off read.
 
 .. list-table::
@@ -607,7 +624,8 @@ were timed flat against sign-off, and each Liberty model was timed in an empty t
 flat layout at its own corner. In the empty top each port keeps its hand-off budget, counted
 from the reference register's clock arrival in the flat reading, with a ``BUFx2_ASAP7_75t_R``
 driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading is recorded as
-run 11, and it is not part of CI.
+run 11, and it is not part of CI. The reading was not repeated for release 1.1, so it covers the
+run 10 views and not those of run 13.
 
 .. list-table::
    :header-rows: 1
@@ -665,7 +683,7 @@ Gray buses
 ~~~~~~~~~~
 
 Our own script reports each bus at SS with the extracted parasitics of the routed layout
-(run 10). The limits are 120 ps of spread and 600 ps of delay.
+(run 13). The limits are 120 ps of spread and 600 ps of delay.
 
 .. list-table::
    :header-rows: 1
@@ -676,36 +694,36 @@ Our own script reports each bus at SS with the extracted parasitics of the route
      - worst delay
    * - lane 0 write pointer
      - ``rx_clk0``
-     - 33.7 ps
-     - 162.0 ps
+     - 17.4 ps
+     - 126.7 ps
    * - lane 1 write pointer
      - ``rx_clk1``
-     - 7.2 ps
-     - 131.8 ps
+     - 6.9 ps
+     - 132.3 ps
    * - lane 2 write pointer
      - ``rx_clk2``
-     - 52.3 ps
-     - 174.1 ps
+     - 8.8 ps
+     - 132.7 ps
    * - lane 3 write pointer
      - ``rx_clk3``
-     - 7.2 ps
-     - 130.7 ps
+     - 12.4 ps
+     - 137.9 ps
    * - lane 0 read pointer
      - ``core_clk``
-     - 2.6 ps
-     - 132.4 ps
+     - 22.6 ps
+     - 138.9 ps
    * - lane 1 read pointer
      - ``core_clk``
-     - 18.3 ps
-     - 148.3 ps
+     - 19.8 ps
+     - 146.2 ps
    * - lane 2 read pointer
      - ``core_clk``
-     - 27.9 ps
-     - 150.6 ps
+     - 20.0 ps
+     - 146.3 ps
    * - lane 3 read pointer
      - ``core_clk``
-     - 5.8 ps
-     - 135.8 ps
+     - 1.8 ps
+     - 128.4 ps
 
 Figures
 -------
@@ -722,45 +740,45 @@ The README keeps the full table of targets and results.
    * - transmit throughput at K = 4
      - at least 200 Gb/s
      - 206.1 Gb/s (bench)
-     - 7 to 10
+     - 13, as in runs 7 to 10
    * - round latency, uncontended
      - at most 32 core cycles
      - 22.7 cycles (bench). ``round_latency.txt`` holds the same figure from the simulator's
        own run of that case.
-     - 7 to 10 (the file from run 10)
+     - 13, as in runs 7 to 10 (the file from run 13)
    * - Gray bus, bit-to-bit spread
      - under 120 ps
-     - 52.3 ps at SS
-     - 10
+     - 22.6 ps at SS
+     - 13
    * - Gray bus, launch flop to first synchronizer
      - under 600 ps
-     - 174.1 ps at SS
-     - 10
+     - 146.3 ps at SS
+     - 13
    * - setup and hold, worst of both modes and every corner
      - 0
-     - +13.9 ps, +7.9 ps
-     - 10
+     - +15.2 ps, +9.4 ps
+     - 13
    * - static IR drop
      - 3% per rail
-     - 1.28% (VDD), 1.23% (VSS), estimates
-     - 10
+     - 0.92% (VDD), 0.89% (VSS), estimates
+     - 13
    * - power on the workload
      -
-     - 284.0 mW at TT, estimate
-     - 10
+     - 190.0 mW at TT, estimate
+     - 13
    * - outline
      - 2:1, 66% utilization
-     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 68.20%
+     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 68.81%
        utilization by the plan's definition
-     - 10
+     - 13
    * - crossings found by sign-off
      -
      - 794, none unlisted
-     - 10
+     - 13
    * - scan chains
      - at most 1,000 flops each
      - 32 chains, 25,439 flops, longest 860
-     - 10
+     - 13
 
 What the views do not cover
 ---------------------------
@@ -772,7 +790,7 @@ What the views do not cover
 - The SRAM timing, the block's power and the IR drop are estimates, for the same reason.
 - IR drop is static only. Dynamic drop and electromigration were not analysed, and the kit
   has no antenna rules.
-- Sign-off's DRC runs the kit's deck on a sample of the die's windows (103 of 512 in run 10).
+- Sign-off's DRC runs the kit's deck on a sample of the die's windows (103 of 512 in run 13).
   ASAP7 has no LVS deck, so LVS traces metal to the cells' pins and extracts no device. The
   SRAMs are black boxes in both.
 - The GDS has filler and decap cells in every row but no metal fill.
