@@ -1,14 +1,107 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of ``sucrose_cxe`` is commit 8c20bd6, tagged ``v1.0``. It holds the frozen RTL
+Each release is named by its commit. The repository keeps no tags.
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clock of every SRAM by its own enable, so that a macro is clocked only in
+the cycles that use it. At the workload the power falls from 284.0 mW to 190.0 mW, under the
+205 mW goal that release 1.1 adds to the sign-off configuration. That figure rests on the kit's
+SRAM views, which charge a deselected clock edge as much as an access, so a compiled SRAM whose
+idle clock costs less would save less. The RTL changes only in the two SRAM wrappers and their
+instances, no port cycle moves, and the outline, the constraints and every target of release
+1.0 are kept (``runs/13_sram_clock_gates.rst``).
+
+Release run
+~~~~~~~~~~~
+
+``make signoff`` in a fresh clone at commit ba9cfb2, with an empty build folder, rebuilt the
+block from synthesis to GDS, ran our own checks and then the whole sign-off (run 14,
+``runs/14_release.rst``). It ended SIGNOFF PASS, 29 passed, with the record check finding all
+17 of run 13's figures, and its final DEF is byte for byte run 13's. The commits after ba9cfb2
+change documents, records, pictures and the tools' notes only.
+
+Figures that differ from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 10)
+     - release 1.1 (run 13)
+   * - power at the workload
+     - 284.0 mW
+     - 190.0 mW
+   * - macro power, as sign-off analyses it
+     - 230.0 mW
+     - 135.2 mW
+   * - setup, hold
+     - +13.9 ps, +7.9 ps
+     - +15.2 ps, +9.4 ps
+   * - static IR drop, VDD and VSS
+     - 1.28%, 1.23%
+     - 0.92%, 0.89%
+   * - hold cells, of them at SRAM inputs
+     - 1,359, 410
+     - 1,213, 382
+   * - core tree skew and insertion
+     - 49.3 ps, 342.7 ps (flops only)
+     - 44.3 ps, 345.8 ps (gated SRAM clock pins among the sinks)
+   * - lane trees skew and insertion
+     - at most 5.2 ps, 149.6 ps
+     - at most 6.2 ps, 144.9 ps
+   * - Gray buses, spread and delay
+     - 52.3 ps, 174.1 ps
+     - 22.6 ps, 146.3 ps
+   * - utilization, SLVT share
+     - 68.20%, 17.42%
+     - 68.81%, 16.64%
+   * - synthesized cells, standard-cell area
+     - 83,233, 15,677.6 um2
+     - 83,337, 15,818.4 um2
+   * - ready-select paths (pointers, picked fields)
+     - +121.2 ps, +29.5 ps
+     - +129.5 ps, +76.6 ps
+
+Throughput (206.1 Gb/s), round latency (22.7 cycles), coverage (99.64% of lines, 99.11% of
+branches), mutants (96.7%, control 100%), the 32 scan chains of 25,439 flops, the ten timing
+exceptions over 902 endpoints and the outline are unchanged.
+
+What changed
+~~~~~~~~~~~~
+
+- ``cxe_bank_ram`` and ``cxe_elastic_ram`` clock each macro port through ``cxe_clock_gate``,
+  enabled by the port's own enable, with ``scan_en`` as the test enable.
+- Global placement holds each gate beside its macro's clock pin, and the layout check requires
+  it. The tree builder buffers behind each gate and balances the macro pins with the flops.
+- New tests: the unit benches of the gates (``make unit_gating``, in CI), the gates' enable
+  slack in the layout gate, and the macro clock pins among our tree script's sinks.
+- ``make power_report`` gives power by group, unit and macro clock pin.
+- The open list moved to ``tb/pending`` with the locked testbench, and is empty.
+
+Hand-off views and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds the same views as for release 1.0 (listed below) from the release 1.1
+layout. They were not read back with the open tools as run 11 did for release 1.0. The known
+weaknesses of release 1.0 stand, with the figures of run 13 in the README, and one more: the
+power saving depends on the SRAM's idle clock cost, as said above.
+
+Release 1.0
+-----------
+
+Release 1.0 of ``sucrose_cxe`` is commit 8c20bd6, and it stays buildable there: a checkout of
+that commit rebuilds its layout with ``make signoff``. It holds the frozen RTL
 (logic unchanged since commit f6d9900), the frozen outline of 315.36 x 159.84 um, and the flow
 whose layout run 10 signed off. The release run built everything from a clean checkout with an
 empty build folder by ``make signoff`` at commit a4a109c, whose design, constraints and flow
 equal the release commit's; the commits after it change documents only.
 
 Release run
------------
+~~~~~~~~~~~
 
 ``make signoff`` in a fresh clone at commit a4a109c, with an empty build folder, ended
 SIGNOFF PASS, 29 passed (run 12, ``runs/12_release.rst``), and our own checks passed on the
@@ -22,7 +115,7 @@ Gray-bus figures from 57.6 and 180.7 ps to 52.3 and 174.1 ps, and the core tree 
 shared the machine; the bench time stays open.
 
 What the release contains
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The RTL of the engine (``rtl/``, one module per file) with its SRAM, clock gate, clock
   multiplexer and synchronizer wrappers, at eight merge lanes.
@@ -37,7 +130,7 @@ What the release contains
   (``doc/``), and the run records (``runs/``).
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds them into ``build/handoff/`` from the routed layout. The integration
 notes say what each is for and what they leave out.
@@ -69,7 +162,7 @@ notes say what each is for and what they leave out.
      - ``sucrose_cxe.scan``
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 The README's open items list them in full. In short:
 

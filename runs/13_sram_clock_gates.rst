@@ -150,6 +150,17 @@ write port's input, ``dma_wr_ready`` into ``host_write.dma_wr_data[105]`` at +15
 worst hold is a synchronizer's second stage in lane 2 at FF, +9.4 ps. In ``shift`` the gates'
 test enables have 3.96 ns of setup slack at SS.
 
+The ready-select stays within one cycle. Timed at SS on the extracted layout, in a session of
+its own, paths that end at the two selects' pointer registers have +129.5 ps (from the
+scoreboard's partner state) and paths that start there and end at the picked record's fields
+have +76.6 ps (into the host write queue's chunk number), against +121.2 and +29.5 ps in run 10.
+
+Other checks on the same layout: equivalence of the routed netlist to the RTL, exit 0 in 47 s;
+the layout check, all 20 rules passed on the placed and the routed layout; the four-state check, no
+control output unknown; the scan shift simulation, 32 chains of 25,439 flops with no bad bit;
+the unit benches, 7 of 7 and 3 of 3 cases as they must be; and the twelve bench runs from three
+random two-state starts on the RTL, 36 of 36 passed.
+
 What was not checked
 --------------------
 

@@ -113,6 +113,14 @@ counts it.
      - 0
      - 0
      - 15,818 um2 (68.81%)
+   * - 14 release 1.1, clean checkout (:doc:`14_release`)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +15.2 ps
+     - 0
+     - +9.4 ps (func and shift, FF)
+     - 0
+     - 0
+     - 15,818 um2 (68.81%)
 
 Run 11 (:doc:`11_view_readback`) built no layout: it read the hand-off views of runs 8 and 10
 back with the tools that would use them.
