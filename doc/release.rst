@@ -6,7 +6,7 @@ Each release is named by its commit. The repository keeps no tags.
 Release 1.1
 -----------
 
-Release 1.1 gates the clock of every SRAM by its own enable, so that a macro is clocked only in
+Release 1.1 of ``sucrose_cxe`` is commit 6d2c582. It gates the clock of every SRAM by its own enable, so that a macro is clocked only in
 the cycles that use it. At the workload the power falls from 284.0 mW to 190.0 mW, under the
 205 mW goal that release 1.1 adds to the sign-off configuration. That figure rests on the kit's
 SRAM views, which charge a deselected clock edge as much as an access, so a compiled SRAM whose
