@@ -10,8 +10,8 @@ interface*, and these notes give what the chip needs around them.
 Every measured figure below names the run that made it (the runs are listed in
 ``runs/README.rst``). Release 1.1 is run 13, which put a clock gate on every SRAM clock pin,
 rebuilt the layout from synthesis and passed the whole sign-off. The sign-off figures, the
-hand-off views and our own checks all come from run 13. Run 11 read back the views of run 10,
-and that reading was not repeated for release 1.1. A new layout changes every figure that the
+hand-off views and our own checks all come from run 13. Run 15 read back the views of run 13
+(run 11 had read those of run 10). A new layout changes every figure that the
 layout makes. The bench figures (throughput and round latency) change only with the RTL, and
 the gates left them as they were.
 
@@ -618,14 +618,13 @@ layout, the same routed database that sign-off read.
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We read the run 10 views back with the open tools that an integrator would use. The abstract
+We read the run 13 views back with the open tools that an integrator would use. The abstract
 was placed in an empty top, the GDS was compared with the LEF, the netlist, SPEF and written SDC
 were timed flat against sign-off, and each Liberty model was timed in an empty top against the
 flat layout at its own corner. In the empty top each port keeps its hand-off budget, counted
 from the reference register's clock arrival in the flat reading, with a ``BUFx2_ASAP7_75t_R``
-driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading is recorded as
-run 11, and it is not part of CI. The reading was not repeated for release 1.1, so it covers the
-run 10 views and not those of run 13.
+driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading of the release
+1.1 views is recorded as run 15 (run 11 read those of release 1.0), and it is not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +632,7 @@ run 10 views and not those of run 13.
 
    * - view
      - read by
-     - result
+     - result, run 15
    * - LEF
      - OpenROAD, the block placed as a fixed macro in an empty top
      - outline 315.36 x 159.84 um, and all 1,253 pins placed at their LEF shapes
@@ -643,13 +642,13 @@ run 10 views and not those of run 13.
        labels
    * - netlist, SPEF and SDC
      - OpenSTA, one mode and corner in each session
-     - worst setup +15.3 ps and worst hold +9.5 ps, against sign-off's +13.9 ps and +7.9 ps.
-       Every other worst slack of both modes is within 2.9 ps of sign-off's, except ``func``
-       setup at TT and FF (see below).
+     - worst setup +18.1 ps and worst hold +10.1 ps, against sign-off's +15.2 ps and +9.4 ps.
+       Every worst slack of both modes is within 2.9 ps of sign-off's, except ``func`` setup
+       at TT and FF (see below).
    * - Liberty at SS, TT and FF
      - OpenSTA, the model in an empty top against the flat netlist at the same corner
-     - on the worst bit of eight port groups, setup and hold, the model is within -0.5 to
-       +1.8 ps of the flat slack, except the ``tx_ready`` hold arc
+     - on the worst bit of eight port groups, setup and hold, the model's slack is within -0.4
+       to +2.6 ps of the flat slack (positive: the model reads more slack)
 
 The chip must derate the model's instance by cell delay, as the empty top does:
 
@@ -660,18 +659,20 @@ The chip must derate the model's instance by cell delay, as the empty top does:
 
 Here ``u_block`` stands for the block's instance. The model's clock-to-output arcs carry no
 OCV derate, while its setup and hold arcs already contain it. A cell-delay derate leaves the
-check arcs as they are, so ``-cell_check`` must not be used.
+check arcs as they are, so ``-cell_check`` must not be used. The models read up to 2.6 ps more
+slack than the flat layout (``tx_valid`` setup at SS; the ``tx_ready`` hold arc 2.0 ps at SS,
+1.3 at TT and 0.9 at FF), so a chip that times the block by its models should keep 3 ps of
+margin at the block's ports.
 
-At TT and FF the flat reading's worst setup, on the host input ``dma_wr_ready``, is 7.0 ps and
-5.8 ps above sign-off's (+102.5 against +95.5 ps at TT, +140.3 against +134.5 ps at FF). This
-is because the written SDC holds one set of reference registers, resolved at SS, where sign-off
-resolves them at each corner. A chip that times the block flat at TT or FF with the written SDC
-should allow for it on the ``core_clk`` ports.
+At TT and FF the flat reading's worst setup, on the host write port's ``dma_wr_data``
+registers fed by ``dma_wr_ready``, is 5.7 ps and 6.5 ps above sign-off's (+108.2 against
++102.5 ps at TT, +153.9 against +147.4 ps at FF; run 11 found 7.0 and 5.8 ps on the release
+1.0 views). The likely cause, not proven, is that the written SDC holds one set of reference
+registers, resolved at SS, where sign-off resolves them at each corner. A chip that times the
+block flat at TT or FF with the written SDC should allow 7 ps for it on the ``core_clk`` ports.
 
-The model's hold arc for ``tx_ready`` is 3.8 ps pessimistic at SS, 3.5 ps at TT and 3.0 ps at
-FF against the flat layout. Its cause was not found. The model's minimum period is also
-pessimistic on ``hclk`` (21.0 ps at SS) and on ``rx_clk1`` at SS (10.6 ps), where the slack is
-over 500 ps.
+The model's minimum period agrees with the flat register-to-register slack within 0.7 ps for
+every clock at every corner, except ``core_clk`` at SS, where it is 3.3 ps pessimistic.
 
 The reading did not cover DRC, LVS, the GDS below the top cell, the LEF obstructions or a route
 at the top. The models were compared on eight port groups only (``tx_data``, ``tx_valid``,

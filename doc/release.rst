@@ -86,7 +86,10 @@ Hand-off views and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` builds the same views as for release 1.0 (listed below) from the release 1.1
-layout. They were not read back with the open tools as run 11 did for release 1.0. The known
+layout. They were not read back with the open tools before the release. Run 15 read them back
+afterwards, as run 11 did for release 1.0, and found them within 3 ps of sign-off and the flat
+layout except the flat reading's setup at TT and FF (5.7 and 6.5 ps above sign-off's, as in run
+11) and the SS model's minimum period on ``core_clk`` (3.3 ps pessimistic); the integration notes give the margins. The known
 weaknesses of release 1.0 stand, with the figures of run 13 in the README, and one more: the
 power saving depends on the SRAM's idle clock cost, as said above.
 

@@ -123,7 +123,8 @@ counts it.
      - 15,818 um2 (68.81%)
 
 Run 11 (:doc:`11_view_readback`) built no layout: it read the hand-off views of runs 8 and 10
-back with the tools that would use them.
+back with the tools that would use them. Run 15 (:doc:`15_view_readback`) read those of run 13, the
+release 1.1 layout, the same way.
 
 Run 13's figures are in ``signoff.csv``, written by sign-off's ``--record`` (runs 10 and 7 before
 it), and its routed picture is ``13_routed_layout.png``. Run 7's pictures are
