@@ -5,7 +5,7 @@ KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
 CHECKS = build/checks
 
-.PHONY: xcheck scan_shift round_latency unit_control unit_gating checks_bad_inputs
+.PHONY: xcheck scan_shift round_latency unit_control unit_gating unit_datapath checks_bad_inputs
 
 # FOUR-STATE CHECK
 # The RTL instantiates a few kit cells, which take the kit's own models.
@@ -40,6 +40,12 @@ unit_control:
 # the kit's clock gate model.
 unit_gating:
 	SIMULATOR="$(SIMULATOR)" WORK=$(CHECKS)/unit/gating bash tests/unit/gating/run.sh
+
+# UNIT BENCHES OF THE DATAPATH
+# The merge array, the CRC accumulator and the framer-to-parser link, each on the RTL and on a
+# bad input that it must reject, with a behavioural clock gate.
+unit_datapath:
+	SIMULATOR="$(SIMULATOR)" WORK=$(CHECKS)/unit/datapath bash tests/unit/datapath/run.sh
 
 # SCAN SHIFT
 # The chains are read from the last layout, whose netlist is written out for the simulator.
