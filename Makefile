@@ -216,7 +216,7 @@ bench:
 mutants: bench
 	signoff run $(CONFIG) --only mutants
 
-ci: bench mutants unit_control unit_gating final gate picture early check equiv
+ci: bench mutants unit_control unit_gating unit_datapath final gate picture early check equiv
 
 # SIGN-OFF
 # The whole sign-off and our own checks on the routed layout, outside CI (about 45 minutes). Each

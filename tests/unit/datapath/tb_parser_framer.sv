@@ -130,6 +130,7 @@ module tb_parser_framer;
   end
 
   // TRAILER TIMES
+  bit track_trailers = 0;
   bit in_frame = 0; int col_count = 0;
   always @(posedge clk) if (rst_n && col_valid && !rx_flush) begin
     if (col_start) begin in_frame = (col_data[15:8] == 8'h01); col_count = 0; end
@@ -138,7 +139,6 @@ module tb_parser_framer;
       if (col_count == 65) begin in_frame = 0; if (track_trailers) trailer_cycle.push_back(cycle); end
     end
   end
-  bit track_trailers = 0;
 
   // LOOPBACK TRAFFIC
   typedef struct { bit is_grant; logic [15:0] chunk; logic [255:0] payload [64]; } item_t;
@@ -255,7 +255,7 @@ module tb_parser_framer;
     if (exp_writes.size() || exp_dones.size() || exp_grants.size())
       fail($sformatf("%s: %0d writes, %0d dones, %0d grants missing", name, exp_writes.size(), exp_dones.size(), exp_grants.size()));
     exp_writes.delete(); exp_dones.delete(); exp_grants.delete(); trailer_cycle.delete();
-    $display("case %-28s crc %0d unexp %0d trunc %0d lane %0d stale %0d grants %0d dones %0d writes %0d",
+    $display("case %s: crc %0d unexp %0d trunc %0d lane %0d stale %0d grants %0d dones %0d writes %0d",
              name, n_crc, n_unexp, n_trunc, n_lane, n_stale, n_grant, n_done, n_write);
     clear_counts();
   endtask
