@@ -89,3 +89,13 @@ As in run 11: DRC, LVS and the GDS below the top cell; the LEF's obstructions an
 routing at a top; ports outside the eight sampled groups; the models' transition, capacitance
 and pulse-width limits; ``shift`` at TT; the written SDC's exceptions line by line; and any
 reader of Liberty other than OpenSTA. The reading is not part of CI.
+
+CI rehearsal after the reading
+------------------------------
+
+``.ci/run`` in a fresh clone at commit e7824ff, which adds the datapath unit benches to ``make
+ci``, with an empty HOME and an empty build folder, passed every step in 28 minutes: lock,
+design, bench and coverage (the runs took 50 s), mutants, the three unit benches (3, 7 and 7
+cases as they must be), the flow to GDS with no router violation, the layout gate, the
+pictures, the early sign-off, the layout check and equivalence (exit 0 in 25 s). Its final DEF
+is byte for byte run 13's.
