@@ -5,7 +5,15 @@ KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
 CHECKS = build/checks
 
-.PHONY: xcheck scan_shift round_latency unit_control unit_gating unit_datapath checks_bad_inputs
+.PHONY: lint xcheck scan_shift round_latency unit_control unit_gating unit_datapath checks_bad_inputs
+
+# LINT
+# poppy's lint of the RTL with the kit's cell models, where any warning fails.
+lint:
+	mkdir -p $(CHECKS)/lint && $(SIMULATOR) --lint-only --check full --timescale 1ns/1ps $(RTL) $(MACRO_MODELS) \
+	    $(XCHECK_CELLS) --top sucrose_cxe > $(CHECKS)/lint/lint.log 2>&1 || { cat $(CHECKS)/lint/lint.log; exit 1; }
+	@if grep -i warning $(CHECKS)/lint/lint.log; then exit 1; fi
+	@echo "lint: no warning"
 
 # FOUR-STATE CHECK
 # The RTL instantiates a few kit cells, which take the kit's own models.
@@ -28,6 +36,7 @@ round_latency:
 	mkdir -p $(CHECKS)/latency && $(SIMULATOR) --timescale 1ns/1ps $(RTL) $(BENCH_FILES) $(XCHECK_CELLS) \
 	    --top sucrose_cxe_tb +test=latency > $(CHECKS)/latency/sim.log 2>&1 \
 	    || { grep -E '^(BENCH|ERROR|FATAL)' $(CHECKS)/latency/sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(CHECKS)/latency/sim.log || { grep -E '^BENCH' $(CHECKS)/latency/sim.log; exit 1; }
 	@grep -E '^(FIGURE round_latency_cycles|BENCH PASS)' $(CHECKS)/latency/sim.log
 
 # UNIT BENCH OF THE READY-SELECT

@@ -116,3 +116,45 @@ equiv_bad_input: $(EQUIV_INPUTS) $(EQUIV)/in/net_changed_gate.v
 	    if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on the changed gate, not 1"; exit 1; fi; \
 	    grep -q 'Found difference for PO: ahb_hrdata\[0\]' out_changed_gate/run.log \
 	    || { echo "equivalence failed the changed gate at another point"; exit 1; }
+
+# RELEASE 1.2 ECO
+# Every run takes the RTL from the patched copy and the hints of release 1.1's synthesis, since
+# the ECO layout keeps release 1.1's netlist but for the carried cones. eco_equiv proves the ECO
+# layout equal to the patched RTL. The other two hold release 1.1's routed netlist against the
+# patched RTL: eco_same against a copy whose revision keeps release 1.1's value, which must pass,
+# so the patch changes no other logic; eco_difference against the patch as it is, which must fail
+# (exit 1) at a read-data bit whose revision value changes.
+ECO_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')
+ECO_EQUIV = EQUIV_HINTS=build/synth/$(DESIGN).stages
+ECO_CHANGED_BITS := ahb_hrdata[0] ahb_hrdata[1]
+ECO_SAME_REGS := build/eco/same/cxe_ahb_regs.sv
+
+.PHONY: eco_equiv eco_same eco_difference
+
+eco_equiv: build/eco/design.json
+	@mkdir -p build/eco/equiv
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv $(ECO_EQUIV) EQUIV_RTL="$(ECO_EQUIV_RTL)" EQUIV=build/eco/equiv \
+	    FLOW=build/eco/flow EQUIV_STAGE=3_final
+
+$(ECO_SAME_REGS): build/eco/design.json
+	@mkdir -p $(@D)
+	sed "s/REVISION = 16'h0002;/REVISION = 16'h0001;/" build/eco/src/rtl/cxe_ahb_regs.sv > $@
+	@grep -q "REVISION = 16'h0001;" $@ || { echo "eco_same: no revision value to set in $@"; rm $@; exit 1; }
+
+eco_same: $(ECO_SAME_REGS)
+	@mkdir -p build/eco/same
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv $(ECO_EQUIV) EQUIV=build/eco/same \
+	    EQUIV_RTL="$(subst build/eco/src/rtl/cxe_ahb_regs.sv,$(ECO_SAME_REGS),$(ECO_EQUIV_RTL))"
+
+eco_difference: build/eco/design.json
+	@mkdir -p build/eco/difference
+	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv $(ECO_EQUIV) EQUIV_RTL="$(ECO_EQUIV_RTL)" EQUIV=build/eco/difference \
+	    > build/eco/difference/make.log 2>&1; \
+	    status=$$(sed -n 's/^equivalence: exit \([0-9]*\) in .*/\1/p' build/eco/difference/make.log); \
+	    found=$$(grep -ho 'Found difference for PO: [^ ]*' build/eco/difference/out/run.log | sed 's/.*PO: //' | sort -u); \
+	    echo "equivalence: exit $$status, first difference at: $$found"; \
+	    if [ "$$status" != 1 ]; then echo "equivalence gave exit $$status, not 1"; exit 1; fi; \
+	    [ -n "$$found" ] || { echo "no difference reported"; exit 1; }; \
+	    for bit in $$found; do \
+	        case " $(ECO_CHANGED_BITS) " in *" $$bit "*) ;; *) echo "$$bit is not a changed bit"; exit 1;; esac; \
+	    done

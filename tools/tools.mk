@@ -8,3 +8,6 @@ LAYOUT = laypnr -exit
 
 # VERSIONS
 TOOL_VERSIONS = gatesyn --version; laypnr -version
+
+# The ECO's synthesis holds the revision's tie cells as well.
+ECO_SYNTHESIS = gatesyn tools/synth_eco.tcl
