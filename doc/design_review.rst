@@ -6,7 +6,8 @@ had only the requirements and the architecture. They worked concrete cases throu
 recomputed its budgets, and each finding below has the case that fails. R1 to R21 come from
 the first review and S1 to S6 from a second review of the fixed architecture. G1 to G4 come
 from a review of the SRAM clock gates of release 1.1, given the requirements and the changed
-specification alone. The specification already carries every fix.
+specification alone, and E1 to E8 from a review of the release 1.2 ECO on the same terms. The
+specification already carries every fix.
 
 Bench figures come from commit 6f16669 and were measured again in run 7 (commit 6103d17),
 unchanged. Bench runs are named as in the specification, the two protocol models run by
@@ -256,3 +257,83 @@ write enable, the first access after a core or lane reset, back-to-back accesses
 scan shift and capture with ``scan_en`` as the test enable, glitches on the gated clock, or the
 gates' own power (about 3 uW each). The unit benches of the gates (``make unit_gating``) test
 the reset, back-to-back and shift cases, and run 13 gives the enable slacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - Only synthesis keeps the revision's tie pairs. A repair that removes the 16 open tie
+       cells, or a merge of the 15 zero bits onto one ``TIELOx1``, passes equivalence, and a
+       bit can then no longer be moved by metal alone.
+     - serious
+     - The ECO stage fixes all 32 tie cells and marks them ``dont_touch``. A check reads the
+       final layout for both cells of every bit, fixed, the selected one wired and the other
+       open.
+     - ``scripts/revision_ties.py`` in ``make eco_spares``, which fails on release 1.1's layout
+       and on an ECO layout with the ties not fixed (run 16).
+   * - E2
+     - The plan has no repair of the carried cones, which come from synthesis without port
+       buffers, hold buffers or sizing. Hold at FF on ``ahb_hrdata`` with one gate from the
+       register is left with 5 to 10 ps, and added loads on the RANK, OP_CFG, CHUNKS and
+       TIMEOUT registers slow their core crossings unchecked.
+     - serious
+     - Each port keeps its output buffer and hold buffers of release 1.1, which take the new
+       cone. The cones are repaired against the extracted wires with every cell of release 1.1
+       held (hclk setup went from -164.1 to +114.0 ps).
+     - Sign-off setup and hold in both modes at every corner and the crossings check on the
+       ECO layout (run 16).
+   * - E3
+     - The generated names of the two netlists overlap, so a carried cell could take the name
+       of a cell of release 1.1, and the form of names in the frozen list is not given.
+     - serious
+     - Carried cells and nets take the prefix ``eco_``; the tie cells keep their RTL names. The
+       frozen list holds the names as sign-off prints them.
+     - Sign-off frozen, equiv and rtl checks (run 16).
+   * - E4
+     - Fill and decap cells are removed and placed again, which a comparison of every cell by
+       name and place would flag.
+     - serious
+     - Sign-off's placement comparison leaves fill and decap out, which the frozen check showed
+       on a trial layout (no change beyond the listed cells). The specification says so.
+     - Sign-off frozen check (run 16).
+   * - E5
+     - A 90-site group fits a row of a channel 8 um wide only where that row is mostly empty, so
+       groups split across rows and the 5 um margin may not hold. Points near the core edge in
+       a channel of the top or bottom SRAM row are 42 um from the horizontal channel.
+     - serious
+     - The coverage is measured on the final layout, not on the group sites.
+     - ``scripts/spare_coverage.py`` in ``make eco_spares``: worst 22.5 um (tie-high and
+       tie-low at the east edge) against 25 um; it fails on release 1.1's layout and on a copy
+       without the one group near the north-east corner (run 16).
+   * - E6
+     - A spare flop with its clock tied low is an unclocked register to the timer, 2 per group,
+       which the plan does not record. For a later ECO that uses one, the clock hook-up is not
+       given, and the core tree has little skew in hand.
+     - minor
+     - The specification records the count (124) and says that the flop connects to the
+       nearest leaf buffer of its domain, with the tree check run again.
+     - Sign-off clocks and constrained checks (run 16).
+   * - E7
+     - The ID section says a read in the first cycle after an hclk reset returns ID, but the
+       port accepts transfers only four to five cycles after ``hrst_n`` rises.
+     - minor
+     - The interface gives the first accepted read after the reset, and says that a transfer
+       offered earlier is ignored with an OKAY response.
+     - The bench reads ID right after each reset in every run (``reset_hclk`` among them).
+   * - E8
+     - The revision's tie cells have no stated Vt (the 40.5 pW holds for RVT only), and "every
+       output is left open" is not true of each group's own tie cells.
+     - minor
+     - Both stated.
+     - None needed (documents).
+
+The same review found no fault in an ID read in the same cycle as a write to another
+register, in the spares under the four-state check, gate-level simulation or scan, in the
+Gray pointer buses, the macro keep-outs and the taps, or in the area, leakage and utilization
+figures, which it recomputed.

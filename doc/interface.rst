@@ -498,7 +498,7 @@ state, and an ERROR response takes the usual two cycles.
      - ID
      - RO
      - hclk
-     - 0x5C3E0001
+     - [31:16] part number 0x5C3E, [15:0] revision (see ID register)
    * - 0x04
      - CTRL
      - RW
@@ -570,6 +570,35 @@ register.
 Configuration crosses to the core by a handshake with the data held, and STATUS, ERR_CAUSE and
 the counters are refreshed from the core continuously, so a read can show a value up to about
 30 ``hclk`` cycles old. After a start, STATUS.BUSY reads 1 within that delay.
+
+ID register
+~~~~~~~~~~~
+
+The revision field names the release. Releases 1.0 and 1.1 share a revision although their
+netlists differ (release 1.1 adds the SRAM clock gates), so software and the test program
+cannot tell them apart. Release 1.2 is the first with a revision of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - revision
+     - ID reads
+   * - 1.0
+     - 0x0001
+     - 0x5C3E0001
+   * - 1.1
+     - 0x0001
+     - 0x5C3E0001
+   * - 1.2
+     - 0x0002
+     - 0x5C3E0002
+
+ID is a constant of the layout, not a register, and it has no reset. The first read that the
+register file accepts after an hclk reset, four to five cycles after ``hrst_n`` rises (see
+Resets), therefore returns the same value as any later one. A transfer offered before that is
+ignored with an OKAY response, as while ``hrst_n`` is asserted. As for every other register,
+the read data are selected by the registered data-phase address.
 
 Requests that meet
 ------------------

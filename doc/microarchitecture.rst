@@ -13,7 +13,9 @@ Conventions
   the engine's registers enter and leave reset one cycle after ``rst_n``. Its port
   handshakes are gated by ``rst_n`` itself.
 - Kit cells appear only in the wrappers: ``cxe_sync_bit``, ``cxe_reset_sync``,
-  ``cxe_clock_gate``, ``cxe_clock_mux``, ``cxe_bank_ram`` and ``cxe_elastic_ram``.
+  ``cxe_clock_gate``, ``cxe_clock_mux``, ``cxe_bank_ram``, ``cxe_elastic_ram`` and, from
+  release 1.2, ``cxe_revision``. The spare cells of the layout, asynchronous-reset flops among
+  them, belong to no RTL module (*Sucrose-CXE specification*, section Spare cells).
 - Every crossing goes through ``cxe_sync_bit``, a Gray pointer into ``cxe_sync_bit``, or
   data held stable and qualified by one of these.
 
@@ -28,7 +30,7 @@ Modules
    * - top and infrastructure
      - ``sucrose_cxe`` (top), ``cxe_reset_sync``, ``cxe_sync_bit``, ``cxe_clock_gate``,
        ``cxe_clock_mux``, ``cxe_bank_ram``, ``cxe_elastic_ram``, ``cxe_ahb_regs``,
-       ``cxe_cfg_cdc``
+       ``cxe_revision`` (release 1.2), ``cxe_cfg_cdc``
    * - receive path
      - ``cxe_rx_path`` and the modules below it (lane front end, block lock, descrambler,
        elastic buffer write and read sides, deskew)
@@ -70,6 +72,17 @@ Wrappers
      - ``wclk``, ``we``, ``waddr[5:0]``, ``wdata[63:0]``, ``rclk``, ``re``, ``raddr[5:0]``,
        ``rdata[63:0]``
      - one ``fakeregfile_64x64``, read data in the ``rclk`` cycle after ``re``
+   * - ``cxe_revision``
+     - ``revision[15:0]``, parameter ``VALUE``
+     - a ``TIEHIx1`` and a ``TIELOx1`` for each bit, the bit wired to one of them by ``VALUE``
+
+``cxe_revision`` (instance ``u_ahb_regs.u_revision``) gives the revision field of the ID
+register from release 1.2 on, and ``cxe_ahb_regs`` sets ``VALUE`` to the release's revision.
+Bit N has its own pair of RVT tie cells, ``g_bit[N].u_high`` (``TIEHIx1``) and
+``g_bit[N].u_low`` (``TIELOx1``). The bit is wired to one of them, and the other cell's output is left open.
+Synthesis keeps all 32 cells from optimization, so each bit reaches the read multiplexer as a
+net from a tie cell rather than as a folded constant. A change of metal alone can then move any
+bit to the other cell of its pair.
 
 Receive path to engine
 ----------------------
@@ -182,6 +195,13 @@ the parameter's other legal value.
      - 256
      - a second register of ``out_data``, for the host write channel and the write-back,
        while ``out_data`` feeds the framer
+
+The valid and the tag travel beside the beat in ``valid_stage`` and ``tag_stage``. In releases
+1.0 and 1.1 ``tag_stage[0]`` is written by a continuous assignment and the later elements in the
+``always_ff``. IEEE 1800 clause 6.5 (Nets and variables) does not allow that mixture on one
+variable, and a stricter simulator may refuse the file. From release 1.2 ``tag_stage`` runs
+from stage 1 to ``MERGE_LATENCY``, and stage 1 takes ``in_tag`` in the same ``always_ff``, so one
+process alone writes the array. The registers, their reset and the latency are unchanged.
 
 ``cxe_crc32_acc`` keeps the running CRC-32 of a frame, one beat a cycle.
 

@@ -602,6 +602,134 @@ Rules
 - Pins on the west edge in front of a lane SRAM are on M6, the only pin layer left there, and
   the lane's wires pass over the SRAM on M5 to M7.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 places groups of spare cells in the rows of the release 1.1 layout. Every point
+of the standard-cell area, the lane islands at the west edge and the channels between the SRAM
+columns and rows included, must lie within 25 um (Euclidean, to the cell centre) of a spare of
+every kind. A group holds one cell of each kind, all in RVT for the lowest leakage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 32 10 10 10
+
+   * - kind
+     - cell
+     - inputs
+     - width (um)
+     - area (um2)
+     - leakage (pW)
+   * - inverter
+     - ``INVx1``
+     - tied low
+     - 0.162
+     - 0.0437
+     - 51.2
+   * - select inverter
+     - ``INVx1``
+     - tied low
+     - 0.162
+     - 0.0437
+     - 51.2
+   * - buffer
+     - ``BUFx2``
+     - tied low
+     - 0.270
+     - 0.0729
+     - 136.4
+   * - NAND2
+     - ``NAND2xp5``
+     - tied low
+     - 0.216
+     - 0.0583
+     - 49.6
+   * - NOR2
+     - ``NOR2xp33``
+     - tied low
+     - 0.216
+     - 0.0583
+     - 27.4
+   * - AOI21
+     - ``AOI21xp5``
+     - tied low
+     - 0.270
+     - 0.0729
+     - 63.5
+   * - OAI21
+     - ``OAI21xp5``
+     - tied low
+     - 0.270
+     - 0.0729
+     - 76.6
+   * - mux
+     - ``AO22x1``
+     - tied low
+     - 0.486
+     - 0.1312
+     - 109.7
+   * - flop
+     - ``DFFHQNx1``
+     - D and clock tied low
+     - 1.080
+     - 0.2916
+     - 229.7
+   * - flop with set and reset
+     - ``DFFASRHQNx1``
+     - D and clock tied low, ``SETN`` and ``RESETN`` tied high (inactive)
+     - 1.404
+     - 0.3791
+     - 288.6
+   * - tie-low
+     - ``TIELOx1``
+     -
+     - 0.162
+     - 0.0437
+     - 1.7
+   * - tie-high
+     - ``TIEHIx1``
+     -
+     - 0.162
+     - 0.0437
+     - 0.9
+   * - group
+     - 12 cells
+     -
+     - 4.860
+     - 1.3122
+     - 1,086.3
+
+The kit's library has no MUX2 cell, so the ``AO22x1`` is the mux. An ECO that uses it drives
+one of its select inputs through the group's second inverter. The group's own tie cells hold
+every input, and every other output is left open. A spare flop's clock stays tied low until an
+ECO uses it, so the timer reports each spare flop as an unclocked register (124 of them); its D
+is constant, so no endpoint is left unconstrained. An ECO that uses a spare flop connects its
+clock to the nearest leaf buffer of the flop's own domain, and the tree check (``make
+clock_trees``) must then be run again, since the core tree has 15.7 ps of skew in hand. The
+flops are plain flops, so no spare is ever part of a scan chain.
+
+- Sites. The group sites come from a greedy cover of the rows with a radius of 20 um, the
+  25 um less 5 um for a group's own spread and legalization. A group whose cells abut takes
+  4.86 um of row (90 sites). Spares go only into rows, so never under a macro or into a macro
+  keep-out, and they only fill gaps between the cells of release 1.1, which never move.
+- Protection. The spares are placed FIXED and marked ``dont_touch``, so placement, repair and
+  the clock tree builder leave them alone.
+- Check. ``scripts/spare_coverage.py`` measures, on the final layout, the distance from every
+  point of the rows (1 um grid) to the nearest cell of each kind, and fails above 25 um or on a
+  spare that is not FIXED.
+- Names. A spare is named ``spare_<group>_<kind>``, for example ``spare_07_nand2``.
+
+The widths are the LEF sizes of the kit's RVT cells, whose rows are 0.27 um high. The leakage
+is from the typical-corner (0.70 V, 25 C) RVT Liberty files, in their unit of 1 pW. These files
+give no ``cell_leakage_power``, so we take each cell's ``leakage_power`` group without a
+condition. With the inputs as tied, the groups that depend on the state give 1,045.3 to
+1,086.8 pW a group, depending on the values that the two flops hold.
+
+The cover of the release 1.1 rows gives 62 groups (744 cells), every sampled point of the rows
+within 20.0 um of a group site. They add 81.36 um2 of cell area and 67.4 nW of leakage at the
+typical corner. Utilization (see Outline) counts spares as standard cells over an unchanged core
+area outside the macros and keep-outs, so the 62 groups add 81.36 / 22,989.2 = 0.35 points.
+
 Clocking
 --------
 
@@ -776,6 +904,60 @@ miss the throughput goal.
 
 The default threshold is LVT. Critical paths may use SLVT, up to 32% of all cells, and RVT
 may replace LVT where it saves leakage. Our own script counts the SLVT share.
+
+Release 1.2 ECO
+---------------
+
+Release 1.1 (commit 6d2c582) is signed off. Release 1.2 is a functional ECO on its routed
+layout, for three reasons:
+
+- Software and the test program cannot tell release 1.1 from release 1.0 by the ID register.
+  Release 1.2 has a revision of its own, held in tie cells (*Sucrose-CXE interface*, section ID
+  register, and ``cxe_revision`` in *Sucrose-CXE microarchitecture*, section Wrappers).
+- ``cxe_merge_array`` writes its tag array from two processes, which the language standard
+  does not allow. The tag pipeline is rewritten with the same logic (*Sucrose-CXE
+  microarchitecture*, section Merge lanes).
+- The layout has no spare cells, so any later fix would need new base layers. Release 1.2
+  adds them (see Spare cells).
+
+The frozen design's RTL and scripts stay as release 1.1 has them, so ``make`` rebuilds its
+database. The RTL and testbench changes are patches in ``eco/``, which ``make`` applies to a
+copy (``build/eco/src``). The ECO then runs as follows:
+
+1. The patched RTL is synthesized.
+2. The fan-in cones of the changed read-data bits, ``ahb_hrdata[15:0]``, are taken from the new
+   netlist, cut at registers, macros and input ports, which keep their names. A carried cell or
+   net takes its name from the new netlist with the prefix ``eco_``, since the generated names
+   of the two netlists overlap. The revision's 32 tie cells keep their own names
+   (``u_ahb_regs.u_revision.g_bit[N].u_high``, ``.u_low``), and the open one of each pair comes
+   with them.
+3. A layout stage on the release 1.1 routed database takes out the fill, connects each port's
+   output buffer and hold buffers of release 1.1, which stay, to the new cone, removes the cells
+   of release 1.1 that then drive nothing, and adds the spares. The new cells are legalized into
+   the gaps with every cell of release 1.1 locked, so none of them moves. The spares and the
+   revision's tie cells are then fixed and marked ``dont_touch``.
+4. Only the nets whose pins changed are routed again. The cones come with the smallest cells, as
+   synthesis mapped them, so they are repaired against the extracted wires with every cell and
+   net of release 1.1 held, and the nets that the repair changed are routed again.
+5. The rows are filled again.
+
+The tag pipeline feeds only an assertion in ``cxe_result_steer``, so synthesis leaves it out in
+both releases and the layout needs no change for it. The revision is part of the netlist and
+the layout, and equivalence against the patched RTL proves it. The 32 tie cells of the revision
+add 1.3997 um2 (0.0061 points of utilization) and 40.5 pW. The carried cones are repaired
+against the extracted wires with every cell of release 1.1 held, so that only new cells change.
+
+The ECO has its own sign-off configuration, with the same locked limits and goals of its own.
+Its frozen table holds it to the release 1.1 layout: placement, clock tree, pins, pin order and
+outline are kept. Every cell of release 1.1 that the ECO removes, and every spare flop (a new
+flop, which the clock tree check counts), is listed by name with its reason. Fill and decap are
+taken out and placed again, and sign-off's placement comparison leaves such cells out.
+``scripts/revision_ties.py`` checks on the final layout that every revision bit has its two tie
+cells, fixed, with the bit wired to the cell that the RTL selects and the other cell open.
+
+A later metal-only ECO reconnects spares and revision tie cells with new wires and vias only.
+A revision bit, for example, moves its net from one cell of its pair to the other. None has
+been run.
 
 Protocol models
 ---------------
