@@ -118,12 +118,13 @@ equiv_bad_input: $(EQUIV_INPUTS) $(EQUIV)/in/net_changed_gate.v
 	    || { echo "equivalence failed the changed gate at another point"; exit 1; }
 
 # RELEASE 1.2 ECO
-# Every run takes the RTL from the patched copy and the hints of release 1.1's synthesis, since
-# the ECO layout keeps release 1.1's netlist but for the carried cones. eco_equiv proves the ECO
-# layout equal to the patched RTL. The other two hold release 1.1's routed netlist against the
-# patched RTL: eco_same against a copy whose revision keeps release 1.1's value, which must pass,
-# so the patch changes no other logic; eco_difference against the patch as it is, which must fail
-# (exit 1) at a read-data bit whose revision value changes.
+# Every run takes the RTL from the patched copy. eco_equiv proves the ECO layout equal to the
+# patched RTL, with the stages of the patched RTL's synthesis as hints: with release 1.1's, whose
+# stages hold the old revision, it found no answer in 900 s, and with these it took 37 s. The other
+# two hold release 1.1's routed netlist against the patched RTL, with release 1.1's hints:
+# eco_same against a copy whose revision keeps release 1.1's value, which must pass, so the patch
+# changes no other logic; eco_difference against the patch as it is, which must fail (exit 1) at a
+# read-data bit whose revision value changes.
 ECO_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')
 ECO_EQUIV = EQUIV_HINTS=build/synth/$(DESIGN).stages
 ECO_CHANGED_BITS := ahb_hrdata[0] ahb_hrdata[1]
@@ -133,8 +134,8 @@ ECO_SAME_REGS := build/eco/same/cxe_ahb_regs.sv
 
 eco_equiv: build/eco/design.json
 	@mkdir -p build/eco/equiv
-	$(MAKE) --no-print-directory -f tools/equiv.mk equiv $(ECO_EQUIV) EQUIV_RTL="$(ECO_EQUIV_RTL)" EQUIV=build/eco/equiv \
-	    FLOW=build/eco/flow EQUIV_STAGE=3_final
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO_EQUIV_RTL)" EQUIV=build/eco/equiv \
+	    FLOW=build/eco/flow EQUIV_STAGE=3_final SYNTH=build/eco/synth EQUIV_HINTS=build/eco/synth/$(DESIGN).stages
 
 $(ECO_SAME_REGS): build/eco/design.json
 	@mkdir -p $(@D)
