@@ -216,7 +216,8 @@ bench:
 mutants: bench
 	signoff run $(CONFIG) --only mutants
 
-ci: bench mutants unit_control unit_gating unit_datapath final gate picture early check equiv
+ci: bench mutants unit_control unit_gating unit_datapath final gate picture early check equiv \
+    eco_bench eco_checks eco_final eco_spares eco_gate eco_equiv
 
 # SIGN-OFF
 # The whole sign-off and our own checks on the routed layout, outside CI (about 45 minutes). Each
@@ -263,3 +264,209 @@ power_report:
 	python3 scripts/power_report.py --signoff $(SIGNOFF_OUT)
 
 .PHONY: hold_cells worst_paths power_report
+
+# RELEASE 1.2 ECO
+# A functional ECO on the final layout of release 1.1, which the rules above rebuild. make applies
+# the patches in eco/ to a copy of the RTL and the bench, synthesizes the patched RTL, cuts from
+# it the cones of the changed read-data bits and carries them into the layout with the revision's
+# tie cells and the spare cells. The ECO's stages leave their databases in build/eco/flow.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_FLOW := $(ECO)/flow
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_PORTS := $(foreach bit,$(shell seq 0 15),ahb_hrdata[$(bit)])
+ECO_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
+
+.PHONY: eco_source eco_synth eco eco_final
+
+# PATCHED SOURCES
+$(ECO)/src.sha: design.json $(RTL) $(wildcard tb/*.sv tb/macros/*.sv) $(ECO_PATCHES) eco/design.py FORCE
+	$(digest)
+
+$(ECO)/design.json: $(ECO)/src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s < $$patch || exit 1; done
+	python3 eco/design.py $(ECO_SRC) > $@
+
+eco_source: $(ECO)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO)/synth/inputs.sha: $(ECO)/src.sha $(ECO)/design.json tools/synth_eco.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha
+	$(ECO_SYNTHESIS) $@ $(ECO_RTL) > $(ECO)/synth/synth.log 2>&1 || { tail -20 $(ECO)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/synth/synth.log
+
+eco_synth: $(ECO)/synth/$(DESIGN).v
+
+# CONES AND SPARE SITES
+$(ECO)/cone.tcl: $(ECO)/synth/$(DESIGN).v scripts/eco_cone.py
+	python3 scripts/eco_cone.py $< $(addprefix --port ,$(ECO_PORTS)) --keep u_ahb_regs.u_revision. \
+	    $(addprefix --lef ,$(ECO_LEFS)) > $@.tmp
+	@mv $@.tmp $@
+
+$(ECO)/spare_sites.tsv: $(FLOW)/$(FINAL).odb scripts/spare_sites.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_sites.py --def $(FLOW)/$(FINAL).def > $@.tmp
+	@mv $@.tmp $@
+
+# LAYOUT
+# The patch stage starts from release 1.1's final database; fill and the final stage then run the
+# scripts of release 1.1 on it.
+$(ECO_FLOW)/1_patch.sha: $(FLOW)/$(FINAL).odb $(ECO)/cone.tcl $(ECO)/spare_sites.tsv eco/layout.tcl flow/config.tcl \
+    $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO_FLOW)/1_patch.odb: $(ECO_FLOW)/1_patch.sha
+	ECO_CONE=$(ECO)/cone.tcl SPARE_SITES=$(ECO)/spare_sites.tsv STAGE_IN=$(FLOW)/$(FINAL).odb STAGE_OUT=$(ECO_FLOW)/1_patch \
+	    STAGE_SDC=constraints/func.sdc $(LAYOUT) eco/layout.tcl > $(ECO_FLOW)/1_patch.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW)/1_patch.log; exit 1; }
+	@grep -E '^(eco:|slack )' $(ECO_FLOW)/1_patch.log || true
+
+$(ECO_FLOW)/2_fill.sha: $(ECO_FLOW)/1_patch.odb flow/fill.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO_FLOW)/2_fill.odb: $(ECO_FLOW)/2_fill.sha
+	STAGE_IN=$(ECO_FLOW)/1_patch.odb STAGE_OUT=$(ECO_FLOW)/2_fill STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) flow/fill.tcl > $(ECO_FLOW)/2_fill.log 2>&1 || { tail -20 $(ECO_FLOW)/2_fill.log; exit 1; }
+
+$(ECO_FLOW)/3_final.sha: $(ECO_FLOW)/2_fill.odb flow/final.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO_FLOW)/3_final.odb: $(ECO_FLOW)/3_final.sha
+	STAGE_IN=$(ECO_FLOW)/2_fill.odb STAGE_OUT=$(ECO_FLOW)/3_final STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) flow/final.tcl > $(ECO_FLOW)/3_final.log 2>&1 || { tail -20 $(ECO_FLOW)/3_final.log; exit 1; }
+	@grep -E '^slack ' $(ECO_FLOW)/3_final.log || true
+
+$(ECO_FLOW)/3_final.gds: $(ECO_FLOW)/3_final.odb flow/stream.py
+	STAGE_DEF=$(ECO_FLOW)/3_final.def GDS=$@ python3 flow/stream.py > $(ECO_FLOW)/stream.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW)/stream.log; exit 1; }
+	@tail -1 $(ECO_FLOW)/stream.log
+
+eco: $(ECO_FLOW)/1_patch.odb
+eco_final: $(ECO_FLOW)/3_final.odb $(ECO_FLOW)/3_final.gds
+
+# CHECKS OF THE ECO
+# The lint, four-state and round-latency checks on the patched RTL and bench; the spare coverage
+# and the revision's tie cells on the ECO layout, both of which must fail on release 1.1's
+# layout, as it has neither; the patched bench and its coverage under sign-off.
+ECO_BENCH_FILES = $(MACRO_MODELS) $(ECO_SRC)/tb/cxe_tb_pkg.sv $(ECO_SRC)/tb/sucrose_cxe_tb.sv
+ECO_EXTRACTED := $(ECO_FLOW)/3_final_extracted.spef
+
+.PHONY: eco_checks eco_spares eco_bench eco_mutants eco_gate eco_own_checks signoff_eco
+
+eco_checks: $(ECO)/design.json
+	$(MAKE) --no-print-directory lint xcheck round_latency RTL="$(ECO_RTL)" CHECKS=$(ECO)/checks \
+	    BENCH_FILES="$(ECO_BENCH_FILES)"
+
+eco_spares: $(ECO_FLOW)/3_final.odb $(ECO)/design.json
+	python3 scripts/spare_coverage.py --def $(ECO_FLOW)/3_final.def
+	python3 scripts/revision_ties.py --def $(ECO_FLOW)/3_final.def --rtl $(ECO_SRC)/rtl/cxe_ahb_regs.sv
+	@if python3 scripts/spare_coverage.py --def $(FLOW)/$(FINAL).def > $(ECO)/spares_release_1_1.log 2>&1; then \
+	    echo "the spare coverage check passed release 1.1's layout, which has no spares"; exit 1; fi
+	@tail -1 $(ECO)/spares_release_1_1.log
+	@if python3 scripts/revision_ties.py --def $(FLOW)/$(FINAL).def --rtl $(ECO_SRC)/rtl/cxe_ahb_regs.sv \
+	    > $(ECO)/ties_release_1_1.log 2>&1; then \
+	    echo "the revision tie check passed release 1.1's layout, which has no revision ties"; exit 1; fi
+	@tail -1 $(ECO)/ties_release_1_1.log
+
+eco_bench: $(ECO)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out build/signoff/eco_bench
+
+eco_mutants: eco_bench
+	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco_mutants
+
+# LAYOUT GATE OF THE ECO
+# As for release 1.1: router violations and negative slack of the ECO layout fail unless the
+# pending list names them.
+$(ECO_EXTRACTED): $(ECO_FLOW)/3_final.odb flow/extract.tcl
+	STAGE_DEF=$(ECO_FLOW)/3_final.def SPEF=$@.tmp openroad -exit flow/extract.tcl > $(ECO_FLOW)/extract.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW)/extract.log; exit 1; }
+	@mv $@.tmp $@
+
+ECO_TIMING_LOGS := $(foreach run,$(TIMING_RUNS),$(ECO_FLOW)/timing_$(run).log)
+
+$(ECO_FLOW)/timing_%.log: $(ECO_FLOW)/3_final.odb $(ECO_EXTRACTED) flow/timing.tcl $(CONSTRAINTS)
+	STAGE_IN=$(ECO_FLOW)/3_final.odb SPEF=$(ECO_EXTRACTED) STAGE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	    CORNER=$(word 2,$(subst _, ,$*)) THREADS=2 $(LAYOUT) flow/timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+eco_gate: $(ECO_FLOW)/3_final.odb $(ECO_TIMING_LOGS)
+	@violations=$$(grep -c '^violation type' $(ECO_FLOW)/1_patch.drc || true); \
+	echo "router violations: $$violations"; \
+	if [ "$$violations" -gt 0 ] && ! grep -qs '^$(DESIGN)-eco:routing:' $(PENDING); then \
+	    echo "router violations that $(PENDING) does not list"; exit 1; fi
+	@for log in $(ECO_TIMING_LOGS); do \
+	    if ! grep -q '^worst slack min' $$log || ! grep -q '^slack ' $$log; then echo "$$log: no slack report"; exit 1; fi; \
+	    grep -E '^(slack|worst slack)' $$log | sed "s|^|eco $$(basename $$log .log): |"; \
+	done
+	@if awk '$$1 == "slack" && $$4 < 0 { found = 1 } END { exit !found }' $(ECO_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco:slack:setup/' $(PENDING); then \
+	    echo "negative setup slack that $(PENDING) does not list"; exit 1; fi
+	@if awk '/^worst slack min/ && $$4 < 0 { found = 1 } END { exit !found }' $(ECO_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco:slack:hold/' $(PENDING); then \
+	    echo "negative hold slack that $(PENDING) does not list"; exit 1; fi
+
+# SIGN-OFF OF THE ECO
+# Our own checks on the ECO layout, as for release 1.1, and the whole sign-off of its
+# configuration (SIGNOFF_FLAGS=--record renews its row of runs/signoff.csv).
+eco_own_checks: $(ECO_FLOW)/3_final.odb $(ECO_EXTRACTED)
+	python3 scripts/utilization.py --def $(ECO_FLOW)/3_final.def
+	python3 scripts/vt_share.py $(ECO_FLOW)/3_final.def
+	python3 scripts/gray_bus_report.py --def $(ECO_FLOW)/3_final.def --spef $(ECO_EXTRACTED) --out $(ECO)/checks/gray_bus
+	python3 scripts/clock_trees.py --def $(ECO_FLOW)/3_final.def --spef $(ECO_EXTRACTED) --out $(ECO)/checks/clock_trees
+	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(ECO_FLOW)/3_final.def CHECKS=$(ECO)/checks
+
+signoff_eco: eco_final eco_spares eco_checks eco_own_checks
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+
+# HAND-OFF VIEWS OF THE ECO
+# The same views as for release 1.1, written from the ECO layout into build/eco/handoff, each in
+# a session of its own. The scan chains are release 1.1's, which the ECO leaves as they are.
+ECO_HANDOFF := $(ECO)/handoff
+ECO_VIEW = NETLIST=$(ECO)/synth/$(DESIGN).v STAGE_IN=$(ECO_FLOW)/3_final.odb SPEF=$(ECO_EXTRACTED) \
+    HANDOFF=$(ECO_HANDOFF) DESIGN=$(DESIGN) $(LAYOUT) flow/views.tcl
+ECO_VIEW_INPUTS = $(ECO_FLOW)/3_final.odb $(ECO_EXTRACTED) flow/views.tcl flow/config.tcl
+
+.PHONY: eco_handoff
+
+$(ECO_HANDOFF)/timing/func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $@
+	cp constraints/crossings.tcl $(@D)/
+
+$(ECO_HANDOFF)/$(DESIGN)_%.lib: $(ECO_VIEW_INPUTS) $(ECO_HANDOFF)/timing/func.sdc
+	VIEW=liberty CORNER=$$(echo $* | tr a-z A-Z) STAGE_SDC=$(ECO_HANDOFF)/timing/func.sdc $(ECO_VIEW) \
+	    > $(ECO_HANDOFF)/timing/$*.log 2>&1 || { tail -20 $(ECO_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO_HANDOFF)/$(DESIGN)_%.sdc: $(ECO_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO_HANDOFF)/timing
+	VIEW=sdc CORNER=SS MODE=$* STAGE_SDC=constraints/$*.sdc $(ECO_VIEW) > $(ECO_HANDOFF)/timing/$*.log 2>&1 \
+	    || { tail -20 $(ECO_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO_HANDOFF)/$(DESIGN).lef $(ECO_HANDOFF)/$(DESIGN).v &: $(ECO_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO_HANDOFF)/timing
+	VIEW=abstract CORNER=SS STAGE_SDC=constraints/func.sdc $(ECO_VIEW) > $(ECO_HANDOFF)/timing/abstract.log 2>&1 \
+	    || { tail -20 $(ECO_HANDOFF)/timing/abstract.log; exit 1; }
+
+$(ECO_HANDOFF)/$(DESIGN).gds: $(ECO_FLOW)/3_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/$(DESIGN).spef: $(ECO_EXTRACTED)
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco_handoff: $(ECO_HANDOFF)/$(DESIGN).gds $(ECO_HANDOFF)/$(DESIGN).lef $(ECO_HANDOFF)/$(DESIGN).v \
+    $(ECO_HANDOFF)/$(DESIGN).spef $(ECO_HANDOFF)/$(DESIGN)_func.sdc $(ECO_HANDOFF)/$(DESIGN)_shift.sdc \
+    $(foreach corner,$(CORNERS),$(ECO_HANDOFF)/$(DESIGN)_$(corner).lib) eco_own_checks eco_checks
+	@mkdir -p $(ECO_HANDOFF)/constraints
+	cp $(CONSTRAINTS) $(ECO_HANDOFF)/constraints/
+	cp $(ECO)/checks/gray_bus/gray_bus_report.txt $(ECO_HANDOFF)/gray_bus_report.txt
+	cp $(FLOW)/$(ORDERED).scan $(ECO_HANDOFF)/$(DESIGN).scan
+	grep '^FIGURE round_latency_cycles' $(ECO)/checks/latency/sim.log > $(ECO_HANDOFF)/round_latency.txt
+	@ls -l $(ECO_HANDOFF)
