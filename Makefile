@@ -217,7 +217,7 @@ mutants: bench
 	signoff run $(CONFIG) --only mutants
 
 ci: bench mutants unit_control unit_gating unit_datapath final gate picture early check equiv \
-    eco_bench eco_checks eco_final eco_spares eco_gate eco_equiv
+    eco_bench eco_checks eco_final eco_spares eco_gate eco_check eco_equiv
 
 # SIGN-OFF
 # The whole sign-off and our own checks on the routed layout, outside CI (about 45 minutes). Each
@@ -357,7 +357,7 @@ eco_final: $(ECO_FLOW)/3_final.odb $(ECO_FLOW)/3_final.gds
 ECO_BENCH_FILES = $(MACRO_MODELS) $(ECO_SRC)/tb/cxe_tb_pkg.sv $(ECO_SRC)/tb/sucrose_cxe_tb.sv
 ECO_EXTRACTED := $(ECO_FLOW)/3_final_extracted.spef
 
-.PHONY: eco_checks eco_spares eco_bench eco_mutants eco_gate eco_own_checks signoff_eco
+.PHONY: eco_checks eco_spares eco_bench eco_mutants eco_gate eco_check eco_own_checks signoff_eco
 
 eco_checks: $(ECO)/design.json
 	$(MAKE) --no-print-directory lint xcheck round_latency RTL="$(ECO_RTL)" CHECKS=$(ECO)/checks \
@@ -379,6 +379,12 @@ eco_bench: $(ECO)/design.json
 
 eco_mutants: eco_bench
 	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco_mutants
+
+# The floorplan and scan rules of the layout check hold for the ECO's routed layout too. Its
+# spare flops with set and reset count among the synchronizer flops, none of which may be in a
+# chain.
+eco_check: $(ECO_FLOW)/3_final.odb
+	LAYOUT_DEF=$(ECO_FLOW)/1_patch.def SCAN_REPORT=$(SCAN_REPORT) $(LAYOUT_CHECK)
 
 # LAYOUT GATE OF THE ECO
 # As for release 1.1: router violations and negative slack of the ECO layout fail unless the
@@ -470,3 +476,14 @@ eco_handoff: $(ECO_HANDOFF)/$(DESIGN).gds $(ECO_HANDOFF)/$(DESIGN).lef $(ECO_HAN
 	cp $(FLOW)/$(ORDERED).scan $(ECO_HANDOFF)/$(DESIGN).scan
 	grep '^FIGURE round_latency_cycles' $(ECO)/checks/latency/sim.log > $(ECO_HANDOFF)/round_latency.txt
 	@ls -l $(ECO_HANDOFF)
+
+# PICTURE OF THE ECO
+$(ECO_FLOW)/routed.png: $(ECO_FLOW)/3_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO_FLOW)/3_final.def PICTURE=$@ \
+	    openroad -gui -exit flow/picture.tcl > $(ECO_FLOW)/routed_picture.log 2>&1 || { tail -20 $(ECO_FLOW)/routed_picture.log; exit 1; }
+
+eco_picture: $(ECO_FLOW)/routed.png
+	convert $< -resize 480x -colors 64 $(ECO_FLOW)/routed_480.png
+	convert $< -resize 960x -colors 64 $(ECO_FLOW)/routed_960.png
+
+.PHONY: eco_picture

@@ -137,14 +137,19 @@ def main():
                 pending.append(input_net)
 
     # OUTPUT
-    # Nets inside the cones are new; a net at their edge is named by what drives it.
+    # Nets inside the cones are new; a net at their edge is named by what drives it. New names
+    # keep their brackets escaped, as the database holds a name from an escaped identifier, so
+    # that a bracket is not read as a bus index.
+    def escaped(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
     def new_net(net):
-        return "edge_" + net if net in edges else arguments.prefix + "net_" + net
+        return "edge_" + net if net in edges else escaped(arguments.prefix + "net_" + net)
 
     def new_cell(name):
         if any(name.startswith(prefix) for prefix in arguments.keep):
-            return name
-        return arguments.prefix + name
+            return escaped(name)
+        return escaped(arguments.prefix + name)
 
     # A net with a driver alone (the open tie of a revision bit) is left out.
     pin_count = {}
