@@ -8,12 +8,25 @@ other. The port behaviour, registers and reset effects are specified in *Sucrose
 interface*, and these notes give what the chip needs around them.
 
 Every measured figure below names the run that made it (the runs are listed in
-``runs/README.rst``). Release 1.1 is run 13, which put a clock gate on every SRAM clock pin,
-rebuilt the layout from synthesis and passed the whole sign-off. The sign-off figures, the
-hand-off views and our own checks all come from run 13. Run 15 read back the views of run 13
-(run 11 had read those of run 10). A new layout changes every figure that the
-layout makes. The bench figures (throughput and round latency) change only with the RTL, and
-the gates left them as they were.
+``runs/README.rst``). Release 1.2 is run 16, a functional ECO on the routed layout of release 1.1
+(run 13): ID reads 0x5C3E0002, and spare cells lie in the rows for later changes in metal alone.
+A figure below that names run 13 is release 1.1's and was not always measured again on the ECO
+layout; the Figures table at the end gives run 16's. The hand-off views of release 1.2 are written from run 16's layout
+and were read back in run 17. The bench figures (throughput and round latency) change only with
+the RTL, and the ECO left them as they were.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.2 holds 62 groups of spare cells (``spare_<group>_<kind>``: two inverters, a buffer,
+NAND2, NOR2, AOI21, OAI21, an AO22 as mux, a plain flop, a flop with set and reset, and the
+group's tie-low and tie-high cells). Every point of the rows lies within 25 um of a spare of
+every kind (22.5 um worst, run 16). Their inputs are tied, their outputs open, and they are fixed
+in place and in no scan chain. The revision field of ID comes from a pair of tie cells for each
+bit (``u_ahb_regs.u_revision.g_bit[N].u_high`` and ``.u_low``), so a later release can change
+it by moving one net. A metal-only ECO must connect a spare flop's clock to the nearest leaf
+buffer of its domain and check the tree again, since the core tree has 15.7 ps of skew in hand.
+No metal-only ECO has been run on this block.
 
 Ports
 -----
@@ -127,7 +140,7 @@ SS (run 13). The registers of each port lie close to their clock's mean arrival,
 bound that sign-off's clocks check applies on ASAP7 (passed in run 13).
 
 The chip times the block with the Liberty views, which contain the block's clock insertion, or
-flat with the netlist and SPEF. The block's worst setup slack, +15.2 ps at SS (run 13), is on
+flat with the netlist and SPEF. The block's worst setup slack, +15.5 ps at SS (run 16), is on
 the host input ``dma_wr_ready`` into the host write port's registers. That port is therefore
 the tightest, and the 405 ps host input budget has little margin left.
 
@@ -560,11 +573,13 @@ Other constraints that carry an assumption, although they are not exceptions:
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database into ``build/handoff/``. Each view
-is written in a session of its own, with the extracted parasitics read before the constraints.
-The timing models take constraints without ``set_driving_cell``, so that the clock port's driver
-is not counted into every arc. The views now in ``build/handoff/`` were made from the run 13
-layout, the same routed database that sign-off read.
+``make eco_handoff`` builds every view of release 1.2 from the ECO's routed database into
+``build/eco/handoff/`` (``make handoff`` does the same for release 1.1 into ``build/handoff/``).
+Each view is written in a session of its own, with the extracted parasitics read before the
+constraints. The timing models take constraints without ``set_driving_cell``, so that the clock
+port's driver is not counted into every arc. The release 1.2 views were made from the layout of
+commit 0f6c6c3, which run 16 rebuilt byte for byte and signed off. The scan chains are release
+1.1's, which the ECO left as they were.
 
 .. list-table::
    :header-rows: 1
@@ -618,13 +633,14 @@ layout, the same routed database that sign-off read.
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We read the run 13 views back with the open tools that an integrator would use. The abstract
+We read the release 1.2 views back with the open tools that an integrator would use. The abstract
 was placed in an empty top, the GDS was compared with the LEF, the netlist, SPEF and written SDC
 were timed flat against sign-off, and each Liberty model was timed in an empty top against the
 flat layout at its own corner. In the empty top each port keeps its hand-off budget, counted
 from the reference register's clock arrival in the flat reading, with a ``BUFx2_ASAP7_75t_R``
 driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading of the release
-1.1 views is recorded as run 15 (run 11 read those of release 1.0), and it is not part of CI.
+1.2 views is recorded as run 17 (runs 11 and 15 read those of releases 1.0 and 1.1), and it is
+not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +648,7 @@ driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading 
 
    * - view
      - read by
-     - result, run 15
+     - result, run 17
    * - LEF
      - OpenROAD, the block placed as a fixed macro in an empty top
      - outline 315.36 x 159.84 um, and all 1,253 pins placed at their LEF shapes
@@ -642,8 +658,8 @@ driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading 
        labels
    * - netlist, SPEF and SDC
      - OpenSTA, one mode and corner in each session
-     - worst setup +18.1 ps and worst hold +10.1 ps, against sign-off's +15.2 ps and +9.4 ps.
-       Every worst slack of both modes is within 2.9 ps of sign-off's, except ``func`` setup
+     - worst setup +18.0 ps and worst hold +10.1 ps, against sign-off's +15.5 ps and +9.4 ps.
+       Every worst slack of both modes is within 2.5 ps of sign-off's, except ``func`` setup
        at TT and FF (see below).
    * - Liberty at SS, TT and FF
      - OpenSTA, the model in an empty top against the flat netlist at the same corner
@@ -665,9 +681,9 @@ slack than the flat layout (``tx_valid`` setup at SS; the ``tx_ready`` hold arc 
 margin at the block's ports.
 
 At TT and FF the flat reading's worst setup, on the host write port's ``dma_wr_data``
-registers fed by ``dma_wr_ready``, is 5.7 ps and 6.5 ps above sign-off's (+108.2 against
-+102.5 ps at TT, +153.9 against +147.4 ps at FF; run 11 found 7.0 and 5.8 ps on the release
-1.0 views). The likely cause, not proven, is that the written SDC holds one set of reference
+registers fed by ``dma_wr_ready``, is 5.5 ps and 6.4 ps above sign-off's (+108.1 against
++102.6 ps at TT, +153.8 against +147.4 ps at FF; runs 11 and 15 found 7.0 and 5.8, and 5.7 and
+6.5 ps). The likely cause, not proven, is that the written SDC holds one set of reference
 registers, resolved at SS, where sign-off resolves them at each corner. A chip that times the
 block flat at TT or FF with the written SDC should allow 7 ps for it on the ``core_clk`` ports.
 
@@ -684,7 +700,7 @@ Gray buses
 ~~~~~~~~~~
 
 Our own script reports each bus at SS with the extracted parasitics of the routed layout
-(run 13). The limits are 120 ps of spread and 600 ps of delay.
+(run 16; the ECO changed no wire of a bus). The limits are 120 ps of spread and 600 ps of delay.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +711,7 @@ Our own script reports each bus at SS with the extracted parasitics of the route
      - worst delay
    * - lane 0 write pointer
      - ``rx_clk0``
-     - 17.4 ps
+     - 17.5 ps
      - 126.7 ps
    * - lane 1 write pointer
      - ``rx_clk1``
@@ -723,7 +739,7 @@ Our own script reports each bus at SS with the extracted parasitics of the route
      - 146.3 ps
    * - lane 3 read pointer
      - ``core_clk``
-     - 1.8 ps
+     - 1.9 ps
      - 128.4 ps
 
 Figures
@@ -741,45 +757,45 @@ The README keeps the full table of targets and results.
    * - transmit throughput at K = 4
      - at least 200 Gb/s
      - 206.1 Gb/s (bench)
-     - 13, as in runs 7 to 10
+     - 16, as in runs 7 to 13
    * - round latency, uncontended
      - at most 32 core cycles
      - 22.7 cycles (bench). ``round_latency.txt`` holds the same figure from the simulator's
        own run of that case.
-     - 13, as in runs 7 to 10 (the file from run 13)
+     - 16, as in runs 7 to 13 (the file from the patched RTL)
    * - Gray bus, bit-to-bit spread
      - under 120 ps
      - 22.6 ps at SS
-     - 13
+     - 16
    * - Gray bus, launch flop to first synchronizer
      - under 600 ps
      - 146.3 ps at SS
-     - 13
+     - 16
    * - setup and hold, worst of both modes and every corner
      - 0
-     - +15.2 ps, +9.4 ps
-     - 13
+     - +15.5 ps, +9.4 ps
+     - 16
    * - static IR drop
      - 3% per rail
      - 0.92% (VDD), 0.89% (VSS), estimates
-     - 13
+     - 16
    * - power on the workload
      -
      - 190.0 mW at TT, estimate
-     - 13
+     - 16
    * - outline
      - 2:1, 66% utilization
-     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 68.81%
-       utilization by the plan's definition
-     - 13
+     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 69.18%
+       utilization by the plan's definition (68.81% before the spares)
+     - 16
    * - crossings found by sign-off
      -
      - 794, none unlisted
-     - 13
+     - 16
    * - scan chains
      - at most 1,000 flops each
      - 32 chains, 25,439 flops, longest 860
-     - 13
+     - 16
 
 What the views do not cover
 ---------------------------
@@ -791,7 +807,7 @@ What the views do not cover
 - The SRAM timing, the block's power and the IR drop are estimates, for the same reason.
 - IR drop is static only. Dynamic drop and electromigration were not analysed, and the kit
   has no antenna rules.
-- Sign-off's DRC runs the kit's deck on a sample of the die's windows (103 of 512 in run 13).
+- Sign-off's DRC runs the kit's deck on a sample of the die's windows (103 of 512 in run 16).
   ASAP7 has no LVS deck, so LVS traces metal to the cells' pins and extracts no device. The
   SRAMs are black boxes in both.
 - The GDS has filler and decap cells in every row but no metal fill.

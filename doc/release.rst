@@ -3,6 +3,103 @@ Releases
 
 Each release is named by its commit. The repository keeps no tags.
 
+Release 1.2
+-----------
+
+Release 1.2 of ``sucrose_cxe`` is the commit that adds run 16. It is a functional ECO on the routed layout of
+release 1.1, not a new layout (``runs/16_functional_eco.rst``):
+
+- ID reads 0x5C3E0002. Its low half is a revision that names the release (0x0001 for releases
+  1.0 and 1.1), and each revision bit is wired to one of its own pair of tie cells.
+- ``cxe_merge_array`` writes its tag pipeline from one process, as IEEE 1800 clause 6.5 wants,
+  with no change of logic.
+- 62 groups of 12 spare cells lie in the rows, so that every point of the standard-cell area is
+  within 25 um (22.5 um measured) of a spare of every kind.
+
+The spares and the revision's tie cells make later fixes possible in metal alone. No metal-only
+ECO has been run.
+
+The RTL and bench of release 1.1 stay in ``rtl/`` and ``tb/``, and ``eco/`` holds the changes as
+patches that ``make`` applies to a copy. ``make signoff_eco`` rebuilds release 1.1's layout,
+applies the ECO and runs its own checks and the sign-off of ``signoff/sucrose_cxe_eco.toml``,
+which includes the same locked limits and the power goal, keeps release 1.1's placement, clock
+trees, pins and outline under its frozen table, and adds goals on what the ECO may change.
+``make signoff`` still builds and signs off release 1.1 as before, and release 1.0 stays
+buildable at commit 8c20bd6.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff_eco`` in a fresh clone at commit 0f6c6c3, with an empty build folder, rebuilt
+release 1.1's layout (byte for byte run 13's), applied the ECO, ran our own checks and the whole
+sign-off with ``--record`` (run 16, ``runs/16_functional_eco.rst``). It ended SIGNOFF PASS, 29 passed (not applicable: antenna, rebuilt, levels, faults, and record, whose 15 figures it wrote under ``sucrose_cxe-eco``), in 99 minutes of wall time from 17:21, with the CI rehearsal sharing the machine. Its ECO layout
+is byte for byte the one from which the hand-off views were written. The commits after 0f6c6c3
+change documents, records, pictures and the tools' notes only.
+
+Figures that differ from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 13)
+     - release 1.2 (run 16)
+   * - power at the workload (goal at most 205 mW)
+     - 190.0 mW
+     - 190.0 mW
+   * - setup, hold (worst of both modes and every corner)
+     - +15.2 ps, +9.4 ps
+     - +15.5 ps, +9.4 ps
+   * - hclk setup at SS, flow's and gate's timing (the changed read-data ports)
+     - +191.4 ps, +218.9 ps
+     - +114.0 ps, +153.1 ps
+   * - static IR drop
+     - 0.92% VDD, 0.89% VSS
+     - 0.92% (VDD), 0.89% (VSS)
+   * - hold cells
+     - 1,213
+     - 1,211 (two went with the old cones)
+   * - utilization, SLVT share
+     - 68.81%, 16.64%
+     - 69.18%, 16.51%
+   * - cell area (sign-off)
+     - 15,818 um2
+     - 15,903 um2
+   * - synthesized cells (sign-off)
+     - 83,337
+     - 82,984 (the patched RTL's synthesis)
+   * - core tree skew, insertion
+     - 44.3 ps, 345.8 ps
+     - 44.3 ps, 345.8 ps
+   * - lane trees skew, insertion
+     - at most 6.2 ps, 144.9 ps
+     - at most 6.1 ps, 144.9 ps
+   * - Gray buses spread, delay
+     - 22.6 ps, 146.3 ps
+     - 22.6 ps, 146.3 ps
+
+Throughput (206.1 Gb/s), round latency (22.7 cycles), coverage, mutants, the trees, the Gray
+buses, the 32 scan chains of 25,439 flops, the ten timing exceptions and the outline are
+unchanged.
+
+What the ECO changed
+~~~~~~~~~~~~~~~~~~~~
+
+It added the 186 cells of the carried cones (the 32 revision tie cells among them) and the 744
+spare cells, and removed the 114 cells of release 1.1 that fed only the changed read-data bits.
+No cell of release 1.1 moved or changed size. 1,078 nets were routed again. The cones were
+repaired against the extracted wires with every cell of release 1.1 held.
+
+Hand-off views and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco_handoff`` writes the views of the ECO layout into ``build/eco/handoff/``, in the same
+forms as release 1.1's. Run 17 read them back as run 15 read release 1.1's, with the same results: the abstract, GDS
+and models within 3 ps of sign-off and the flat layout, but for the flat functional setup at TT
+and FF (5.5 and 6.4 ps) and the SS model's ``core_clk`` minimum period (3.3 ps pessimistic). The known weaknesses of release 1.1 stand, but for the lint
+finding on ``tag_stage``, which release 1.2 removes; the README lists them with run 16's figures.
+
 Release 1.1
 -----------
 

@@ -14,3 +14,18 @@ sucrose_cxe,setup_slack_ns,0.015206
 sucrose_cxe,synth_cells,83337
 sucrose_cxe,timed_endpoints,134534
 sucrose_cxe,wire_length_um,1.13787e+06
+sucrose_cxe-eco,bench_round_latency_cycles,22.7
+sucrose_cxe-eco,bench_tx_gbps,206.1
+sucrose_cxe-eco,cell_area_um2,15903.5
+sucrose_cxe-eco,core_area_um2,48372.9
+sucrose_cxe-eco,die_area_um2,50407.1
+sucrose_cxe-eco,excepted_endpoints,902
+sucrose_cxe-eco,exceptions,10
+sucrose_cxe-eco,hold_slack_ns,0.009433
+sucrose_cxe-eco,max_delays_ns,0.6
+sucrose_cxe-eco,period_ns,0.7407
+sucrose_cxe-eco,power_mw,189.97
+sucrose_cxe-eco,setup_slack_ns,0.015527
+sucrose_cxe-eco,synth_cells,82984
+sucrose_cxe-eco,timed_endpoints,134534
+sucrose_cxe-eco,wire_length_um,1.13959e+06
