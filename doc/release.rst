@@ -6,7 +6,7 @@ Each release is named by its commit. The repository keeps no tags.
 Release 1.2
 -----------
 
-Release 1.2 of ``sucrose_cxe`` is the commit that adds run 16. It is a functional ECO on the routed layout of
+Release 1.2 of ``sucrose_cxe`` is commit 2fec952. It is a functional ECO on the routed layout of
 release 1.1, not a new layout (``runs/16_functional_eco.rst``):
 
 - ID reads 0x5C3E0002. Its low half is a revision that names the release (0x0001 for releases
