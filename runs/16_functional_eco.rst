@@ -160,3 +160,13 @@ Not run or not judged
   unchanged, and this run rebuilt its layout byte for byte, so run 13 and run 14 stand for it.
 - The timer reports the 124 spare flops as unclocked registers; sign-off's clock and
   constraint checks pass with them.
+
+CI rehearsal
+------------
+
+``.ci/run`` in another fresh clone at commit 0f6c6c3, with an empty HOME and an empty build
+folder, sharing the machine with the release run, passed every step of ``make -k ci`` in 66
+minutes: release 1.1's checks as before (equivalence exit 0 in 38 s), then the patched bench
+and coverage, the lint, four-state and latency checks of the patched RTL, the ECO stage to GDS,
+the spare and revision tie checks (each failing on release 1.1's layout as it must), the ECO's
+gate with no router violation, its layout check and its equivalence (exit 0 in 43 s).
