@@ -159,3 +159,33 @@ eco_difference: build/eco/design.json
 	    for bit in $$found; do \
 	        case " $(ECO_CHANGED_BITS) " in *" $$bit "*) ;; *) echo "$$bit is not a changed bit"; exit 1;; esac; \
 	    done
+
+# RELEASE 1.3 ECO
+# eco13_equiv proves the metal-only ECO's routed netlist equal to release 1.3's RTL, with the
+# stages of that RTL's synthesis as hints. eco13_difference holds release 1.2's routed netlist
+# against release 1.3's RTL, which must fail (exit 1), and only at the points that the ECO fixes.
+ECO13_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco13/design.json"))["files"]))')
+ECO13_CHANGED_POINTS := ahb_hreadyout ahb_hresp irq ahb_hrdata[0] \
+    u_engine.scoreboard.waiting u_engine.parser.err_crc u_engine.parser.err_unexpected \
+    u_engine.parser.err_truncated u_engine.parser.err_lane
+
+.PHONY: eco13_equiv eco13_difference
+
+eco13_equiv: build/eco13/design.json build/eco13/synth/$(DESIGN).v
+	@mkdir -p build/eco13/equiv
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO13_EQUIV_RTL)" EQUIV=build/eco13/equiv \
+	    FLOW=build/eco13/flow EQUIV_STAGE=4_final SYNTH=build/eco13/synth EQUIV_HINTS=build/eco13/synth/$(DESIGN).stages
+
+eco13_difference: build/eco13/design.json build/eco13/synth/$(DESIGN).v
+	@mkdir -p build/eco13/difference
+	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO13_EQUIV_RTL)" EQUIV=build/eco13/difference \
+	    FLOW=build/eco/flow EQUIV_STAGE=3_final SYNTH=build/eco13/synth EQUIV_HINTS=build/eco13/synth/$(DESIGN).stages \
+	    > build/eco13/difference/make.log 2>&1; \
+	    status=$$(sed -n 's/^equivalence: exit \([0-9]*\) in .*/\1/p' build/eco13/difference/make.log); \
+	    found=$$(grep -ho 'Found difference for [A-Za-z]*: [^ ]*' build/eco13/difference/out/run.log | sed 's/.*: //' | sort -u); \
+	    echo "equivalence: exit $$status, differences at:" $$found; \
+	    if [ "$$status" != 1 ]; then echo "equivalence gave exit $$status, not 1"; exit 1; fi; \
+	    [ -n "$$found" ] || { echo "no difference reported"; exit 1; }; \
+	    for point in $$found; do \
+	        case " $(ECO13_CHANGED_POINTS) " in *" $$point "*) ;; *) echo "$$point is not a fixed point"; exit 1;; esac; \
+	    done
