@@ -217,7 +217,8 @@ mutants: bench
 	signoff run $(CONFIG) --only mutants
 
 ci: bench mutants unit_control unit_gating unit_datapath final gate picture early check equiv \
-    eco_bench eco_checks eco_final eco_spares eco_gate eco_check eco_equiv
+    eco_bench eco_checks eco_final eco_spares eco_gate eco_check eco_equiv \
+    eco13_bench eco13_checks eco13_final eco13_spares eco13_layers eco13_gate eco13_check eco13_equiv eco13_difference
 
 # SIGN-OFF
 # The whole sign-off and our own checks on the routed layout, outside CI (about 45 minutes). Each
@@ -487,3 +488,188 @@ eco_picture: $(ECO_FLOW)/routed.png
 	convert $< -resize 960x -colors 64 $(ECO_FLOW)/routed_960.png
 
 .PHONY: eco_picture
+
+# RELEASE 1.3 ECO
+# A metal-only ECO on the final layout of release 1.2, which the rules above rebuild. make applies
+# release 1.3's patches after release 1.2's to a copy of the RTL and the bench and synthesizes the
+# result for the equivalence proof. The layout stages wire the spare cells that eco/metal_1_3.tcl
+# names, route the changed nets in a session where every other net's wires are held, and splice
+# those nets' wires into the patched layout. No cell is added, removed, moved or resized.
+ECO13 := build/eco13
+ECO13_SRC := $(ECO13)/src
+ECO13_FLOW := $(ECO13)/flow
+ECO13_PLAN := eco/metal_1_3.tcl
+ECO13_PATCHES := $(ECO_PATCHES) eco/rtl_1_3.patch eco/tb_1_3.patch
+ECO13_CONFIG := signoff/$(DESIGN)_eco13.toml
+ECO13_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO13)/design.json"))["files"]))')
+
+.PHONY: eco13_source eco13_synth eco13 eco13_final
+
+# PATCHED SOURCES
+$(ECO13)/src.sha: design.json $(RTL) $(wildcard tb/*.sv tb/macros/*.sv) $(ECO13_PATCHES) eco/design.py FORCE
+	$(digest)
+
+$(ECO13)/design.json: $(ECO13)/src.sha
+	rm -rf $(ECO13_SRC) && mkdir -p $(ECO13_SRC) && cp -r rtl tb design.json $(ECO13_SRC)/
+	for patch in $(ECO13_PATCHES); do patch -d $(ECO13_SRC) -p1 -s < $$patch || exit 1; done
+	python3 eco/design.py $(ECO13_SRC) > $@
+
+eco13_source: $(ECO13)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+# Its netlist is not placed. Sign-off compares the ECO's netlist with it, and its stages are the
+# hints of the equivalence proof.
+$(ECO13)/synth/inputs.sha: $(ECO13)/src.sha $(ECO13)/design.json tools/synth_eco.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO13)/synth/$(DESIGN).v: $(ECO13)/synth/inputs.sha
+	$(ECO_SYNTHESIS) $@ $(ECO13_RTL) > $(ECO13)/synth/synth.log 2>&1 || { tail -20 $(ECO13)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO13)/synth/synth.log
+
+eco13_synth: $(ECO13)/synth/$(DESIGN).v
+
+# LAYOUT
+# 1_patch changes connections only and lists the nets that change and the spares used; 2_route
+# routes those nets with every other net held as fixed wiring; 3_splice.def is the patched layout
+# with their new wires; 4_final is that layout read back, written as database, DEF and netlist, and
+# extracted.
+$(ECO13_FLOW)/1_patch.sha: $(ECO_FLOW)/3_final.odb $(ECO13_PLAN) eco/metal_patch.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO13_FLOW)/1_patch.odb: $(ECO13_FLOW)/1_patch.sha
+	ECO_PLAN=$(ECO13_PLAN) STAGE_IN=$(ECO_FLOW)/3_final.odb STAGE_OUT=$(ECO13_FLOW)/1_patch STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) eco/metal_patch.tcl > $(ECO13_FLOW)/1_patch.log 2>&1 || { tail -20 $(ECO13_FLOW)/1_patch.log; exit 1; }
+	@grep -E '^eco:' $(ECO13_FLOW)/1_patch.log
+
+$(ECO13_FLOW)/2_route.sha: $(ECO13_FLOW)/1_patch.odb eco/metal_route.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO13_FLOW)/2_route.def: $(ECO13_FLOW)/2_route.sha
+	ECO_NETS=$(ECO13_FLOW)/1_patch.nets.tsv STAGE_IN=$(ECO13_FLOW)/1_patch.odb STAGE_OUT=$(ECO13_FLOW)/2_route \
+	    STAGE_SDC=constraints/func.sdc $(LAYOUT) eco/metal_route.tcl > $(ECO13_FLOW)/2_route.log 2>&1 \
+	    || { tail -20 $(ECO13_FLOW)/2_route.log; exit 1; }
+	@grep -E '^eco:' $(ECO13_FLOW)/2_route.log
+
+$(ECO13_FLOW)/3_splice.def: $(ECO13_FLOW)/2_route.def scripts/def_splice.py
+	python3 scripts/def_splice.py --start $(ECO_FLOW)/3_final.def --patched $(ECO13_FLOW)/1_patch.def \
+	    --routed $(ECO13_FLOW)/2_route.def --nets $(ECO13_FLOW)/1_patch.nets.tsv --out $@.tmp
+	@mv $@.tmp $@
+
+$(ECO13_FLOW)/4_final.odb: $(ECO13_FLOW)/3_splice.def eco/metal_final.tcl flow/config.tcl $(CONSTRAINTS)
+	STAGE_DEF=$< STAGE_OUT=$(ECO13_FLOW)/4_final STAGE_SDC=constraints/func.sdc $(LAYOUT) eco/metal_final.tcl \
+	    > $(ECO13_FLOW)/4_final.log 2>&1 || { tail -20 $(ECO13_FLOW)/4_final.log; exit 1; }
+	@grep -E '^slack ' $(ECO13_FLOW)/4_final.log || true
+
+$(ECO13_FLOW)/4_final.gds: $(ECO13_FLOW)/4_final.odb flow/stream.py
+	STAGE_DEF=$(ECO13_FLOW)/4_final.def GDS=$@ python3 flow/stream.py > $(ECO13_FLOW)/stream.log 2>&1 \
+	    || { tail -20 $(ECO13_FLOW)/stream.log; exit 1; }
+	@tail -1 $(ECO13_FLOW)/stream.log
+
+eco13: $(ECO13_FLOW)/1_patch.odb
+eco13_final: $(ECO13_FLOW)/4_final.odb $(ECO13_FLOW)/4_final.gds
+
+# CHECKS OF THE ECO
+# Lint, four-state and round latency on the patched RTL; the spares and the revision's ties, whose
+# check must fail on release 1.2's layout, where bit 0 is still on its tie-low cell; the layers of
+# the GDS, where a moved cell must fail the comparison.
+ECO13_BENCH_FILES = $(MACRO_MODELS) $(ECO13_SRC)/tb/cxe_tb_pkg.sv $(ECO13_SRC)/tb/sucrose_cxe_tb.sv
+ECO13_EXTRACTED := $(ECO13_FLOW)/4_final_extracted.spef
+ECO13_FROZEN_LAYERS := base V0 M1 V7 M8 V8 M9
+
+.PHONY: eco13_checks eco13_spares eco13_layers eco13_layers_bad_input eco13_bench eco13_mutants eco13_gate \
+    eco13_check eco13_own_checks signoff_eco13
+
+eco13_checks: $(ECO13)/design.json
+	$(MAKE) --no-print-directory lint xcheck round_latency RTL="$(ECO13_RTL)" CHECKS=$(ECO13)/checks \
+	    BENCH_FILES="$(ECO13_BENCH_FILES)"
+
+eco13_spares: $(ECO13_FLOW)/4_final.odb $(ECO13)/design.json
+	python3 scripts/spare_coverage.py --def $(ECO13_FLOW)/4_final.def --used $(ECO13_FLOW)/1_patch.spares.tsv
+	python3 scripts/revision_ties.py --def $(ECO13_FLOW)/4_final.def --rtl $(ECO13_SRC)/rtl/cxe_ahb_regs.sv
+	@if python3 scripts/revision_ties.py --def $(ECO_FLOW)/3_final.def --rtl $(ECO13_SRC)/rtl/cxe_ahb_regs.sv \
+	    > $(ECO13)/ties_release_1_2.log 2>&1; then \
+	    echo "the revision tie check passed release 1.2's layout against revision 0x0003"; exit 1; fi
+	@tail -1 $(ECO13)/ties_release_1_2.log
+
+eco13_layers: $(ECO13_FLOW)/4_final.gds $(ECO_FLOW)/3_final.gds
+	python3 scripts/gds_layers.py --before $(ECO_FLOW)/3_final.gds --after $(ECO13_FLOW)/4_final.gds \
+	    --frozen $(ECO13_FROZEN_LAYERS) --out $(ECO13)/layers.tsv
+
+eco13_layers_bad_input: $(ECO_FLOW)/3_final.gds
+	python3 scripts/gds_move_cell.py --input $(ECO_FLOW)/3_final.gds --output $(ECO13)/moved_cell.gds
+	@if python3 scripts/gds_layers.py --before $(ECO_FLOW)/3_final.gds --after $(ECO13)/moved_cell.gds \
+	    --frozen $(ECO13_FROZEN_LAYERS) > $(ECO13)/layers_moved_cell.log 2>&1; then \
+	    echo "the layer comparison passed a GDS with a moved cell"; exit 1; fi
+	@grep -E '^(FAIL|moved)' $(ECO13)/layers_moved_cell.log
+
+eco13_bench: $(ECO13)/design.json
+	signoff run $(ECO13_CONFIG) --only lock,design,bench,coverage --out build/signoff/eco13_bench
+
+eco13_mutants: eco13_bench
+	signoff run $(ECO13_CONFIG) --only mutants --out build/signoff/eco13_mutants
+
+eco13_check: $(ECO13_FLOW)/4_final.odb
+	LAYOUT_DEF=$(ECO13_FLOW)/4_final.def SCAN_REPORT=$(SCAN_REPORT) $(LAYOUT_CHECK)
+
+# LAYOUT GATE OF THE ECO
+$(ECO13_EXTRACTED): $(ECO13_FLOW)/4_final.odb flow/extract.tcl
+	STAGE_DEF=$(ECO13_FLOW)/4_final.def SPEF=$@.tmp openroad -exit flow/extract.tcl > $(ECO13_FLOW)/extract.log 2>&1 \
+	    || { tail -20 $(ECO13_FLOW)/extract.log; exit 1; }
+	@mv $@.tmp $@
+
+ECO13_TIMING_LOGS := $(foreach run,$(TIMING_RUNS),$(ECO13_FLOW)/timing_$(run).log)
+
+$(ECO13_FLOW)/timing_%.log: $(ECO13_FLOW)/4_final.odb $(ECO13_EXTRACTED) flow/timing.tcl $(CONSTRAINTS)
+	STAGE_IN=$(ECO13_FLOW)/4_final.odb SPEF=$(ECO13_EXTRACTED) STAGE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	    CORNER=$(word 2,$(subst _, ,$*)) THREADS=2 $(LAYOUT) flow/timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+eco13_gate: $(ECO13_FLOW)/4_final.odb $(ECO13_TIMING_LOGS)
+	@test -f $(ECO13_FLOW)/2_route.drc || { echo "no router report"; exit 1; }
+	@violations=$$(grep -c '^violation type' $(ECO13_FLOW)/2_route.drc || true); \
+	echo "router violations: $$violations"; \
+	if [ "$$violations" -gt 0 ] && ! grep -qs '^$(DESIGN)-eco13:routing:' $(PENDING); then \
+	    echo "router violations that $(PENDING) does not list"; exit 1; fi
+	@for log in $(ECO13_TIMING_LOGS); do \
+	    if ! grep -q '^worst slack min' $$log || ! grep -q '^slack ' $$log; then echo "$$log: no slack report"; exit 1; fi; \
+	    grep -E '^(slack|worst slack)' $$log | sed "s|^|eco13 $$(basename $$log .log): |"; \
+	done
+	@if awk '$$1 == "slack" && $$4 < 0 { found = 1 } END { exit !found }' $(ECO13_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco13:slack:setup/' $(PENDING); then \
+	    echo "negative setup slack that $(PENDING) does not list"; exit 1; fi
+	@if awk '/^worst slack min/ && $$4 < 0 { found = 1 } END { exit !found }' $(ECO13_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco13:slack:hold/' $(PENDING); then \
+	    echo "negative hold slack that $(PENDING) does not list"; exit 1; fi
+
+# SIGN-OFF OF THE ECO
+eco13_own_checks: $(ECO13_FLOW)/4_final.odb $(ECO13_EXTRACTED)
+	python3 scripts/utilization.py --def $(ECO13_FLOW)/4_final.def
+	python3 scripts/vt_share.py $(ECO13_FLOW)/4_final.def
+	python3 scripts/gray_bus_report.py --def $(ECO13_FLOW)/4_final.def --spef $(ECO13_EXTRACTED) --out $(ECO13)/checks/gray_bus
+	python3 scripts/clock_trees.py --def $(ECO13_FLOW)/4_final.def --spef $(ECO13_EXTRACTED) --out $(ECO13)/checks/clock_trees
+	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(ECO13_FLOW)/4_final.def CHECKS=$(ECO13)/checks
+
+signoff_eco13: eco13_final eco13_spares eco13_checks eco13_own_checks eco13_layers eco13_layers_bad_input
+	signoff run $(ECO13_CONFIG) $(SIGNOFF_FLAGS)
+
+# PICTURE OF THE ECO
+$(ECO13_FLOW)/routed.png: $(ECO13_FLOW)/4_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO13_FLOW)/4_final.def PICTURE=$@ \
+	    openroad -gui -exit flow/picture.tcl > $(ECO13_FLOW)/routed_picture.log 2>&1 || { tail -20 $(ECO13_FLOW)/routed_picture.log; exit 1; }
+
+.PHONY: eco13_picture
+eco13_picture: $(ECO13_FLOW)/routed.png
+	convert $< -resize 480x -colors 64 $(ECO13_FLOW)/routed_480.png
+	convert $< -resize 960x -colors 64 $(ECO13_FLOW)/routed_960.png
+
+# TIMING OF THE CHANGED PATHS
+.PHONY: eco13_paths
+eco13_paths: $(ECO13_FLOW)/4_final.odb $(ECO13_EXTRACTED) scripts/eco_paths.tcl
+	@mkdir -p $(ECO13)/checks/paths
+	for corner in SS FF; do \
+	    STAGE_IN=$(ECO13_FLOW)/4_final.odb SPEF=$(ECO13_EXTRACTED) CORNER=$$corner THREADS=2 ECO_PLAN=$(ECO13_PLAN) \
+	    ECO_SPARES=$(ECO13_FLOW)/1_patch.spares.tsv ECO_NETS=$(ECO13_FLOW)/1_patch.nets.tsv REPORT=$(ECO13)/checks/paths/$$corner.tsv \
+	    $(LAYOUT) scripts/eco_paths.tcl > $(ECO13)/checks/paths/$$corner.log 2>&1 \
+	    || { tail -20 $(ECO13)/checks/paths/$$corner.log; exit 1; }; \
+	done
+	@paste $(ECO13)/checks/paths/SS.tsv $(ECO13)/checks/paths/FF.tsv | awk -F'\t' 'NR > 1 { printf "%-6s %-50s setup SS %7s  hold FF %7s\n", $$1, $$2, $$4, $$11 }'

@@ -332,8 +332,14 @@ foreach pair [crossing_pairs $groups] {
         }
     }
 }
+# Spare flops have a set and a clear too, but no clock reaches them, so they are counted apart.
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SETN] eq "NULL" && [$inst findITerm RESETN] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        dict set spare_flops [$inst getName] 1
+        continue
+    }
     dict set synchronizers [$inst getName] 1
     foreach load [flop_loads $inst QN] {
         if {[[$load getMTerm] getName] eq "D"} { dict set synchronizers [[$load getInst] getName] 1 }
@@ -393,7 +399,9 @@ dict for {port members} $traced {
     set clocks [lsort -unique [lmap inst $members { expr {[dict exists $domain_of [$inst getName]] ? [dict get $domain_of [$inst getName]] : "none"} }]]
     if {[llength $clocks] != 1 || $clocks eq "none"} { lappend mixed "$port $clocks" }
     foreach inst $members {
-        if {[dict exists $synchronizers [$inst getName]]} { lappend holding "$port [$inst getName]" }
+        if {[dict exists $synchronizers [$inst getName]] || [dict exists $spare_flops [$inst getName]]} {
+            lappend holding "$port [$inst getName]"
+        }
         dict incr placed [$inst getName]
     }
     dict lappend lengths [lindex $clocks 0] [llength $members]
@@ -413,7 +421,7 @@ dict for {name count} $placed {
 }
 verdict [expr {![llength $long]}] chain_length "[llength $long] chains over 1,000 flops [lrange $long 0 2]"
 verdict [expr {![llength $mixed]}] chain_domains "[llength $mixed] chains that leave one domain [lrange $mixed 0 2]"
-verdict [expr {![llength $holding]}] chain_synchronizers "[dict size $synchronizers] synchronizer flops; [llength $holding] in chains [lrange $holding 0 2]"
+verdict [expr {![llength $holding]}] chain_synchronizers "[dict size $synchronizers] synchronizer flops, [dict size $spare_flops] spare flops with set and clear; [llength $holding] in chains [lrange $holding 0 2]"
 verdict [expr {![llength $uneven]}] chain_balance "[llength $uneven] domains with uneven chains [lrange $uneven 0 2]"
 verdict [expr {!$missing && !$doubled}] chain_membership "$missing scan flops in no chain, $doubled in more than one"
 

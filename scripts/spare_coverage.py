@@ -139,6 +139,8 @@ def main():
     parser = argparse.ArgumentParser(description="Spare-cell coverage, area and leakage of a final DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--radius", type=float, default=25.0, help="um")
+    parser.add_argument("--used", help="TSV of spares wired by an ECO, cell name first; their coverage is "
+                        "checked with the rest, and the coverage of the free ones is reported beside it")
     parser.add_argument("--lef", nargs="+", default=LEFS)
     parser.add_argument("--liberty", nargs="+",
                         default=sorted(path for group in LIBERTY_GROUPS for path in glob.glob(LIBERTY.format(group))))
@@ -161,6 +163,21 @@ def main():
         print(f"SPARE COVERAGE FAIL: {error}")
         sys.exit(1)
     points = sample_points(row_spans(rows, units))
+    used = set()
+    if args.used:
+        try:
+            with open(args.used) as table:
+                header = table.readline().split("\t")
+                if header[0].strip() != "cell":
+                    raise CheckError(f"{args.used} does not start with a cell column")
+                used = {line.split("\t")[0] for line in table if line.strip()}
+        except (OSError, CheckError) as error:
+            print(f"SPARE COVERAGE FAIL: {error}")
+            sys.exit(1)
+        unknown = used - {spare[0] for spare in spares}
+        if unknown:
+            print(f"SPARE COVERAGE FAIL: used spares not in the layout: {', '.join(sorted(unknown)[:5])}")
+            sys.exit(1)
 
     # CELL CENTERS
     misses = [] if spares else [f"no spare group in {args.def_file}"]
@@ -194,6 +211,26 @@ def main():
         distance = f"{worst:.2f}" if where else "-"
         place = f"{where[0]}, {where[1]}" if where else "-"
         print(f"{kind:<8}{master:<26}{len(centers[kind]):>6}{distance:>10}{place:>14}  {status}")
+
+    # FREE SPARES
+    # The spares that an ECO has wired stay in place, so the check above holds them with the rest.
+    # The reach of those still free is a figure for the next change, not a limit.
+    if used:
+        free = {kind: [] for kind in KINDS}
+        for name, _, kind, master, status, x, y, orient in spares:
+            if name in used or status == "UNPLACED":
+                continue
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            free[kind].append((x / units + width / 2, y / units + height / 2))
+        print(f"free spares after the ECO ({len(used)} wired)")
+        print(f"{'kind':<8}{'free':>6}{'worst um':>10}{'at x, y um':>14}")
+        for kind in KINDS:
+            worst, where = worst_distance(points, free[kind])
+            distance = f"{worst:.2f}" if where else "-"
+            place = f"{where[0]}, {where[1]}" if where else "-"
+            print(f"{kind:<8}{len(free[kind]):>6}{distance:>10}{place:>14}")
 
     # AREA AND LEAKAGE
     groups = {}
