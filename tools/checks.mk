@@ -5,7 +5,7 @@ KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
 CHECKS = build/checks
 
-.PHONY: lint xcheck scan_shift round_latency unit_control unit_gating unit_datapath checks_bad_inputs
+.PHONY: lint xcheck scan_shift round_latency unit_control unit_gating unit_datapath checks_bad_inputs eco13_mutants_new
 
 # LINT
 # poppy's lint of the RTL with the kit's cell models, where any warning fails.
@@ -38,6 +38,15 @@ round_latency:
 	    || { grep -E '^(BENCH|ERROR|FATAL)' $(CHECKS)/latency/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(CHECKS)/latency/sim.log || { grep -E '^BENCH' $(CHECKS)/latency/sim.log; exit 1; }
 	@grep -E '^(FIGURE round_latency_cycles|BENCH PASS)' $(CHECKS)/latency/sim.log
+
+# MUTANTS OF RELEASE 1.3
+# Each case removes one term of release 1.3's fix, and the bench run that it names must fail.
+# The runs go side by side, so each gets one thread.
+MUTANT_SIMULATOR = poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps $(XCHECK_CELLS) --top sucrose_cxe_tb
+
+eco13_mutants_new: build/eco13/design.json
+	SIMULATOR="$(MUTANT_SIMULATOR)" python3 scripts/eco13_mutants.py --design build/eco13/design.json \
+	    --source build/eco13/src --mutants tests/cases/eco13_mutants.txt --work build/eco13/mutants
 
 # UNIT BENCH OF THE READY-SELECT
 # The script runs the RTL and the cases that must fail under the simulator given here.
