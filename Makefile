@@ -218,7 +218,8 @@ mutants: bench
 
 ci: bench mutants unit_control unit_gating unit_datapath final gate picture early check equiv \
     eco_bench eco_checks eco_final eco_spares eco_gate eco_check eco_equiv \
-    eco13_bench eco13_checks eco13_final eco13_spares eco13_layers eco13_gate eco13_check eco13_equiv eco13_difference
+    eco13_bench eco13_checks eco13_mutants_new eco13_final eco13_spares eco13_layers eco13_gate eco13_check eco13_equiv \
+    eco13_difference
 
 # SIGN-OFF
 # The whole sign-off and our own checks on the routed layout, outside CI (about 45 minutes). Each
@@ -649,7 +650,7 @@ eco13_own_checks: $(ECO13_FLOW)/4_final.odb $(ECO13_EXTRACTED)
 	python3 scripts/clock_trees.py --def $(ECO13_FLOW)/4_final.def --spef $(ECO13_EXTRACTED) --out $(ECO13)/checks/clock_trees
 	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(ECO13_FLOW)/4_final.def CHECKS=$(ECO13)/checks
 
-signoff_eco13: eco13_final eco13_spares eco13_checks eco13_own_checks eco13_layers eco13_layers_bad_input
+signoff_eco13: eco13_final eco13_spares eco13_checks eco13_mutants_new eco13_own_checks eco13_layers eco13_layers_bad_input
 	signoff run $(ECO13_CONFIG) $(SIGNOFF_FLAGS)
 
 # PICTURE OF THE ECO
@@ -664,7 +665,7 @@ eco13_picture: $(ECO13_FLOW)/routed.png
 
 # TIMING OF THE CHANGED PATHS
 .PHONY: eco13_paths
-eco13_paths: $(ECO13_FLOW)/4_final.odb $(ECO13_EXTRACTED) scripts/eco_paths.tcl
+eco13_paths: $(ECO13_FLOW)/4_final.odb $(ECO13_EXTRACTED) $(ECO_EXTRACTED) scripts/eco_paths.tcl scripts/eco_paths.py
 	@mkdir -p $(ECO13)/checks/paths
 	for corner in SS FF; do \
 	    STAGE_IN=$(ECO13_FLOW)/4_final.odb SPEF=$(ECO13_EXTRACTED) CORNER=$$corner THREADS=2 ECO_PLAN=$(ECO13_PLAN) \
@@ -672,4 +673,58 @@ eco13_paths: $(ECO13_FLOW)/4_final.odb $(ECO13_EXTRACTED) scripts/eco_paths.tcl
 	    $(LAYOUT) scripts/eco_paths.tcl > $(ECO13)/checks/paths/$$corner.log 2>&1 \
 	    || { tail -20 $(ECO13)/checks/paths/$$corner.log; exit 1; }; \
 	done
-	@paste $(ECO13)/checks/paths/SS.tsv $(ECO13)/checks/paths/FF.tsv | awk -F'\t' 'NR > 1 { printf "%-6s %-50s setup SS %7s  hold FF %7s\n", $$1, $$2, $$4, $$11 }'
+	for corner in SS FF; do \
+	    STAGE_IN=$(ECO_FLOW)/3_final.odb SPEF=$(ECO_EXTRACTED) CORNER=$$corner THREADS=2 ECO_PLAN=$(ECO13_PLAN) BEFORE=1 \
+	    ECO_SPARES=$(ECO13_FLOW)/1_patch.spares.tsv ECO_NETS=$(ECO13_FLOW)/1_patch.nets.tsv REPORT=$(ECO13)/checks/paths/before_$$corner.tsv \
+	    $(LAYOUT) scripts/eco_paths.tcl > $(ECO13)/checks/paths/before_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO13)/checks/paths/before_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/eco_paths.py --after $(ECO13)/checks/paths/SS.tsv $(ECO13)/checks/paths/FF.tsv \
+	    --before $(ECO13)/checks/paths/before_SS.tsv $(ECO13)/checks/paths/before_FF.tsv
+
+# HAND-OFF VIEWS OF RELEASE 1.3
+# The same views as for release 1.2, written from the release 1.3 layout into build/eco13/handoff,
+# each in a session of its own. The scan chains are release 1.1's, which neither ECO changes.
+ECO13_HANDOFF := $(ECO13)/handoff
+ECO13_VIEW = NETLIST=$(ECO13)/synth/$(DESIGN).v STAGE_IN=$(ECO13_FLOW)/4_final.odb SPEF=$(ECO13_EXTRACTED) \
+    HANDOFF=$(ECO13_HANDOFF) DESIGN=$(DESIGN) $(LAYOUT) flow/views.tcl
+ECO13_VIEW_INPUTS = $(ECO13_FLOW)/4_final.odb $(ECO13_EXTRACTED) flow/views.tcl flow/config.tcl
+
+.PHONY: eco13_handoff
+
+$(ECO13_HANDOFF)/timing/func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $@
+	cp constraints/crossings.tcl $(@D)/
+
+$(ECO13_HANDOFF)/$(DESIGN)_%.lib: $(ECO13_VIEW_INPUTS) $(ECO13_HANDOFF)/timing/func.sdc
+	VIEW=liberty CORNER=$$(echo $* | tr a-z A-Z) STAGE_SDC=$(ECO13_HANDOFF)/timing/func.sdc $(ECO13_VIEW) \
+	    > $(ECO13_HANDOFF)/timing/$*.log 2>&1 || { tail -20 $(ECO13_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO13_HANDOFF)/$(DESIGN)_%.sdc: $(ECO13_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO13_HANDOFF)/timing
+	VIEW=sdc CORNER=SS MODE=$* STAGE_SDC=constraints/$*.sdc $(ECO13_VIEW) > $(ECO13_HANDOFF)/timing/$*.log 2>&1 \
+	    || { tail -20 $(ECO13_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO13_HANDOFF)/$(DESIGN).lef $(ECO13_HANDOFF)/$(DESIGN).v &: $(ECO13_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO13_HANDOFF)/timing
+	VIEW=abstract CORNER=SS STAGE_SDC=constraints/func.sdc $(ECO13_VIEW) > $(ECO13_HANDOFF)/timing/abstract.log 2>&1 \
+	    || { tail -20 $(ECO13_HANDOFF)/timing/abstract.log; exit 1; }
+
+$(ECO13_HANDOFF)/$(DESIGN).gds: $(ECO13_FLOW)/4_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO13_HANDOFF)/$(DESIGN).spef: $(ECO13_EXTRACTED)
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco13_handoff: $(ECO13_HANDOFF)/$(DESIGN).gds $(ECO13_HANDOFF)/$(DESIGN).lef $(ECO13_HANDOFF)/$(DESIGN).v \
+    $(ECO13_HANDOFF)/$(DESIGN).spef $(ECO13_HANDOFF)/$(DESIGN)_func.sdc $(ECO13_HANDOFF)/$(DESIGN)_shift.sdc \
+    $(foreach corner,$(CORNERS),$(ECO13_HANDOFF)/$(DESIGN)_$(corner).lib) eco13_own_checks eco13_checks
+	@mkdir -p $(ECO13_HANDOFF)/constraints
+	cp $(CONSTRAINTS) $(ECO13_HANDOFF)/constraints/
+	cp $(ECO13)/checks/gray_bus/gray_bus_report.txt $(ECO13_HANDOFF)/gray_bus_report.txt
+	cp $(FLOW)/$(ORDERED).scan $(ECO13_HANDOFF)/$(DESIGN).scan
+	grep '^FIGURE round_latency_cycles' $(ECO13)/checks/latency/sim.log > $(ECO13_HANDOFF)/round_latency.txt
+	@ls -l $(ECO13_HANDOFF)

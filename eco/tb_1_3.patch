@@ -51,7 +51,7 @@
      end else if (grant_tail != grant_head) begin
        item = grant_queue[grant_head % ITEM_QUEUE];
        grant_head++;
-@@ -3461,6 +3466,281 @@
+@@ -3461,6 +3466,318 @@
      check_counters(0, 0, 0, 0, 0, "grants of the next operation");
    endtask
  
@@ -145,6 +145,42 @@
 +    finish_op(record, 20000.0);
 +  endtask
 +
++  // UNEXPECTED FRAMES AFTER A STOP
++  // The operation stops on a host read framing error with no partner traffic. A frame of an
++  // unknown type and a data frame of a later id follow. The parser classes both as unexpected
++  // whether or not the operation runs, so only the stop keeps them out of ERR_CAUSE and CNT_UNEXP.
++  task automatic stop_then_unexpected(string what);
++    int record;
++    link_item_t entry;
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    program_op(record, 0, -1);
++    engine_start(record, 1'b0);
++    host_limit = 1;
++    arm_error();
++    host_last_at = 10;
++    expect_error(CAUSE_DMA, 3000.0, what);
++    check_counters(0, 0, 0, 0, 0, {what, ": the stop"});
++
++    // The unknown type holds the link until it is released here.
++    entry = remote_item(record, ITEM_DATA, 1, 0);
++    entry.inject = INJECT_UNKNOWN_TYPE;
++    entry.tracked = 1'b0;
++    push_item(entry);
++    wait_link_quiet(0);
++    link_hold = 1'b0;
++    entry = remote_item(record, ITEM_DATA, 1, 0);
++    entry.op_id = op_id[record] + 8'd1;
++    entry.tracked = 1'b0;
++    push_item(entry);
++    wait_link_quiet(100);
++
++    wait_hclk(40);
++    reg_expect(REG_ERR_CAUSE, 32'hFFFF_FFFF, 32'h40, {what, ": ERR_CAUSE after the unexpected frames"});
++    check_counters(0, 0, 0, 0, 0, what);
++  endtask
++
 +  task automatic run_stop_status();
 +    tx_ready_mode = READY_RANDOM;
 +    dma_wr_mode = WRITE_RANDOM;
@@ -154,6 +190,7 @@
 +    start_after_stop("start after a stop with a truncated frame");
 +    stop_with_frame_open(INJECT_BAD_CRC, -1, 0, "bad trailer after a stop");
 +    start_after_stop("start after a stop with a bad trailer");
++    stop_then_unexpected("unexpected frames after a stop");
 +
 +    // The lanes realign only at the next marker column, so this case comes last.
 +    stop_with_frame_open(INJECT_NONE, 2, 0, "lost lock after a stop");
@@ -333,7 +370,7 @@
    // SETTINGS
    function automatic logic [31:0] name_seed(string name);
      logic [31:0] seed;
-@@ -3474,9 +3754,20 @@
+@@ -3474,9 +3791,20 @@
    task automatic configure();
      real period;
      int seed;
@@ -356,7 +393,7 @@
      verbose = $test$plusargs("verbose");
      if ($value$plusargs("period_ns=%f", period)) begin
        core_period = period;
-@@ -3519,25 +3810,49 @@
+@@ -3519,25 +3847,49 @@
                     lane_offset[0], lane_offset[1], lane_offset[2], lane_offset[3]));
    endtask
  

@@ -44,8 +44,12 @@ close $nets
 
 set report [open $::env(REPORT) w]
 puts $report "kind\tpin\tcorner\tsetup_ps\thold_ps\tendpoint"
+# With BEFORE set, the same loads and drivers are timed on the layout before the ECO, which has
+# no wired spare.
+set before [expr {[info exists ::env(BEFORE)] && $::env(BEFORE)}]
 foreach entry $pins {
     lassign $entry kind name
+    if {$before && $kind eq "spare"} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} { error "no pin $name" }
     set setup [lindex [find_timing_paths -through $pin -path_delay max] 0]
