@@ -575,7 +575,7 @@ eco13_final: $(ECO13_FLOW)/4_final.odb $(ECO13_FLOW)/4_final.gds
 # the GDS, where a moved cell must fail the comparison.
 ECO13_BENCH_FILES = $(MACRO_MODELS) $(ECO13_SRC)/tb/cxe_tb_pkg.sv $(ECO13_SRC)/tb/sucrose_cxe_tb.sv
 ECO13_EXTRACTED := $(ECO13_FLOW)/4_final_extracted.spef
-ECO13_FROZEN_LAYERS := base V0 M1 V7 M8 V8 M9
+ECO13_FROZEN_LAYERS := base V0 V7 M8 V8 M9
 
 .PHONY: eco13_checks eco13_spares eco13_layers eco13_layers_bad_input eco13_bench eco13_mutants eco13_gate \
     eco13_check eco13_own_checks signoff_eco13

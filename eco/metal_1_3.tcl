@@ -71,7 +71,10 @@ move {u_engine.parser.err_lane$_DFF_P_/D} eco13_lane
 
 # AHB OUTPUTS IN RESET
 # Each output buffer takes its signal ANDed with the synchronized hclk reset (high out of reset).
-spare spare_10_mux2 eco13_hresp {A1 _094864_/Y A2 _109158_/Y}
+# The response keeps error_second unmasked, so that a response begun before the reset ends with
+# its second cycle.
+spare spare_10_inv2 eco13_error_second {A {u_ahb_regs.error_second$_SDFF_PP0_/QN}}
+spare spare_10_mux2 eco13_hresp {A1 _094864_/Y A2 _109158_/Y B1 eco13_error_second B2 eco13_error_second}
 move output20992/A eco13_hresp
 spare spare_10_inv eco13_error_first {A {u_ahb_regs.error_first$_SDFF_PP0_/QN}}
 spare spare_10_nand2 eco13_hreadyout {A eco13_error_first B _109158_/Y}

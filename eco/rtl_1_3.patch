@@ -22,20 +22,21 @@
  
    logic [15:0] revision;
  
-@@ -114,8 +115,10 @@
+@@ -114,8 +115,11 @@
      end
    end
  
 -  assign ahb_hreadyout = ~error_first;
 -  assign ahb_hresp = error_first | error_second;
 +  // The reset masks the response at once, because error_first and error_second clear only at
-+  // the end of the first reset cycle.
++  // the end of the first reset cycle. The second cycle of a response that began before the reset
++  // is still given, so that no ERROR response is cut to one cycle.
 +  assign ahb_hreadyout = ~error_first | ~rst_n;
-+  assign ahb_hresp = (error_first | error_second) & rst_n;
++  assign ahb_hresp = ((error_first | error_second) & rst_n) | error_second;
  
    // WRITE DECODE
    logic write_ctrl;
-@@ -173,6 +176,7 @@
+@@ -173,6 +177,7 @@
    logic       error_seen;
    logic [1:0] irq_event;
    logic [1:0] irq_status;
@@ -43,7 +44,7 @@
  
    assign irq_event[0] = status_valid & status_seen & status_done & ~done_seen;
    assign irq_event[1] = status_valid & status_seen & status_error & ~error_seen;
-@@ -204,6 +208,8 @@
+@@ -204,6 +209,8 @@
      end
    end
  

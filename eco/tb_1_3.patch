@@ -5,7 +5,7 @@
        "+test=latency",
        "+test=reset_core",
 -      "+test=reset_hclk",
-+      "+test=reset_hclk,reset_hclk_first_cycle",
++      "+test=reset_hclk,reset_hclk_first_cycle,reset_hclk_early_error",
        "+test=reset_lanes",
 -      "+test=errors_link",
 +      "+test=errors_link,timeout_boundary,timeout_next_round,stop_status",
@@ -51,7 +51,7 @@
      end else if (grant_tail != grant_head) begin
        item = grant_queue[grant_head % ITEM_QUEUE];
        grant_head++;
-@@ -3461,6 +3466,318 @@
+@@ -3461,6 +3466,353 @@
      check_counters(0, 0, 0, 0, 0, "grants of the next operation");
    endtask
  
@@ -196,20 +196,27 @@
 +    stop_with_frame_open(INJECT_NONE, 2, 0, "lost lock after a stop");
 +  endtask
 +
-+  // FIRST CYCLE OF AN HCLK RESET
++  // HCLK RESET AGAINST AN ERROR RESPONSE
 +  // The first flop of the synchronizer asserts at once and two plain flops follow it, so the
 +  // synchronized reset asserts at the second rising edge after the pin falls. A transfer of
-+  // size 0 is taken at that edge with a done interrupt pending, and the ports are sampled in
-+  // every cycle from the one in which the pin falls.
++  // size 0 is offered near that edge with a done interrupt pending, and the ports are sampled
++  // in every cycle from the one in which the pin falls.
 +  localparam int RESET_SAMPLES = 12;
 +  localparam int RESET_FIRST_CYCLE = 2;
 +
-+  task automatic run_reset_hclk_first_cycle();
++  logic reset_ready [RESET_SAMPLES];
++  logic reset_response [RESET_SAMPLES];
++  logic reset_irq [RESET_SAMPLES];
++
++  function automatic string reset_sample(int cycle);
++    return $sformatf("hreadyout %b, hresp %b and irq %b in cycle %0d of the hclk reset", reset_ready[cycle],
++                     reset_response[cycle], reset_irq[cycle], cycle - RESET_FIRST_CYCLE);
++  endfunction
++
++  // The address phase is driven in sample address_cycle and taken at the next rising edge.
++  task automatic reset_hclk_with_transfer(int address_cycle, string what);
 +    int record;
 +    bit done;
-+    logic ready_sample [RESET_SAMPLES];
-+    logic response_sample [RESET_SAMPLES];
-+    logic irq_sample [RESET_SAMPLES];
 +    start_op("k0_special", 1, 0, record);
 +    wait_until_retired(record, 5000.0, done);
 +    if (!done) begin
@@ -223,19 +230,19 @@
 +    end
 +    engine_running = 1'b0;
 +
-+    note("hclk reset with a transfer of size 0 taken as it acts");
++    note(what);
 +    @(posedge hclk);
 +    #(hclk_period * 0.3);
 +    hrst_n = 1'b0;
 +    irq_allowed = 1'b0;
 +    for (int cycle = 0; cycle < RESET_SAMPLES; cycle++) begin
 +      @(negedge hclk);
-+      ready_sample[cycle] = ahb_hreadyout;
-+      response_sample[cycle] = ahb_hresp;
-+      irq_sample[cycle] = irq;
-+      if (cycle == RESET_FIRST_CYCLE - 1) begin
++      reset_ready[cycle] = ahb_hreadyout;
++      reset_response[cycle] = ahb_hresp;
++      reset_irq[cycle] = irq;
++      if (cycle == address_cycle) begin
 +        ahb_address(1'b0, {24'd0, REG_ID}, 3'd0);
-+      end else if (cycle == RESET_FIRST_CYCLE) begin
++      end else if (cycle == address_cycle + 1) begin
 +        ahb_htrans = 2'b00;
 +        ahb_hsel = 1'b0;
 +        ahb_hsize = 3'd2;
@@ -244,37 +251,65 @@
 +    #(hclk_period * 0.1);
 +    hrst_n = 1'b1;
 +
-+    // AHB-Lite rules and the reset state
++    // AHB-Lite response rules
 +    for (int cycle = 0; cycle < RESET_SAMPLES; cycle++) begin
-+      string seen;
-+      seen = $sformatf("hreadyout %b, hresp %b and irq %b in cycle %0d of the hclk reset", ready_sample[cycle],
-+                       response_sample[cycle], irq_sample[cycle], cycle - RESET_FIRST_CYCLE);
-+      if (ready_sample[cycle] === 1'b0 && response_sample[cycle] !== 1'b1) begin
-+        fail({"wait state: ", seen});
++      if (reset_ready[cycle] === 1'b0 && reset_response[cycle] !== 1'b1) begin
++        fail({"wait state: ", reset_sample(cycle)});
 +      end
-+      if (ready_sample[cycle] === 1'b0 && response_sample[cycle] === 1'b1 && cycle + 1 < RESET_SAMPLES
-+          && (ready_sample[cycle+1] !== 1'b1 || response_sample[cycle+1] !== 1'b1)) begin
-+        fail($sformatf("ERROR response without its second cycle: %s, then hreadyout %b and hresp %b", seen,
-+                       ready_sample[cycle+1], response_sample[cycle+1]));
++      if (reset_ready[cycle] === 1'b0 && reset_response[cycle] === 1'b1 && cycle + 1 < RESET_SAMPLES
++          && (reset_ready[cycle+1] !== 1'b1 || reset_response[cycle+1] !== 1'b1)) begin
++        fail($sformatf("ERROR response without its second cycle: %s, then hreadyout %b and hresp %b",
++                       reset_sample(cycle), reset_ready[cycle+1], reset_response[cycle+1]));
 +      end
-+      if (ready_sample[cycle] === 1'b1 && response_sample[cycle] === 1'b1
-+          && (cycle == 0 || ready_sample[cycle-1] !== 1'b0 || response_sample[cycle-1] !== 1'b1)) begin
-+        fail({"second cycle of an ERROR response without its first: ", seen});
-+      end
-+      if (cycle >= RESET_FIRST_CYCLE
-+          && (ready_sample[cycle] !== 1'b1 || response_sample[cycle] !== 1'b0 || irq_sample[cycle] !== 1'b0)) begin
-+        fail({seen, ", expected hreadyout 1, hresp 0 and irq 0"});
++      if (reset_ready[cycle] === 1'b1 && reset_response[cycle] === 1'b1
++          && (cycle == 0 || reset_ready[cycle-1] !== 1'b0 || reset_response[cycle-1] !== 1'b1)) begin
++        fail({"second cycle of an ERROR response without its first: ", reset_sample(cycle)});
 +      end
 +    end
++  endtask
 +
-+    // recovery
++  // The register file is back at its reset values, and the core still shows DONE.
++  task automatic reset_hclk_state();
 +    wait_hclk(6);
 +    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the hclk reset");
-+    reg_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after the hclk reset");
++    foreach (hclk_side_registers[index]) begin
++      reg_expect(hclk_side_registers[index], 32'hFFFF_FFFF, 32'h0, "register after the hclk reset");
++    end
++    reg_expect(REG_CTRL, 32'h6, 32'h0, "CTRL interrupt enables after the hclk reset");
 +    wait_status(32'hFFFF_0007, 32'h0001_0002, 45, "STATUS still DONE after the hclk reset");
 +    if (irq !== 1'b0) begin
 +      fail("irq is high after the hclk reset");
 +    end
++  endtask
++
++  // transfer taken as the reset acts
++  task automatic run_reset_hclk_first_cycle();
++    reset_hclk_with_transfer(RESET_FIRST_CYCLE - 1, "hclk reset with a transfer of size 0 taken as it acts");
++    for (int cycle = RESET_FIRST_CYCLE; cycle < RESET_SAMPLES; cycle++) begin
++      if (reset_ready[cycle] !== 1'b1 || reset_response[cycle] !== 1'b0 || reset_irq[cycle] !== 1'b0) begin
++        fail({reset_sample(cycle), ", expected hreadyout 1, hresp 0 and irq 0"});
++      end
++    end
++    reset_hclk_state();
++  endtask
++
++  // The transfer is taken one cycle earlier, so the first cycle of its ERROR response is the last
++  // cycle before the reset. The second cycle must still follow in the first reset cycle.
++  task automatic run_reset_hclk_early_error();
++    logic ready;
++    logic response;
++    reset_hclk_with_transfer(RESET_FIRST_CYCLE - 2, "hclk reset in the first cycle of an ERROR response");
++    for (int cycle = 0; cycle < RESET_SAMPLES; cycle++) begin
++      ready = cycle != RESET_FIRST_CYCLE - 1;
++      response = cycle == RESET_FIRST_CYCLE - 1 || cycle == RESET_FIRST_CYCLE;
++      if (reset_ready[cycle] !== ready || reset_response[cycle] !== response) begin
++        fail($sformatf("%s, expected hreadyout %b and hresp %b", reset_sample(cycle), ready, response));
++      end
++      if (cycle >= RESET_FIRST_CYCLE && reset_irq[cycle] !== 1'b0) begin
++        fail({reset_sample(cycle), ", expected irq 0"});
++      end
++    end
++    reset_hclk_state();
 +  endtask
 +
 +  // TIMEOUT AGAINST A PARTNER FRAME
@@ -370,7 +405,7 @@
    // SETTINGS
    function automatic logic [31:0] name_seed(string name);
      logic [31:0] seed;
-@@ -3474,9 +3791,20 @@
+@@ -3474,9 +3826,20 @@
    task automatic configure();
      real period;
      int seed;
@@ -393,7 +428,7 @@
      verbose = $test$plusargs("verbose");
      if ($value$plusargs("period_ns=%f", period)) begin
        core_period = period;
-@@ -3519,25 +3847,49 @@
+@@ -3519,25 +3882,50 @@
                     lane_offset[0], lane_offset[1], lane_offset[2], lane_offset[3]));
    endtask
  
@@ -451,6 +486,7 @@
 +        "timeout_next_round": run_timeout_next_round();
 +        "stop_status": run_stop_status();
 +        "reset_hclk_first_cycle": run_reset_hclk_first_cycle();
++        "reset_hclk_early_error": run_reset_hclk_early_error();
 +        "timeout_boundary": run_timeout_boundary();
 +        default: fail($sformatf("unknown test %s", test_name));
 +      endcase

@@ -160,8 +160,10 @@ layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO: spare cells wired and loads moved, with only the changed nets routed again"
 
 # ECO GOALS
-# Set from the plan before the ECO ran: no cell added, removed, moved or resized, and only the 53
-# nets whose connections the plan changes routed again (eco/metal_1_3.tcl).
+# Set from the plan before the ECO ran: no cell added, removed, moved or resized, and only the
+# nets whose connections the plan changes routed again (eco/metal_1_3.tcl). The bound was 53 for
+# the first plan; the review's fix of the response cut by a reset (one more spare, on
+# error_second) adds two nets, so it is 55.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -180,4 +182,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 53
+max = 55
