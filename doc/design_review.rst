@@ -6,7 +6,9 @@ had only the requirements and the architecture. They worked concrete cases throu
 recomputed its budgets, and each finding below has the case that fails. R1 to R21 come from
 the first review and S1 to S6 from a second review of the fixed architecture. G1 to G4 come
 from a review of the SRAM clock gates of release 1.1, given the requirements and the changed
-specification alone, and E1 to E8 from a review of the release 1.2 ECO on the same terms. The
+specification alone, and E1 to E8 from a review of the release 1.2 ECO on the same terms. M1 to M7 come from a review of the
+release 1.3 metal-only ECO, given the requirements, the changed specification and interface,
+the gate plan and the RTL patch. The
 specification already carries every fix.
 
 Bench figures come from commit 6f16669 and were measured again in run 7 (commit 6103d17),
@@ -337,3 +339,94 @@ The same review found no fault in an ID read in the same cycle as a write to ano
 register, in the spares under the four-state check, gate-level simulation or scan, in the
 Gray pointer buses, the macro keep-outs and the taps, or in the area, leakage and utilization
 figures, which it recomputed.
+
+Release 1.3
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - Rank A stops on an error while it holds the partner's round-0 grants of operation 0x11.
+       The partner restarts first, as 0x12, and grants (0,0) and (1,0) before A restarts. Each
+       grant meets an entry that holds an 0x11 grant, so it is a grant conflict (ERR_CAUSE 0x60
+       before the restart) and is dropped. After A restarts as 0x12 its chunks wait before their
+       first frame, with the partner frames already in, for grants that never come, and the
+       timeout does not count that state: STATUS reads busy with no error 20 us later at
+       TIMEOUT 3000. Releases 1.1 and 1.2 behave the same.
+     - serious
+     - Not fixed in release 1.3, whose logic changes are limited to its three faults. The
+       interface states the restart rule (every rank stops before any rank starts the next
+       operation, or a core reset before the restart) and the defect stands as an open item for
+       a later release: while stopped, a later-id grant should replace an entry of the stopped
+       operation, and the timeout should count a chunk that waits for any grant.
+     - A case of the reviewer's bench copy, not in the project's bench: it fails on releases 1.2
+       and 1.3.
+   * - M2
+     - A partner frame of 0x11 is open at the parser when 0x11 stops, and the engine restarts as
+       0x12 before the partner's next start beat. The parser's frame state survives the start's
+       clear and the stop gate falls with it, so the next start beat truncates the old frame
+       in 0x12: ERR_CAUSE 0x04, CNT_UNEXP and CNT_STALE up by one. A lane loss in that frame
+       gives cause 3 the same way. Releases 1.1 and 1.2 behave the same.
+     - moderate
+     - Not fixed in release 1.3, for the same reason. The interface states it, and software
+       retries the start. A later base-layer release should put the parser's frame state into
+       hunt on the clear.
+     - A case of the reviewer's bench copy, not in the project's bench.
+   * - M3
+     - A size-0 transfer taken one edge before the synchronized hclk reset asserts: its first
+       ERROR cycle is the last cycle before the reset, and the first plan masked
+       ``ahb_hresp`` with the reset, giving 0/1 then 1/0, a one-cycle ERROR response. Release
+       1.2 gives the full response. New in release 1.3.
+     - moderate
+     - ``ahb_hresp`` = ((error_first OR error_second) AND NOT reset) OR error_second, with
+       ``spare_10_inv2`` for error_second; the response begun before the reset keeps its second
+       cycle, and a response that would begin in the reset is still OKAY.
+     - The bench's ``reset_hclk_early_error`` case, which fails on the first plan; a targeted
+       mutant that drops the error_second term (``make eco13_mutants_new``).
+   * - M4
+     - The interface said that a lane loss after a stop leaves the counters as they were, but
+       CNT_LANE counts every flush cause, and the bench expects it to. It also gave no cycle for
+       "detected", so a reference model could not place a header that reaches the parser as the
+       timeout fires.
+     - minor
+     - The interface says that CNT_LANE goes on counting and gives the boundary in terms of the
+       cycle in which the receive path registers the error.
+     - ``stop_status`` (CNT_LANE +16 after the stop); ``timeout_boundary``.
+   * - M5
+     - The timer also counts while a chunk, with its next round's grant and frame both in, waits
+       for the transmit port: with ``tx_ready`` held, TIMEOUT 1000 fired 1,049 cycles after the
+       last partner frame, where release 1.2 did not fire in 3,000.
+     - moderate
+     - Stated in the interface: TIMEOUT must exceed the longest ``tx_ready`` stall. Counting only
+       while the slot is expected or filling needs nine more gates than the spares near the
+       scoreboard hold.
+     - A scratch run of the bench helper, not in the project's bench.
+   * - M6
+     - The "not stopped" OR2's inverse, which the unexpected-error gate taps, lost 193 ps of
+       setup on its framer path (+261.8 to +68.6 ps at SS) and its pin slew reads 301.6 ps
+       against a 320 ps limit at SS; the plan's timing table showed only the OR2 itself.
+     - minor
+     - The table gives both.
+     - ``make eco13_paths``; sign-off's electrical check.
+   * - M7
+     - The first bench case of the err_unexpected gate killed its mutant only in one timeout
+       attempt whose timing rests on the lane clocks' alignment.
+     - minor
+     - ``stop_status`` now sends an unknown-type frame and a later-id data frame after a stop.
+     - ``make eco13_mutants_new``: all mutants killed, that one by ``stop_status``.
+
+The same review found no fault in the three failing cases on the fixed logic (the timeout fires
+with cause 4 alone, 3,001 cycles after the last good frame), the first cycle after the core,
+hclk and lane resets, a stop in the same cycle as a good-CRC frame (the frame wins, and an
+expiry already registered wins over the frame), a start after a stop as far as the new gates go
+(every input they take is cleared by the start), hold at FF on the changed paths (+47.8 ps
+worst, no buffer needed), the frozen base layers, fill and clock trees (no clock net among the
+changed nets), or the spares used with joined or tied inputs, whose functions it recomputed. In
+scan shift the synchronized resets are held high, so the new masks pass every signal.

@@ -467,13 +467,62 @@ Lost lock, overflow and misalignment outside a frame are counted in CNT_LANE but
 the operation. CNT_LANE counts events rather than blocks: each invalid header received in lock,
 each error block and each flush cause adds one, and events that reach the core in the same
 ``core_clk`` cycle add one together. Once an operation has stopped on an error, frames and grants
-of its id are dropped without a further error or count. After a flush or a discarded frame, payload beats are dropped without a further
+of its id are dropped without a further error or count (see Errors after a stop). After a flush or a discarded frame, payload beats are dropped without a further
 error until the next start beat. Frames are discarded whole when they are in error; a discarded data frame
 leaves its slot reserved.
 
 The progress timeout counts ``core_clk`` cycles while some chunk of the running operation waits
-for a partner frame, and restarts whenever a data frame is received with a good CRC. It fires
-when the count reaches TIMEOUT. A TIMEOUT of 0 turns it off.
+on a partner, and restarts whenever a data frame is received with a good CRC. A chunk waits on a
+partner in two ways:
+
+- while the partner frame of its current round is expected or being received;
+- from the start of its own round-k data frame, when its round-(k+1) partner slot is reserved
+  and the grant (c, k+1) is sent, until it enters round k+1 (for k + 1 < K). In this time it
+  needs that partner's grant to send its round-(k+1) frame, and it receives that partner's
+  frame.
+
+A grant does not restart the count, and neither does a data frame with a bad CRC. The timeout
+fires when the count reaches TIMEOUT. A TIMEOUT of 0 turns it off. Note that the second kind of
+waiting also lasts while the chunk, with the round-(k+1) grant and frame both in, waits for the
+merge or for the transmit port, so TIMEOUT must be longer than the longest stall of
+``tx_ready`` that the link can cause. Releases before 1.3 count only the first kind, so a rank
+whose next-round partner stops before it sends its grant waits there for ever.
+
+Errors after a stop
+~~~~~~~~~~~~~~~~~~~
+
+ERROR and the first cause bit are set together. The receive path (bad CRC, unexpected or
+truncated frame, lane loss in a frame) registers each error it finds one to three ``core_clk``
+cycles after the column that carries it reaches the parser, by kind. An error that it registers
+while ERROR is still clear is recorded in ERR_CAUSE and counted, even if it reaches them a cycle
+later than the first. One that it would register once ERROR is set is dropped, with no cause bit
+and no count in CNT_CRC or CNT_UNEXP. So a frame that was open at the stop and later ends with a
+bad trailer, is truncated by the next start beat, loses its lane or turns out unexpected leaves
+ERR_CAUSE and those counters as they were. CNT_LANE goes on counting lane events and CNT_STALE
+frames of older ids, as at any time. The progress timeout and late grants count only while the
+operation runs.
+
+A grant cannot add a cause after the stop for its own operation, since grants of the stopped
+id are ignored, but a grant of the next operation can: one that meets a grant table entry still
+holding a grant of the stopped operation is a grant conflict (cause 5, counted in CNT_UNEXP) and
+is dropped. Releases before 1.3 also record and count the receive-path errors after the stop.
+
+Restart after an error
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two cases of a restart are not handled by the engine, in this and every earlier release:
+
+- A partner that starts the next operation before this rank does sends grants that conflict with
+  the stopped operation's entries, as above, and are lost. This rank's chunks then wait for those
+  grants before their first frame, a state that the progress timeout does not count, and the
+  operation hangs with STATUS busy and no error.
+- A partner frame of the stopped operation still open when this rank restarts is truncated by the
+  partner's next start beat in the new operation, which then stops with cause 2 (cause 3 for a
+  lane loss in that frame).
+
+Software must therefore stop every rank of the group before any rank starts the next operation,
+or reset the core of every rank before the restart, and retry a start that stops at once with
+cause 2 or 3.
 
 Registers
 ---------
@@ -576,7 +625,8 @@ ID register
 
 The revision field names the release. Releases 1.0 and 1.1 share a revision although their
 netlists differ (release 1.1 adds the SRAM clock gates), so software and the test program
-cannot tell them apart. Release 1.2 is the first with a revision of its own.
+cannot tell them apart. Release 1.2 is the first with a revision of its own. Release 1.3 moves
+revision bit 0 from its tie-low cell to its tie-high cell in metal alone.
 
 .. list-table::
    :header-rows: 1
@@ -593,6 +643,9 @@ cannot tell them apart. Release 1.2 is the first with a revision of its own.
    * - 1.2
      - 0x0002
      - 0x5C3E0002
+   * - 1.3
+     - 0x0003
+     - 0x5C3E0003
 
 ID is a constant of the layout, not a register, and it has no reset. The first read that the
 register file accepts after an hclk reset, four to five cycles after ``hrst_n`` rises (see
@@ -652,7 +705,12 @@ domain. Inside the engine every functional register resets synchronously, from t
 synchronized reset of its domain, so the ports change only on their own clock edges. From
 the cycle the synchronized reset asserts, no port of that domain accepts a transfer:
 ``dma_rd_ready``, ``tx_valid`` and ``dma_wr_valid`` are low, and ``ahb_hreadyout`` is high
-with an OKAY response to IDLE transfers.
+with an OKAY response to IDLE transfers. ``irq`` is low from that cycle too. The reset masks
+``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` directly, so an ERROR response whose first cycle
+would fall in the first reset cycle is not given, and the transfer gets OKAY (AHB-Lite lets a
+reset abort a transfer). An ERROR response whose first cycle is the last cycle before the reset
+ends with its second cycle in the first reset cycle. Releases before 1.3 give the first cycle of
+such a response, or leave ``irq`` high, in the first reset cycle.
 
 .. list-table::
    :header-rows: 1

@@ -213,8 +213,11 @@ Every error cause of the interface stops the operation with a sticky error and `
 a frame in error is discarded and counted. The causes are a bad CRC, an unexpected or
 truncated frame, a grant conflict, a DMA framing error, and lost lock, overflow or
 misalignment during a frame. A programmable progress timeout stops the operation in the same
-way when a waiting chunk sees no frame, so a rank whose partner stopped does not hang. The
-engine does not retransmit, and software starts a new operation.
+way when a waiting chunk sees no frame, so a rank whose partner stopped does not hang. A chunk
+waits on its current partner's frame, and from the start of its own frame of a round on its
+next partner's grant and frame (*Sucrose-CXE interface*, section Errors). Once the operation has
+stopped, errors that the receive path detects are dropped. The engine does not retransmit, and
+software starts a new operation.
 
 Throughput
 ----------
@@ -896,8 +899,9 @@ standard-cell power is taken from the workload run's activity and has not been m
 Sizing and Vt
 -------------
 
-Each merge lane is about 3,000 cells, so the eight lanes are about 24,000 of the estimated
-82,000. ``MERGE_LANES`` is fixed at 8 (see Throughput). Sign-off fits about 110,000 cells in
+The plan took each merge lane as about 3,000 cells, 24,000 for eight. The trial synthesis
+measured about 1,600 (12,656 for the merge array at eight lanes, *Trial synthesis* run record),
+and the rest of the design made up the estimated 82,000. ``MERGE_LANES`` is fixed at 8 (see Throughput). Sign-off fits about 110,000 cells in
 one level on our machine. A trial netlist above that would call for a change of
 ``MERGE_LANES``, which is an architecture change and gets its own review, since four lanes
 miss the throughput goal.
@@ -956,8 +960,239 @@ taken out and placed again, and sign-off's placement comparison leaves such cell
 cells, fixed, with the bit wired to the cell that the RTL selects and the other cell open.
 
 A later metal-only ECO reconnects spares and revision tie cells with new wires and vias only.
-A revision bit, for example, moves its net from one cell of its pair to the other. None has
-been run.
+A revision bit, for example, moves its net from one cell of its pair to the other. Release 1.3
+is the first (see Release 1.3 ECO).
+
+Release 1.3 ECO
+---------------
+
+Release 1.2 (commit 2fec952) is signed off. Reading its RTL against the interface found three
+faults, which releases 1.1 and 1.2 share, and release 1.3 fixes them in metal alone on the
+release 1.2 layout:
+
+- A rank hangs when its next-round partner stops before it sends its grant. The timer's
+  ``waiting`` term looked only at the current round's partner slot. It now also holds while a
+  record has a next-round slot reserved (``next_state`` not NONE), so a chunk that waits for
+  the grant that lets it send its round-(k+1) frame is timed (*Sucrose-CXE interface*, section
+  Errors).
+- ERR_CAUSE and the counters changed after a stop. The parser's CRC, unexpected, truncation and
+  lane error registers now take their next value ANDed with "not stopped" (``stop`` = busy and
+  error), so an error that the receive path detects after the stop neither sets a cause bit nor
+  counts in CNT_CRC or CNT_UNEXP (*Sucrose-CXE interface*, section Errors after a stop).
+- The AHB outputs and ``irq`` kept their values for the first cycle of an hclk reset.
+  ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` are now masked by the synchronized hclk reset
+  itself, except the second cycle of an ERROR response begun before the reset (*Sucrose-CXE
+  interface*, section Resets).
+
+The revision becomes 0x0003: bit 0 moves from its tie-low cell to its tie-high cell. Nothing
+else in the logic changes. The RTL and bench changes are patches in ``eco/`` applied after
+release 1.2's.
+
+Gates
+~~~~~
+
+Every gate is a spare of release 1.2 (see Spare cells), all of the smallest drive. A NOR2 is
+made from an AOI21 and a NAND2 from an OAI21 with their first two inputs joined, an OR2 from an
+AO22 with both inputs of each pair joined, and an AND2 from an AO22 whose second pair stays on
+the group's tie-low net, so that no input moves to a tie net. The distance is from the spare to
+the farthest cell of release 1.2 that it joins, centre to centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 44 30
+
+   * - fix
+     - spare
+     - function
+     - farthest cell joined
+   * - timeout
+     - ``spare_28_nor2``
+     - records 4 and 6 have no next slot (NOR of their NAND2 terms)
+     - 15.9 um
+   * - timeout
+     - ``spare_28_aoi21``
+     - records 7 and 8 have no next slot
+     - 16.4 um
+   * - timeout
+     - ``spare_28_mux2``
+     - AND of the two above
+     - within the group
+   * - timeout
+     - ``spare_28_nand2``, ``spare_28_inv``
+     - and record 0 (its AND2 term), with the inverse
+     - 10.3 um; output 36.3 um to group 20
+   * - timeout
+     - ``spare_28_oai21``
+     - record 2 has a next slot (NAND of its two ``next_state`` QN nets)
+     - 20.5 um; output 37.3 um to group 20
+   * - timeout
+     - ``spare_22_nor2``
+     - records 3 and 5 have no next slot
+     - 10.2 um
+   * - timeout
+     - ``spare_20_oai21``, ``spare_20_nor2``
+     - and record 1 (its AND2 term); no next slot in records 1, 2, 3, 5
+     - 17.6 um
+   * - timeout
+     - ``spare_20_nand2``
+     - some record has a next slot
+     - within the group
+   * - timeout
+     - ``spare_20_aoi21``, ``spare_20_inv``
+     - ``waiting`` next value: the old term (the output of the existing NOR2) OR (a next slot AND
+       NOT reset or clear)
+     - 32.6 um (the reset and clear inverter), 21.6 um (the NOR2); output 12.0 um to the flop
+   * - stop
+     - ``spare_23_nand2``, ``spare_23_inv``
+     - ``err_crc`` D AND not stopped
+     - 47.8 um (the AOI21 that drives D); output 16.3 um to the flop
+   * - stop
+     - ``spare_20_mux2``
+     - OR of the stop into the B input of the AOI31 that drives ``err_unexpected``'s D, the
+       input with the most slack
+     - 21.1 um
+   * - stop
+     - ``spare_14_nand2``, ``spare_14_inv``
+     - ``err_truncated`` D AND not stopped
+     - 33.8 um; output 26.5 um to the flop
+   * - stop
+     - ``spare_14_oai21``, ``spare_14_inv2``
+     - ``err_lane`` D AND not stopped
+     - 33.8 um; output 27.9 um to the flop
+   * - reset
+     - ``spare_10_inv``, ``spare_10_nand2``
+     - ``ahb_hreadyout`` = NOT error_first OR NOT reset, into the output buffer
+     - 5.1 um
+   * - reset
+     - ``spare_10_inv2``, ``spare_10_mux2``
+     - ``ahb_hresp`` = ((error_first OR error_second) AND NOT reset) OR error_second, from the
+       existing OR of the two and error_second's QN
+     - 5.5 um
+   * - reset
+     - ``spare_16_mux2``
+     - ``irq`` AND NOT reset
+     - 33.6 um (the reset's OR2); output 17.2 um to the buffer
+
+That is 24 spares of seven groups (10, 14, 16, 20, 22, 23, 28) and no other cell, and 55 nets
+change their connections (31 of release 1.2 and 24 new). The revision
+bit's net moves from ``u_ahb_regs.u_revision.g_bit[0].u_low`` to ``.u_high``, 1.0 um apart. The
+plan is ``eco/metal_1_3.tcl``, which names every driver that it taps with its cell, so that the
+stage stops if the layout is not the one planned.
+
+Group 22 sits in a dense stretch of the scoreboard, where the wires of release 1.2 hem in its
+pins: with the wires held, only its NOR2 routed clean. Its other cells were tried for the timer
+and the CRC gate and left router violations, so the work moved to groups 20 and 28, 20 to
+37 um away.
+
+Timing
+~~~~~~
+
+On the extracted layout (the open extractor that sign-off uses), setup at SS and hold at FF, in
+ps. A tapped net is one of release 1.2 that gained a load; the figure is the worst path through
+its driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 13 13
+
+   * - changed path
+     - setup SS
+     - release 1.2
+     - hold FF
+     - release 1.2
+   * - ``waiting`` D, through the new gates
+     - +73.3
+     - +189.0
+     - +89.8
+     - +96.6
+   * - ready-select paths through the tapped record terms of records 0, 1 and 3 to 8 (worst)
+     - +34.1
+     - +75.3
+     - +85.6
+     - +78.8
+   * - ``next_state[2]`` outputs (tapped)
+     - +42.6
+     - +92.7
+     - +47.8
+     - +27.2
+   * - ``err_crc``, ``err_unexpected``, ``err_truncated``, ``err_lane`` D
+     - +115.0 to +185.7
+     - +200.0 to +394.7
+     - +83.4 to +103.4
+     - +50.9 to +68.4
+   * - the "not stopped" OR2 (tapped)
+     - +44.2
+     - +71.2
+     - +78.1
+     - +64.1
+   * - its inverse, tapped by the unexpected-error gate (a framer path)
+     - +68.6
+     - +261.8
+     - +134.8
+     - +72.6
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``irq`` through the new gates
+     - +559.8 to +619.4
+     - +645.8 to +705.6
+     - +206.9 to +236.9
+     - +179.7 to +188.9
+
+A first wiring took ``waiting``'s old term from the NOR5 that computes it, whose smallest drive
+gave 205 ps into a 16 um wire and left the path 311 ps short; the final wiring leaves the
+existing NOR2 in place and ORs the new term in behind it. The first wiring of the stop also
+gated the events at the counters and at the ERR_CAUSE enable, where the events arrive with 88
+to 106 ps of slack and the error flag comes through a buffer and an inverter: 123 ps short.
+Gating the error registers' D pins, which have 172 to 309 ps, met timing. No hold cell was
+needed; no spare is a buffer in the changed paths. ``make eco13_paths`` writes the table.
+
+Layers
+~~~~~~
+
+The ECO changes the wires and vias of the 55 nets whose connections change, and no other. Their
+old wires are removed and new ones routed on M2 to M7, so M2 to M7 and V1 to V6 change.
+M1 changes in the database only, where the new vias land on cell pins, and its drawn shapes in
+the GDS are unchanged. The base layers, V0, V7, M8, V8 and M9 are unchanged: no cell is added,
+removed, moved or resized, and fill stays as it is. ``scripts/gds_layers.py`` compares the two
+GDS files layer by layer with an exact XOR and fails on a change to a frozen layer or on a moved
+cell.
+
+Flow
+~~~~
+
+1. ``eco/metal_patch.tcl`` reads release 1.2's final database, checks the planned drivers,
+   wires the spares, moves the loads and the revision bit, and lists the nets whose pins changed
+   and the spares used. The changed nets lose their wires.
+2. ``eco/metal_route.tcl`` copies every other net's wires and vias into special wiring in a
+   session of its own, so the router takes them as fixed and cannot move them, and routes the
+   changed nets.
+3. ``scripts/def_splice.py`` puts the changed nets' new wires into the patched DEF and checks
+   that every other net reads exactly as in release 1.2.
+4. ``eco/metal_final.tcl`` reads the result back and writes database, DEF, netlist and
+   parasitics; the GDS is streamed as for every release.
+
+The sign-off configuration ``signoff/sucrose_cxe_eco13.toml`` keeps base layers, clock tree,
+pins, pin order and outline against release 1.2's final DEF, and the layers V7, M8, V8 and M9.
+Its goals, set from the plan before the ECO ran, allow no cell added, removed, moved or resized
+and 55 nets routed again (53 before the review's fix M3 added a spare).
+
+What the spares could not do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The timer also counts while a chunk, with its next round's grant and frame in, waits for the
+  merge or the transmit port. Counting only while the next-round slot is expected or filling
+  needs an XOR of each record's two state bits, nine more gates than the groups near the
+  scoreboard hold.
+- A grant of the next operation that conflicts with a grant table entry of the stopped one still
+  sets cause 5 and counts. Grant conflicts and duplicates come from the grant table as logic,
+  not a register, and reach the counter with 88 ps of slack; a spare 12 um away and the error
+  flag's path cost more than that. The same conflict loses the next operation's grants, which
+  can hang a restart (review finding M1); that and a frame left open across a restart (M2) are
+  older than this release and stay open (*Sucrose-CXE interface*, section Restart after an
+  error).
+- Every spare has the smallest drive. It limited the timer fix (the NOR5 case above) and the
+  stop fix (the counter paths), and it made the long hops to groups 20 and 28 the larger part of
+  the delays. A later base-layer release should add an AND2, an OR2 and a NAND2 and NOR2 of x1
+  drive to each group, and more groups in the scoreboard and operation-control region, where
+  group 22 is hemmed in.
 
 Protocol models
 ---------------
