@@ -603,7 +603,7 @@ eco13_layers_bad_input: $(ECO_FLOW)/3_final.gds
 	    echo "the layer comparison passed a GDS with a moved cell"; exit 1; fi
 	@grep -E '^(FAIL|moved)' $(ECO13)/layers_moved_cell.log
 
-eco13_bench: $(ECO13)/design.json
+eco13_bench: $(ECO13)/design.json $(ECO13)/synth/$(DESIGN).v
 	signoff run $(ECO13_CONFIG) --only lock,design,bench,coverage --out build/signoff/eco13_bench
 
 eco13_mutants: eco13_bench
@@ -650,7 +650,8 @@ eco13_own_checks: $(ECO13_FLOW)/4_final.odb $(ECO13_EXTRACTED)
 	python3 scripts/clock_trees.py --def $(ECO13_FLOW)/4_final.def --spef $(ECO13_EXTRACTED) --out $(ECO13)/checks/clock_trees
 	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(ECO13_FLOW)/4_final.def CHECKS=$(ECO13)/checks
 
-signoff_eco13: eco13_final eco13_spares eco13_checks eco13_mutants_new eco13_own_checks eco13_layers eco13_layers_bad_input
+signoff_eco13: eco13_synth eco13_final eco13_spares eco13_checks eco13_mutants_new eco13_own_checks eco13_layers \
+    eco13_layers_bad_input
 	signoff run $(ECO13_CONFIG) $(SIGNOFF_FLAGS)
 
 # PICTURE OF THE ECO

@@ -427,6 +427,6 @@ with cause 4 alone, 3,001 cycles after the last good frame), the first cycle aft
 hclk and lane resets, a stop in the same cycle as a good-CRC frame (the frame wins, and an
 expiry already registered wins over the frame), a start after a stop as far as the new gates go
 (every input they take is cleared by the start), hold at FF on the changed paths (+47.8 ps
-worst, no buffer needed), the frozen base layers, fill and clock trees (no clock net among the
+worst when reviewed, no buffer needed; +28.4 ps after fix M3, on ``error_second``'s output), the frozen base layers, fill and clock trees (no clock net among the
 changed nets), or the spares used with joined or tied inputs, whose functions it recomputed. In
 scan shift the synchronized resets are held high, so the new masks pass every signal.

@@ -1131,10 +1131,15 @@ its driver.
      - +134.8
      - +72.6
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``irq`` through the new gates
-     - +559.8 to +619.4
+     - +554.0 to +620.2
      - +645.8 to +705.6
-     - +206.9 to +236.9
+     - +199.3 to +236.9
      - +179.7 to +188.9
+   * - ``error_second`` output (tapped; its worst hold path ends at ``ahb_hresp``)
+     - +625.7
+     - +719.1
+     - +28.4
+     - +22.2
 
 A first wiring took ``waiting``'s old term from the NOR5 that computes it, whose smallest drive
 gave 205 ps into a 16 um wire and left the path 311 ps short; the final wiring leaves the

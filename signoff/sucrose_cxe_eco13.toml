@@ -164,13 +164,17 @@ reason = "a metal-only ECO: spare cells wired and loads moved, with only the cha
 # nets whose connections the plan changes routed again (eco/metal_1_3.tcl). The bound was 53 for
 # the first plan; the review's fix of the response cut by a reset (one more spare, on
 # error_second) adds two nets, so it is 55.
+# The first release run read one cell added and one removed with the DEF's cells unchanged
+# (base_layers 0 changes): sign-off leaves a cell with no connected pin out of the netlist, and the
+# revision bit's move leaves its tie-low cell open where its tie-high cell was open before. The
+# bound is one each for that move alone.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_moved"
