@@ -729,3 +729,10 @@ eco13_handoff: $(ECO13_HANDOFF)/$(DESIGN).gds $(ECO13_HANDOFF)/$(DESIGN).lef $(E
 	cp $(FLOW)/$(ORDERED).scan $(ECO13_HANDOFF)/$(DESIGN).scan
 	grep '^FIGURE round_latency_cycles' $(ECO13)/checks/latency/sim.log > $(ECO13_HANDOFF)/round_latency.txt
 	@ls -l $(ECO13_HANDOFF)
+
+# DRC WINDOWS OVER THE CHANGED NETS
+# How much of the rerouted wiring lies in the windows that the last whole sign-off's DRC sampled.
+.PHONY: eco13_drc_windows
+eco13_drc_windows: $(ECO13_FLOW)/4_final.odb
+	python3 scripts/drc_windows.py --drc build/signoff/$(DESIGN)-eco13/drc --def $(ECO13_FLOW)/4_final.def \
+	    --nets $(ECO13_FLOW)/1_patch.nets.tsv
