@@ -8,7 +8,9 @@ other. The port behaviour, registers and reset effects are specified in *Sucrose
 interface*, and these notes give what the chip needs around them.
 
 Every measured figure below names the run that made it (the runs are listed in
-``runs/README.rst``). Release 1.2 is run 16, a functional ECO on the routed layout of release 1.1
+``runs/README.rst``). Release 1.3 is run 18, a metal-only ECO on release 1.2's layout that
+changes no port timing budget and leaves every figure of the table at the end as run 16 gives
+it, except setup (+15.0 ps) and ID (0x5C3E0003); its views were read back in run 19. Release 1.2 is run 16, a functional ECO on the routed layout of release 1.1
 (run 13): ID reads 0x5C3E0002, and spare cells lie in the rows for later changes in metal alone.
 A figure below that names run 13 is release 1.1's and was not always measured again on the ECO
 layout; the Figures table at the end gives run 16's. The hand-off views of release 1.2 are written from run 16's layout
@@ -22,11 +24,12 @@ Release 1.2 holds 62 groups of spare cells (``spare_<group>_<kind>``: two invert
 NAND2, NOR2, AOI21, OAI21, an AO22 as mux, a plain flop, a flop with set and reset, and the
 group's tie-low and tie-high cells). Every point of the rows lies within 25 um of a spare of
 every kind (22.5 um worst, run 16). Their inputs are tied, their outputs open, and they are fixed
-in place and in no scan chain. The revision field of ID comes from a pair of tie cells for each
+in place and in no scan chain. Release 1.3 (run 18) wires 24 of them; the 720 left free reach
+every point within 36.7 um (``make eco13_spares``). The revision field of ID comes from a pair of tie cells for each
 bit (``u_ahb_regs.u_revision.g_bit[N].u_high`` and ``.u_low``), so a later release can change
 it by moving one net. A metal-only ECO must connect a spare flop's clock to the nearest leaf
 buffer of its domain and check the tree again, since the core tree has 15.7 ps of skew in hand.
-No metal-only ECO has been run on this block.
+Release 1.3 is the first metal-only ECO on this block (run 18).
 
 Ports
 -----
@@ -169,7 +172,11 @@ Resets
 - Each reset may be asserted alone, at any time, and its effect on the other domains is
   specified in *Sucrose-CXE interface*, section Resets. While ``core_rst_n`` is asserted,
   core-side registers answer with an ERROR response.
-- The AHB-Lite manager should be reset with ``hrst_n``.
+- The AHB-Lite manager should be reset with ``hrst_n``. From release 1.3, ``ahb_hreadyout``,
+  ``ahb_hresp`` and ``irq`` are masked from the first cycle of the hclk reset; a response begun
+  before the reset keeps its second cycle.
+- After an error, software must stop every rank before any rank starts the next operation, or
+  reset their cores (*Sucrose-CXE interface*, section Restart after an error).
 - The Liberty views show each reset pin as a setup check against every clock that it reaches.
   These checks stand for the block's internal 600 ps bound (exceptions F3 and S2 below). The
   chip should time its reset nets as asynchronous, with a bound of its own, and not as

@@ -3,6 +3,44 @@ Releases
 
 Each release is named by its commit. The repository keeps no tags.
 
+Release 1.3
+-----------
+
+Release 1.3 of ``sucrose_cxe`` is commit 0c5bf43. It is a metal-only ECO on the routed layout of
+release 1.2 (``runs/18_metal_eco.rst``):
+
+- The progress timeout also runs while a chunk waits for its next-round partner's grant and
+  frame, so a rank whose next-round partner stops before it grants no longer hangs.
+- An error that the receive path detects after a stop no longer sets a cause bit or counts in
+  CNT_CRC or CNT_UNEXP.
+- ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` are masked by the hclk reset from its first
+  cycle, and an ERROR response begun before the reset keeps its second cycle.
+- ID reads 0x5C3E0003: revision bit 0 moved from its tie-low to its tie-high cell.
+
+24 spare cells are wired and 55 nets routed again with every other wire held. No cell is added,
+removed, moved or resized, fill stays, and the base layers, V0, M1's drawn shapes, V7, M8, V8
+and M9 are unchanged. ``make signoff_eco13`` rebuilds release 1.1's layout, applies both ECOs and
+runs our own checks and the sign-off of ``signoff/sucrose_cxe_eco13.toml``, with the same locked
+limits and power goal, a frozen table against release 1.2's final DEF and goals on what the ECO
+may change. Releases 1.2 and 1.1 keep their own configurations.
+
+Known faults left in release 1.3 (*Sucrose-CXE interface*, section Restart after an error):
+a restart can hang when a partner starts the next operation first (review finding M1), and a
+partner frame left open across a restart stops the new operation with cause 2 or 3 (M2). Both
+are older than this release. The timer also counts while a chunk waits for the transmit port
+with its next round's grant and frame in (M5).
+
+Release run
+~~~~~~~~~~~
+
+``make signoff_eco13 SIGNOFF_FLAGS=--record`` in a fresh clone at commit 0c5bf43 with an empty
+build folder (run 18) ended SIGNOFF FAIL with 28 checks passed: the ``rtl`` check's reader timed
+out while the CI rehearsal shared the machine. The same check had passed on the same RTL and
+layout in the first attempt at commit 171077d, which failed four other checks that commit
+0c5bf43 fixed. Release 1.3 is therefore not signed off by a single whole run; a third attempt on
+an idle machine was started from the same clone. The hand-off views were written from the same
+layout in the working checkout (byte for byte the clean clone's DEF) and read back as run 19.
+
 Release 1.2
 -----------
 
