@@ -34,11 +34,11 @@ Release run
 ~~~~~~~~~~~
 
 ``make signoff_eco13 SIGNOFF_FLAGS=--record`` in a fresh clone at commit 0c5bf43 with an empty
-build folder (run 18) ended SIGNOFF FAIL with 28 checks passed: the ``rtl`` check's reader timed
+build folder (run 18) ended SIGNOFF FAIL in its second attempt with 28 checks passed: the ``rtl`` check's reader timed
 out while the CI rehearsal shared the machine. The same check had passed on the same RTL and
 layout in the first attempt at commit 171077d, which failed four other checks that commit
-0c5bf43 fixed. Release 1.3 is therefore not signed off by a single whole run; a third attempt on
-an idle machine was started from the same clone. The hand-off views were written from the same
+0c5bf43 fixed. The third attempt, in the same clone on an idle machine, ended SIGNOFF PASS, 29
+passed, with ``--record``. The hand-off views were written from the same
 layout in the working checkout (byte for byte the clean clone's DEF) and read back as run 19.
 
 Release 1.2

@@ -7,16 +7,20 @@ AHB outputs kept their values for the first cycle of an hclk reset) with spare c
 1.2 and new wires alone (*Sucrose-CXE specification*, section Release 1.3 ECO). ``make
 signoff_eco13 SIGNOFF_FLAGS=--record`` in a fresh clone at commit 0c5bf43 with an empty build
 folder rebuilt release 1.1's layout, applied both ECOs, ran our own checks and the whole sign-off
-of ``signoff/sucrose_cxe_eco13.toml``. ``runs/18_signoff_report.txt`` holds the check lines.
+of ``signoff/sucrose_cxe_eco13.toml``.
 
-It ended SIGNOFF FAIL in 76 minutes of wall time from 01:19: 28 checks passed and ``rtl`` did not
+The second attempt ended SIGNOFF FAIL in 76 minutes of wall time from 01:19: 28 checks passed and ``rtl`` did not
 finish, its reader of the RTL timing out after 15 minutes while the CI rehearsal shared the
 machine. The first attempt, at commit 171077d with the same RTL and layout (byte for byte the
 same DEF), had passed ``rtl`` (7 of 7) and failed ``size``, ``equiv``, ``gatesim`` and
 ``goals``: the patched RTL was not yet synthesized in a clean checkout, and sign-off counts the
 revision's tie swap as one cell added and one removed (commit 0c5bf43 fixes both). Every check
 has therefore passed on this layout in one attempt or the other, but no single whole run has
-passed yet. A third attempt on an idle machine was started at 02:37 from the same clone.
+passed in those two. The third attempt, ``make signoff_eco13 SIGNOFF_FLAGS=--record`` again in
+the same clone at 0c5bf43 on an idle machine from 02:37, ended SIGNOFF PASS, 29 passed (not
+applicable: antenna, rebuilt, levels, faults, and record, whose 15 figures it wrote under
+``sucrose_cxe-eco13``), in 40 minutes. ``runs/18_signoff_report.txt`` holds its check lines;
+its figures equal the second attempt's.
 
 The patch
 ---------

@@ -132,8 +132,8 @@ counts it.
      - 15,903 um2 (69.18%)
    * - 18 release 1.3, a metal-only ECO on run 16's layout, clean checkout
        (:doc:`18_metal_eco`)
-     - metal-only ECO to GDS, whole sign-off, SIGNOFF FAIL (``rtl`` timed out; passed in the
-       first attempt)
+     - metal-only ECO to GDS, whole sign-off, SIGNOFF PASS (third attempt; the second failed
+       on a time-out of ``rtl`` under load)
      - +15.0 ps
      - 0
      - +9.4 ps (func and shift, FF)

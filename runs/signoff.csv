@@ -29,3 +29,18 @@ sucrose_cxe-eco,setup_slack_ns,0.015527
 sucrose_cxe-eco,synth_cells,82984
 sucrose_cxe-eco,timed_endpoints,134534
 sucrose_cxe-eco,wire_length_um,1.13959e+06
+sucrose_cxe-eco13,bench_round_latency_cycles,22.7
+sucrose_cxe-eco13,bench_tx_gbps,206.1
+sucrose_cxe-eco13,cell_area_um2,15903.5
+sucrose_cxe-eco13,core_area_um2,48372.9
+sucrose_cxe-eco13,die_area_um2,50407.1
+sucrose_cxe-eco13,excepted_endpoints,902
+sucrose_cxe-eco13,exceptions,10
+sucrose_cxe-eco13,hold_slack_ns,0.009433
+sucrose_cxe-eco13,max_delays_ns,0.6
+sucrose_cxe-eco13,period_ns,0.7407
+sucrose_cxe-eco13,power_mw,189.971
+sucrose_cxe-eco13,setup_slack_ns,0.015036
+sucrose_cxe-eco13,synth_cells,82984
+sucrose_cxe-eco13,timed_endpoints,134534
+sucrose_cxe-eco13,wire_length_um,1.14031e+06
