@@ -414,7 +414,8 @@ Each frame and grant carries the operation id of OP_CFG.
 The grant table has one entry for each chunk index modulo 32 and round. An entry is freed
 when the data frame that it allows is scheduled, which is at the latest when its header beat
 is first offered on ``tx_data``. A grant arriving for an entry that already holds a grant of
-another id is a grant conflict. A grant of a later id for the entry of a frame that is being
+another id is a grant conflict, except while the operation is stopped on an error (see Errors
+after a stop). A grant of a later id for the entry of a frame that is being
 scheduled is therefore a conflict before the frame is scheduled and held once the header is
 offered, and either of the two in between. A second current-id grant for (c, k) is
 unexpected in every case, as a duplicate before the frame is scheduled and as a late grant
@@ -424,7 +425,8 @@ Errors
 ~~~~~~
 
 Each error stops the operation, sets STATUS.ERROR and its ERR_CAUSE bit, and raises the error
-interrupt. The operation stops as follows: no chunk is admitted, no new frame or grant is
+interrupt, also when the operation stops within a few cycles of its start (see Interrupt). The
+operation stops as follows: no chunk is admitted, no new frame or grant is
 started, and the beat on ``tx_data`` or ``dma_wr_data`` when the error happens is still
 delivered. A partner sees the unfinished frame as truncated when the next start arrives.
 There is no retransmission. Software starts a new operation.
@@ -466,27 +468,41 @@ There is no retransmission. Software starts a new operation.
 Lost lock, overflow and misalignment outside a frame are counted in CNT_LANE but do not stop
 the operation. CNT_LANE counts events rather than blocks: each invalid header received in lock,
 each error block and each flush cause adds one, and events that reach the core in the same
-``core_clk`` cycle add one together. Once an operation has stopped on an error, frames and grants
-of its id are dropped without a further error or count (see Errors after a stop). After a flush or a discarded frame, payload beats are dropped without a further
-error until the next start beat. Frames are discarded whole when they are in error; a discarded data frame
-leaves its slot reserved.
+``core_clk`` cycle add one together. A lane that loses lock, or receives an invalid header in
+lock, while the buffers are being flushed after an earlier cause is counted too, though it
+starts no further flush. Releases before 1.4 do not count these. Once an operation has stopped
+on an error, frames and grants of its id are dropped without a further error or count (see
+Errors after a stop). After a flush or a discarded frame, payload beats are dropped without a
+further error until the next start beat. Frames are discarded whole when they are in error; a
+discarded data frame leaves its slot reserved.
 
 The progress timeout counts ``core_clk`` cycles while some chunk of the running operation waits
 on a partner, and restarts whenever a data frame is received with a good CRC. A chunk waits on a
-partner in two ways:
+partner while one of these holds:
 
-- while the partner frame of its current round is expected or being received;
-- from the start of its own round-k data frame, when its round-(k+1) partner slot is reserved
-  and the grant (c, k+1) is sent, until it enters round k+1 (for k + 1 < K). In this time it
-  needs that partner's grant to send its round-(k+1) frame, and it receives that partner's
-  frame.
+- the partner frame of its current round is expected or being received;
+- for k + 1 < K, the partner frame of round k+1 is expected or being received, which is from the
+  start of the chunk's own round-k data frame, when the round-(k+1) partner slot is reserved and
+  the grant (c, k+1) is sent, until that frame has arrived;
+- it needs a partner's grant to send its next data frame and has not received it: the grant
+  (c, 0) before its first frame, and for k + 1 < K the grant (c, k+1) from the start of its
+  round-k frame.
 
-A grant does not restart the count, and neither does a data frame with a bad CRC. The timeout
-fires when the count reaches TIMEOUT. A TIMEOUT of 0 turns it off. Note that the second kind of
-waiting also lasts while the chunk, with the round-(k+1) grant and frame both in, waits for the
-merge or for the transmit port, so TIMEOUT must be longer than the longest stall of
-``tx_ready`` that the link can cause. Releases before 1.3 count only the first kind, so a rank
-whose next-round partner stops before it sends its grant waits there for ever.
+A chunk that holds every frame and grant that it needs and waits only for the merge or for the
+transmit port is not counted. The count also stays at zero while a grant of this rank waits to
+be sent, from its admission or frame start until its beat is accepted at ``tx_data``, because
+the partner frame that it allows cannot come before. The grant (c, k+1) that a round-k frame
+start queues waits for that frame's trailer. Once no grant waits, the count starts from zero in
+the second cycle after the last grant beat was accepted. A stall of ``tx_ready`` is therefore
+never counted as a partner's wait, and TIMEOUT need not cover it. A grant received does not
+restart the count, and neither does a data frame with a bad CRC. The timeout fires when the
+count reaches TIMEOUT. A TIMEOUT of 0 turns it off.
+
+Changed in release 1.4: release 1.3 also counts a chunk whose round-(k+1) frame has arrived
+while it waits for the merge or the transmit port, and a partner frame whose grant waits behind
+a stall, so TIMEOUT there must exceed the longest stall of ``tx_ready``. No earlier release
+counts a chunk that waits only for a grant, so a rank whose partner frame is in but whose grant
+never comes waits for ever. Releases before 1.3 count only the first kind of waiting.
 
 Errors after a stop
 ~~~~~~~~~~~~~~~~~~~
@@ -496,33 +512,56 @@ truncated frame, lane loss in a frame) registers each error it finds one to thre
 cycles after the column that carries it reaches the parser, by kind. An error that it registers
 while ERROR is still clear is recorded in ERR_CAUSE and counted, even if it reaches them a cycle
 later than the first. One that it would register once ERROR is set is dropped, with no cause bit
-and no count in CNT_CRC or CNT_UNEXP. So a frame that was open at the stop and later ends with a
-bad trailer, is truncated by the next start beat, loses its lane or turns out unexpected leaves
-ERR_CAUSE and those counters as they were. CNT_LANE goes on counting lane events and CNT_STALE
+and no count in CNT_CRC or CNT_UNEXP. So a frame that was open at the stop leaves ERR_CAUSE and
+those counters as they were. CNT_LANE goes on counting lane events and CNT_STALE
 frames of older ids, as at any time. The progress timeout and late grants count only while the
 operation runs.
 
-A grant cannot add a cause after the stop for its own operation, since grants of the stopped
-id are ignored, but a grant of the next operation can: one that meets a grant table entry still
-holding a grant of the stopped operation is a grant conflict (cause 5, counted in CNT_UNEXP) and
-is dropped. Releases before 1.3 also record and count the receive-path errors after the stop.
+While the operation is stopped the parser takes no data frame and drops every payload beat, so
+a frame that was open at the stop ends there, and after the restart it takes no payload beat
+until the next start beat. A payload beat before that start beat is dropped without an error.
+Grant beats are still checked. Grants of the stopped id are ignored. A grant of a later id is
+entered in the grant table, and where its entry still holds a grant of the stopped operation,
+or of another later id, it takes over the entry, with no error and no count. A second grant
+of the same later id for one entry is a duplicate (cause 1, counted in CNT_UNEXP), as at any
+time.
+
+Changed in release 1.4: in release 1.3 a grant of the next operation that meets an entry of the
+stopped one is a grant conflict (cause 5, counted in CNT_UNEXP) and is dropped, and a frame open
+at the stop stays open in the parser across the restart. Releases before 1.3 also record and
+count the receive-path errors after the stop.
 
 Restart after an error
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Two cases of a restart are not handled by the engine, in this and every earlier release:
+Once every rank of the group has stopped or finished, the ranks may restart in any order,
+including in the same cycle. A grant of the next operation that reaches a rank before that
+rank restarts takes over the entry of the stopped operation and is used after the restart.
+Frames and grants of the stopped operation that are still in flight are dropped, with no count
+before the rank restarts and counted in CNT_STALE after it, and a partner frame that was open at
+the stop was dropped at the stop.
 
-- A partner that starts the next operation before this rank does sends grants that conflict with
-  the stopped operation's entries, as above, and are lost. This rank's chunks then wait for those
-  grants before their first frame, a state that the progress timeout does not count, and the
-  operation hangs with STATUS busy and no error.
-- A partner frame of the stopped operation still open when this rank restarts is truncated by the
-  partner's next start beat in the new operation, which then stops with cause 2 (cause 3 for a
-  lane loss in that frame).
+The next operation must take a later OP_ID than the stopped one. A rank ignores grants of its
+stopped id until it restarts, and after a restart with the same id it would still hold the
+stopped operation's grants as its own.
 
-Software must therefore stop every rank of the group before any rank starts the next operation,
-or reset the core of every rank before the restart, and retry a start that stops at once with
-cause 2 or 3.
+One order is still unsafe: a rank that starts the next operation while one of its partners (rank
+r XOR 2^k, k < K) still runs the stopped operation. The partner has not stopped, so a grant of
+the new operation that meets an entry of the running one is a grant conflict there. It stops the
+partner with cause 5 and is dropped, and after the partner restarts, its chunk waits for that
+grant until the progress timeout stops it with cause 4 (with TIMEOUT 0 it waits for ever). A
+partner stops by itself when it sees the truncated frame or reaches its timeout, so software
+must see STATUS.ERROR, or STATUS.BUSY low, on every rank of the group before it restarts any
+rank, and retry an operation that ends with cause 4.
+
+A rank that has restarted counts its progress timeout while its partners have not, so the ranks
+must restart within TIMEOUT ``core_clk`` cycles of each other, less the time that the last of
+them takes to send its first data frame.
+
+Changed in release 1.4: in every earlier release a partner that restarts first loses its grants
+to the stopped operation's entries and the restarted operation hangs with STATUS busy and no
+error, and a partner frame left open at the stop stops the new operation with cause 2 (cause 3
+for a lane loss). Software had to reset the core of every rank before the restart.
 
 Registers
 ---------
@@ -608,17 +647,29 @@ state, and an ERROR response takes the usual two cycles.
      - IRQ_STATUS
      - W1C
      - hclk
-     - bit 0 done, bit 1 error; set on the rising edge of STATUS.DONE or STATUS.ERROR as seen
-       in ``hclk``; an operation of zero chunks started while DONE reads 1 can end before DONE
-       is seen low, and then sets no done bit
+     - bit 0 done, bit 1 error; set by each rise of DONE or ERROR in the core (see Interrupt)
+
+Configuration crosses to the core by a handshake with the data held, and STATUS, ERR_CAUSE and
+the counters are refreshed from the core continuously, so a read can show a value up to about
+30 ``hclk`` cycles old. After a start, STATUS.BUSY reads 1 within that delay.
+
+Interrupt
+~~~~~~~~~
 
 ``irq`` is high while (IRQ_STATUS bit 0 and IRQ_DONE_EN) or (IRQ_STATUS bit 1 and
 IRQ_ERR_EN). IRQ_DONE_EN and IRQ_ERR_EN are kept on the hclk side, though CTRL is a core-side
 register.
 
-Configuration crosses to the core by a handshake with the data held, and STATUS, ERR_CAUSE and
-the counters are refreshed from the core continuously, so a read can show a value up to about
-30 ``hclk`` cycles old. After a start, STATUS.BUSY reads 1 within that delay.
+Each rise of DONE or ERROR in the core sets its IRQ_STATUS bit with the next status refresh, also
+when the level falls again before the refresh and STATUS never shows it. So an operation that
+stops within a few cycles of its start, while STATUS.ERROR still reads 1 from the operation
+before, sets the error bit, and an operation of zero chunks started while DONE reads 1 sets the
+done bit. Rises of one level that fall into one refresh set its bit once. A bit is set, rather
+than cleared, when its event meets a write that clears it in the same cycle. The first refresh
+after an hclk or core reset sets no bit, because it can carry state from before the reset.
+
+Changed in release 1.4: earlier releases set a bit on the rising edge of STATUS.DONE or
+STATUS.ERROR as seen in ``hclk``, so a rise that no refresh shows sets no bit.
 
 ID register
 ~~~~~~~~~~~
@@ -626,7 +677,8 @@ ID register
 The revision field names the release. Releases 1.0 and 1.1 share a revision although their
 netlists differ (release 1.1 adds the SRAM clock gates), so software and the test program
 cannot tell them apart. Release 1.2 is the first with a revision of its own. Release 1.3 moves
-revision bit 0 from its tie-low cell to its tie-high cell in metal alone.
+revision bit 0 from its tie-low cell to its tie-high cell in metal alone. Release 1.4 moves bits
+0 and 1 to their tie-low cells and bit 2 to its tie-high cell.
 
 .. list-table::
    :header-rows: 1
@@ -646,6 +698,9 @@ revision bit 0 from its tie-low cell to its tie-high cell in metal alone.
    * - 1.3
      - 0x0003
      - 0x5C3E0003
+   * - 1.4
+     - 0x0004
+     - 0x5C3E0004
 
 ID is a constant of the layout, not a register, and it has no reset. The first read that the
 register file accepts after an hclk reset, four to five cycles after ``hrst_n`` rises (see
@@ -677,7 +732,8 @@ Requests that meet
      - the merge starts only after every beat of the frame has been read
    * - the grant table
      - two grants for one entry with different ids
-     - grant conflict error
+     - grant conflict error, except while the operation is stopped, when the later grant takes
+       over the entry
    * - the grant table
      - a grant of the next operation before it starts
      - kept, used when the operation starts

@@ -214,10 +214,12 @@ a frame in error is discarded and counted. The causes are a bad CRC, an unexpect
 truncated frame, a grant conflict, a DMA framing error, and lost lock, overflow or
 misalignment during a frame. A programmable progress timeout stops the operation in the same
 way when a waiting chunk sees no frame, so a rank whose partner stopped does not hang. A chunk
-waits on its current partner's frame, and from the start of its own frame of a round on its
-next partner's grant and frame (*Sucrose-CXE interface*, section Errors). Once the operation has
-stopped, errors that the receive path detects are dropped. The engine does not retransmit, and
-software starts a new operation.
+waits on a partner while it expects or receives its current or next partner's frame, or needs a
+grant that has not come, and no grant of its own waits to be sent (*Sucrose-CXE interface*,
+section Errors). Once the operation
+has stopped, errors that the receive path detects are dropped, the parser takes no data frame,
+and a grant of a later operation replaces an entry of the stopped one. The engine does not
+retransmit, and software starts a new operation (see Release 1.4 ECO).
 
 Throughput
 ----------
@@ -1198,6 +1200,214 @@ What the spares could not do
   the delays. A later base-layer release should add an AND2, an OR2 and a NAND2 and NOR2 of x1
   drive to each group, and more groups in the scoreboard and operation-control region, where
   group 22 is hemmed in.
+
+Release 1.4 ECO
+---------------
+
+Release 1.3 (commit 0c5bf43, run 18) is signed off. Its metal-only ECO left the faults that its
+spares could not take, review findings M1, M2 and M5, and a reading of its RTL outside the
+scoreboard found two more. Release 1.4 fixes these five as a functional ECO on the release 1.3
+layout, by the method of release 1.2 (see Release 1.2 ECO), so the base layers change. Nothing
+else in the logic changes. The revision becomes 0x0004: bits 0 and 1 move to their tie-low cells
+and bit 2 to its tie-high cell. The RTL and testbench changes are patches in ``eco/`` applied
+after release 1.3's.
+
+Each fault was traced in the release 1.3 RTL before it was fixed, and each exists as described.
+
+Faults and fixes
+~~~~~~~~~~~~~~~~
+
+**A restart hangs when the partner restarts first (M1, serious).** A stopped rank keeps the grant
+table entries of its operation. A grant of the next operation that meets one is a grant conflict
+(cause 5) and is dropped, so after the restart the chunks wait, before their first frame and
+with the partner frames already in, for grants that never come. The timer's ``waiting`` term
+looked only at slot states, so it did not count that wait. Both halves are fixed:
+
+- ``cxe_grant_table`` takes the engine's ``stop`` on a new input, ``stopped``, and
+  ``grant_conflict`` is ANDed with NOT ``stopped``. While the operation is stopped, a grant that
+  reaches the table therefore enters its entry and takes it over. The parser passes only grants
+  of later ids then, because grants of the current id are ignored while it is not running and
+  older ones are stale.
+- In ``cxe_scoreboard`` the ``waiting`` term also holds for every record that needs a grant and
+  does not hold it, ``needs_grant`` AND NOT ``grant_held``. That is the round-0 grant in
+  PHASE_SEND and the round-(k+1) grant in PHASE_MERGE before the last round.
+
+**A partner frame open across a restart stops the new operation (M2, moderate).** The parser's
+frame state had no clear, so a frame left open at the stop was still open after the restart,
+and the partner's next start beat truncated it inside the new operation (cause 2, or cause 3
+for a lane loss). The parser's ``state_next`` now goes to FRAME_HUNT while ``stopped`` is high,
+the input that release 1.3 added for its error gates. The frame state thus enters hunt at the
+stop and stays there through the start's clear. A state set to hunt by the clear alone would
+keep the open frame up to the clear cycle, and a start beat in the last two of those cycles
+would register its truncation after ERROR has cleared. Holding hunt from the stop closes that
+window and needs no new port.
+
+**The timeout fires on a transmit stall (M5, moderate).** Release 1.3's term ``next_state`` not
+SLOT_NONE also held after the round-(k+1) frame had arrived, while the chunk waited for the merge
+or the transmit port, so TIMEOUT 1000 fired with ``tx_ready`` held. The term is now
+``next_state`` SLOT_EXPECT or SLOT_FILLING.
+
+That alone does not keep a stall out of the count. A partner frame is expected from the time its
+slot is reserved, before this rank's grant for it has left, and the round-(k+1) grant that a
+frame start queues waits for that frame's trailer. In a scratch case of the testbench (K = 2,
+TIMEOUT 1000, ``tx_ready`` held from payload beat 2 of the first round-0 frame), release 1.3 and
+the next-slot term alone both stopped on the timeout, with the error interrupt 1,219 cycles into
+the hold. The scoreboard therefore takes a new input, ``grant_waiting``, which the engine drives
+high while a grant of this rank has not left: the grant sender holds one (NOT
+``admit_grant_free``, NOT ``start_grant_free``, ``send_grant_valid``) or the transmit register
+holds a grant beat (``tx_valid``, ``tx_first`` and ``tx_last`` together). While it is high,
+``waiting`` is cleared, so the count stays at zero. The same case then ran 4,000 held cycles
+without an error and finished after the release. With the grant term above, the timer counts
+exactly while every grant of this rank has left and a chunk expects or receives a partner frame
+of its current or next round, or needs a grant that it does not hold. All of these are
+registered signals.
+
+**The error interrupt can be lost when a restarted operation stops at once (moderate).**
+``cxe_ahb_regs`` took an interrupt event from the edge of STATUS.ERROR between two status
+snapshots, which are one handshake round trip apart, 27 to 35 ``core_clk`` cycles. After a
+start's clear, ERROR is low only until the new operation stops, a few cycles for a DMA framing
+error on the host's first beat or a truncation like M2's. Both snapshots then read 1 and no edge
+is seen. DONE of an operation shorter than a round trip is lost the same way. The fix carries
+each rise across as an event:
+
+- In ``cxe_cfg_cdc``, a rise of ``st_done`` or ``st_error`` against its value one cycle before
+  sets that level's event flag. At the next ``status_launch`` the flag, or a rise in that very
+  cycle, flips the level's toggle, and the flag clears.
+- The toggles change only at a launch, so they stay still while the request crosses and are
+  taken on the hclk side at ``status_take``, beside the levels. No synchronizer is added.
+- ``cxe_ahb_regs`` raises an event when a toggle differs from its value one ``hclk`` cycle
+  before, ORed with the old level edge. A rise that the level edge shows always flips its toggle
+  in the same snapshot, so no rise is taken twice, and the level edge keeps its registers.
+- Rises of one level between two launches count once. The first snapshot after a reset still
+  only primes the detector, for the toggles as for the levels.
+
+In a scratch case of the testbench, 40 operations each stopped on a DMA framing error of their
+first host beat, each started at a different ``core_clk`` offset after IRQ_STATUS was cleared.
+Release 1.3 set the error bit for 10 of them and release 1.4 for all 40.
+
+**CNT_LANE misses a lock loss during a flush (minor).** ``cxe_elastic_read`` gated ``lock_lost``
+and ``lane_error`` by ``running`` (READ_RUN), so a lane that lost lock, or took an invalid header
+in lock, while its read side was in the flush handshake was not counted. ``lock_lost`` also
+starts a flush, so it keeps its gate. ``lane_error``, which feeds only the deskew's
+``lane_event`` and thus only CNT_LANE, now also holds for ``lock_previous`` AND NOT
+``lane_locked`` in every state, and its toggle term counts outside READ_RUN once the lane is seen
+locked (``lock_previous``). The toggle term needs that gate because a core reset restarts
+``error_previous`` at zero while the lane keeps its toggle, which would add a count in the first
+cycle after the reset. In READ_RUN the lock term meets ``lock_lost`` in the same cycle, and the
+toggle term is as before, so nothing changes there.
+
+New registers
+~~~~~~~~~~~~~
+
+Each new flop has a synchronous reset, as the flops beside it do. None is a synchronizer flop, so
+each can join a scan chain of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 12 38
+
+   * - module
+     - register
+     - width
+     - clock
+     - reset
+   * - ``cxe_cfg_cdc``
+     - ``done_previous``, ``error_previous``
+     - 1 each
+     - ``core_clk``
+     - ``rst_n`` (core reset)
+   * - ``cxe_cfg_cdc``
+     - ``done_event``, ``error_event``
+     - 1 each
+     - ``core_clk``
+     - ``core_side_rst_n`` (core or hclk reset, as ``status_req``)
+   * - ``cxe_cfg_cdc``
+     - ``done_toggle``, ``error_toggle``
+     - 1 each
+     - ``core_clk``
+     - ``core_side_rst_n``; loaded at ``status_launch``
+   * - ``cxe_cfg_cdc``
+     - ``status_done_toggle``, ``status_error_toggle``
+     - 1 each
+     - ``hclk``
+     - ``hclk_side_rst_n`` (hclk or core reset); loaded at ``status_take``
+   * - ``cxe_ahb_regs``
+     - ``done_toggle_seen``, ``error_toggle_seen``
+     - 1 each
+     - ``hclk``
+     - ``rst_n`` (hclk reset)
+
+That is six flops on ``core_clk`` and four on ``hclk``. A rise is found against the level of
+the cycle before. Taking it from the set terms in ``cxe_operation_control`` instead would save
+those two flops, but it would add ports on three modules and put the grant conflict's late path
+on the event flags. The new ports are ``stopped`` into ``cxe_grant_table``, ``grant_waiting``
+into ``cxe_scoreboard``, and ``status_done_toggle`` and ``status_error_toggle`` from
+``cxe_cfg_cdc`` to ``cxe_ahb_regs``.
+
+Changed logic
+~~~~~~~~~~~~~
+
+These registers of release 1.3 get a new next-state function. Every other register keeps its
+own, and the ECO replaces the cones of these alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - registers
+     - fault
+     - through
+   * - ``u_engine.grant_table.entry_valid``, ``entry_id`` (write enable), ``last_commit``
+     - restart
+     - ``grant_conflict``, ``grant_enter``
+   * - ``u_engine.scoreboard.grant_held``
+     - restart
+     - ``commit_valid``
+   * - ``u_engine.operation_control.error``, ``error_cause[5]``
+     - restart
+     - ``error_events``
+   * - ``u_engine.event_counters.unexpected_count``
+     - restart
+     - ``unexpected_events``
+   * - ``u_engine.scoreboard.waiting``
+     - restart, stall
+     - the grant term, the next-slot term and ``grant_waiting``
+   * - ``u_engine.parser.state``
+     - open frame
+     - ``state_next``
+   * - ``u_ahb_regs.irq_status``
+     - interrupt
+     - ``irq_event``
+   * - ``u_rx_path.u_deskew.lane_event``
+     - CNT_LANE
+     - ``lane_error`` of each lane
+   * - the revision ties of bits 0, 1 and 2
+     - revision
+     - ``u_ahb_regs.u_revision``
+
+The function of ``grant_held`` changes, but not its behaviour: the grants that now enter while
+the operation is stopped are of later ids, which never set it. The ``error_cause`` bits other
+than 5 do not depend on the conflict. An equivalence check of the release 1.3 netlist against
+the release 1.4 RTL should therefore differ at the registers above and the new ones, and nowhere
+else.
+
+What is left
+~~~~~~~~~~~~
+
+- A rank that starts the next operation while a partner still runs the stopped one can lose a
+  grant there: the grant conflicts with the running operation's entry, stops the partner with
+  cause 5 and is dropped, and the partner's restart then ends on the timeout (cause 4). The
+  conflict is what tells the partner to stop, so it stays. The interface states the rule
+  (*Sucrose-CXE interface*, section Restart after an error).
+- The timer no longer fires when the transmit port stalls for good, since a stalled grant holds
+  it at zero and a chunk that waits only for the port is not counted. Such an operation stays
+  busy with no error, and software must see it by the link's own state.
+- The grant gate holds the count at zero for every chunk while any grant of this rank waits, so
+  a timeout on a stopped partner comes later by the time that grant takes to leave.
+- A rise of DONE or ERROR that the first snapshot after an hclk or core reset carries sets no
+  IRQ_STATUS bit, as in release 1.3.
+- An invalid header whose toggle reaches the core one cycle after its lane's lock loss adds no
+  count of its own outside READ_RUN, as in READ_RUN.
 
 Protocol models
 ---------------

@@ -1,0 +1,556 @@
+--- a/design.json
++++ b/design.json
+@@ -126,15 +126,15 @@
+       "+test=workload",
+       "+test=latency",
+       "+test=reset_core",
+-      "+test=reset_hclk,reset_hclk_first_cycle,reset_hclk_early_error",
+-      "+test=reset_lanes",
++      "+test=reset_hclk,reset_hclk_first_cycle,reset_hclk_early_error,irq_short_ops",
++      "+test=reset_lanes,restart_open_frame_lane,lane_loss_in_flush",
+       "+test=errors_link,timeout_boundary,timeout_next_round,stop_status",
+       "+test=errors_frame",
+-      "+test=back_to_back",
+-      "+test=rounds",
++      "+test=back_to_back,restart_partner_first,restart_orders",
++      "+test=rounds,restart_timeout,restart_open_frame",
+       "+test=operations",
+-      "+test=skew_window",
+-      "+test=protocol"
++      "+test=skew_window,mixed_start_column",
++      "+test=protocol,timeout_tx_stall"
+     ]
+   },
+   "spec": "doc/interface.rst",
+--- a/tb/cxe_tb_pkg.sv
++++ b/tb/cxe_tb_pkg.sv
+@@ -40,7 +40,7 @@
+   localparam logic [7:0] REG_CNT_STALE = 8'h28;
+   localparam logic [7:0] REG_CNT_LANE = 8'h2C;
+   localparam logic [7:0] REG_IRQ_STATUS = 8'h30;
+-  localparam logic [31:0] ID_VALUE = 32'h5C3E_0003;
++  localparam logic [31:0] ID_VALUE = 32'h5C3E_0004;
+ 
+   // ERROR CAUSES
+   localparam int CAUSE_CRC = 0;
+--- a/tb/sucrose_cxe_tb.sv
++++ b/tb/sucrose_cxe_tb.sv
+@@ -227,6 +227,8 @@
+   localparam logic [3:0] INJECT_WRONG_SOURCE = 4'd8;
+   localparam logic [3:0] INJECT_LATER_ID = 4'd9;
+   localparam logic [3:0] INJECT_DUPLICATE = 4'd10;
++  localparam logic [3:0] INJECT_MIXED_START = 4'd11;
++  localparam logic [3:0] INJECT_MIXED_CUT = 4'd12;
+   localparam logic [7:0] TYPE_UNKNOWN_CONTROL = 8'h2D;
+   localparam logic [7:0] FRAME_UNKNOWN = 8'h03;
+ 
+@@ -466,6 +468,10 @@
+     if (item.kind == ITEM_GRANT) begin
+       beat = grant_beat(item.op_id, item.round, item.operation, item.chunk, item.source, item.destination);
+       kind = COLUMN_START;
++      if (item.inject == INJECT_MIXED_START) begin
++        override_lane = 3;
++        override_block = {beat[64*3 +: 64], SYNC_DATA};
++      end
+       if (item.tracked) begin
+         tag = make_tag(TAG_GRANT, item.record, item.round, item.chunk);
+       end
+@@ -477,6 +483,10 @@
+                          item.destination);
+       item_crc = crc32_beat(32'hFFFF_FFFF, beat);
+       kind = COLUMN_START;
++      if (item.inject == INJECT_MIXED_START) begin
++        override_lane = 3;
++        override_block = {beat[64*3 +: 64], SYNC_DATA};
++      end
+     end else if (item_beat <= BEATS) begin
+       beat = case_beat(int'(item.record), int'(item.chunk), 1 + int'(item.round), item_beat - 1);
+       item_crc = crc32_beat(item_crc, beat);
+@@ -503,6 +513,16 @@
+         pending_valid = 1'b1;
+         item_active = 1'b0;
+       end
++      if (item.inject == INJECT_MIXED_CUT && item_beat == 21) begin
++        // The same cut, with lane 3 of the start column sent as a data block.
++        pending_item = item;
++        pending_item.kind = ITEM_GRANT;
++        pending_item.op_id = item.op_id - 8'd1;
++        pending_item.inject = INJECT_MIXED_START;
++        pending_item.tracked = 1'b0;
++        pending_valid = 1'b1;
++        item_active = 1'b0;
++      end
+     end else begin
+       beat = {224'd0, ~item_crc};
+       kind = COLUMN_DATA;
+@@ -3813,6 +3833,454 @@
+     end
+   endtask
+ 
++  // MIXED START COLUMNS
++  // Lane 3 of a start column is sent as a data block, once as the header of a partner frame
++  // between frames and once where it cuts a partner frame short. Either column is a framing
++  // error and nothing else, so the open frame is discarded without a truncation.
++  task automatic run_mixed_start_column();
++    read_counters(counters);
++    frame_fault(INJECT_MIXED_START, CAUSE_UNEXPECTED, 0, 1, 0, 0, "header column with a data block on lane 3");
++    frame_fault(INJECT_MIXED_CUT, CAUSE_UNEXPECTED, 0, 1, 0, 0, "start column with a data block on lane 3 in a frame");
++    start_after_stop("start after the mixed start columns");
++  endtask
++
++  // RESTART AFTER AN ERROR
++  // The stopped operation holds the partner's round-0 grants of its first chunks in the grant
++  // table. Its own host sends nothing until these grants are in, and then stops it with a
++  // framing error on chunk 0, so that no frame uses them.
++  task automatic stop_with_grants_held(int record, string what);
++    real deadline;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      remote_withhold[record][chunk][0] = 1'b1;
++    end
++    program_op(record, 0, -1);
++    host_enable = 1'b0;
++    engine_start(record, 1'b1);
++    remote_begin(record);
++    deadline = $realtime + 3000.0;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      while (remote_grant_at[record][chunk][0] < 0.0) begin
++        step_until(deadline, {what, ": round-0 grants of the operation that stops"});
++      end
++    end
++    wait_core(40);
++    read_counters(counters);
++    host_begin(record);
++    host_limit = 1;
++    host_last_at = 10;
++    arm_error();
++    expect_error(CAUSE_DMA, 3000.0, what);
++    check_counters(0, 0, 0, 0, 0, what);
++  endtask
++
++  // The engine stands stopped, so the interrupt of its stop is not a new error.
++  task automatic step_while_stopped(real deadline, string what);
++    if ($realtime > deadline) begin
++      fail($sformatf("%s: not reached", what));
++      finish_run();
++    end
++    @(posedge core_clk);
++  endtask
++
++  // The partner has restarted with the next id and sent its round-0 grants, which meet entries
++  // that still hold the stopped operation's grants.
++  task automatic partner_grants_first(int record, string what);
++    real deadline;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      push_remote_grant(record, chunk, 0);
++    end
++    deadline = $realtime + 3000.0;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      while (remote_grant_at[record][chunk][0] < 0.0) begin
++        step_while_stopped(deadline, {what, ": partner grants of the next operation"});
++      end
++    end
++    wait_core(40);
++    wait_hclk(40);
++    reg_expect(REG_ERR_CAUSE, 32'h7F, 32'h40, {what, ": ERR_CAUSE after the grants of the next operation"});
++    check_counters(0, 0, 0, 0, 0, {what, ": grants of the next operation while stopped"});
++  endtask
++
++  task automatic run_restart_partner_first();
++    int record;
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    stop_with_grants_held(record, "restart, partner first: stop");
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    partner_grants_first(record, "restart, partner first");
++    program_op(record, 0, -1);
++    engine_start(record, 1'b0);
++    remote_begin(record);
++    finish_op(record, 10000.0);
++    check_counters(0, 0, 0, 0, 0, "restart, partner first");
++  endtask
++
++  // The partner's round-0 frames of the restarted operation arrive, but none of its grants, so
++  // each chunk waits for a grant alone. A partner that sends nothing is timed as well.
++  localparam int RESTART_TIMEOUT = 1000;
++
++  task automatic restart_without_grants(bit frames, string what);
++    int record;
++    real deadline;
++    real from;
++    real cycles;
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    stop_with_grants_held(record, {what, ": stop"});
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      remote_grant_withhold[record][chunk][0] = 1'b1;
++      remote_withhold[record][chunk][0] = !frames;
++    end
++    program_op(record, RESTART_TIMEOUT, -1);
++    engine_start(record, 1'b0);
++    remote_begin(record);
++    arm_error();
++    deadline = $realtime + 5000.0;
++    while (irq_rises == error_baseline && $realtime < deadline) begin
++      @(posedge core_clk);
++    end
++    if (irq_rises == error_baseline) begin
++      fail($sformatf("%s: no timeout %0.1f cycles after the last partner frame or admission, TIMEOUT is %0d", what,
++                     ($realtime - (frames ? last_good_trailer_at : admit_at[record][0])) / core_period,
++                     RESTART_TIMEOUT));
++      report_progress(record);
++      finish_run();
++    end
++    expect_error(CAUSE_TIMEOUT, 100.0, what);
++    if (admit_at[record][op_chunks[record]-1] < 0.0) begin
++      fail({what, ": not reached, a chunk was not admitted"});
++    end
++    if (frames && remote_trailer_at[record][op_chunks[record]-1][0] < 0.0) begin
++      fail({what, ": not reached, a partner frame did not arrive"});
++    end
++    // The count starts once the chunk waits and no grant of this rank waits to leave, and again
++    // at each good partner frame.
++    from = frames ? last_good_trailer_at : admit_at[record][0];
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      if (engine_grant_at[record][chunk][0] > from) begin
++        from = engine_grant_at[record][chunk][0];
++      end
++    end
++    cycles = (irq_rise_at - from) / core_period;
++    note($sformatf("%s: error interrupt %0.1f cycles after the last grant sent or partner frame received", what,
++                   cycles));
++    if (irq_rise_at < from + RESTART_TIMEOUT * core_period
++        || irq_rise_at > from + (RESTART_TIMEOUT + 50) * core_period + 40.0 * hclk_period) begin
++      fail($sformatf("%s: timeout fired %0.1f cycles after the last progress, TIMEOUT is %0d", what, cycles,
++                     RESTART_TIMEOUT));
++    end
++    check_counters(0, 0, 0, 0, 0, what);
++  endtask
++
++  task automatic run_restart_timeout();
++    restart_without_grants(1'b0, "restart, partner silent");
++    restart_without_grants(1'b1, "restart, partner frames without grants");
++    start_after_stop("start after the restart timeouts");
++  endtask
++
++  // This rank restarts first, and the partner 300 cycles later. Then both restart together:
++  // the partner's round-0 grants of the next operation reach the lanes one every five columns,
++  // from well before the start reaches the core until after the admission of chunk 0.
++  localparam int RESTART_SPREAD = 8;
++  localparam real RESTART_LEAD = 34.0;          // ns from the first grant to the start's write
++  localparam int PARSER_CYCLES = 25;            // at least, from the lanes to the grant table
++
++  task automatic run_restart_orders();
++    int record;
++    int early;
++    int late;
++    string offsets;
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    stop_with_grants_held(record, "restart, this rank first: stop");
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    program_op(record, 0, -1);
++    engine_start(record, 1'b0);
++    wait_core(300);
++    remote_begin(record);
++    finish_op(record, 10000.0);
++    check_counters(0, 0, 0, 0, 0, "restart, this rank first");
++
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, RESTART_SPREAD);
++    next_op_id++;
++    stop_with_grants_held(record, "restart, both together: stop");
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, RESTART_SPREAD);
++    next_op_id++;
++    program_op(record, 0, -1);
++    fork
++      begin
++        #(RESTART_LEAD);
++        engine_start(record, 1'b0);
++      end
++      for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++        push_remote_grant(record, chunk, 0);
++        #(5.0 * link_period);
++      end
++    join
++    remote_begin(record);
++    finish_op(record, 10000.0);
++    early = 0;
++    late = 0;
++    offsets = "";
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      early += remote_grant_at[record][chunk][0] < admit_at[record][0] - PARSER_CYCLES * core_period;
++      late += remote_grant_at[record][chunk][0] > admit_at[record][0];
++      offsets = {offsets, $sformatf(" %0.1f", (remote_grant_at[record][chunk][0] - admit_at[record][0]) / core_period)};
++    end
++    note($sformatf("restart, both together: partner grants at the lanes, in cycles from the admission of chunk 0:%s",
++                   offsets));
++    if (early == 0 || late == 0) begin
++      fail("restart, both together: not reached, the partner grants do not straddle the start");
++    end
++    check_counters(0, 0, 0, 0, 0, "restart, both together");
++  endtask
++
++  // RESTART WITH A PARTNER FRAME OPEN
++  // The link holds the partner frame of chunk 0 in its payload while a host read framing error
++  // on chunk 1 stops the operation. This rank restarts with the frame still open, and the
++  // partner, which has stopped too, never sends the rest of it. The open frame must end at the
++  // stop, so that neither the partner's next start beat nor a lane loss ends it inside the new
++  // operation.
++  task automatic stop_with_frame_held(string what);
++    int record;
++    real deadline;
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    program_op(record, 0, -1);
++    engine_start(record, 1'b0);
++    host_limit = 1;
++    remote_begin(record);
++    deadline = $realtime + 3000.0;
++    while (!(item_active && item.kind == ITEM_DATA && item.op_id == op_id[record] && item_beat >= 12)) begin
++      step_until(deadline, {what, ": partner frame of chunk 0 in its payload"});
++    end
++    link_gap_percent = 100;
++    wait_core(60);
++    read_counters(counters);
++    arm_error();
++    host_last_at = 1;
++    host_limit = 2;
++    while (irq_rises == error_baseline) begin
++      step_until(deadline, {what, ": stop on the host read framing error"});
++    end
++
++    // The link stays paused inside the frame, so the stop is checked here rather than by
++    // expect_error, which waits for a quiet link.
++    stop_operation();
++    wait_status(32'h6, 32'h4, 45, {what, ": STATUS.ERROR"});
++    reg_expect(REG_ERR_CAUSE, 32'h7F, 32'h40, {what, ": ERR_CAUSE"});
++    reg_expect(REG_IRQ_STATUS, 32'h3, 32'h2, {what, ": IRQ_STATUS"});
++    irq_allowed = 1'b0;
++    reg_write(REG_IRQ_STATUS, 32'h3);
++    error_expected = 1'b0;
++    note($sformatf("%s: stopped with the partner frame open after %0d payload beats", what, item_beat - 1));
++  endtask
++
++  // The rest of the open frame is dropped from the link, as by a partner that stopped.
++  task automatic restart_behind_open_frame(output int record, input string what);
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    program_op(record, 0, -1);
++    engine_start(record, 1'b0);
++    wait_status(32'h7, 32'h1, 45, {what, ": BUSY without ERROR"});
++    item_active = 1'b0;
++    link_gap_percent = 0;
++  endtask
++
++  task automatic run_restart_open_frame();
++    int record;
++    stop_with_frame_held("restart with a frame open");
++    restart_behind_open_frame(record, "restart with a frame open");
++    remote_begin(record);
++    finish_op(record, 10000.0);
++    check_counters(0, 0, 0, 0, 0, "restart with a frame open");
++  endtask
++
++  // Lane 2 loses lock after the restart, before the partner sends anything. The lanes realign
++  // at the next marker column, so the case starts 2,000 columns before one.
++  task automatic run_restart_open_frame_lane();
++    int record;
++    wait_marker_distance(2000);
++    stop_with_frame_held("lock lost after a restart with a frame open");
++    restart_behind_open_frame(record, "lock lost after a restart with a frame open");
++    lane_corrupt[2] = 32;
++    while (lane_corrupt[2] > 0) begin
++      check_unexpected_error();
++      @(posedge core_clk);
++    end
++    wait_aligned("lock lost after a restart with a frame open");
++    check_unexpected_error();
++    remote_begin(record);
++    finish_op(record, 10000.0);
++    check_counters(0, 0, 0, 16, 16, "lock lost after a restart with a frame open");
++  endtask
++
++  // TIMEOUT ON A TRANSMIT STALL
++  // K = 2 with two chunks. Both round-0 frames and their round-1 grants leave first, and the
++  // transmit port is then held in the round-1 frame of chunk 0. Chunk 1 gets its round-0 and
++  // round-1 partner frames and its round-1 grant, and waits only for the framer to send its
++  // round-1 frame, which is not a wait on a partner.
++  localparam int STALL_TIMEOUT = 1000;
++
++  task automatic run_timeout_tx_stall();
++    int record;
++    real deadline;
++    real last_frame_at;
++    tx_ready_mode = READY_ALWAYS;
++    record = next_record();
++    prepare_op(record, "small", next_op_id, 2);
++    next_op_id++;
++    remote_withhold[record][0][0] = 1'b1;
++    remote_withhold[record][1][0] = 1'b1;
++    program_op(record, STALL_TIMEOUT, -1);
++    engine_start(record, 1'b0);
++    remote_begin(record);
++    deadline = $realtime + 3000.0;
++    while (engine_grant_at[record][0][1] < 0.0 || engine_grant_at[record][1][1] < 0.0) begin
++      step_until(deadline, "transmit stall: round-0 frames and round-1 grants sent");
++    end
++    remote_withhold[record][0][0] = 1'b0;
++    while (engine_header_at[record][0][1] < 0.0) begin
++      step_until(deadline, "transmit stall: round-1 frame of chunk 0 started");
++    end
++    tx_ready_hold = 1'b1;
++    remote_withhold[record][1][0] = 1'b0;
++    while (remote_trailer_at[record][0][1] < 0.0 || remote_trailer_at[record][1][1] < 0.0
++           || remote_grant_at[record][1][1] < 0.0) begin
++      step_until(deadline, "transmit stall: round-1 grant and partner frames");
++    end
++    last_frame_at = last_good_trailer_at;
++    arm_error();
++    while ($realtime < last_frame_at + 2.5 * STALL_TIMEOUT * core_period && irq_rises == error_baseline) begin
++      @(posedge core_clk);
++    end
++    if (irq_rises != error_baseline) begin
++      fail($sformatf("transmit stall: error interrupt %0.1f cycles after the last partner frame, TIMEOUT is %0d",
++                     (irq_rise_at - last_frame_at) / core_period, STALL_TIMEOUT));
++      expect_error(CAUSE_TIMEOUT, 1000.0, "transmit stall");
++      tx_ready_hold = 1'b0;
++      wait_core(20);
++      return;
++    end
++    error_expected = 1'b0;
++    if (engine_header_at[record][1][1] >= 0.0) begin
++      fail("transmit stall: not reached, the round-1 frame of chunk 1 started");
++    end
++    note($sformatf("transmit stall: tx_ready held %0.1f cycles past the last partner frame without a timeout",
++                   ($realtime - last_frame_at) / core_period));
++    tx_ready_hold = 1'b0;
++    finish_op(record, 10000.0);
++  endtask
++
++  // INTERRUPTS OF SHORT OPERATIONS
++  // After a stop, each next operation stops on a host read framing error at its first beat, a
++  // few core cycles after its start, and ERROR is low for less than a status refresh. Then an
++  // operation of zero chunks starts while DONE reads 1. Every such rise must still set its
++  // IRQ_STATUS bit.
++  localparam int QUICK_STOPS = 3;
++
++  task automatic run_irq_short_ops();
++    int record;
++    string what;
++    logic [31:0] pending;
++    int first_cycle;
++    read_counters(counters);
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    program_op(record, 0, -1);
++    engine_start(record, 1'b0);
++    host_limit = 1;
++    arm_error();
++    host_last_at = 10;
++    expect_error(CAUSE_DMA, 3000.0, "stop before the quick stops");
++    for (int stop = 1; stop <= QUICK_STOPS; stop++) begin
++      what = $sformatf("stop %0d at the first host beat", stop);
++      record = next_record();
++      prepare_op(record, "k1_fsum", next_op_id, 2);
++      next_op_id++;
++      program_op(record, 0, -1);
++      host_begin(record);
++      host_limit = 1;
++      host_last_at = 0;
++      engine_start(record, 1'b1);
++      arm_error();
++      expect_error(CAUSE_DMA, 1000.0, what);
++      if (admit_at[record][0] < 0.0) begin
++        fail({what, ": not reached, the first host beat was not taken"});
++      end
++    end
++    check_counters(0, 0, 0, 0, 0, "quick stops");
++
++    // zero chunks behind a done operation
++    start_after_stop("start after the quick stops");
++    start_op("small", 0, 0, record);
++    first_cycle = hclk_cycle;
++    forever begin
++      reg_read(REG_IRQ_STATUS, pending);
++      if (pending[1:0] != 2'b00 || hclk_cycle - first_cycle > 80) begin
++        break;
++      end
++    end
++    if (pending[1:0] !== 2'b01) begin
++      fail($sformatf("IRQ_STATUS reads %08h after an operation of zero chunks started while DONE read 1", pending));
++    end
++    wait_hclk(4);
++    if (irq !== 1'b1) begin
++      fail("irq is not high after an operation of zero chunks with IRQ_DONE_EN set");
++    end
++    finish_op(record, 2000.0);
++  endtask
++
++  // LOCK LOST DURING A FLUSH
++  // The core clock is held while a lane loses lock, so that the loss and the invalid headers
++  // before it reach the core in one cycle. Lane 1 loses lock first, and its flush takes every
++  // read side out of its run state. Eight cycles after the clock runs again, the read side of
++  // lane 3 still waits for its lane to acknowledge the flush, and lane 3 then loses lock the
++  // same way. Each loss adds one to CNT_LANE.
++  task automatic lock_lost_held(int lane);
++    core_clock_held = 1'b1;
++    #(core_period * 2.0);
++    lane_corrupt[lane] = 32;
++    while (lane_corrupt[lane] > 0) begin
++      #(link_period);
++    end
++    // last corrupted block through the lane front end
++    #(link_period * 12.0);
++    core_clock_held = 1'b0;
++  endtask
++
++  task automatic run_lane_loss_in_flush();
++    link_hold = 1'b1;
++    wait_link_quiet(300);
++    while (marker_distance() < 1000) begin
++      @(posedge core_clk);
++    end
++    wait_status(32'h0000_00F8, 32'h0000_00F8, 80, "lanes locked and aligned before the lock losses");
++    read_counters(counters);
++    note("lane 1 loses lock, then lane 3 in the flush that follows");
++    lock_lost_held(1);
++    wait_core(8);
++    lock_lost_held(3);
++    wait_hclk(40);
++    check_counters(0, 0, 0, 2, 0, "lock lost on lane 3 in the flush after lane 1 lost lock");
++    link_hold = 1'b0;
++  endtask
++
+   // SETTINGS
+   function automatic logic [31:0] name_seed(string name);
+     logic [31:0] seed;
+@@ -3923,6 +4391,15 @@
+         "reset_hclk_first_cycle": run_reset_hclk_first_cycle();
+         "reset_hclk_early_error": run_reset_hclk_early_error();
+         "timeout_boundary": run_timeout_boundary();
++        "mixed_start_column": run_mixed_start_column();
++        "restart_partner_first": run_restart_partner_first();
++        "restart_timeout": run_restart_timeout();
++        "restart_orders": run_restart_orders();
++        "restart_open_frame": run_restart_open_frame();
++        "restart_open_frame_lane": run_restart_open_frame_lane();
++        "timeout_tx_stall": run_timeout_tx_stall();
++        "irq_short_ops": run_irq_short_ops();
++        "lane_loss_in_flush": run_lane_loss_in_flush();
+         default: fail($sformatf("unknown test %s", test_name));
+       endcase
+     end
