@@ -414,10 +414,11 @@ Each frame and grant carries the operation id of OP_CFG.
 The grant table has one entry for each chunk index modulo 32 and round. An entry is freed
 when the data frame that it allows is scheduled, which is at the latest when its header beat
 is first offered on ``tx_data``. A grant arriving for an entry that already holds a grant of
-another id is a grant conflict, except while the operation is stopped on an error (see Errors
-after a stop). A grant of a later id for the entry of a frame that is being
-scheduled is therefore a conflict before the frame is scheduled and held once the header is
-offered, and either of the two in between. A second current-id grant for (c, k) is
+another id is a grant conflict while an operation runs. While none runs, which is after a stop,
+after DONE, or after a core reset, until the next start takes effect, the grant takes over the
+entry instead (see Errors after a stop). A grant of a later id for the entry of a frame that is
+being scheduled is therefore a conflict before the frame is scheduled and held once the header
+is offered, and either of the two in between. A second current-id grant for (c, k) is
 unexpected in every case, as a duplicate before the frame is scheduled and as a late grant
 after.
 
@@ -498,6 +499,10 @@ never counted as a partner's wait, and TIMEOUT need not cover it. A grant receiv
 restart the count, and neither does a data frame with a bad CRC. The timeout fires when the
 count reaches TIMEOUT. A TIMEOUT of 0 turns it off.
 
+While a grant of this rank waits to go out, the count is held at zero. A ``tx_ready`` held low
+for good is therefore never timed out, even when a partner has stopped, and the operation stays
+busy with no error and no interrupt. The link or software must watch ``tx_ready``.
+
 Changed in release 1.4: release 1.3 also counts a chunk whose round-(k+1) frame has arrived
 while it waits for the merge or the transmit port, and a partner frame whose grant waits behind
 a stall, so TIMEOUT there must exceed the longest stall of ``tx_ready``. No earlier release
@@ -522,21 +527,34 @@ a frame that was open at the stop ends there, and after the restart it takes no 
 until the next start beat. A payload beat before that start beat is dropped without an error.
 Grant beats are still checked. Grants of the stopped id are ignored. A grant of a later id is
 entered in the grant table, and where its entry still holds a grant of the stopped operation,
-or of another later id, it takes over the entry, with no error and no count. A second grant
-of the same later id for one entry is a duplicate (cause 1, counted in CNT_UNEXP), as at any
-time.
+or of another later id, it takes over the entry, with no error and no count. The same holds at
+a rank that is done or idle since a core reset. A second grant of the same later id for one
+entry is a duplicate (cause 1, counted in CNT_UNEXP), as at any time.
 
 Changed in release 1.4: in release 1.3 a grant of the next operation that meets an entry of the
 stopped one is a grant conflict (cause 5, counted in CNT_UNEXP) and is dropped, and a frame open
-at the stop stays open in the parser across the restart. Releases before 1.3 also record and
+at the stop stays open in the parser across the restart. At a rank that is done or idle, such a
+grant is dropped and counted in CNT_UNEXP without an error. Releases before 1.3 also record and
 count the receive-path errors after the stop.
 
 Restart after an error
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Once every rank of the group has stopped or finished, the ranks may restart in any order,
-including in the same cycle. A grant of the next operation that reaches a rank before that
-rank restarts takes over the entry of the stopped operation and is used after the restart.
+A group restarts after a stop in three steps:
+
+1. Software waits until every rank of the group reads STATUS.ERROR 1 or STATUS.BUSY 0. With
+   TIMEOUT 0, a rank whose partner stopped inside a frame sent to it never stops, because
+   neither a truncating start beat nor a timeout comes, so software resets that rank's core.
+2. Every core reset of the recovery ends before the first rank restarts. A core reset clears
+   the grant table, so a reset after a partner has restarted drops the grants of the next
+   operation that the partner has already sent, and that operation then ends on cause 4, or
+   hangs with TIMEOUT 0.
+3. Software clears IRQ_STATUS on each rank (see Interrupt) and then starts it. The ranks may
+   start in any order, including in the same cycle.
+
+A rank that has stopped, is done, or is idle since a core reset runs no operation. A grant of
+the next operation that reaches it before it restarts takes over the entry that it meets, of the
+stopped operation or of an attempt that the group abandoned, and is used after the restart.
 Frames and grants of the stopped operation that are still in flight are dropped, with no count
 before the rank restarts and counted in CNT_STALE after it, and a partner frame that was open at
 the stop was dropped at the stop.
@@ -545,14 +563,14 @@ The next operation must take a later OP_ID than the stopped one. A rank ignores 
 stopped id until it restarts, and after a restart with the same id it would still hold the
 stopped operation's grants as its own.
 
-One order is still unsafe: a rank that starts the next operation while one of its partners (rank
-r XOR 2^k, k < K) still runs the stopped operation. The partner has not stopped, so a grant of
-the new operation that meets an entry of the running one is a grant conflict there. It stops the
-partner with cause 5 and is dropped, and after the partner restarts, its chunk waits for that
-grant until the progress timeout stops it with cause 4 (with TIMEOUT 0 it waits for ever). A
-partner stops by itself when it sees the truncated frame or reaches its timeout, so software
-must see STATUS.ERROR, or STATUS.BUSY low, on every rank of the group before it restarts any
-rank, and retry an operation that ends with cause 4.
+Only one order is unsafe, and the first step rules it out: a rank that starts while one of
+its partners (rank r XOR 2^k, k < K) still runs an operation, which reads as STATUS.BUSY 1 with
+STATUS.ERROR 0. That partner has not yet stopped on the failed operation, so a grant of the new
+operation that meets an entry of the running one is a grant conflict there. It stops the partner
+with cause 5 and is dropped, and after the partner restarts, its chunk waits for that grant
+until the progress timeout stops it with cause 4 (with TIMEOUT 0 it waits for ever). A partner
+stops by itself when it sees the truncated frame or reaches its timeout. Software retries an
+operation that ends with cause 4.
 
 A rank that has restarted counts its progress timeout while its partners have not, so the ranks
 must restart within TIMEOUT ``core_clk`` cycles of each other, less the time that the last of
@@ -666,7 +684,12 @@ stops within a few cycles of its start, while STATUS.ERROR still reads 1 from th
 before, sets the error bit, and an operation of zero chunks started while DONE reads 1 sets the
 done bit. Rises of one level that fall into one refresh set its bit once. A bit is set, rather
 than cleared, when its event meets a write that clears it in the same cycle. The first refresh
-after an hclk or core reset sets no bit, because it can carry state from before the reset.
+after an hclk or core reset sets no bit, because it can carry state from before the reset. A
+core reset alone sets no bit, also when it falls while a refresh crosses to ``hclk``.
+
+Software clears IRQ_STATUS before it writes START, not after. An operation that stops at once
+can set the error bit as soon as 11 ``hclk`` cycles after the START write, and a clear after the
+write would remove that bit.
 
 Changed in release 1.4: earlier releases set a bit on the rising edge of STATUS.DONE or
 STATUS.ERROR as seen in ``hclk``, so a rise that no refresh shows sets no bit.
@@ -732,8 +755,8 @@ Requests that meet
      - the merge starts only after every beat of the frame has been read
    * - the grant table
      - two grants for one entry with different ids
-     - grant conflict error, except while the operation is stopped, when the later grant takes
-       over the entry
+     - grant conflict error while an operation runs. While none runs (stopped, done, or idle
+       since a core reset), the grant that arrives second takes over the entry.
    * - the grant table
      - a grant of the next operation before it starts
      - kept, used when the operation starts

@@ -1206,13 +1206,15 @@ Release 1.4 ECO
 
 Release 1.3 (commit 0c5bf43, run 18) is signed off. Its metal-only ECO left the faults that its
 spares could not take, review findings M1, M2 and M5, and a reading of its RTL outside the
-scoreboard found two more. Release 1.4 fixes these five as a functional ECO on the release 1.3
-layout, by the method of release 1.2 (see Release 1.2 ECO), so the base layers change. Nothing
-else in the logic changes. The revision becomes 0x0004: bits 0 and 1 move to their tie-low cells
-and bit 2 to its tie-high cell. The RTL and testbench changes are patches in ``eco/`` applied
-after release 1.3's.
+scoreboard found two more. The review of release 1.4 found two faults in the first fixes, N1
+and N2. Release 1.4 fixes all seven as a functional ECO on the release 1.3 layout, by the method
+of release 1.2 (see Release 1.2 ECO), so the base layers change. Nothing else in the logic
+changes. The revision becomes 0x0004: bits 0 and 1 move to their tie-low cells and bit 2 to its
+tie-high cell. The RTL and testbench changes are patches in ``eco/`` applied after release
+1.3's.
 
-Each fault was traced in the release 1.3 RTL before it was fixed, and each exists as described.
+Each fault was traced in the RTL before it was fixed, N1 and N2 in release 1.4 as first patched,
+and each exists as described.
 
 Faults and fixes
 ~~~~~~~~~~~~~~~~
@@ -1223,11 +1225,11 @@ table entries of its operation. A grant of the next operation that meets one is 
 with the partner frames already in, for grants that never come. The timer's ``waiting`` term
 looked only at slot states, so it did not count that wait. Both halves are fixed:
 
-- ``cxe_grant_table`` takes the engine's ``stop`` on a new input, ``stopped``, and
-  ``grant_conflict`` is ANDed with NOT ``stopped``. While the operation is stopped, a grant that
-  reaches the table therefore enters its entry and takes it over. The parser passes only grants
-  of later ids then, because grants of the current id are ignored while it is not running and
-  older ones are stale.
+- ``cxe_grant_table`` takes a new input, ``stopped``, which the engine drives with NOT
+  ``running`` (see N1 below), and ``grant_conflict`` is ANDed with NOT ``stopped``. While no
+  operation runs, a grant that reaches the table therefore enters its entry and takes it over.
+  The parser passes only grants of later ids then, because grants of the current id are ignored
+  while it is not running and older ones are stale.
 - In ``cxe_scoreboard`` the ``waiting`` term also holds for every record that needs a grant and
   does not hold it, ``needs_grant`` AND NOT ``grant_held``. That is the round-0 grant in
   PHASE_SEND and the round-(k+1) grant in PHASE_MERGE before the last round.
@@ -1285,6 +1287,31 @@ In a scratch case of the testbench, 40 operations each stopped on a DMA framing 
 first host beat, each started at a different ``core_clk`` offset after IRQ_STATUS was cleared.
 Release 1.3 set the error bit for 10 of them and release 1.4 for all 40.
 
+**A retry hangs at a rank that had finished (N1, moderate).** The first fix masked the conflict
+only while the operation was stopped. A rank that has finished, or is idle since a core reset,
+keeps the grants that a partner one operation ahead sends it. When the group abandons that
+operation before this rank starts it and retries with a later id, partner first, each grant of
+the retry meets an entry of the abandoned id. The rank is not stopped, so it takes the grant as
+a conflict, drops it and counts it in CNT_UNEXP, with no error because nothing runs. After its
+start its chunks wait for grants that never come, until the timeout stops them with cause 4,
+or for ever with TIMEOUT 0. The grant table's ``stopped`` input is now driven by NOT
+``running`` in place of ``stop``, so the conflict is masked whenever no operation runs: after a
+stop, after DONE, from a core reset, and while a start waits for its clear. A running operation
+is not affected. Resetting the core of every finished rank before a retry would also work, but
+software cannot tell which ranks hold such grants.
+
+**A core reset alone can set an IRQ_STATUS bit (N2, moderate).** The core end of ``cxe_cfg_cdc``
+enters reset one or two ``hclk`` cycles before the hclk end, which can still take a snapshot
+whose request is already in its synchronizer. The first fix cleared the event toggles with
+``core_side_rst_n``, so that snapshot could carry a toggle that the reset had just changed, and
+``cxe_ahb_regs`` took the change as a rise. With one DONE or one stop since the last reset, a
+core reset placed 0.35 to 3.5 ns after a status launch set the done or error bit, which is about
+one reset in seven at a random time. The toggles now keep their value through the core end's
+reset. They are loaded only at a ``status_launch`` with ``core_side_rst_n`` high, and cleared
+only while ``hclk_side_active_core`` is low, which is once the hclk end is in reset. They thus
+never change while the hclk end can take a snapshot, and both ends hold 0 when the handshake
+restarts. No flop is added.
+
 **CNT_LANE misses a lock loss during a flush (minor).** ``cxe_elastic_read`` gated ``lock_lost``
 and ``lane_error`` by ``running`` (READ_RUN), so a lane that lost lock, or took an invalid header
 in lock, while its read side was in the flush handshake was not counted. ``lock_lost`` also
@@ -1325,7 +1352,8 @@ each can join a scan chain of its own clock.
      - ``done_toggle``, ``error_toggle``
      - 1 each
      - ``core_clk``
-     - ``core_side_rst_n``; loaded at ``status_launch``
+     - cleared while ``hclk_side_active_core`` is low (the hclk end in reset); loaded at
+       ``status_launch`` with ``core_side_rst_n`` high
    * - ``cxe_cfg_cdc``
      - ``status_done_toggle``, ``status_error_toggle``
      - 1 each
@@ -1386,8 +1414,8 @@ own, and the ECO replaces the cones of these alone.
      - ``u_ahb_regs.u_revision``
 
 The function of ``grant_held`` changes, but not its behaviour: the grants that now enter while
-the operation is stopped are of later ids, which never set it. The ``error_cause`` bits other
-than 5 do not depend on the conflict. An equivalence check of the release 1.3 netlist against
+no operation runs are of later ids, which never set it. The ``error_cause`` bits other than 5 do
+not depend on the conflict. An equivalence check of the release 1.3 netlist against
 the release 1.4 RTL should therefore differ at the registers above and the new ones, and nowhere
 else.
 
@@ -1400,14 +1428,20 @@ What is left
   conflict is what tells the partner to stop, so it stays. The interface states the rule
   (*Sucrose-CXE interface*, section Restart after an error).
 - The timer no longer fires when the transmit port stalls for good, since a stalled grant holds
-  it at zero and a chunk that waits only for the port is not counted. Such an operation stays
-  busy with no error, and software must see it by the link's own state.
+  it at zero and a chunk that waits only for the port is not counted. This holds also when a
+  partner has stopped, for example a dead rank that backs up the fabric's credits. Such an
+  operation stays busy with no error and no interrupt, so the link or software must watch
+  ``tx_ready``. Release 1.2 timed out that partner. A bound on such a stall is left to a later
+  release.
 - The grant gate holds the count at zero for every chunk while any grant of this rank waits, so
   a timeout on a stopped partner comes later by the time that grant takes to leave.
 - A rise of DONE or ERROR that the first snapshot after an hclk or core reset carries sets no
   IRQ_STATUS bit, as in release 1.3.
 - An invalid header whose toggle reaches the core one cycle after its lane's lock loss adds no
   count of its own outside READ_RUN, as in READ_RUN.
+- With TIMEOUT 0, a rank whose partner stopped inside a frame sent to it never stops, so a
+  recovery must reset that rank's core, and every core reset must end before the first rank
+  restarts (*Sucrose-CXE interface*, section Restart after an error).
 
 Protocol models
 ---------------

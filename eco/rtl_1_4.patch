@@ -73,7 +73,7 @@
    output logic        status_aligned,
    output logic [3:0]  status_lane_lock,
    output logic [15:0] status_retired,
-@@ -191,6 +193,48 @@ module cxe_cfg_cdc (
+@@ -191,6 +193,55 @@ module cxe_cfg_cdc (
      end
    end
  
@@ -107,22 +107,29 @@
 +    if (!core_side_rst_n) begin
 +      done_event <= 1'b0;
 +      error_event <= 1'b0;
-+      done_toggle <= 1'b0;
-+      error_toggle <= 1'b0;
 +    end else begin
 +      done_event <= (done_event | done_rise) & ~status_launch;
 +      error_event <= (error_event | error_rise) & ~status_launch;
-+      if (status_launch) begin
-+        done_toggle <= done_toggle ^ (done_event | done_rise);
-+        error_toggle <= error_toggle ^ (error_event | error_rise);
-+      end
++    end
++  end
++
++  // The hclk end can still take a snapshot for a few cycles after this end enters reset, so a
++  // core reset leaves the toggles as they are. They are cleared only once the hclk end is in
++  // reset, or a reset would show there as a change.
++  always_ff @(posedge clk) begin
++    if (!hclk_side_active_core) begin
++      done_toggle <= 1'b0;
++      error_toggle <= 1'b0;
++    end else if (status_launch && core_side_rst_n) begin
++      done_toggle <= done_toggle ^ (done_event | done_rise);
++      error_toggle <= error_toggle ^ (error_event | error_rise);
 +    end
 +  end
 +
    // STATUS CAPTURE
    // Just after its reset the hclk end can still see a request from before it in the
    // synchronizer, so it takes nothing until it has seen the request low.
-@@ -232,4 +276,14 @@ module cxe_cfg_cdc (
+@@ -232,4 +283,14 @@ module cxe_cfg_cdc (
      end
    end
  
@@ -158,7 +165,7 @@
      .clk            (clk),
      .rst_n          (table_rst_n),
      .clear          (clear),
-+    .stopped        (stop),
++    .stopped        (!running),
      .current_id     (op_id),
      .grant_valid    (grant_valid),
      .grant_chunk    (grant_chunk),
@@ -200,13 +207,14 @@
    input  logic [7:0]            current_id,
  
    // GRANTS FROM THE PARSER
-@@ -205,7 +206,9 @@ module cxe_grant_table
+@@ -205,7 +206,10 @@ module cxe_grant_table
  
    assign consume_read = used_valid && read_row == used_row && read_round == used_round;
    assign grant_access = (read_kind == ACCESS_GRANT) & !consume_read;
 -  assign grant_conflict = grant_access & held_valid & (held_id != read_grant_id) & !held_older;
-+  // While the operation is stopped, a grant of another id takes over the entry rather than
-+  // conflict with it, so that a partner that restarts first does not lose its grants.
++  // While no operation runs (stopped, done, or idle since a reset), a grant of another id takes
++  // over the entry rather than conflict with it, so that a partner that restarts first does not
++  // lose its grants.
 +  assign grant_conflict = grant_access & held_valid & (held_id != read_grant_id) & !held_older & !stopped;
    assign grant_duplicate = grant_access & held_valid & (held_id == read_grant_id);
    assign grant_enter = grant_access & !grant_conflict & !grant_duplicate;

@@ -1,18 +1,20 @@
 --- a/design.json
 +++ b/design.json
-@@ -126,15 +126,15 @@
+@@ -125,16 +125,16 @@
+     "plusargs": [
        "+test=workload",
        "+test=latency",
-       "+test=reset_core",
+-      "+test=reset_core",
 -      "+test=reset_hclk,reset_hclk_first_cycle,reset_hclk_early_error",
 -      "+test=reset_lanes",
++      "+test=reset_core,irq_core_reset_done,irq_core_reset_error",
 +      "+test=reset_hclk,reset_hclk_first_cycle,reset_hclk_early_error,irq_short_ops",
 +      "+test=reset_lanes,restart_open_frame_lane,lane_loss_in_flush",
        "+test=errors_link,timeout_boundary,timeout_next_round,stop_status",
        "+test=errors_frame",
 -      "+test=back_to_back",
 -      "+test=rounds",
-+      "+test=back_to_back,restart_partner_first,restart_orders",
++      "+test=back_to_back,restart_partner_first,restart_orders,restart_finished_rank",
 +      "+test=rounds,restart_timeout,restart_open_frame",
        "+test=operations",
 -      "+test=skew_window",
@@ -83,7 +85,7 @@
      end else begin
        beat = {224'd0, ~item_crc};
        kind = COLUMN_DATA;
-@@ -3813,6 +3833,454 @@
+@@ -3813,6 +3833,592 @@
      end
    endtask
  
@@ -535,10 +537,148 @@
 +    link_hold = 1'b0;
 +  endtask
 +
++  // RESTART AT A FINISHED RANK
++  // This rank finishes its operation. The partner runs one operation ahead, sends its round-0
++  // grants of it, which this idle rank keeps, and then abandons it. The group retries with the
++  // next id, partner first again, so each grant of the retry meets an entry of the abandoned id.
++  // The retry must finish with the counters unchanged.
++  task automatic partner_grants_idle(int record, string what);
++    real deadline;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      push_remote_grant(record, chunk, 0);
++    end
++    deadline = $realtime + 3000.0;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      while (remote_grant_at[record][chunk][0] < 0.0) begin
++        step_until(deadline, what);
++      end
++    end
++    wait_core(40);
++    wait_hclk(40);
++  endtask
++
++  task automatic run_restart_finished_rank();
++    int record;
++    start_op("k1_fsum", 2, 0, record);
++    finish_op(record, 10000.0);
++    read_counters(counters);
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    partner_grants_idle(record, "restart at a finished rank: partner grants of the abandoned operation");
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    partner_grants_idle(record, "restart at a finished rank: partner grants of the retry");
++    check_counters(0, 0, 0, 0, 0, "restart at a finished rank: grants of the retry at an idle rank");
++    program_op(record, 2000, -1);
++    engine_start(record, 1'b0);
++    remote_begin(record);
++    finish_op(record, 10000.0);
++    check_counters(0, 0, 0, 0, 0, "restart at a finished rank");
++  endtask
++
++  // CORE RESET AGAINST A STATUS SNAPSHOT
++  // A core reset alone sets no IRQ_STATUS bit, also while the DONE or ERROR rise that the last
++  // snapshot carried still stands in its event toggle. No port shows when a snapshot crosses,
++  // so the resets are placed 2.0 to 5.5 ns after the interrupt of that rise, which puts the core
++  // end in reset while the hclk end can still take the next snapshot.
++  localparam int SNAPSHOT_RESETS = 8;
++  localparam real SNAPSHOT_FIRST = 2.0;         // ns after the interrupt
++  localparam real SNAPSHOT_STEP = 0.5;          // ns
++
++  task automatic core_reset_alone();
++    core_rst_n = 1'b0;
++    host_enable = 1'b0;
++    host_pending = 1'b0;
++    remote_abort();
++    wait_core(12);
++    wait_hclk(6);
++    @(negedge hclk);
++    core_rst_n = 1'b1;
++    engine_running = 1'b0;
++    port_silence_check = 1'b1;
++  endtask
++
++  task automatic check_reset_irq(string what, string when);
++    logic [31:0] pending;
++    wait_hclk(80);
++    reg_read(REG_IRQ_STATUS, pending);
++    if (pending[1:0] !== 2'b00 || irq !== 1'b0) begin
++      fail($sformatf("%s: a core reset %s set IRQ_STATUS to %08h, irq %b", what, when, pending, irq));
++      reg_write(REG_IRQ_STATUS, 32'h3);
++      wait_hclk(4);
++    end
++  endtask
++
++  task automatic core_reset_sweep(bit after_error, string what);
++    int record;
++    int rises;
++    real deadline;
++    real rise_at;
++    real offset;
++    core_reset_alone();
++    check_reset_irq(what, "ahead of the sweep");
++    for (int step = 0; step < SNAPSHOT_RESETS; step++) begin
++      offset = SNAPSHOT_FIRST + SNAPSHOT_STEP * step;
++      rises = irq_rises;
++
++      // one DONE or ERROR rise since the last reset
++      if (after_error) begin
++        record = next_record();
++        prepare_op(record, "k1_fsum", next_op_id, 2);
++        next_op_id++;
++        program_op(record, 0, -1);
++        host_begin(record);
++        host_limit = 1;
++        host_last_at = 0;
++        engine_start(record, 1'b1);
++        arm_error();
++      end else begin
++        start_op("small", 0, 0, record);
++      end
++      deadline = $realtime + 1000.0;
++      while (irq_rises == rises && $realtime < deadline) begin
++        @(posedge hclk);
++      end
++      if (irq_rises == rises) begin
++        fail($sformatf("%s: no interrupt within 1000 ns of the start", what));
++        finish_run();
++      end
++      rise_at = irq_rise_at;
++      irq_allowed = 1'b0;
++      if (after_error) begin
++        stop_operation();
++      end
++
++      // the reset while IRQ_STATUS is cleared
++      fork
++        reg_write(REG_IRQ_STATUS, 32'h3);
++        begin
++          if (rise_at + offset > $realtime) begin
++            #(rise_at + offset - $realtime);
++          end
++          core_reset_alone();
++        end
++      join
++      error_expected = 1'b0;
++      check_reset_irq(what, $sformatf("%0.1f ns after the interrupt", offset));
++    end
++    wait_aligned(what);
++  endtask
++
++  task automatic run_irq_core_reset_done();
++    core_reset_sweep(1'b0, "core reset after DONE");
++  endtask
++
++  task automatic run_irq_core_reset_error();
++    core_reset_sweep(1'b1, "core reset after a stop");
++  endtask
++
    // SETTINGS
    function automatic logic [31:0] name_seed(string name);
      logic [31:0] seed;
-@@ -3923,6 +4391,15 @@
+@@ -3923,6 +4529,18 @@
          "reset_hclk_first_cycle": run_reset_hclk_first_cycle();
          "reset_hclk_early_error": run_reset_hclk_early_error();
          "timeout_boundary": run_timeout_boundary();
@@ -551,6 +691,9 @@
 +        "timeout_tx_stall": run_timeout_tx_stall();
 +        "irq_short_ops": run_irq_short_ops();
 +        "lane_loss_in_flush": run_lane_loss_in_flush();
++        "restart_finished_rank": run_restart_finished_rank();
++        "irq_core_reset_done": run_irq_core_reset_done();
++        "irq_core_reset_error": run_irq_core_reset_error();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
      end
