@@ -736,3 +736,180 @@ eco13_handoff: $(ECO13_HANDOFF)/$(DESIGN).gds $(ECO13_HANDOFF)/$(DESIGN).lef $(E
 eco13_drc_windows: $(ECO13_FLOW)/4_final.odb
 	python3 scripts/drc_windows.py --drc build/signoff/$(DESIGN)-eco13/drc --def $(ECO13_FLOW)/4_final.def \
 	    --nets $(ECO13_FLOW)/1_patch.nets.tsv
+
+# RELEASE 1.4 ECO
+# A functional ECO on the final layout of release 1.3, which the rules above rebuild. make applies
+# release 1.4's patches after release 1.3's to a copy of the RTL and the bench and synthesizes the
+# result. The endpoints whose logic differs from release 1.3's synthesis get their cones from the
+# new netlist, new registers come with theirs, the revision moves by its tie cells, and groups of
+# stronger spares go in; fill and the final stage then run as for release 1.2.
+ECO14 := build/eco14
+ECO14_SRC := $(ECO14)/src
+ECO14_FLOW := $(ECO14)/flow
+ECO14_PATCHES := $(ECO13_PATCHES) eco/rtl_1_4.patch eco/tb_1_4.patch
+ECO14_CONFIG := signoff/$(DESIGN)_eco14.toml
+ECO14_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO14)/design.json"))["files"]))')
+ECO_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+ECO14_SETUP_MARGIN := 20
+ECO14_NEAR := u_engine.scoreboard.:4 u_engine.grant_table.:4 u_engine.parser.:3
+
+.PHONY: eco14_source eco14_synth eco14 eco14_final
+
+# PATCHED SOURCES
+$(ECO14)/src.sha: design.json $(RTL) $(wildcard tb/*.sv tb/macros/*.sv) $(ECO14_PATCHES) eco/design.py FORCE
+	$(digest)
+
+$(ECO14)/design.json: $(ECO14)/src.sha
+	rm -rf $(ECO14_SRC) && mkdir -p $(ECO14_SRC) && cp -r rtl tb design.json $(ECO14_SRC)/
+	for patch in $(ECO14_PATCHES); do patch -d $(ECO14_SRC) -p1 -s < $$patch || exit 1; done
+	python3 eco/design.py $(ECO14_SRC) > $@
+
+eco14_source: $(ECO14)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO14)/synth/inputs.sha: $(ECO14)/src.sha $(ECO14)/design.json tools/synth_eco.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO14)/synth/$(DESIGN).v: $(ECO14)/synth/inputs.sha
+	$(ECO_SYNTHESIS) $@ $(ECO14_RTL) > $(ECO14)/synth/synth.log 2>&1 || { tail -20 $(ECO14)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO14)/synth/synth.log
+
+eco14_synth: $(ECO14)/synth/$(DESIGN).v
+
+# CHANGED ENDPOINTS, CONES AND SPARE SITES
+$(ECO14)/endpoints.tsv: $(ECO13)/synth/$(DESIGN).v $(ECO14)/synth/$(DESIGN).v scripts/eco_endpoints.py scripts/eco_cone.py
+	python3 scripts/eco_endpoints.py --old $(ECO13)/synth/$(DESIGN).v --new $(ECO14)/synth/$(DESIGN).v \
+	    --ties u_ahb_regs.u_revision. $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) > $@.tmp
+	@mv $@.tmp $@
+
+# The cones are cut against release 1.3's routed netlist: what it already computes is reused,
+# and a net that one new gate can replace takes the changed logic behind it. The scan outputs,
+# which the patched RTL ties low, stay as the chains drive them.
+$(ECO14)/cone.tcl: $(ECO14)/endpoints.tsv $(ECO13_FLOW)/4_final.odb scripts/eco_cone.py
+	python3 scripts/eco_cone.py $(ECO14)/synth/$(DESIGN).v --endpoints $< --ties u_ahb_regs.u_revision. \
+	    --prefix eco14_ --skip 'scan_out*' --match $(ECO13_FLOW)/4_final.v $(addprefix --lef ,$(ECO_LEFS)) \
+	    $(addprefix --lib ,$(ECO_LIBS)) > $@.tmp 2> $(ECO14)/cone.log || { cat $(ECO14)/cone.log; exit 1; }
+	@cat $(ECO14)/cone.log
+	@mv $@.tmp $@
+
+$(ECO14)/spare_sites.tsv: $(ECO)/spare_sites.tsv $(ECO13_FLOW)/4_final.odb scripts/strong_spare_sites.py
+	python3 scripts/strong_spare_sites.py --sites $(ECO)/spare_sites.tsv --def $(ECO13_FLOW)/4_final.def --first 62 \
+	    $(addprefix --near ,$(ECO14_NEAR)) > $@.tmp
+	@mv $@.tmp $@
+
+# LAYOUT
+$(ECO14_FLOW)/1_patch.sha: $(ECO13_FLOW)/4_final.odb $(ECO14)/cone.tcl $(ECO14)/spare_sites.tsv eco/functional.tcl \
+    flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO14_FLOW)/1_patch.odb: $(ECO14_FLOW)/1_patch.sha
+	ECO_CONE=$(ECO14)/cone.tcl SPARE_SITES=$(ECO14)/spare_sites.tsv SETUP_MARGIN=$(ECO14_SETUP_MARGIN) \
+	    STAGE_IN=$(ECO13_FLOW)/4_final.odb STAGE_OUT=$(ECO14_FLOW)/1_patch STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) eco/functional.tcl > $(ECO14_FLOW)/1_patch.log 2>&1 || { tail -20 $(ECO14_FLOW)/1_patch.log; exit 1; }
+	@grep -E '^(eco:|slack )' $(ECO14_FLOW)/1_patch.log || true
+
+$(ECO14_FLOW)/2_fill.sha: $(ECO14_FLOW)/1_patch.odb flow/fill.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO14_FLOW)/2_fill.odb: $(ECO14_FLOW)/2_fill.sha
+	STAGE_IN=$(ECO14_FLOW)/1_patch.odb STAGE_OUT=$(ECO14_FLOW)/2_fill STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) flow/fill.tcl > $(ECO14_FLOW)/2_fill.log 2>&1 || { tail -20 $(ECO14_FLOW)/2_fill.log; exit 1; }
+
+$(ECO14_FLOW)/3_final.sha: $(ECO14_FLOW)/2_fill.odb flow/final.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO14_FLOW)/3_final.odb: $(ECO14_FLOW)/3_final.sha
+	STAGE_IN=$(ECO14_FLOW)/2_fill.odb STAGE_OUT=$(ECO14_FLOW)/3_final STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) flow/final.tcl > $(ECO14_FLOW)/3_final.log 2>&1 || { tail -20 $(ECO14_FLOW)/3_final.log; exit 1; }
+	@grep -E '^slack ' $(ECO14_FLOW)/3_final.log || true
+
+$(ECO14_FLOW)/3_final.gds: $(ECO14_FLOW)/3_final.odb flow/stream.py
+	STAGE_DEF=$(ECO14_FLOW)/3_final.def GDS=$@ python3 flow/stream.py > $(ECO14_FLOW)/stream.log 2>&1 \
+	    || { tail -20 $(ECO14_FLOW)/stream.log; exit 1; }
+	@tail -1 $(ECO14_FLOW)/stream.log
+
+eco14: $(ECO14_FLOW)/1_patch.odb
+eco14_final: $(ECO14_FLOW)/3_final.odb $(ECO14_FLOW)/3_final.gds
+
+# CHECKS OF THE ECO
+# Lint, four-state and round latency on the patched RTL; every spare kind, old and new, and the
+# revision's ties, whose check must fail on release 1.3's layout; the patched bench.
+ECO14_BENCH_FILES = $(MACRO_MODELS) $(ECO14_SRC)/tb/cxe_tb_pkg.sv $(ECO14_SRC)/tb/sucrose_cxe_tb.sv
+ECO14_EXTRACTED := $(ECO14_FLOW)/3_final_extracted.spef
+
+.PHONY: eco14_checks eco14_spares eco14_bench eco14_mutants eco14_gate eco14_check eco14_own_checks signoff_eco14
+
+eco14_checks: $(ECO14)/design.json
+	$(MAKE) --no-print-directory lint xcheck round_latency RTL="$(ECO14_RTL)" CHECKS=$(ECO14)/checks \
+	    BENCH_FILES="$(ECO14_BENCH_FILES)"
+
+eco14_spares: $(ECO14_FLOW)/3_final.odb $(ECO14)/design.json
+	python3 scripts/spare_coverage.py --strong --def $(ECO14_FLOW)/3_final.def --used $(ECO14_FLOW)/1_patch.spares.tsv
+	python3 scripts/revision_ties.py --def $(ECO14_FLOW)/3_final.def --rtl $(ECO14_SRC)/rtl/cxe_ahb_regs.sv
+	@if python3 scripts/revision_ties.py --def $(ECO13_FLOW)/4_final.def --rtl $(ECO14_SRC)/rtl/cxe_ahb_regs.sv \
+	    > $(ECO14)/ties_release_1_3.log 2>&1; then \
+	    echo "the revision tie check passed release 1.3's layout against revision 0x0004"; exit 1; fi
+	@tail -1 $(ECO14)/ties_release_1_3.log
+	@if python3 scripts/spare_coverage.py --strong --def $(ECO13_FLOW)/4_final.def > $(ECO14)/spares_release_1_3.log 2>&1; then \
+	    echo "the spare coverage check passed release 1.3's layout, which has no stronger spares"; exit 1; fi
+	@tail -1 $(ECO14)/spares_release_1_3.log
+
+eco14_bench: $(ECO14)/design.json $(ECO14)/synth/$(DESIGN).v
+	signoff run $(ECO14_CONFIG) --only lock,design,bench,coverage --out build/signoff/eco14_bench
+
+eco14_mutants: eco14_bench
+	signoff run $(ECO14_CONFIG) --only mutants --out build/signoff/eco14_mutants
+
+eco14_check: $(ECO14_FLOW)/3_final.odb
+	LAYOUT_DEF=$(ECO14_FLOW)/1_patch.def SCAN_REPORT=$(SCAN_REPORT) $(LAYOUT_CHECK)
+
+# LAYOUT GATE OF THE ECO
+$(ECO14_EXTRACTED): $(ECO14_FLOW)/3_final.odb flow/extract.tcl
+	STAGE_DEF=$(ECO14_FLOW)/3_final.def SPEF=$@.tmp openroad -exit flow/extract.tcl > $(ECO14_FLOW)/extract.log 2>&1 \
+	    || { tail -20 $(ECO14_FLOW)/extract.log; exit 1; }
+	@mv $@.tmp $@
+
+ECO14_TIMING_LOGS := $(foreach run,$(TIMING_RUNS),$(ECO14_FLOW)/timing_$(run).log)
+
+$(ECO14_FLOW)/timing_%.log: $(ECO14_FLOW)/3_final.odb $(ECO14_EXTRACTED) flow/timing.tcl $(CONSTRAINTS)
+	STAGE_IN=$(ECO14_FLOW)/3_final.odb SPEF=$(ECO14_EXTRACTED) STAGE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	    CORNER=$(word 2,$(subst _, ,$*)) THREADS=2 $(LAYOUT) flow/timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+eco14_gate: $(ECO14_FLOW)/3_final.odb $(ECO14_TIMING_LOGS)
+	@test -f $(ECO14_FLOW)/1_patch.drc || { echo "no router report"; exit 1; }
+	@violations=$$(grep -c '^violation type' $(ECO14_FLOW)/1_patch.drc || true); \
+	echo "router violations: $$violations"; \
+	if [ "$$violations" -gt 0 ] && ! grep -qs '^$(DESIGN)-eco14:routing:' $(PENDING); then \
+	    echo "router violations that $(PENDING) does not list"; exit 1; fi
+	@for log in $(ECO14_TIMING_LOGS); do \
+	    if ! grep -q '^worst slack min' $$log || ! grep -q '^slack ' $$log; then echo "$$log: no slack report"; exit 1; fi; \
+	    grep -E '^(slack|worst slack)' $$log | sed "s|^|eco14 $$(basename $$log .log): |"; \
+	done
+	@if awk '$$1 == "slack" && $$4 < 0 { found = 1 } END { exit !found }' $(ECO14_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco14:slack:setup/' $(PENDING); then \
+	    echo "negative setup slack that $(PENDING) does not list"; exit 1; fi
+	@if awk '/^worst slack min/ && $$4 < 0 { found = 1 } END { exit !found }' $(ECO14_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco14:slack:hold/' $(PENDING); then \
+	    echo "negative hold slack that $(PENDING) does not list"; exit 1; fi
+
+# SIGN-OFF OF THE ECO
+eco14_own_checks: $(ECO14_FLOW)/3_final.odb $(ECO14_EXTRACTED)
+	python3 scripts/utilization.py --def $(ECO14_FLOW)/3_final.def
+	python3 scripts/vt_share.py $(ECO14_FLOW)/3_final.def
+	python3 scripts/gray_bus_report.py --def $(ECO14_FLOW)/3_final.def --spef $(ECO14_EXTRACTED) --out $(ECO14)/checks/gray_bus
+	python3 scripts/clock_trees.py --def $(ECO14_FLOW)/3_final.def --spef $(ECO14_EXTRACTED) --out $(ECO14)/checks/clock_trees
+	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(ECO14_FLOW)/3_final.def CHECKS=$(ECO14)/checks
+
+signoff_eco14: eco14_synth eco14_final eco14_spares eco14_checks eco14_own_checks
+	signoff run $(ECO14_CONFIG) $(SIGNOFF_FLAGS)
+
+# PICTURE OF THE ECO
+$(ECO14_FLOW)/routed.png: $(ECO14_FLOW)/3_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO14_FLOW)/3_final.def PICTURE=$@ \
+	    openroad -gui -exit flow/picture.tcl > $(ECO14_FLOW)/routed_picture.log 2>&1 || { tail -20 $(ECO14_FLOW)/routed_picture.log; exit 1; }
+
+.PHONY: eco14_picture
+eco14_picture: $(ECO14_FLOW)/routed.png
+	convert $< -resize 960x -colors 64 $(ECO14_FLOW)/routed_960.png

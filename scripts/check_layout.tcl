@@ -425,6 +425,29 @@ verdict [expr {![llength $holding]}] chain_synchronizers "[dict size $synchroniz
 verdict [expr {![llength $uneven]}] chain_balance "[llength $uneven] domains with uneven chains [lrange $uneven 0 2]"
 verdict [expr {!$missing && !$doubled}] chain_membership "$missing scan flops in no chain, $doubled in more than one"
 
+# Flops that are neither scan flops, synchronizers nor spares must be on the list of unscanned
+# flops that a release names (UNSCANNED, one instance name a line), and every listed one present.
+set listed {}
+if {[info exists ::env(UNSCANNED)]} {
+    set list_file [open $::env(UNSCANNED)]
+    foreach line [split [read $list_file] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} { dict set listed [lindex $line 0] 1 }
+    }
+    close $list_file
+}
+set unlisted {}
+set found_listed 0
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $master] || $master eq $scan_master} continue
+    set name [$inst getName]
+    if {[dict exists $synchronizers $name] || [dict exists $spare_flops $name] || [string match spare_* $name]} continue
+    if {[dict exists $listed $name]} { incr found_listed } else { lappend unlisted $name }
+}
+verdict [expr {![llength $unlisted] && $found_listed == [dict size $listed]}] unscanned_flops \
+    "[llength $unlisted] flops outside the chains and off the list [lrange $unlisted 0 2]; $found_listed of [dict size $listed] listed flops present"
+
 # SCAN REPORT
 # The build's report lists each chain's members in order, as the netlist has them.
 set reported {}

@@ -3,7 +3,9 @@
 data for the ECO stage: the cells, their pin connections, the nets at the cones' edge (register,
 macro and input port outputs, which the routed database already has) and the port roots."""
 import argparse
+import fnmatch
 import gzip
+import os
 import re
 import sys
 
@@ -31,42 +33,57 @@ def unescape(name):
     return name[1:] if name.startswith("\\") else name
 
 
+INSTANCE = re.compile(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", re.DOTALL)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+
+
 def read_netlist(path):
+    """Cells with their pin connections, and port directions by bit, of a flat gate netlist, read
+    statement by statement, whichever way the writer broke its lines."""
     cells = {}
     ports = {}
-    current = None
-    for line in open(path):
-        words = line.split()
-        if words and words[0] in ("input", "output") and current is None:
-            names = line.split(None, 1)[1]
-            width = re.match(r"\s*\[(\d+):(\d+)\]\s*(.*)", names)
+    text = open(path).read()
+    for statement in text.split(";"):
+        statement = statement.strip()
+        words = statement.split(None, 1)
+        if not words:
+            continue
+        if words[0] == "module":
+            words = statement.split(")", 1)[-1].strip().split(None, 1) if ")" in statement else []
+            if not words:
+                continue
+            statement = " ".join(words)
+        if words[0] in ("input", "output", "inout") and len(words) > 1:
+            names = words[1]
+            width = re.match(r"\s*(?:wire\s+)?\[(\d+):(\d+)\]\s*(.*)", names, re.DOTALL)
             if width:
                 high, low, names = int(width.group(1)), int(width.group(2)), width.group(3)
-                for name in names.rstrip(" ;\n").split(","):
-                    for index in range(low, high + 1):
+                for name in names.split(","):
+                    for index in range(min(low, high), max(low, high) + 1):
                         ports[f"{name.strip()}[{index}]"] = words[0]
             else:
-                for name in names.rstrip(" ;\n").split(","):
+                for name in names.split(","):
                     ports[name.strip()] = words[0]
             continue
-        match = CELL.match(line)
-        if match and match.group(1) not in ("module", "input", "output", "wire"):
-            current = unescape(match.group(2))
-            cells[current] = {"master": match.group(1), "pins": {}}
+        if words[0] in ("wire", "endmodule", "assign") or words[0].startswith(("endmodule", "//")):
+            if words[0] == "assign":
+                sys.exit(f"eco_cone: {path} has an assign statement, which is not read")
             continue
-        if current is not None:
-            match = PIN.match(line)
-            if match:
-                net = match.group(2).strip()
-                if net.startswith("{"):
-                    bits = [bit.strip() for bit in net.strip("{}").split(",")]
-                    for index, bit in enumerate(reversed(bits)):
-                        if bit:
-                            cells[current]["pins"][f"{match.group(1)}[{index}]"] = unescape(bit)
-                elif net:
-                    cells[current]["pins"][match.group(1)] = unescape(net)
-            elif line.strip() == ");":
-                current = None
+        match = INSTANCE.match(statement)
+        if not match:
+            continue
+        name = unescape(match.group(2))
+        pins = {}
+        for pin, net in CONNECTION.findall(match.group(3)):
+            net = net.strip()
+            if net.startswith("{"):
+                bits = [bit.strip() for bit in net.strip("{}").split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    if bit:
+                        pins[f"{pin}[{index}]"] = unescape(bit)
+            elif net:
+                pins[pin] = unescape(net)
+        cells[name] = {"master": match.group(1), "pins": pins}
     return cells, ports
 
 
@@ -77,10 +94,16 @@ def tcl_word(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--port", action="append", required=True, help="output port bit")
+    parser.add_argument("--port", action="append", default=[], help="output port bit")
     parser.add_argument("--keep", action="append", default=[], help="cell name prefix taken whole")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--endpoints", help="changed endpoints and added registers (scripts/eco_endpoints.py)")
+    parser.add_argument("--ties", help="cell name prefix of tie cells that the layout already has")
+    parser.add_argument("--match", help="the layout's netlist, whose nets a cone reuses where they give the same values")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty with the cells' functions, for --match")
+    parser.add_argument("--attempts", type=int, default=600, help="nets of the layout tried for replacement")
+    parser.add_argument("--skip", action="append", default=[], help="endpoint name pattern that the layout drives otherwise")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -105,6 +128,39 @@ def main():
         if ports.get(port) != "output":
             sys.exit(f"eco_cone: {port} is not an output port of the netlist")
         pending.append(port)
+
+    # Changed endpoints are cell input pins or output ports. An added register is taken whole,
+    # but for its clock, which the layout's clock net of a neighbour gives.
+    pin_roots = []
+    added = []
+    if arguments.endpoints:
+        for line in open(arguments.endpoints):
+            if line.startswith("#") or not line.strip():
+                continue
+            kind, name, detail = line.rstrip("\n").split("\t")
+            if kind == "changed" and detail == "-":
+                if ports.get(name) != "output":
+                    sys.exit(f"eco_cone: {name} is not an output port of the netlist")
+                arguments.port.append(name)
+                pending.append(name)
+            elif kind == "changed":
+                if name not in cells or detail not in cells[name]["pins"]:
+                    sys.exit(f"eco_cone: no pin {name}/{detail} in the netlist")
+                pin_roots.append((name, detail))
+                pending.append(cells[name]["pins"][detail])
+            elif kind == "added":
+                if name not in cells or not cells[name]["master"].startswith("DFF"):
+                    sys.exit(f"eco_cone: {name} is not a flop of the netlist")
+                added.append(name)
+            else:
+                sys.exit(f"eco_cone: endpoint kind {kind} can't be patched")
+    for name in added:
+        seen.add(name)
+        taken.append(name)
+        for pin, net in cells[name]["pins"].items():
+            if directions[(cells[name]["master"], pin)] == "INPUT" and pin != "CLK":
+                pending.append(net)
+    added_set = set(added)
     for name in cells:
         if any(name.startswith(prefix) for prefix in arguments.keep) and name not in seen:
             seen.add(name)
@@ -112,12 +168,253 @@ def main():
             for pin, net in cells[name]["pins"].items():
                 if directions[(cells[name]["master"], pin)] == "INPUT":
                     pending.append(net)
+    # A net of the new netlist whose values on the random patterns equal those of a net of the
+    # layout, or their complement, is taken from the layout, so that only the logic that really
+    # changes is copied. Nearly constant values say too little and are never matched. The
+    # equivalence proof of the patched layout judges every match.
+    matched = {}
+    inverted = {}
+    net_roots = []
+    layout_names = {}
+    if arguments.match:
+        from eco_endpoints import MASK, Netlist, base_name, read_functions
+        functions = read_functions(arguments.lib)
+        layout = Netlist(arguments.match, directions, functions, arguments.ties)
+        patched = Netlist(arguments.netlist, directions, functions, arguments.ties)
+        layout_names = {base_name(name): name for name, cell in layout.cells.items() if BOUNDARY.match(cell["master"])}
+        for net in layout.driver:
+            layout.signature(net)
+        for net in driver:
+            patched.signature(net)
+
+        # Of the nets with one value, the one fewest gates behind a register is taken, so that a
+        # cone taps its signals as early as the layout has them. A layout net that lies more than
+        # two gates deeper than the patched netlist's own is not taken: the cone is copied there.
+        def logic_depth(netlist):
+            depth = {}
+            for net in netlist.driver:
+                stack = [net]
+                while stack:
+                    current = stack[-1]
+                    if current in depth:
+                        stack.pop()
+                        continue
+                    if current not in netlist.driver:
+                        depth[current] = 0
+                        stack.pop()
+                        continue
+                    name, _ = netlist.driver[current]
+                    cell = netlist.cells[name]
+                    if BOUNDARY.match(cell["master"]):
+                        depth[current] = 0
+                        stack.pop()
+                        continue
+                    inputs = [input_net for pin, input_net in cell["pins"].items()
+                              if directions[(cell["master"], pin)] == "INPUT"]
+                    missing = [input_net for input_net in inputs if input_net not in depth]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    depth[current] = 1 + max((depth[input_net] for input_net in inputs), default=0)
+                    stack.pop()
+            return depth
+
+        depth = logic_depth(layout)
+        patched_depth = logic_depth(patched)
+
+        def index_layout():
+            by_value = {}
+            for net, (name, pin) in sorted(layout.driver.items()):
+                if layout.cells[name]["master"].startswith(("TIE", "ICG")) or BOUNDARY.match(layout.cells[name]["master"]):
+                    continue
+                value = layout.memo[net]
+                if 64 <= value.bit_count() <= MASK.bit_length() - 64:
+                    if value not in by_value or depth[net] < depth[by_value[value]]:
+                        by_value[value] = net
+            return by_value
+
+        # CHANGED ENDPOINTS
+        # Register, clock gate and macro inputs that both netlists have, and output ports, whose
+        # values differ between the layout and the patched netlist.
+        def changed_endpoints():
+            result = []
+            layout_endpoints = layout.endpoints()
+            for key, (name, net) in sorted(patched.endpoints().items()):
+                if name in added_set or key not in layout_endpoints:
+                    continue
+                if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.skip):
+                    continue
+                if layout.signature(layout_endpoints[key][1]) != patched.signature(net):
+                    result.append((name, key[1]))
+            return result
+
+        # RECTIFICATION
+        # A new net whose gate reads only nets that the layout has is tried in place of the
+        # layout's nets nearest in value: it is taken where the layout, with that net's value
+        # replaced, gives every endpoint in its fan-out the patched netlist's value. The loads
+        # of that net then hang on the new gate, and the old gate goes.
+        loads = {}
+        for name, cell in layout.cells.items():
+            for pin, net in cell["pins"].items():
+                if directions[(cell["master"], pin)] == "INPUT":
+                    loads.setdefault(net, []).append(name)
+
+        def fanout_values(net, value):
+            order = []
+            state = {}
+            stack = [(name, False) for name in loads.get(net, [])]
+            while stack:
+                name, done = stack.pop()
+                if done:
+                    state[name] = 2
+                    order.append(name)
+                    continue
+                if state.get(name) or BOUNDARY.match(layout.cells[name]["master"]):
+                    continue
+                state[name] = 1
+                stack.append((name, True))
+                for pin, output in layout.cells[name]["pins"].items():
+                    if directions[(layout.cells[name]["master"], pin)] == "OUTPUT":
+                        stack.extend((load, False) for load in loads.get(output, []))
+            values = {net: value}
+            for name in reversed(order):
+                cell = layout.cells[name]
+                inputs = {pin: values.get(input_net, layout.memo.get(input_net)) for pin, input_net in cell["pins"].items()
+                          if directions[(cell["master"], pin)] == "INPUT"}
+                for pin, output in cell["pins"].items():
+                    if directions[(cell["master"], pin)] == "OUTPUT":
+                        values[output] = eval(functions[(cell["master"], pin)], {"ONE": MASK}, inputs) & MASK
+            return values
+
+        patched_endpoint_values = {}
+        for key, (name, net) in patched.endpoints().items():
+            patched_endpoint_values[key] = patched.memo.get(net) if net in patched.memo else patched.signature(net)
+        layout_pins = {}
+        for name, cell in layout.cells.items():
+            if BOUNDARY.match(cell["master"]):
+                for pin, net in cell["pins"].items():
+                    if directions[(cell["master"], pin)] == "INPUT":
+                        layout_pins.setdefault(net, []).append((base_name(name), pin))
+        for port, kind in layout.ports.items():
+            if kind == "output":
+                layout_pins.setdefault(port, []).append((port, ""))
+
+        def rectifies(values):
+            fixed = 0
+            for net, value in values.items():
+                for key in layout_pins.get(net, []):
+                    if key not in patched_endpoint_values:
+                        continue
+                    if patched_endpoint_values[key] != value:
+                        return 0
+                    if layout.memo.get(net) != value:
+                        fixed += 1
+            return fixed
+
+        by_value = index_layout()
+        changed_before = changed_endpoints()
+
+        # Only the unmatched nets in the fan-in of the changed endpoints are tried, each against
+        # the nets in the layout's fan-in of the same endpoints.
+        def fan_in(netlist, start_nets, stop):
+            found = set()
+            stack = list(start_nets)
+            while stack:
+                net = stack.pop()
+                if net in found or net not in netlist.driver:
+                    continue
+                name, _ = netlist.driver[net]
+                if BOUNDARY.match(netlist.cells[name]["master"]) or stop(net):
+                    continue
+                found.add(net)
+                stack.extend(input_net for pin, input_net in netlist.cells[name]["pins"].items()
+                             if directions[(netlist.cells[name]["master"], pin)] == "INPUT")
+            return found
+
+        def is_matched(net):
+            return patched.memo[net] in by_value or patched.memo[net] ^ MASK in by_value
+
+        layout_endpoints = layout.endpoints()
+        patched_endpoints = patched.endpoints()
+        start_new = [patched_endpoints[(base_name(name), pin) if pin else (name, "")][1] for name, pin in changed_before]
+        start_old = [layout_endpoints[(base_name(name), pin) if pin else (name, "")][1] for name, pin in changed_before]
+        unmatched = fan_in(patched, start_new, is_matched)
+        old_cone = [net for net in fan_in(layout, start_old, lambda net: False)
+                    if not layout.cells[layout.driver[net][0]]["master"].startswith("TIE")]
+        print(f"eco_cone: {len(changed_before)} endpoints differ, {len(unmatched)} unmatched nets before them, "
+              f"{len(old_cone)} nets in the layout's cones", file=sys.stderr)
+        # The nets that reach the most changed endpoints are tried first, so that one change
+        # near the source explains many endpoints.
+        reach = {}
+        for start_net in start_new:
+            for net in fan_in(patched, [start_net], is_matched):
+                reach[net] = reach.get(net, 0) + 1
+        attempts = 0
+        explained = set()
+        for net in sorted(unmatched, key=lambda net: (-reach.get(net, 0), net)):
+            if attempts >= arguments.attempts:
+                break
+            value = patched.memo[net]
+            candidates = sorted(((layout.memo[other] ^ value).bit_count(), other) for other in old_cone
+                                if other not in explained)[:3]
+            for distance, other in candidates:
+                attempts += 1
+                values = fanout_values(other, value)
+                if rectifies(values):
+                    layout.memo.update(values)
+                    net_roots.append((net, other))
+                    explained.add(other)
+                    print(f"eco_cone: {net} replaces the layout's {other} ({distance} of {MASK.bit_length()} values "
+                          f"differ, {reach.get(net, 0)} endpoints behind it)", file=sys.stderr)
+                    break
+        changed_after = changed_endpoints()
+        by_value = index_layout()
+        print(f"eco_cone: {len(changed_before)} endpoints differ from the layout, {len(changed_after)} after "
+              f"{len(net_roots)} replaced nets", file=sys.stderr)
+
+        # ROOTS
+        # The endpoints that still differ get cones of their own.
+        pending = [net for net, _ in net_roots]
+        arguments.port = [name for name, pin in changed_after if not pin]
+        pending.extend(arguments.port)
+        pin_roots = [(name, pin) for name, pin in changed_after if pin]
+        pending.extend(cells[name]["pins"][pin] for name, pin in pin_roots)
+        for name in added:
+            for pin, input_net in cells[name]["pins"].items():
+                if directions[(cells[name]["master"], pin)] == "INPUT" and pin != "CLK":
+                    pending.append(input_net)
+
+        roots = set(arguments.port) | {cells[name]["pins"][pin] for name, pin in pin_roots} | {net for net, _ in net_roots}
+        for net in list(driver):
+            if net in roots:
+                continue
+            value = patched.memo[net]
+            if value in by_value and depth[by_value[value]] <= patched_depth[net] + 2:
+                matched[net] = by_value[value]
+            elif value ^ MASK in by_value and depth[by_value[value ^ MASK]] <= patched_depth[net] + 1:
+                inverted[net] = by_value[value ^ MASK]
+        print(f"eco_cone: {len(matched)} nets of the patched netlist match nets of the layout, "
+              f"{len(inverted)} their complements", file=sys.stderr)
+
     visited_nets = set()
     while pending:
         net = pending.pop()
         if net in visited_nets:
             continue
         visited_nets.add(net)
+        if net in matched:
+            edges[net] = ("net", matched[net])
+            continue
+        if net in inverted:
+            # The complement of a net of the layout comes through a new inverter.
+            source = "complement_of_" + net
+            name = "inverter_" + net
+            edges[source] = ("net", inverted[net])
+            cells[name] = {"master": "INVx2_ASAP7_75t_R", "pins": {"A": source, "Y": net}}
+            driver[net] = (name, "Y")
+            seen.add(name)
+            taken.append(name)
+            continue
         if net not in driver:
             if ports.get(net) == "input":
                 edges[net] = ("port", net)
@@ -125,8 +422,16 @@ def main():
             sys.exit(f"eco_cone: net {net} has no driver")
         name, pin = driver[net]
         cell = cells[name]
-        if BOUNDARY.match(cell["master"]):
-            edges[net] = ("pin", name, pin)
+        if name in added_set:
+            continue
+        if BOUNDARY.match(cell["master"]) or (arguments.ties and name.startswith(arguments.ties)):
+            if layout_names and BOUNDARY.match(cell["master"]):
+                from eco_endpoints import base_name
+                if base_name(name) not in layout_names:
+                    sys.exit(f"eco_cone: the layout has no register {name}")
+                edges[net] = ("pin", layout_names[base_name(name)], pin)
+            else:
+                edges[net] = ("pin", name, pin)
             continue
         if name in seen:
             continue
@@ -147,7 +452,7 @@ def main():
         return "edge_" + net if net in edges else escaped(arguments.prefix + "net_" + net)
 
     def new_cell(name):
-        if any(name.startswith(prefix) for prefix in arguments.keep):
+        if any(name.startswith(prefix) for prefix in arguments.keep) or name in added_set:
             return escaped(name)
         return escaped(arguments.prefix + name)
 
@@ -179,6 +484,51 @@ def main():
     for port in arguments.port:
         print("    " + tcl_word(tcl_word(port) + " " + tcl_word(new_net(port))))
     print("}")
+    if arguments.endpoints:
+        def layout_cell(name):
+            if not layout_names:
+                return name
+            from eco_endpoints import base_name
+            return layout_names[base_name(name)]
+
+        print("set eco_pin_roots {")
+        for name, pin in pin_roots:
+            print("    " + tcl_word(" ".join([tcl_word(layout_cell(name)), pin,
+                                              tcl_word(new_net(cells[name]["pins"][pin]))])))
+        print("}")
+        print("set eco_net_roots {")
+        for net, other in net_roots:
+            print("    " + tcl_word(tcl_word(other) + " " + tcl_word(new_net(net))))
+        print("}")
+
+        # Each added flop takes the clock net of a register of the same clock that its cone
+        # touches, or else of the register of that clock whose name shares the longest prefix.
+        clock_loads = {}
+        for name, cell in cells.items():
+            if cell["master"].startswith(("DFF", "SDF")) and name not in added_set and "CLK" in cell["pins"]:
+                clock_loads.setdefault(cell["pins"]["CLK"], []).append(name)
+        print("set eco_clocks {")
+        for name in added:
+            clock = cells[name]["pins"]["CLK"]
+            candidates = clock_loads.get(clock)
+            if not candidates:
+                sys.exit(f"eco_cone: no register shares the clock of {name}")
+            touched = [edge[1] for edge in edges.values() if edge[0] == "pin" and edge[1] in candidates]
+            if touched:
+                partner = min(touched)
+            else:
+                partner = max(candidates, key=lambda other: (len(os.path.commonprefix([other, name])), other))
+            print("    " + tcl_word(tcl_word(new_cell(name)) + " " + tcl_word(layout_cell(partner))))
+        print("}")
+        if arguments.ties:
+            # Which cell of each tie pair the patched netlist reads.
+            print("set eco_ties {")
+            for name in sorted(cells):
+                if not name.startswith(arguments.ties):
+                    continue
+                for pin, net in cells[name]["pins"].items():
+                    print("    " + tcl_word(" ".join([tcl_word(escaped(name)), pin, str(int(pin_count[net] > 1))])))
+            print("}")
     print(f"eco_cone: {len(taken)} cells, {len(edges)} edge nets", file=sys.stderr)
 
 

@@ -15,6 +15,19 @@ LIBERTY = f"{FLOW_HOME}/platforms/asap7/lib/NLDM/asap7sc7p5t_{{}}_RVT_TT_nldm_*.
 LIBERTY_GROUPS = ("SIMPLE", "INVBUF", "AO", "OA", "SEQ")
 TO_NW = {"": 1e9, "m": 1e6, "u": 1e3, "n": 1.0, "p": 1e-3, "f": 1e-6}
 
+# Release 1.4 adds groups of stronger cells beside the first ones.
+STRONG_KINDS = {
+    "tielo": "TIELOx1_ASAP7_75t_R",
+    "inv3": "INVx3_ASAP7_75t_R",
+    "buf4": "BUFx4f_ASAP7_75t_R",
+    "nand2x": "NAND2x1p5_ASAP7_75t_R",
+    "nor2x": "NOR2x1p5_ASAP7_75t_R",
+    "aoi22": "AOI22x1_ASAP7_75t_R",
+    "oai22": "OAI22x1_ASAP7_75t_R",
+    "dff2": "DFFHQNx2_ASAP7_75t_R",
+}
+ALL_KINDS = {**KINDS, **STRONG_KINDS}
+
 SPARE = re.compile(r"^spare_(\d{2,})_([a-z0-9]+)$")
 COMPONENT = re.compile(r"^- (\S+) (\S+)((?: \+ [^+;]+)*) ;$")
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
@@ -56,7 +69,7 @@ def read_spares(path):
             if not name.startswith("spare_"):
                 continue
             spare = SPARE.match(name)
-            if not spare or spare.group(2) not in KINDS:
+            if not spare or spare.group(2) not in ALL_KINDS:
                 raise CheckError(f"{name} does not name a spare group and kind")
             place = PLACEMENT.search(match.group(3))
             status, x, y, orient = place.groups() if place else ("UNPLACED", 0, 0, "N")
@@ -139,6 +152,7 @@ def main():
     parser = argparse.ArgumentParser(description="Spare-cell coverage, area and leakage of a final DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--radius", type=float, default=25.0, help="um")
+    parser.add_argument("--strong", action="store_true", help="the layout must hold release 1.4's stronger kinds too")
     parser.add_argument("--used", help="TSV of spares wired by an ECO, cell name first; their coverage is "
                         "checked with the rest, and the coverage of the free ones is reported beside it")
     parser.add_argument("--lef", nargs="+", default=LEFS)
@@ -181,13 +195,14 @@ def main():
 
     # CELL CENTERS
     misses = [] if spares else [f"no spare group in {args.def_file}"]
-    centers = {kind: [] for kind in KINDS}
+    kinds = ALL_KINDS if args.strong else KINDS
+    centers = {kind: [] for kind in ALL_KINDS}
     loose = [spare[0] for spare in spares if spare[4] != "FIXED"]
     if loose:
         misses.append(f"{len(loose)} spares not FIXED (first {loose[0]})")
     for name, _, kind, master, status, x, y, orient in spares:
-        if master != KINDS[kind]:
-            misses.append(f"{name} is {master}, not {KINDS[kind]}")
+        if master != ALL_KINDS[kind]:
+            misses.append(f"{name} is {master}, not {ALL_KINDS[kind]}")
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
@@ -198,7 +213,7 @@ def main():
     print(f"distance from {len(points)} points on a 1 um grid over the rows to the nearest cell center, "
           f"limit {args.radius:g} um")
     print(f"{'kind':<8}{'master':<26}{'count':>6}{'worst um':>10}{'at x, y um':>14}  status")
-    for kind, master in KINDS.items():
+    for kind, master in kinds.items():
         worst, where = worst_distance(points, centers[kind])
         if not centers[kind]:
             status = "missing"
@@ -216,7 +231,7 @@ def main():
     # The spares that an ECO has wired stay in place, so the check above holds them with the rest.
     # The reach of those still free is a figure for the next change, not a limit.
     if used:
-        free = {kind: [] for kind in KINDS}
+        free = {kind: [] for kind in ALL_KINDS}
         for name, _, kind, master, status, x, y, orient in spares:
             if name in used or status == "UNPLACED":
                 continue
@@ -226,7 +241,7 @@ def main():
             free[kind].append((x / units + width / 2, y / units + height / 2))
         print(f"free spares after the ECO ({len(used)} wired)")
         print(f"{'kind':<8}{'free':>6}{'worst um':>10}{'at x, y um':>14}")
-        for kind in KINDS:
+        for kind in kinds:
             worst, where = worst_distance(points, free[kind])
             distance = f"{worst:.2f}" if where else "-"
             place = f"{where[0]}, {where[1]}" if where else "-"
@@ -236,7 +251,8 @@ def main():
     groups = {}
     for spare in spares:
         groups.setdefault(spare[1], set()).add(spare[2])
-    incomplete = sorted(group for group, kinds in groups.items() if len(kinds) < len(KINDS))
+    incomplete = sorted(group for group, found in groups.items()
+                        if not (found >= KINDS.keys() or found >= STRONG_KINDS.keys()))
     area = sum(sizes[spare[3]][0] * sizes[spare[3]][1] for spare in spares)
     power = sum(leakage[spare[3]] for spare in spares)
     row_area = sum(row.count * row.step for row in rows) * ROW_HEIGHT_UM / units
