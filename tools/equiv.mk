@@ -189,3 +189,36 @@ eco13_difference: build/eco13/design.json build/eco13/synth/$(DESIGN).v
 	    for point in $$found; do \
 	        case " $(ECO13_CHANGED_POINTS) " in *" $$point "*) ;; *) echo "$$point is not a fixed point"; exit 1;; esac; \
 	    done
+
+# RELEASE 1.4 ECO
+# eco14_equiv proves the functional ECO's routed netlist equal to release 1.4's RTL, with the
+# stages of that RTL's synthesis as hints. eco14_difference holds release 1.3's routed netlist
+# against release 1.4's RTL, which must fail (exit 1), and only at points that the ECO changes;
+# the tool reports the first difference alone.
+ECO14_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco14/design.json"))["files"]))')
+ECO14_CHANGED_POINTS := ahb_hrdata\[[012]\] irq u_ahb_regs.irq_status* u_ahb_regs.*toggle_seen* u_cfg_cdc.*toggle* \
+    u_cfg_cdc.*_event* u_cfg_cdc.*_previous* u_engine.parser.state* u_engine.scoreboard.waiting* \
+    u_rx_path.u_deskew.lane_event* u_engine.grant_table.entry_* u_engine.grant_table.last_commit* \
+    u_engine.event_counters.unexpected_count* u_engine.operation_control.error* u_engine.scoreboard.grant_held*
+
+.PHONY: eco14_equiv eco14_difference
+
+eco14_equiv: build/eco14/design.json build/eco14/synth/$(DESIGN).v
+	@mkdir -p build/eco14/equiv
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO14_EQUIV_RTL)" EQUIV=build/eco14/equiv \
+	    FLOW=build/eco14/flow EQUIV_STAGE=3_final SYNTH=build/eco14/synth EQUIV_HINTS=build/eco14/synth/$(DESIGN).stages
+
+eco14_difference: build/eco14/design.json build/eco14/synth/$(DESIGN).v
+	@mkdir -p build/eco14/difference
+	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO14_EQUIV_RTL)" EQUIV=build/eco14/difference \
+	    FLOW=build/eco13/flow EQUIV_STAGE=4_final SYNTH=build/eco14/synth EQUIV_HINTS=build/eco14/synth/$(DESIGN).stages \
+	    > build/eco14/difference/make.log 2>&1; \
+	    status=$$(sed -n 's/^equivalence: exit \([0-9]*\) in .*/\1/p' build/eco14/difference/make.log); \
+	    found=$$(grep -ho 'Found difference for [A-Za-z]*: [^ ]*' build/eco14/difference/out/run.log | sed 's/.*: //' | sort -u); \
+	    echo "equivalence: exit $$status, differences at:" $$found; \
+	    if [ "$$status" != 1 ]; then echo "equivalence gave exit $$status, not 1"; exit 1; fi; \
+	    [ -n "$$found" ] || { echo "no difference reported"; exit 1; }; \
+	    for point in $$found; do \
+	        known=0; for pattern in $(ECO14_CHANGED_POINTS); do case "$$point" in $$pattern) known=1;; esac; done; \
+	        [ $$known = 1 ] || { echo "$$point is not a changed point"; exit 1; }; \
+	    done
