@@ -862,7 +862,7 @@ eco14_mutants: eco14_bench
 	signoff run $(ECO14_CONFIG) --only mutants --out build/signoff/eco14_mutants
 
 eco14_check: $(ECO14_FLOW)/3_final.odb
-	LAYOUT_DEF=$(ECO14_FLOW)/1_patch.def SCAN_REPORT=$(SCAN_REPORT) $(LAYOUT_CHECK)
+	UNSCANNED=eco/unscanned_1_4.txt LAYOUT_DEF=$(ECO14_FLOW)/1_patch.def SCAN_REPORT=$(SCAN_REPORT) $(LAYOUT_CHECK)
 
 # LAYOUT GATE OF THE ECO
 $(ECO14_EXTRACTED): $(ECO14_FLOW)/3_final.odb flow/extract.tcl

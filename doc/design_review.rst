@@ -8,8 +8,8 @@ the first review and S1 to S6 from a second review of the fixed architecture. G1
 from a review of the SRAM clock gates of release 1.1, given the requirements and the changed
 specification alone, and E1 to E8 from a review of the release 1.2 ECO on the same terms. M1 to M7 come from a review of the
 release 1.3 metal-only ECO, given the requirements, the changed specification and interface,
-the gate plan and the RTL patch. The
-specification already carries every fix.
+the gate plan and the RTL patch, and N1 to N9 from a review of the release 1.4 functional ECO on
+the same terms, with its bench patch. The specification already carries every fix.
 
 Bench figures come from commit 6f16669 and were measured again in run 7 (commit 6103d17),
 unchanged. Bench runs are named as in the specification, the two protocol models run by
@@ -430,3 +430,105 @@ expiry already registered wins over the frame), a start after a stop as far as t
 worst when reviewed, no buffer needed; +28.4 ps after fix M3, on ``error_second``'s output), the frozen base layers, fill and clock trees (no clock net among the
 changed nets), or the spares used with joined or tied inputs, whose functions it recomputed. In
 scan shift the synchronized resets are held high, so the new masks pass every signal.
+
+Review of release 1.4
+---------------------
+
+The reviewer had the requirements, the changed specification and interface, the release 1.4 RTL
+patch and its bench patch. The cases of the release were worked through the patched RTL, and the
+bench ran on it (all twelve runs pass, 206.1 Gb/s, 22.7 cycles). Doubtful cases became scratch
+bench cases, run on releases 1.3 and 1.4. No layout figure of release 1.4 existed then, so N7
+and N8 were reasoned from the netlist and release 1.3's figures; the ECO's own path report
+answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - N1
+     - A finished rank keeps its partner's round-0 grants of an attempt (0x12) that then fails
+       before this rank starts it. The retry (0x13) starts with the partner first. Each 0x13
+       grant meets an entry of 0x12, which is not older than this rank's id, and is dropped as
+       a conflict: CNT_UNEXP +2, then a timeout 2,290 cycles into the retry. The fix as first
+       written masked conflicts only while the operation was stopped.
+     - moderate
+     - The grant table's ``stopped`` input is driven from ``stop`` OR NOT ``busy``, so a grant
+       of another id takes over an entry after a stop, after DONE and from a core reset. The
+       review's NOT ``running`` also covers the one or two cycles between a START at a
+       finished rank and its clear; it grew the ECO from 159 to 1,153 cells and missed setup,
+       so that window stays open (specification, Release 1.4 ECO).
+     - ``restart_finished_rank`` (fails on the first 1.4 RTL: counters moved by unexpected 2,
+       then an error interrupt)
+   * - N2
+     - A core reset alone, while a status snapshot is in flight, cleared ``done_toggle`` or
+       ``error_toggle`` before the hclk end took that snapshot, which then read as a rise: 9 of
+       32 reset offsets set IRQ_STATUS.done, 8 of 32 the error bit (release 1.3: none).
+     - moderate
+     - The toggles load only at a launch with the core end out of reset, and clear only while
+       the hclk end is not active (``hclk_side_active_core`` low). No flop is added.
+     - ``irq_core_reset_done``, ``irq_core_reset_error`` (fail on the first 1.4 RTL at 7 and 8
+       of 8 offsets)
+   * - N3
+     - While a grant of this rank waits to leave, ``waiting`` is held at 0. With ``tx_ready``
+       low for good, a stopped partner is never timed out and the operation stays busy with no
+       interrupt, where release 1.2 timed it out.
+     - moderate
+     - The interface (progress timeout) and the integration notes say that the link or
+       software must supervise ``tx_ready``. A bound on such a stall is left to a later
+       release.
+     - Documents.
+   * - N4
+     - The plan kept the ten new flops out of the chains so as to keep the tester's patterns,
+       but every changed register captures differently, so the patterns are generated again in
+       any case, and the layout check did not list plain flops outside the chains.
+     - minor
+     - The flops stay outside the chains, for the reason that stitching them would reopen the
+       routed chains, their balance and the scan report in an ECO. They are listed as
+       unscanned (``eco/unscanned_1_4.txt``), the layout check fails on an unlisted one, and
+       the patterns must treat them as unknown sources. The coverage lost is that of the new
+       cones.
+     - ``make eco14_check`` (unscanned_flops); scan shift through all 32 chains.
+   * - N5
+     - A stop a few cycles after a start sets IRQ_STATUS about 11 hclk cycles after the START
+       write, so a handler that clears IRQ_STATUS after START loses it.
+     - minor
+     - The interface says that IRQ_STATUS is cleared before START is written.
+     - Documents; the bench clears first.
+   * - N6
+     - With TIMEOUT 0 a rank whose partner stopped inside a frame never stops, and a core reset
+       after a partner has restarted erases that partner's grants of the next operation.
+     - minor
+     - The interface's restart procedure places core resets before the first restart.
+     - Documents.
+   * - N7
+     - Paths at risk by their structure: the conflict term into all 3,456 entry write
+       enables, ``scoreboard.waiting`` (+73.3 ps in release 1.3), ``grant_held`` and
+       ``needs_grant``, and at FF the new flops fed straight from another flop.
+     - note
+     - The ECO stage repairs the new cones and the ends behind the nets that gain loads, and
+       the old nets that keep old loads read the new ones through an isolation buffer.
+     - The ECO's timing of the changed paths at SS and FF (``make eco14_paths``); sign-off's
+       slack and electrical checks.
+   * - N8
+     - The ten new flops join leaf nets of the core and hclk trees; each leaf gains one sink.
+     - note
+     - None beyond the checks; the new sinks are exceptions of the frozen clock tree.
+     - The tree script on the ECO layout; sign-off's clocks, electrical and frozen checks.
+   * - N9
+     - The silent-partner timeout now counts from the last grant of this rank to leave.
+     - note
+     - None: the partner cannot send before it holds the grant.
+     - ``restart_timeout``
+
+The same review found no fault in Faults A to E on the fixed logic (apart from N1 and N2), the
+three restart orders with the stopped operation's frames and grants in flight, a stop in the
+same cycle as a grant of the next operation (a conflict, possible only in the order that the
+interface calls unsafe), back-to-back stops with the error interrupt enabled, the first cycle
+after each reset for the other new registers and terms, or the new crossing in normal
+operation. It did not run synthesis, the ECO, equivalence or sign-off, and its scratch cases
+drive one engine against the bench's partner model, not two engines.

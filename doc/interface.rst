@@ -414,9 +414,10 @@ Each frame and grant carries the operation id of OP_CFG.
 The grant table has one entry for each chunk index modulo 32 and round. An entry is freed
 when the data frame that it allows is scheduled, which is at the latest when its header beat
 is first offered on ``tx_data``. A grant arriving for an entry that already holds a grant of
-another id is a grant conflict while an operation runs. While none runs, which is after a stop,
-after DONE, or after a core reset, until the next start takes effect, the grant takes over the
-entry instead (see Errors after a stop). A grant of a later id for the entry of a frame that is
+another id is a grant conflict while an operation runs. After a stop, after DONE, or after a
+core reset, the grant takes over the entry instead (see Errors after a stop), until the next
+START is written; at a rank that had finished, a grant in the one or two cycles between START
+and the operation's start is still a conflict. A grant of a later id for the entry of a frame that is
 being scheduled is therefore a conflict before the frame is scheduled and held once the header
 is offered, and either of the two in between. A second current-id grant for (c, k) is
 unexpected in every case, as a duplicate before the frame is scheduled and as a late grant
@@ -549,8 +550,11 @@ A group restarts after a stop in three steps:
    the grant table, so a reset after a partner has restarted drops the grants of the next
    operation that the partner has already sent, and that operation then ends on cause 4, or
    hangs with TIMEOUT 0.
-3. Software clears IRQ_STATUS on each rank (see Interrupt) and then starts it. The ranks may
-   start in any order, including in the same cycle.
+3. Software clears IRQ_STATUS on each rank (see Interrupt) and then starts it. Stopped ranks
+   may start in any order, including in the same cycle. When the group retries an attempt that
+   it abandoned, software starts the ranks that had finished before the others: at such a rank
+   a grant of the retry that arrives in the one or two cycles between its START and the
+   operation's start, and meets an entry of the abandoned attempt, is still a grant conflict.
 
 A rank that has stopped, is done, or is idle since a core reset runs no operation. A grant of
 the next operation that reaches it before it restarts takes over the entry that it meets, of the
@@ -755,8 +759,8 @@ Requests that meet
      - the merge starts only after every beat of the frame has been read
    * - the grant table
      - two grants for one entry with different ids
-     - grant conflict error while an operation runs. While none runs (stopped, done, or idle
-       since a core reset), the grant that arrives second takes over the entry.
+     - grant conflict error while an operation runs. After a stop, after DONE or after a core
+       reset, until the next START, the grant that arrives second takes over the entry.
    * - the grant table
      - a grant of the next operation before it starts
      - kept, used when the operation starts

@@ -1225,9 +1225,10 @@ table entries of its operation. A grant of the next operation that meets one is 
 with the partner frames already in, for grants that never come. The timer's ``waiting`` term
 looked only at slot states, so it did not count that wait. Both halves are fixed:
 
-- ``cxe_grant_table`` takes a new input, ``stopped``, which the engine drives with NOT
-  ``running`` (see N1 below), and ``grant_conflict`` is ANDed with NOT ``stopped``. While no
-  operation runs, a grant that reaches the table therefore enters its entry and takes it over.
+- ``cxe_grant_table`` takes a new input, ``stopped``, which the engine drives with ``stop`` OR
+  NOT ``busy`` (see N1 below), and ``grant_conflict`` is ANDed with NOT ``stopped``. While the
+  operation is stopped or none is busy, a grant that reaches the table therefore enters its
+  entry and takes it over.
   The parser passes only grants of later ids then, because grants of the current id are ignored
   while it is not running and older ones are stale.
 - In ``cxe_scoreboard`` the ``waiting`` term also holds for every record that needs a grant and
@@ -1294,11 +1295,17 @@ operation before this rank starts it and retries with a later id, partner first,
 the retry meets an entry of the abandoned id. The rank is not stopped, so it takes the grant as
 a conflict, drops it and counts it in CNT_UNEXP, with no error because nothing runs. After its
 start its chunks wait for grants that never come, until the timeout stops them with cause 4,
-or for ever with TIMEOUT 0. The grant table's ``stopped`` input is now driven by NOT
-``running`` in place of ``stop``, so the conflict is masked whenever no operation runs: after a
-stop, after DONE, from a core reset, and while a start waits for its clear. A running operation
-is not affected. Resetting the core of every finished rank before a retry would also work, but
-software cannot tell which ranks hold such grants.
+or for ever with TIMEOUT 0. The grant table's ``stopped`` input is now driven by ``stop``
+OR NOT ``busy``, so the conflict is masked after a stop, after DONE and from a core reset until
+the next start. A running operation is not affected. The review proposed NOT ``running``, which
+also covers the cycles in which a start at a finished rank waits for its clear. With that form,
+synthesis spread the changed term over the grant table's row logic, and the ECO grew from 159
+new cells to 1,153 and missed setup by 32 ps at the stage's own timing, where ``stop`` OR NOT
+``busy`` changes one net of the layout. A grant of a retry that reaches a finished rank in the
+one or two cycles between its START and the clear, and meets an entry of an abandoned attempt,
+is therefore still dropped as a conflict; the interface's restart procedure avoids it by
+starting no rank until every rank has stopped or finished. Resetting the core of every finished
+rank before a retry would also work, but software cannot tell which ranks hold such grants.
 
 **A core reset alone can set an IRQ_STATUS bit (N2, moderate).** The core end of ``cxe_cfg_cdc``
 enters reset one or two ``hclk`` cycles before the hclk end, which can still take a snapshot
@@ -1414,7 +1421,7 @@ own, and the ECO replaces the cones of these alone.
      - ``u_ahb_regs.u_revision``
 
 The function of ``grant_held`` changes, but not its behaviour: the grants that now enter while
-no operation runs are of later ids, which never set it. The ``error_cause`` bits other than 5 do
+the operation is stopped or none is busy are of later ids, which never set it. The ``error_cause`` bits other than 5 do
 not depend on the conflict. An equivalence check of the release 1.3 netlist against
 the release 1.4 RTL should therefore differ at the registers above and the new ones, and nowhere
 else.

@@ -135,40 +135,6 @@ foreach edge $eco_edges {
     }
 }
 
-# ISOLATION
-# A net of release 1.3 that the new cones read gets a buffer beside its driver, which alone
-# takes the new loads, so that the old paths through it keep their load. Tie nets need none.
-set isolation {}
-set isolated {}
-set count 0
-foreach name [lsort [dict keys $edge_nets]] {
-    set net [dict get $edge_nets $name]
-    if {[dict exists $isolated [$net getName]]} {
-        dict set edge_nets $name [dict get $isolated [$net getName]]
-        continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco14_isolation_$count]
-    set output [odb::dbNet_create $block eco14_isolated_$count]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    if {$driver ne ""} {
-        $buffer setLocation {*}[[$driver getInst] getLocation]
-    } else {
-        $buffer setLocation {*}[[[lindex [$net getITerms] 0] getInst] getLocation]
-    }
-    $buffer setPlacementStatus PLACED
-    lappend isolation $buffer
-    dict set isolated [$net getName] $output
-    dict set edge_nets $name $output
-    incr count
-}
-puts "eco: $count nets of release 1.3 read through isolation buffers"
-
 foreach cell $eco_cells {
     lassign $cell name master_name
     set master [[ord::get_db] findMaster $master_name]
@@ -194,6 +160,51 @@ foreach entry $eco_pins {
 
 set removed 0
 set replaced_drivers 0
+
+# GATED NETS
+# A net of release 1.3 that takes one more term keeps its loads and its driver; the driver's
+# output moves to a new net, and a new gate that joins it with the added signal drives the loads.
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $name]] }
+    if {$net eq "NULL"} { fail "no net $name" }
+    return $net
+}
+
+set count 0
+foreach entry $eco_gated {
+    lassign $entry target signal operation
+    set net [find_net $target]
+    set source [find_net $signal]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { fail "no driver on $target" }
+    release [$driver getInst]
+    set location [[$driver getInst] getLocation]
+    set before_gate [odb::dbNet_create $block eco14_gate_input_$count]
+    $driver disconnect
+    $driver connect $before_gate
+    if {[string match *_not $operation]} {
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] eco14_gate_inverter_$count]
+        set inverted [odb::dbNet_create $block eco14_gate_inverted_$count]
+        [$inverter findITerm A] connect $source
+        [$inverter findITerm Y] connect $inverted
+        $inverter setLocation {*}$location
+        $inverter setPlacementStatus PLACED
+        set source $inverted
+    }
+    set master [expr {[string match and* $operation] ? "AND2x2_ASAP7_75t_R" : "OR2x2_ASAP7_75t_R"}]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco14_gate_$count]
+    [$gate findITerm A] connect $before_gate
+    [$gate findITerm B] connect $source
+    [$gate findITerm Y] connect $net
+    $gate setLocation {*}$location
+    $gate setPlacementStatus PLACED
+    puts "eco: $target now $operation [$source getName] through [$gate getName]"
+    incr count
+}
 
 # NET ROOTS
 # A new net that takes the place of a net of release 1.3 gets its loads; the gate that drove it
@@ -325,6 +336,42 @@ while {[llength $swept]} {
     odb::dbNet_destroy $net
 }
 puts "eco: $removed cells of release 1.3 removed, $returned spares returned"
+
+# ISOLATION
+# A net of release 1.3 that keeps old loads and gains new ones gets a buffer beside its driver,
+# which alone takes the new loads, so that the old paths through it keep their load. Tie nets
+# and nets whose old loads all went with the old cones need none.
+set count 0
+foreach name [lsort -unique [lmap {key net} $edge_nets { $net getName }]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set old_loads 0
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[dict exists $status [[$iterm getInst] getName]]} {
+            incr old_loads
+        } else {
+            lappend new_loads $iterm
+        }
+    }
+    if {$driver eq "" || !$old_loads || ![llength $new_loads]} continue
+    if {[string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco14_isolation_$count]
+    set output [odb::dbNet_create $block eco14_isolated_$count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr count
+}
+puts "eco: $count nets of release 1.3 read through isolation buffers"
 foreach name $released {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
@@ -588,6 +635,10 @@ foreach net [$block getNets] {
     lappend held $net
 }
 
+# Every cell of release 1.3 is locked as well, since the repair may move cells for shorter wires.
+foreach inst [$block getInsts] {
+    if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 10
@@ -625,7 +676,7 @@ foreach end [concat [all_registers -data_pins] [all_outputs]] {
     if {![dict exists $end_names [get_full_name $end]]} { lappend other_ends $end }
 }
 set_false_path -to $other_ends
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_placing_again
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 foreach object $held { $object setDoNotTouch 0 }
 legalize

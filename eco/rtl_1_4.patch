@@ -165,7 +165,7 @@
      .clk            (clk),
      .rst_n          (table_rst_n),
      .clear          (clear),
-+    .stopped        (!running),
++    .stopped        (stop | !st_busy),
      .current_id     (op_id),
      .grant_valid    (grant_valid),
      .grant_chunk    (grant_chunk),
@@ -212,9 +212,9 @@
    assign consume_read = used_valid && read_row == used_row && read_round == used_round;
    assign grant_access = (read_kind == ACCESS_GRANT) & !consume_read;
 -  assign grant_conflict = grant_access & held_valid & (held_id != read_grant_id) & !held_older;
-+  // While no operation runs (stopped, done, or idle since a reset), a grant of another id takes
-+  // over the entry rather than conflict with it, so that a partner that restarts first does not
-+  // lose its grants.
++  // While the operation is stopped, or none is busy (done, or idle since a reset), a grant of
++  // another id takes over the entry rather than conflict with it, so that a partner that
++  // restarts first does not lose its grants.
 +  assign grant_conflict = grant_access & held_valid & (held_id != read_grant_id) & !held_older & !stopped;
    assign grant_duplicate = grant_access & held_valid & (held_id == read_grant_id);
    assign grant_enter = grant_access & !grant_conflict & !grant_duplicate;

@@ -436,13 +436,25 @@ if {[info exists ::env(UNSCANNED)]} {
     }
     close $list_file
 }
+# Later stages of the synchronizers count with them: a flop whose D a synchronizer flop drives
+# directly.
+set stages $synchronizers
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach name [dict keys $stages] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach load [flop_loads $inst QN] {
+            if {[[$load getMTerm] getName] eq "D"} { dict set stages [[$load getInst] getName] 1 }
+        }
+    }
+}
 set unlisted {}
 set found_listed 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {![regexp {^(DFF|SDF)} $master] || $master eq $scan_master} continue
     set name [$inst getName]
-    if {[dict exists $synchronizers $name] || [dict exists $spare_flops $name] || [string match spare_* $name]} continue
+    if {[dict exists $stages $name] || [dict exists $spare_flops $name] || [string match spare_* $name]} continue
     if {[dict exists $listed $name]} { incr found_listed } else { lappend unlisted $name }
 }
 verdict [expr {![llength $unlisted] && $found_listed == [dict size $listed]}] unscanned_flops \

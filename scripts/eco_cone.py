@@ -103,6 +103,8 @@ def main():
     parser.add_argument("--match", help="the layout's netlist, whose nets a cone reuses where they give the same values")
     parser.add_argument("--lib", action="append", default=[], help="Liberty with the cells' functions, for --match")
     parser.add_argument("--attempts", type=int, default=600, help="nets of the layout tried for replacement")
+    parser.add_argument("--targets", type=int, default=0, help="nets of the layout tried for one more gate")
+    parser.add_argument("--signals", type=int, default=40, help="signals tried at each of those nets")
     parser.add_argument("--skip", action="append", default=[], help="endpoint name pattern that the layout drives otherwise")
     arguments = parser.parse_args()
 
@@ -138,6 +140,12 @@ def main():
             if line.startswith("#") or not line.strip():
                 continue
             kind, name, detail = line.rstrip("\n").split("\t")
+            if kind == "added" and name not in cells and arguments.match:
+                from eco_endpoints import base_name
+                names = [other for other in cells if base_name(other) == base_name(name)]
+                name = names[0] if len(names) == 1 else name
+            if kind == "changed" and arguments.match:
+                continue
             if kind == "changed" and detail == "-":
                 if ports.get(name) != "output":
                     sys.exit(f"eco_cone: {name} is not an output port of the netlist")
@@ -175,6 +183,7 @@ def main():
     matched = {}
     inverted = {}
     net_roots = []
+    gated = []
     layout_names = {}
     if arguments.match:
         from eco_endpoints import MASK, Netlist, base_name, read_functions
@@ -344,20 +353,101 @@ def main():
         print(f"eco_cone: {len(changed_before)} endpoints differ, {len(unmatched)} unmatched nets before them, "
               f"{len(old_cone)} nets in the layout's cones", file=sys.stderr)
         # The nets that reach the most changed endpoints are tried first, so that one change
-        # near the source explains many endpoints.
-        reach = {}
-        for start_net in start_new:
+        # near the source explains many endpoints. The layout nets tried for each are those that
+        # reach the same changed endpoints, nearest in value first.
+        reach_new = {}
+        reach_old = {}
+        for index, (start_net, old_net) in enumerate(zip(start_new, start_old)):
             for net in fan_in(patched, [start_net], is_matched):
-                reach[net] = reach.get(net, 0) + 1
+                reach_new[net] = reach_new.get(net, 0) | (1 << index)
+            for net in fan_in(layout, [old_net], lambda net: False):
+                reach_old[net] = reach_old.get(net, 0) | (1 << index)
+        # GATING
+        # A change that adds a condition to one term shows as a layout net that needs one more
+        # gate: the net is tried ANDed or ORed with each signal that the new logic reads and the
+        # old did not, in either polarity, widest net first.
+        new_signals = {}
+        for net in unmatched:
+            name, _ = driver[net]
+            for pin, input_net in cells[name]["pins"].items():
+                if directions[(cells[name]["master"], pin)] != "INPUT" or input_net in unmatched:
+                    continue
+                value = patched.signature(input_net)
+                if value in by_value:
+                    new_signals[by_value[value]] = new_signals.get(by_value[value], 0) + 1
+                elif value ^ MASK in by_value:
+                    new_signals[by_value[value ^ MASK]] = new_signals.get(by_value[value ^ MASK], 0) + 1
+        signals = [net for net, _ in sorted(new_signals.items(), key=lambda pair: (-pair[1], pair[0]))][:arguments.signals]
+        operations = {
+            "and": lambda a, b: a & b, "and_not": lambda a, b: a & ~b,
+            "or": lambda a, b: a | b, "or_not": lambda a, b: a | ~b,
+        }
+        # Where the endpoints that a net reaches differ, the net's own value must mostly change.
+        differences = []
+        for start_net, old_net in zip(start_new, start_old):
+            differences.append(patched.signature(start_net) ^ layout.signature(old_net))
+        gated = []
+        covered = set()
+        for target in sorted(old_cone, key=lambda net: (-reach_old.get(net, 0).bit_count(), net))[:arguments.targets]:
+            if target in covered or not reach_old.get(target, 0):
+                continue
+            wanted = 0
+            mask = reach_old[target]
+            while mask:
+                low = mask & -mask
+                wanted |= differences[low.bit_length() - 1]
+                mask ^= low
+            done = False
+            for signal in signals:
+                if signal == target:
+                    continue
+                for operation, function in operations.items():
+                    value = function(layout.memo[target], layout.memo[signal]) & MASK
+                    change = value ^ layout.memo[target]
+                    if not change or 2 * (change & wanted).bit_count() < wanted.bit_count():
+                        continue
+                    values = fanout_values(target, value)
+                    fixed = rectifies(values)
+                    if fixed:
+                        layout.memo.update(values)
+                        gated.append((target, signal, operation))
+                        covered.update(values)
+                        print(f"eco_cone: the layout's {target} becomes {operation} with {signal}, "
+                              f"{fixed} endpoints set right", file=sys.stderr)
+                        done = True
+                        break
+                if done:
+                    break
+        if gated:
+            changed_now = changed_endpoints()
+            print(f"eco_cone: {len(changed_now)} endpoints differ after {len(gated)} gated nets", file=sys.stderr)
+            start_new = [patched_endpoints[(base_name(name), pin) if pin else (name, "")][1] for name, pin in changed_now]
+            start_old = [layout_endpoints[(base_name(name), pin) if pin else (name, "")][1] for name, pin in changed_now]
+            unmatched = fan_in(patched, start_new, is_matched)
+            reach_new = {}
+            for index, start_net in enumerate(start_new):
+                for net in fan_in(patched, [start_net], is_matched):
+                    reach_new[net] = reach_new.get(net, 0) | (1 << index)
+            reach_old = {}
+            for index, old_net in enumerate(start_old):
+                for net in fan_in(layout, [old_net], lambda net: False):
+                    reach_old[net] = reach_old.get(net, 0) | (1 << index)
+
         attempts = 0
         explained = set()
-        for net in sorted(unmatched, key=lambda net: (-reach.get(net, 0), net)):
+        for net in sorted(unmatched, key=lambda net: (-reach_new.get(net, 0).bit_count(), net)):
             if attempts >= arguments.attempts:
                 break
             value = patched.memo[net]
-            candidates = sorted(((layout.memo[other] ^ value).bit_count(), other) for other in old_cone
-                                if other not in explained)[:3]
-            for distance, other in candidates:
+            mask = reach_new.get(net, 0)
+
+            def score(other):
+                shared = (mask & reach_old.get(other, 0)).bit_count()
+                union = (mask | reach_old.get(other, 0)).bit_count()
+                return (-shared / union if union else 0, (layout.memo[other] ^ value).bit_count())
+
+            candidates = sorted((score(other), other) for other in old_cone if other not in explained)[:3]
+            for (overlap, distance), other in candidates:
                 attempts += 1
                 values = fanout_values(other, value)
                 if rectifies(values):
@@ -365,7 +455,7 @@ def main():
                     net_roots.append((net, other))
                     explained.add(other)
                     print(f"eco_cone: {net} replaces the layout's {other} ({distance} of {MASK.bit_length()} values "
-                          f"differ, {reach.get(net, 0)} endpoints behind it)", file=sys.stderr)
+                          f"differ, {mask.bit_count()} endpoints behind it)", file=sys.stderr)
                     break
         changed_after = changed_endpoints()
         by_value = index_layout()
@@ -472,7 +562,7 @@ def main():
         for pin, net in sorted(cells[name]["pins"].items()):
             if net not in driver and net not in edges and ports.get(net) != "output":
                 continue
-            if pin_count[net] == 1 and net not in ports:
+            if pin_count[net] == 1 and net not in ports and not net.startswith("complement_of_"):
                 continue
             print("    " + tcl_word(" ".join([tcl_word(new_cell(name)), pin, tcl_word(new_net(net))])))
     print("}")
@@ -495,6 +585,10 @@ def main():
         for name, pin in pin_roots:
             print("    " + tcl_word(" ".join([tcl_word(layout_cell(name)), pin,
                                               tcl_word(new_net(cells[name]["pins"][pin]))])))
+        print("}")
+        print("set eco_gated {")
+        for target, signal, operation in gated:
+            print("    " + tcl_word(" ".join([tcl_word(target), tcl_word(signal), operation])))
         print("}")
         print("set eco_net_roots {")
         for net, other in net_roots:

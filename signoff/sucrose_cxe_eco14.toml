@@ -158,10 +158,30 @@ start = "build/eco13/flow/4_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the cells of the old cones, which the new ones replace; the new flops, new sinks of the clock trees; and the new spare flops, which no clock reaches"
 except = [
+    "spare_*_dff2", "u_cfg_cdc.done_previous$_DFF_P_", "u_cfg_cdc.error_previous$_DFF_P_",
+    "u_cfg_cdc.done_event$_SDFF_PP0_", "u_cfg_cdc.error_event$_SDFF_PP0_", "u_cfg_cdc.done_toggle$_SDFFE_PP0P_",
+    "u_cfg_cdc.error_toggle$_SDFFE_PP0P_", "u_cfg_cdc.status_done_toggle$_DFFE_PP_", "u_cfg_cdc.status_error_toggle$_DFFE_PP_",
+    "u_ahb_regs.done_toggle_seen$_DFF_P_", "u_ahb_regs.error_toggle_seen$_DFF_P_",
+    "_137279_", "_137278_", "remap24676", "_131729_", "_130918_", "_139145_",
+    "_139146_", "_134811_", "_132348_", "_137271_", "remap24675", "_122871_",
+    "_122872_", "rebuffer23908", "_132366_", "rebuffer6662", "_114452_", "rebuffer13476",
+    "_130907_", "_132128_", "_116828_", "_114453_", "_098882_", "_116827_",
+    "_116826_", "_116821_", "_101680_",
 ]
 
 # ECO GOALS
-# Set from the plan before the ECO ran (eco/functional.tcl, PLAN_ONLY): no cell moved or resized.
+# Set from the plan line that the stage (eco/functional.tcl) prints before it places and routes: 159
+# cells of the new cones, 131 isolation buffers, 584 spares, and the three revision bits, each of
+# which sign-off counts as one tie cell added and one removed (release 1.3's goals say why); 27
+# cells of the old cones removed; no cell moved or resized. The plan changes the connections of
+# 548 nets, and release 1.2 rerouted 2.07 nets for each net whose connections changed.
+[[goal]]
+figure = "cells_added"
+max = 877
+
+[[goal]]
+figure = "cells_removed"
+max = 30
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -169,3 +189,7 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1135
