@@ -85,7 +85,7 @@
      end else begin
        beat = {224'd0, ~item_crc};
        kind = COLUMN_DATA;
-@@ -3813,6 +3833,592 @@
+@@ -3813,6 +3833,694 @@
      end
    endtask
  
@@ -440,6 +440,62 @@
 +                   ($realtime - last_frame_at) / core_period));
 +    tx_ready_hold = 1'b0;
 +    finish_op(record, 10000.0);
++    stall_with_partner_silent();
++  endtask
++
++  // The same stall, but the partner of round 1 sends the grant of chunk 1 and never its frame.
++  // Chunk 1 then waits on that partner as well as on the framer, so the timeout must fire while
++  // tx_ready is still held.
++  task automatic stall_with_partner_silent();
++    int record;
++    real deadline;
++    real last_frame_at;
++    real cycles;
++    record = next_record();
++    prepare_op(record, "small", next_op_id, 2);
++    next_op_id++;
++    remote_withhold[record][0][0] = 1'b1;
++    remote_withhold[record][1][0] = 1'b1;
++    remote_withhold[record][1][1] = 1'b1;
++    program_op(record, STALL_TIMEOUT, -1);
++    engine_start(record, 1'b0);
++    remote_begin(record);
++    deadline = $realtime + 3000.0;
++    while (engine_grant_at[record][0][1] < 0.0 || engine_grant_at[record][1][1] < 0.0) begin
++      step_until(deadline, "transmit stall, partner silent: round-0 frames and round-1 grants sent");
++    end
++    remote_withhold[record][0][0] = 1'b0;
++    while (engine_header_at[record][0][1] < 0.0) begin
++      step_until(deadline, "transmit stall, partner silent: round-1 frame of chunk 0 started");
++    end
++    tx_ready_hold = 1'b1;
++    remote_withhold[record][1][0] = 1'b0;
++    while (remote_trailer_at[record][0][1] < 0.0 || remote_trailer_at[record][1][0] < 0.0
++           || remote_grant_at[record][1][1] < 0.0) begin
++      step_until(deadline, "transmit stall, partner silent: round-1 grant and partner frames");
++    end
++    last_frame_at = last_good_trailer_at;
++    arm_error();
++    while ($realtime < last_frame_at + 2.5 * STALL_TIMEOUT * core_period && irq_rises == error_baseline) begin
++      @(posedge core_clk);
++    end
++    if (irq_rises == error_baseline) begin
++      fail($sformatf("transmit stall, partner silent: no timeout %0.1f cycles after the last partner frame, TIMEOUT is %0d",
++                     ($realtime - last_frame_at) / core_period, STALL_TIMEOUT));
++      tx_ready_hold = 1'b0;
++      finish_run();
++    end
++    cycles = (irq_rise_at - last_frame_at) / core_period;
++    note($sformatf("transmit stall, partner silent: error interrupt %0.1f cycles after the last partner frame", cycles));
++    if (irq_rise_at < last_frame_at + STALL_TIMEOUT * core_period
++        || irq_rise_at > last_frame_at + (STALL_TIMEOUT + 50) * core_period + 40.0 * hclk_period) begin
++      fail($sformatf("transmit stall, partner silent: timeout fired %0.1f cycles after the last partner frame, TIMEOUT is %0d",
++                     cycles, STALL_TIMEOUT));
++    end
++    expect_error(CAUSE_TIMEOUT, 100.0, "transmit stall, partner silent");
++    tx_ready_hold = 1'b0;
++    wait_core(20);
++    start_after_stop("start after the transmit stall timeout");
 +  endtask
 +
 +  // INTERRUPTS OF SHORT OPERATIONS
@@ -508,32 +564,78 @@
 +  // read side out of its run state. Eight cycles after the clock runs again, the read side of
 +  // lane 3 still waits for its lane to acknowledge the flush, and lane 3 then loses lock the
 +  // same way. Each loss adds one to CNT_LANE.
-+  task automatic lock_lost_held(int lane);
-+    core_clock_held = 1'b1;
-+    #(core_period * 2.0);
-+    lane_corrupt[lane] = 32;
++  //
++  // The held clock also hides an even number of invalid headers from a lane's error toggle, and
++  // then only the loss itself is counted. How many headers a lane takes to slip depends on where
++  // its lock window stands, so the case ends with a second pair of losses. In between, lane 3
++  // receives a single invalid header in the same kind of flush and keeps its lock, which adds
++  // one. A core reset alone follows each of the first two cases and must leave every counter at
++  // zero. Lane 3 sees exactly one invalid header between the two resets, so its error toggle is
++  // set at one of them.
++  task automatic corrupt_blocks(int lane, int blocks);
++    lane_corrupt[lane] = blocks;
 +    while (lane_corrupt[lane] > 0) begin
 +      #(link_period);
 +    end
++  endtask
++
++  task automatic lane_fault_held(int lane, int blocks);
++    core_clock_held = 1'b1;
++    #(core_period * 2.0);
++    corrupt_blocks(lane, blocks);
 +    // last corrupted block through the lane front end
 +    #(link_period * 12.0);
 +    core_clock_held = 1'b0;
 +  endtask
 +
-+  task automatic run_lane_loss_in_flush();
-+    link_hold = 1'b1;
-+    wait_link_quiet(300);
++  task automatic lanes_ready(string what);
 +    while (marker_distance() < 1000) begin
 +      @(posedge core_clk);
 +    end
-+    wait_status(32'h0000_00F8, 32'h0000_00F8, 80, "lanes locked and aligned before the lock losses");
++    wait_status(32'h0000_00F8, 32'h0000_00F8, 80, {what, ": lanes locked and aligned"});
 +    read_counters(counters);
++  endtask
++
++  task automatic counters_after_core_reset(string what);
++    core_reset_alone();
++    wait_core(200);
++    read_counters(counters);
++    for (int index = 0; index < 4; index++) begin
++      if (counters[index] != 0) begin
++        fail($sformatf("%s: counter %0d reads %0d after the core reset", what, index, counters[index]));
++      end
++    end
++    wait_aligned(what);
++  endtask
++
++  task automatic run_lane_loss_in_flush();
++    link_hold = 1'b1;
++    wait_link_quiet(300);
++    lanes_ready("before the lock losses");
 +    note("lane 1 loses lock, then lane 3 in the flush that follows");
-+    lock_lost_held(1);
++    lane_fault_held(1, 32);
 +    wait_core(8);
-+    lock_lost_held(3);
++    lane_fault_held(3, 32);
 +    wait_hclk(40);
 +    check_counters(0, 0, 0, 2, 0, "lock lost on lane 3 in the flush after lane 1 lost lock");
++    counters_after_core_reset("core reset after the lock losses");
++
++    lanes_ready("before the invalid header");
++    note("lane 1 loses lock, then lane 3 receives one invalid header in the flush that follows");
++    lane_fault_held(1, 32);
++    wait_core(8);
++    lane_fault_held(3, 1);
++    wait_hclk(40);
++    check_counters(0, 0, 0, 2, 0, "invalid header on lane 3 in the flush after lane 1 lost lock");
++    counters_after_core_reset("core reset after the invalid header");
++
++    lanes_ready("before the second lock losses");
++    note("lane 1 loses lock, then lane 3 in the flush that follows, once more");
++    lane_fault_held(1, 32);
++    wait_core(8);
++    lane_fault_held(3, 32);
++    wait_hclk(40);
++    check_counters(0, 0, 0, 2, 0, "second lock loss on lane 3 in the flush after lane 1 lost lock");
 +    link_hold = 1'b0;
 +  endtask
 +
@@ -678,7 +780,7 @@
    // SETTINGS
    function automatic logic [31:0] name_seed(string name);
      logic [31:0] seed;
-@@ -3923,6 +4529,18 @@
+@@ -3923,6 +4631,18 @@
          "reset_hclk_first_cycle": run_reset_hclk_first_cycle();
          "reset_hclk_early_error": run_reset_hclk_early_error();
          "timeout_boundary": run_timeout_boundary();
