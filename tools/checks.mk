@@ -5,7 +5,7 @@ KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
 CHECKS = build/checks
 
-.PHONY: lint xcheck scan_shift round_latency unit_control unit_gating unit_datapath checks_bad_inputs eco13_mutants_new
+.PHONY: lint xcheck scan_shift round_latency unit_control unit_gating unit_datapath checks_bad_inputs eco13_mutants_new eco14_mutants_new
 
 # LINT
 # poppy's lint of the RTL with the kit's cell models, where any warning fails.
@@ -47,6 +47,12 @@ MUTANT_SIMULATOR = poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps $
 eco13_mutants_new: build/eco13/design.json
 	SIMULATOR="$(MUTANT_SIMULATOR)" python3 scripts/eco13_mutants.py --design build/eco13/design.json \
 	    --source build/eco13/src --mutants tests/cases/eco13_mutants.txt --work build/eco13/mutants
+
+# MUTANTS OF RELEASE 1.4
+# Each case removes or reverts one term of release 1.4's change, in the same way as for release 1.3.
+eco14_mutants_new: build/eco14/design.json
+	SIMULATOR="$(MUTANT_SIMULATOR)" python3 scripts/eco13_mutants.py --design build/eco14/design.json \
+	    --source build/eco14/src --mutants tests/cases/eco14_mutants.txt --work build/eco14/mutants
 
 # UNIT BENCH OF THE READY-SELECT
 # The script runs the RTL and the cases that must fail under the simulator given here.

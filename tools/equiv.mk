@@ -87,7 +87,7 @@ $(EQUIV)/netlist.v: $(FLOW)/$(EQUIV_STAGE).odb tools/equiv.tcl
 
 $(EQUIV)/in/net.v: $(EQUIV)/netlist.v tools/equiv.py
 	@mkdir -p $(@D)
-	python3 tools/equiv.py $< $@ $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS))
+	python3 tools/equiv.py $< $@ $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(EQUIV_NAMES)
 
 # HINTS
 # Synthesis writes its inner stages beside the netlist. Without them the proof finds no answer
@@ -206,13 +206,14 @@ ECO14_CHANGED_POINTS := ahb_hrdata\[[012]\] irq u_ahb_regs.irq_status* u_ahb_reg
 eco14_equiv: build/eco14/design.json build/eco14/synth/$(DESIGN).v
 	@mkdir -p build/eco14/equiv
 	$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO14_EQUIV_RTL)" EQUIV=build/eco14/equiv \
-	    FLOW=build/eco14/flow EQUIV_STAGE=3_final SYNTH=build/eco14/synth EQUIV_HINTS=build/eco14/synth/$(DESIGN).stages
+	    FLOW=build/eco14/flow EQUIV_STAGE=3_final SYNTH=build/eco14/synth EQUIV_HINTS=build/eco14/synth/$(DESIGN).stages \
+	    EQUIV_NAMES="--names-like build/eco14/synth/$(DESIGN).v"
 
 eco14_difference: build/eco14/design.json build/eco14/synth/$(DESIGN).v
 	@mkdir -p build/eco14/difference
 	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO14_EQUIV_RTL)" EQUIV=build/eco14/difference \
 	    FLOW=build/eco13/flow EQUIV_STAGE=4_final SYNTH=build/eco14/synth EQUIV_HINTS=build/eco14/synth/$(DESIGN).stages \
-	    > build/eco14/difference/make.log 2>&1; \
+	    EQUIV_NAMES="--names-like build/eco14/synth/$(DESIGN).v" > build/eco14/difference/make.log 2>&1; \
 	    status=$$(sed -n 's/^equivalence: exit \([0-9]*\) in .*/\1/p' build/eco14/difference/make.log); \
 	    found=$$(grep -ho 'Found difference for [A-Za-z]*: [^ ]*' build/eco14/difference/out/run.log | sed 's/.*: //' | sort -u); \
 	    echo "equivalence: exit $$status, differences at:" $$found; \
