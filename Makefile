@@ -864,6 +864,40 @@ eco14_mutants: eco14_bench
 eco14_check: $(ECO14_FLOW)/3_final.odb
 	UNSCANNED=eco/unscanned_1_4.txt LAYOUT_DEF=$(ECO14_FLOW)/1_patch.def SCAN_REPORT=$(SCAN_REPORT) $(LAYOUT_CHECK)
 
+# EXCLUSIVE COLUMN FLAGS
+# The parser qualifies its start column with !col_mixed, which changes nothing while the deskew
+# stage never raises col_start and col_mixed together. Yosys proves that on the patched deskew
+# stage by induction. The step holds from any state, so the zero start only serves the base case.
+# The bad input also marks a full start column mixed, and its proof must find a counterexample.
+DESKEW_PROOF := $(ECO14)/checks/formal
+
+# $(call deskew_proof,DESKEW_SOURCE,LOG)
+deskew_proof = yosys -q -l $(2) -p 'read_slang $(ECO14_SRC)/rtl/cxe_pkg.sv $(1) formal/clock_gate_stub.sv \
+    formal/deskew_exclusive.sv --top deskew_exclusive; proc; flatten; opt; \
+    sat -set-init-zero -tempinduct -maxsteps 8 -prove start_and_mixed 0 -verify -show-inputs' > /dev/null 2>&1
+
+.PHONY: formal_col_mixed formal_col_mixed_bad_input
+
+formal_col_mixed: $(ECO14)/design.json
+	@mkdir -p $(DESKEW_PROOF)
+	@$(call deskew_proof,$(ECO14_SRC)/rtl/cxe_deskew.sv,$(DESKEW_PROOF)/col_mixed.log) \
+	    || { grep -E '^(ERROR|SAT temporal)' $(DESKEW_PROOF)/col_mixed.log; exit 1; }
+	@grep -q '^Induction step proven: SUCCESS' $(DESKEW_PROOF)/col_mixed.log \
+	    || { echo "formal_col_mixed: no induction proof in $(DESKEW_PROOF)/col_mixed.log"; exit 1; }
+	@echo "formal_col_mixed: col_start and col_mixed are never raised together"
+
+formal_col_mixed_bad_input: $(ECO14)/design.json
+	@mkdir -p $(DESKEW_PROOF)
+	@sed 's/col_mixed <= take && ((|start && !(&start)) || |error_block);/col_mixed <= take \&\& (|start || |error_block);/' \
+	    $(ECO14_SRC)/rtl/cxe_deskew.sv > $(DESKEW_PROOF)/cxe_deskew_bad.sv
+	@grep -qF 'col_mixed <= take && (|start || |error_block);' $(DESKEW_PROOF)/cxe_deskew_bad.sv \
+	    || { echo "formal_col_mixed_bad_input: the col_mixed line was not found"; exit 1; }
+	@if $(call deskew_proof,$(DESKEW_PROOF)/cxe_deskew_bad.sv,$(DESKEW_PROOF)/col_mixed_bad_input.log); then \
+	    echo "formal_col_mixed_bad_input: the proof passed a deskew stage that marks full start columns mixed"; exit 1; fi
+	@grep -h '^SAT temporal induction proof finished - model found for base case: FAIL' \
+	    $(DESKEW_PROOF)/col_mixed_bad_input.log \
+	    || { echo "formal_col_mixed_bad_input: the proof failed for another reason"; exit 1; }
+
 # LAYOUT GATE OF THE ECO
 $(ECO14_EXTRACTED): $(ECO14_FLOW)/3_final.odb flow/extract.tcl
 	STAGE_DEF=$(ECO14_FLOW)/3_final.def SPEF=$@.tmp openroad -exit flow/extract.tcl > $(ECO14_FLOW)/extract.log 2>&1 \
@@ -913,3 +947,20 @@ $(ECO14_FLOW)/routed.png: $(ECO14_FLOW)/3_final.odb flow/picture.tcl
 .PHONY: eco14_picture
 eco14_picture: $(ECO14_FLOW)/routed.png
 	convert $< -resize 960x -colors 64 $(ECO14_FLOW)/routed_960.png
+
+# TIMING OF THE CHANGED PATHS
+# The worst setup at SS and hold at FF of each changed end, before (release 1.3's layout) and
+# after the ECO.
+.PHONY: eco14_paths
+eco14_paths: $(ECO14_FLOW)/3_final.odb $(ECO14_EXTRACTED) $(ECO13_EXTRACTED) scripts/eco14_paths.tcl
+	@mkdir -p $(ECO14)/checks/paths
+	for corner in SS FF; do \
+	    STAGE_IN=$(ECO14_FLOW)/3_final.odb SPEF=$(ECO14_EXTRACTED) CORNER=$$corner THREADS=2 ECO_CONE=$(ECO14)/cone.tcl \
+	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO14)/checks/paths/after_$$corner.tsv $(LAYOUT) scripts/eco14_paths.tcl \
+	    > $(ECO14)/checks/paths/after_$$corner.log 2>&1 || { tail -20 $(ECO14)/checks/paths/after_$$corner.log; exit 1; }; \
+	    STAGE_IN=$(ECO13_FLOW)/4_final.odb SPEF=$(ECO13_EXTRACTED) CORNER=$$corner THREADS=2 ECO_CONE=$(ECO14)/cone.tcl \
+	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO14)/checks/paths/before_$$corner.tsv $(LAYOUT) scripts/eco14_paths.tcl \
+	    > $(ECO14)/checks/paths/before_$$corner.log 2>&1 || { tail -20 $(ECO14)/checks/paths/before_$$corner.log; exit 1; }; \
+	done
+	@for corner in SS FF; do paste $(ECO14)/checks/paths/before_$$corner.tsv $(ECO14)/checks/paths/after_$$corner.tsv \
+	    | awk -F'\t' 'NR > 1 { printf "%-60s %s %s before %8s after %8s\n", $$1, $$3, $$4, $$5, $$11 }'; done

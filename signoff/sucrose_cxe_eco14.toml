@@ -6,6 +6,10 @@ name = "sucrose_cxe-eco14"
 # design.json names the patched files, and the synthesized netlist is that of the patched RTL.
 design = "build/eco14/design.json"
 
+# Run 18's second attempt failed only because the RTL reader timed out while another run shared
+# the machine, so every tool's time-out is doubled.
+patience = 2
+
 [files]
 synth = "build/eco14/synth/sucrose_cxe.v"
 def = "build/eco14/flow/3_final.def"
