@@ -196,7 +196,7 @@ eco13_difference: build/eco13/design.json build/eco13/synth/$(DESIGN).v
 # against release 1.4's RTL, which must fail (exit 1), and only at points that the ECO changes;
 # the tool reports the first difference alone.
 ECO14_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco14/design.json"))["files"]))')
-ECO14_CHANGED_POINTS := ahb_hrdata\[[012]\] irq u_ahb_regs.irq_status* u_ahb_regs.*toggle_seen* u_cfg_cdc.*toggle* \
+ECO14_CHANGED_POINTS := ahb_hrdata?[012]? irq u_ahb_regs.irq_status* u_ahb_regs.*toggle_seen* u_cfg_cdc.*toggle* \
     u_cfg_cdc.*_event* u_cfg_cdc.*_previous* u_engine.parser.state* u_engine.scoreboard.waiting* \
     u_rx_path.u_deskew.lane_event* u_engine.grant_table.entry_* u_engine.grant_table.last_commit* \
     u_engine.event_counters.unexpected_count* u_engine.operation_control.error* u_engine.scoreboard.grant_held*
