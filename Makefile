@@ -219,7 +219,8 @@ mutants: bench
 ci: bench mutants unit_control unit_gating unit_datapath final gate picture early check equiv \
     eco_bench eco_checks eco_final eco_spares eco_gate eco_check eco_equiv \
     eco13_bench eco13_checks eco13_mutants_new eco13_final eco13_spares eco13_layers eco13_gate eco13_check eco13_equiv \
-    eco13_difference
+    eco13_difference eco14_bench eco14_checks eco14_mutants_new eco14_final eco14_spares eco14_gate eco14_check \
+    eco14_equiv eco14_difference formal_col_mixed formal_col_mixed_bad_input
 
 # SIGN-OFF
 # The whole sign-off and our own checks on the routed layout, outside CI (about 45 minutes). Each
@@ -936,7 +937,8 @@ eco14_own_checks: $(ECO14_FLOW)/3_final.odb $(ECO14_EXTRACTED)
 	python3 scripts/clock_trees.py --def $(ECO14_FLOW)/3_final.def --spef $(ECO14_EXTRACTED) --out $(ECO14)/checks/clock_trees
 	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(ECO14_FLOW)/3_final.def CHECKS=$(ECO14)/checks
 
-signoff_eco14: eco14_synth eco14_final eco14_spares eco14_checks eco14_own_checks
+signoff_eco14: eco14_synth eco14_final eco14_spares eco14_checks eco14_mutants_new eco14_check eco14_own_checks \
+    formal_col_mixed formal_col_mixed_bad_input
 	signoff run $(ECO14_CONFIG) $(SIGNOFF_FLAGS)
 
 # PICTURE OF THE ECO
