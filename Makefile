@@ -966,3 +966,18 @@ eco14_paths: $(ECO14_FLOW)/3_final.odb $(ECO14_EXTRACTED) $(ECO13_EXTRACTED) scr
 	done
 	@for corner in SS FF; do paste $(ECO14)/checks/paths/before_$$corner.tsv $(ECO14)/checks/paths/after_$$corner.tsv \
 	    | awk -F'\t' 'NR > 1 { printf "%-60s %s %s before %8s after %8s\n", $$1, $$3, $$4, $$5, $$11 }'; done
+
+# DIGESTS OF THE RELEASES
+# The final DEF and GDS of releases 1.1, 1.2 and 1.3, as this checkout rebuilds them, against the
+# committed record; a release whose files differ must be signed off again.
+RELEASE_FILES := 1.1 $(FLOW)/$(FINAL).def 1.1 $(FLOW)/$(FINAL).gds 1.2 $(ECO_FLOW)/3_final.def 1.2 $(ECO_FLOW)/3_final.gds \
+    1.3 $(ECO13_FLOW)/4_final.def 1.3 $(ECO13_FLOW)/4_final.gds
+RELEASE_DIGEST_ARGS = $(shell set -- $(RELEASE_FILES); while [ $$# -gt 0 ]; do echo "--file $$1 $$2"; shift 2; done)
+
+.PHONY: release_digests release_digests_record
+release_digests: $(filter build/%,$(RELEASE_FILES)) scripts/release_digests.py
+	python3 scripts/release_digests.py $(RELEASE_DIGEST_ARGS) --record runs/release_digests.tsv
+
+release_digests_record: $(filter build/%,$(RELEASE_FILES)) scripts/release_digests.py
+	python3 scripts/release_digests.py $(RELEASE_DIGEST_ARGS) > runs/release_digests.tsv.body
+	@echo "runs/release_digests.tsv.body written; put the record's header over it"
