@@ -981,3 +981,58 @@ release_digests: $(filter build/%,$(RELEASE_FILES)) scripts/release_digests.py
 release_digests_record: $(filter build/%,$(RELEASE_FILES)) scripts/release_digests.py
 	python3 scripts/release_digests.py $(RELEASE_DIGEST_ARGS) > runs/release_digests.tsv.body
 	@echo "runs/release_digests.tsv.body written; put the record's header over it"
+
+# HAND-OFF VIEWS OF RELEASE 1.4
+# The same views as for release 1.3, written from the release 1.4 layout into build/eco14/handoff,
+# each corner in a session of its own. The scan chains are release 1.1's, which no ECO changes;
+# the flops that release 1.4 adds outside them are listed beside the scan report.
+ECO14_HANDOFF := $(ECO14)/handoff
+ECO14_VIEW = NETLIST=$(ECO14)/synth/$(DESIGN).v STAGE_IN=$(ECO14_FLOW)/3_final.odb SPEF=$(ECO14_EXTRACTED) \
+    HANDOFF=$(ECO14_HANDOFF) DESIGN=$(DESIGN) $(LAYOUT) flow/views.tcl
+ECO14_VIEW_INPUTS = $(ECO14_FLOW)/3_final.odb $(ECO14_EXTRACTED) flow/views.tcl flow/config.tcl
+
+.PHONY: eco14_handoff
+
+$(ECO14_HANDOFF)/timing/func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $@
+	cp constraints/crossings.tcl $(@D)/
+
+$(ECO14_HANDOFF)/$(DESIGN)_%.lib: $(ECO14_VIEW_INPUTS) $(ECO14_HANDOFF)/timing/func.sdc
+	VIEW=liberty CORNER=$$(echo $* | tr a-z A-Z) STAGE_SDC=$(ECO14_HANDOFF)/timing/func.sdc $(ECO14_VIEW) \
+	    > $(ECO14_HANDOFF)/timing/$*.log 2>&1 || { tail -20 $(ECO14_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO14_HANDOFF)/$(DESIGN)_%.sdc: $(ECO14_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO14_HANDOFF)/timing
+	VIEW=sdc CORNER=SS MODE=$* STAGE_SDC=constraints/$*.sdc $(ECO14_VIEW) > $(ECO14_HANDOFF)/timing/$*.log 2>&1 \
+	    || { tail -20 $(ECO14_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO14_HANDOFF)/$(DESIGN).lef $(ECO14_HANDOFF)/$(DESIGN).v &: $(ECO14_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO14_HANDOFF)/timing
+	VIEW=abstract CORNER=SS STAGE_SDC=constraints/func.sdc $(ECO14_VIEW) > $(ECO14_HANDOFF)/timing/abstract.log 2>&1 \
+	    || { tail -20 $(ECO14_HANDOFF)/timing/abstract.log; exit 1; }
+
+$(ECO14_HANDOFF)/$(DESIGN).gds: $(ECO14_FLOW)/3_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO14_HANDOFF)/$(DESIGN).spef: $(ECO14_EXTRACTED)
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco14_handoff: $(ECO14_HANDOFF)/$(DESIGN).gds $(ECO14_HANDOFF)/$(DESIGN).lef $(ECO14_HANDOFF)/$(DESIGN).v \
+    $(ECO14_HANDOFF)/$(DESIGN).spef $(ECO14_HANDOFF)/$(DESIGN)_func.sdc $(ECO14_HANDOFF)/$(DESIGN)_shift.sdc \
+    $(foreach corner,$(CORNERS),$(ECO14_HANDOFF)/$(DESIGN)_$(corner).lib) eco14_own_checks eco14_checks
+	@mkdir -p $(ECO14_HANDOFF)/constraints
+	cp $(CONSTRAINTS) $(ECO14_HANDOFF)/constraints/
+	cp $(ECO14)/checks/gray_bus/gray_bus_report.txt $(ECO14_HANDOFF)/gray_bus_report.txt
+	cp $(FLOW)/$(ORDERED).scan $(ECO14_HANDOFF)/$(DESIGN).scan
+	cp eco/unscanned_1_4.txt $(ECO14_HANDOFF)/$(DESIGN).unscanned
+	grep '^FIGURE round_latency_cycles' $(ECO14)/checks/latency/sim.log > $(ECO14_HANDOFF)/round_latency.txt
+	@ls -l $(ECO14_HANDOFF)
+
+# DRC WINDOWS OVER THE CHANGED NETS
+.PHONY: eco14_drc_windows
+eco14_drc_windows: $(ECO14_FLOW)/3_final.odb
+	python3 scripts/drc_windows.py --drc build/signoff/$(DESIGN)-eco14/drc --def $(ECO14_FLOW)/3_final.def \
+	    --nets $(ECO14_FLOW)/1_patch.nets.tsv
