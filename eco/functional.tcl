@@ -17,6 +17,10 @@ proc fail {message} {
 }
 
 # START
+# Release 1.3's database comes from its DEF, which carries no supply connection rules, so they
+# are given again for the new cells and the fill that follows.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 remove_fillers
 
 # Each net's pins with their cells' masters and places, to find the nets whose wires must be redone.
@@ -127,7 +131,7 @@ foreach edge $eco_edges {
         if {$bterm eq "NULL"} { fail "no port $object" }
         set net [$bterm getNet]
         set loads [$net getITerms]
-        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
             set net [[[lindex $loads 0] getInst] findITerm Y]
             set net [$net getNet]
         }

@@ -179,9 +179,13 @@ except = [
 # which sign-off counts as one tie cell added and one removed (release 1.3's goals say why); 27
 # cells of the old cones removed; no cell moved or resized. The plan changes the connections of
 # 548 nets, and release 1.2 rerouted 2.07 nets for each net whose connections changed.
+# Run 20 met 877 exactly. Its stage took the input ports ahb_hwdata[0] and [1] without their
+# input buffers, which are hold cells; with them the two buffer outputs gain new loads beside old
+# ones and get isolation buffers, so the plan line of the fixed stage gives 133 isolation buffers
+# and the bound is 879.
 [[goal]]
 figure = "cells_added"
-max = 877
+max = 879
 
 [[goal]]
 figure = "cells_removed"
