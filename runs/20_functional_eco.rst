@@ -191,7 +191,10 @@ columns mixed).
 Not run or not met
 ------------------
 
-- Release 1.4 is not signed off: the fixed stage's layout has not had a whole sign-off.
+- Run 21, the whole sign-off of the fixed stage's layout in the working checkout at commit
+  aae571a, ended SIGNOFF PASS, 29 passed (``runs/21_signoff_report.txt``): setup +14.9 ps,
+  hold +9.4 ps, power 190.0 mW, IR drop 0.92%, 879 cells added, 30 removed, 827 nets rerouted.
+  It was not run from a clean checkout, so release 1.4 is not released.
 - The hand-off views of release 1.4 were not written or read back.
 - How much of the changed wiring lies in sign-off's DRC windows was not measured.
 - Four separate terms of ``grant_waiting`` survive their mutants, because the timeout's window

@@ -141,6 +141,24 @@ counts it.
      - 0
      - 15,903 um2 (69.18%)
 
+   * - 20 release 1.4, a functional ECO on run 18's layout, clean checkout
+       (:doc:`20_functional_eco`)
+     - functional ECO to GDS, whole sign-off, SIGNOFF FAIL (grid, ir, electrical)
+     - +15.2 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 16,002 um2 (69.61%)
+   * - 21 release 1.4 with the ECO stage fixed, working checkout (:doc:`20_functional_eco`)
+     - functional ECO to GDS, whole sign-off, SIGNOFF PASS
+     - +14.9 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 16,002 um2
+
 Run 11 (:doc:`11_view_readback`) built no layout: it read the hand-off views of runs 8 and 10
 back with the tools that would use them. Run 15 (:doc:`15_view_readback`) read those of run 13, the
 release 1.1 layout, the same way, and run 17 (:doc:`17_view_readback`) those of run 16's ECO
