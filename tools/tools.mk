@@ -11,3 +11,6 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version
 
 # The ECO's synthesis holds the revision's tie cells as well.
 ECO_SYNTHESIS = gatesyn tools/synth_eco.tcl
+
+# Release 1.4's ECO stage takes laypnr's weight of area against slack from this file.
+ECO14_REPAIR_HOOK = tools/eco14_repair.tcl
