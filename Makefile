@@ -789,7 +789,7 @@ $(ECO14)/endpoints.tsv: $(ECO13)/synth/$(DESIGN).v $(ECO14)/synth/$(DESIGN).v sc
 # which the patched RTL ties low, stay as the chains drive them.
 $(ECO14)/cone.tcl: $(ECO14)/endpoints.tsv $(ECO13_FLOW)/4_final.odb scripts/eco_cone.py
 	python3 scripts/eco_cone.py $(ECO14)/synth/$(DESIGN).v --endpoints $< --ties u_ahb_regs.u_revision. \
-	    --prefix eco14_ --skip 'scan_out*' --match $(ECO13_FLOW)/4_final.v $(addprefix --lef ,$(ECO_LEFS)) \
+	    --prefix eco14_ --skip 'scan_out*' --partial --match $(ECO13_FLOW)/4_final.v $(addprefix --lef ,$(ECO_LEFS)) \
 	    $(addprefix --lib ,$(ECO_LIBS)) > $@.tmp 2> $(ECO14)/cone.log || { cat $(ECO14)/cone.log; exit 1; }
 	@cat $(ECO14)/cone.log
 	@mv $@.tmp $@
@@ -801,11 +801,11 @@ $(ECO14)/spare_sites.tsv: $(ECO)/spare_sites.tsv $(ECO13_FLOW)/4_final.odb scrip
 
 # LAYOUT
 $(ECO14_FLOW)/1_patch.sha: $(ECO13_FLOW)/4_final.odb $(ECO14)/cone.tcl $(ECO14)/spare_sites.tsv eco/functional.tcl \
-    flow/config.tcl $(CONSTRAINTS) FORCE
+    $(ECO14_REPAIR_HOOK) flow/config.tcl $(CONSTRAINTS) FORCE
 	$(digest)
 
 $(ECO14_FLOW)/1_patch.odb: $(ECO14_FLOW)/1_patch.sha
-	ECO_CONE=$(ECO14)/cone.tcl SPARE_SITES=$(ECO14)/spare_sites.tsv SETUP_MARGIN=$(ECO14_SETUP_MARGIN) \
+	ECO_CONE=$(ECO14)/cone.tcl SPARE_SITES=$(ECO14)/spare_sites.tsv SETUP_MARGIN=$(ECO14_SETUP_MARGIN) REPAIR_HOOK=$(ECO14_REPAIR_HOOK) \
 	    STAGE_IN=$(ECO13_FLOW)/4_final.odb STAGE_OUT=$(ECO14_FLOW)/1_patch STAGE_SDC=constraints/func.sdc \
 	    $(LAYOUT) eco/functional.tcl > $(ECO14_FLOW)/1_patch.log 2>&1 || { tail -20 $(ECO14_FLOW)/1_patch.log; exit 1; }
 	@grep -E '^(eco:|slack )' $(ECO14_FLOW)/1_patch.log || true

@@ -127,8 +127,13 @@ block boundary can lie at any of the 66 bit positions. A block is 66 consecutive
 Its first two bits are the sync header (header bit 0 first), and the other 64 are the
 scrambled payload, payload bit 0 first.
 
-A sync header of ``01`` (bit 0 = 1, bit 1 = 0) marks a data block. A header of ``10`` (bit 0
-= 0, bit 1 = 1) marks a control block. Headers ``00`` and ``11`` are invalid.
+A sync header of ``01`` in wire order (bit 0 = 0, bit 1 = 1) marks a data block, and ``10`` (bit
+0 = 1, bit 1 = 0) marks a control block, as in IEEE 802.3 Clause 49.2.4.3. Headers ``00`` and
+``11`` are invalid.
+
+Changed in release 1.4: earlier releases take the two valid headers the other way round. They
+gain block lock on a Clause 49 transmitter but never align, because every data block is taken
+as a control block and every control block as data.
 
 Block lock
 ~~~~~~~~~~
@@ -164,7 +169,7 @@ After descrambling, payload bits ``[7:0]`` of a control block hold its type.
    :header-rows: 1
 
    * - kind
-     - header
+     - header (wire order)
      - type byte
      - rest of payload
      - treatment
@@ -196,7 +201,8 @@ After descrambling, payload bits ``[7:0]`` of a control block hold its type.
 
 The link outside the engine (the testbench plays it) carries frames as columns: one block on
 each lane, lane i carrying bits ``[64i+63:64i]`` of a 256-bit beat. Idle blocks always fill
-whole columns. Every 16,384 columns the link puts one alignment-marker column on all four
+whole columns. Idle columns can fall between any two beats of a frame, and a marker column
+anywhere. Every 16,384 columns the link puts one alignment-marker column on all four
 lanes. Lanes may be skewed against each other by up to 24 blocks.
 
 Deskew and lane merge
@@ -207,7 +213,9 @@ lane then drops the blocks it holds until it holds a marker. Alignment is reache
 four lanes hold a marker and the first and last of those markers reached the head of their
 lanes within 48 ``core_clk`` cycles of each other. A lane whose marker has waited longer
 than that drops it and searches on, so markers from different marker periods are never
-paired. The four markers are then dropped together.
+paired. The four markers are then dropped together. The four lane clocks come from one
+transmitter and share its frequency. Only their phases differ, so the skew stays within its
+limit.
 
 Once aligned, a column is taken only when all four lanes hold a block, and the four blocks
 form one 256-bit beat. A column of four markers is dropped. A column with markers on only
@@ -411,12 +419,18 @@ Each frame and grant carries the operation id of OP_CFG.
 - A data frame with a later id cannot be legal, because no grant was sent for it. It is an
   unexpected frame.
 
+While no operation runs (after a stop, after DONE, or since a core reset), a grant is judged
+against RANK and OP_CFG as the register file holds them (see Errors after a stop). A data frame
+is then judged against the id of the operation that ended, or against OP_ID at a rank that has
+started none since its reset.
+
 The grant table has one entry for each chunk index modulo 32 and round. An entry is freed
 when the data frame that it allows is scheduled, which is at the latest when its header beat
 is first offered on ``tx_data``. A grant arriving for an entry that already holds a grant of
 another id is a grant conflict while an operation runs. After a stop, after DONE, or after a
 core reset, the grant takes over the entry instead (see Errors after a stop), until the next
-START is written; at a rank that had finished, a grant in the one or two cycles between START
+START reaches the core, two to seven ``hclk`` cycles after it is written. At a rank that had
+finished, a grant in the one or two cycles between START
 and the operation's start is still a conflict. A grant of a later id for the entry of a frame that is
 being scheduled is therefore a conflict before the frame is scheduled and held once the header
 is offered, and either of the two in between. A second current-id grant for (c, k) is
@@ -467,6 +481,14 @@ There is no retransmission. Software starts a new operation.
      - 6
      -
 
+After an error BUSY stays 1 until the next START. Cause 3 is counted once in CNT_LANE, as its
+flush cause.
+
+A data frame is open from the cycle its start beat reaches the parser. Blocks that reach the
+lanes between a flush and the next alignment are dropped. So a frame whose start had not reached
+the parser at the flush, or that arrives before the lanes realign, is lost without an error of
+its own, and the progress timeout ends the operation (cause 4).
+
 Lost lock, overflow and misalignment outside a frame are counted in CNT_LANE but do not stop
 the operation. CNT_LANE counts events rather than blocks: each invalid header received in lock,
 each error block and each flush cause adds one, and events that reach the core in the same
@@ -479,7 +501,8 @@ further error until the next start beat. Frames are discarded whole when they ar
 discarded data frame leaves its slot reserved.
 
 The progress timeout counts ``core_clk`` cycles while some chunk of the running operation waits
-on a partner, and restarts whenever a data frame is received with a good CRC. A chunk waits on a
+on a partner, and restarts whenever a data frame of the running operation is taken with a good
+CRC. A chunk waits on a
 partner while one of these holds:
 
 - the partner frame of its current round is expected or being received;
@@ -501,8 +524,9 @@ restart the count, and neither does a data frame with a bad CRC. The timeout fir
 count reaches TIMEOUT. A TIMEOUT of 0 turns it off.
 
 While a grant of this rank waits to go out, the count is held at zero. A ``tx_ready`` held low
-for good is therefore never timed out, even when a partner has stopped, and the operation stays
-busy with no error and no interrupt. The link or software must watch ``tx_ready``.
+for good is not timed out while a grant of this rank waits behind it. Once none waits, a chunk
+that waits on a stopped partner is timed out as usual. The link or software must watch
+``tx_ready``.
 
 Changed in release 1.4: release 1.3 also counts a chunk whose round-(k+1) frame has arrived
 while it waits for the merge or the transmit port, and a partner frame whose grant waits behind
@@ -515,7 +539,9 @@ Errors after a stop
 
 ERROR and the first cause bit are set together. The receive path (bad CRC, unexpected or
 truncated frame, lane loss in a frame) registers each error it finds one to three ``core_clk``
-cycles after the column that carries it reaches the parser, by kind. An error that it registers
+cycles after the column that carries it reaches the parser, by kind. The receive path stops the
+operation at most 200 ``core_clk`` cycles after the last block of the column in error reaches
+the lane input. An error that it registers
 while ERROR is still clear is recorded in ERR_CAUSE and counted, even if it reaches them a cycle
 later than the first. One that it would register once ERROR is set is dropped, with no cause bit
 and no count in CNT_CRC or CNT_UNEXP. So a frame that was open at the stop leaves ERR_CAUSE and
@@ -526,17 +552,35 @@ operation runs.
 While the operation is stopped the parser takes no data frame and drops every payload beat, so
 a frame that was open at the stop ends there, and after the restart it takes no payload beat
 until the next start beat. A payload beat before that start beat is dropped without an error.
-Grant beats are still checked. Grants of the stopped id are ignored. A grant of a later id is
-entered in the grant table, and where its entry still holds a grant of the stopped operation,
-or of another later id, it takes over the entry, with no error and no count. The same holds at
-a rank that is done or idle since a core reset. A second grant of the same later id for one
-entry is a duplicate (cause 1, counted in CNT_UNEXP), as at any time.
+Grant beats are still checked, against RANK and OP_CFG as the register file holds them when the
+grant arrives, which describe the next operation once software has written them. Grants of the
+stopped id are ignored. Any other grant is judged as a grant of the operation that the
+registers describe. One of its id is entered when its destination is RANK, its source is RANK
+XOR 2^round, its round is below ROUNDS and its operation is OPERATION. One of a later id is
+entered when its ranks match and its round is below 12, and one of an older id is counted in
+CNT_STALE. Where the entry of a grant that is entered still holds a grant of another id, it
+takes over the entry, with no error and no count. The same holds at a rank that is done, whose
+operation's id is ignored in the same way, and at a rank that is idle since a core reset or
+power-up, where no id is ignored. A second grant of the same id for one entry is a duplicate
+(cause 1, counted in CNT_UNEXP), as at any time. An entry kept in this way is used by the next
+START whose OP_ID it holds.
+
+The register file copies RANK and OP_CFG to the core continuously. A write reaches the core
+within seven ``hclk`` cycles after its data phase, so software writes the next operation's
+configuration on every rank before the first rank of the group starts it. A grant that arrives
+before the write is judged against the values that the registers held then. It is dropped if
+those do not match it, and used if they do, even when the next operation takes another RANK.
 
 Changed in release 1.4: in release 1.3 a grant of the next operation that meets an entry of the
 stopped one is a grant conflict (cause 5, counted in CNT_UNEXP) and is dropped, and a frame open
 at the stop stays open in the parser across the restart. At a rank that is done or idle, such a
-grant is dropped and counted in CNT_UNEXP without an error. Releases before 1.3 also record and
-count the receive-path errors after the stop.
+grant is dropped and counted in CNT_UNEXP without an error. Every earlier release judges a grant
+that reaches a rank running no operation against the configuration of the last START, or
+against rank 0 and id 0 since a core reset or power-up. The next operation's early grants are
+therefore dropped whenever its RANK differs from that configuration's (counted in CNT_UNEXP),
+and since a core reset or power-up also when its OP_ID is 0 (no count) or 128 and above
+(counted in CNT_STALE), and the chunks whose grants came early never finish. Releases before
+1.3 also record and count the receive-path errors after the stop.
 
 Restart after an error
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -550,21 +594,25 @@ A group restarts after a stop in three steps:
    the grant table, so a reset after a partner has restarted drops the grants of the next
    operation that the partner has already sent, and that operation then ends on cause 4, or
    hangs with TIMEOUT 0.
-3. Software clears IRQ_STATUS on each rank (see Interrupt) and then starts it. Stopped ranks
-   may start in any order, including in the same cycle. When the group retries an attempt that
-   it abandoned, software starts the ranks that had finished before the others: at such a rank
-   a grant of the retry that arrives in the one or two cycles between its START and the
-   operation's start, and meets an entry of the abandoned attempt, is still a grant conflict.
+3. Software writes the next operation's configuration on each rank, resets each rank's host
+   read channel, so that no beat of the stopped operation is still offered at the START, and
+   clears IRQ_STATUS (see Interrupt). ``dma_rd_valid`` may then fall without its beat moving.
+   Then it starts the ranks. Stopped ranks may start in any order, including in the same cycle.
+   When the group retries an attempt that it abandoned, software starts the ranks that had
+   finished before the others: at such a rank a grant of the retry that arrives in the one or
+   two ``core_clk`` cycles between the START's arrival in the core and the operation's start,
+   and meets an entry of the abandoned attempt, is still a grant conflict.
 
 A rank that has stopped, is done, or is idle since a core reset runs no operation. A grant of
 the next operation that reaches it before it restarts takes over the entry that it meets, of the
-stopped operation or of an attempt that the group abandoned, and is used after the restart.
-Frames and grants of the stopped operation that are still in flight are dropped, with no count
+stopped operation or of an attempt that the group abandoned, and is used after the restart. It
+is judged against RANK and OP_CFG as the register file holds them when it arrives (see Errors
+after a stop), so the configuration is written before the first rank restarts. Frames and grants of the stopped operation that are still in flight are dropped, with no count
 before the rank restarts and counted in CNT_STALE after it, and a partner frame that was open at
 the stop was dropped at the stop.
 
-The next operation must take a later OP_ID than the stopped one. A rank ignores grants of its
-stopped id until it restarts, and after a restart with the same id it would still hold the
+The next operation must take a later OP_ID than the stopped or finished one. A rank ignores
+grants of its stopped id until it restarts, and after a restart with the same id it would still hold the
 stopped operation's grants as its own.
 
 Only one order is unsafe, and the first step rules it out: a rank that starts while one of
@@ -591,7 +639,8 @@ Registers
 The register file is an AHB-Lite subordinate on ``hclk``. Only 32-bit accesses (``hsize`` =
 2) to word addresses are supported. Any other size gets an ERROR response, as does an
 access to a core-side register while the core is in reset. Address bits [31:8] are ignored.
-Offsets that are not listed read as 0 and ignore writes, with an OKAY response. IDLE and BUSY
+Offsets that are not listed read as 0 and ignore writes, with an OKAY response. Bits outside
+the listed fields read 0 and ignore writes. IDLE and BUSY
 transfers get an OKAY response with no wait state. Every access completes with no wait
 state, and an ERROR response takes the usual two cycles.
 
@@ -623,7 +672,8 @@ state, and an ERROR response takes the usual two cycles.
      - OP_CFG
      - RW
      - hclk
-     - [3:0] ROUNDS K (values over 12 are taken as 12), [5:4] OPERATION, [15:8] OP_ID
+     - [3:0] ROUNDS K, [5:4] OPERATION, [15:8] OP_ID. ROUNDS reads back as written, and values
+       over 12 act as 12.
    * - 0x10
      - CHUNKS
      - RW
@@ -638,8 +688,8 @@ state, and an ERROR response takes the usual two cycles.
      - STATUS
      - RO
      - core
-     - bit 0 BUSY, bit 1 DONE, bit 2 ERROR, bit 3 ALIGNED, [7:4] lane lock, [31:16] chunks
-       retired
+     - bit 0 BUSY, bit 1 DONE, bit 2 ERROR, bit 3 ALIGNED, [7:4] lane lock (bit 4 + N for lane
+       N), [31:16] chunks retired
    * - 0x1C
      - ERR_CAUSE
      - RO
@@ -671,9 +721,15 @@ state, and an ERROR response takes the usual two cycles.
      - hclk
      - bit 0 done, bit 1 error; set by each rise of DONE or ERROR in the core (see Interrupt)
 
-Configuration crosses to the core by a handshake with the data held, and STATUS, ERR_CAUSE and
-the counters are refreshed from the core continuously, so a read can show a value up to about
-30 ``hclk`` cycles old. After a start, STATUS.BUSY reads 1 within that delay.
+RANK, OP_CFG, CHUNKS and TIMEOUT are copied to the core continuously by a handshake with the
+data held. A write reaches the core within seven ``hclk`` cycles after its data phase, and a
+START rides on the next copy, so it reaches the core two to seven cycles after its write.
+STATUS, ERR_CAUSE and the counters are refreshed from the core continuously in the same way,
+so a read can show a value up to 30 ``hclk`` cycles old. After a start, STATUS.BUSY reads 1
+within that delay.
+
+Changed in release 1.4: earlier releases copy the configuration only with a START, which reaches
+the core two cycles after its write.
 
 Interrupt
 ~~~~~~~~~
@@ -804,8 +860,9 @@ such a response, or leave ``irq`` high, in the first reset cycle.
      - The operation is lost. Every slot, the grant table, the scoreboard, the counters and the
        status are cleared. The transmit and host write channels drop valid. All four elastic
        buffers are flushed, and after the reset the lanes realign at the next marker column.
-       The register file keeps its configuration. While the core is in reset, core-side
-       registers answer with an ERROR response. After the reset BUSY, DONE, ERROR and the
+       The register file keeps its configuration. Block lock is kept. The reset's own flush is
+       not counted in CNT_LANE. While the core is in reset, core-side registers answer with an
+       ERROR response. After the reset BUSY, DONE, ERROR and the
        retired count read 0 until a start, while ALIGNED and the lane lock bits follow the lanes.
    * - ``rx_rstN_n``
      - Lane N loses block lock and its elastic buffer is flushed. All four lanes realign at the
@@ -813,17 +870,20 @@ such a response, or leave ``irq`` high, in the first reset cycle.
        (cause 3). Other lanes and the core keep running.
    * - ``hrst_n``
      - The register file returns to its reset values and ``irq`` falls. The configuration
-       handshake is reset on both sides, so no transfer is repeated or lost. A transfer
-       offered while ``hrst_n`` is asserted is ignored and gets an OKAY response. The running
-       operation goes on with its copy of the configuration, and STATUS shows it again once
-       the refresh resumes.
+       handshake is reset on both sides, so no transfer is repeated. A transfer
+       offered while ``hrst_n`` is asserted is ignored and gets an OKAY response. A START
+       written less than seven ``hclk`` cycles before ``hrst_n`` falls starts the operation
+       once or not at all. The running operation goes on with its copy of the configuration,
+       and STATUS shows it again once the refresh resumes.
    * - ``test_clk``
      - has no reset of its own; in scan shift every reset is held inactive and every root
        takes ``test_clk``.
 
 Each clock must run for at least four cycles while its reset is asserted. A reset takes
 effect at the ports two to three cycles of the domain's clock after the reset pin falls, and the
-ports accept transfers again four to five cycles after it rises.
+ports accept transfers again four to five cycles after it rises. Core-side registers answer
+ERROR from two to three ``hclk`` cycles after ``core_rst_n`` falls until four to five ``hclk``
+cycles after it rises.
 
 Reset values: every register of the table above reads 0 after its own reset except ID.
 

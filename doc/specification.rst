@@ -1207,7 +1207,9 @@ Release 1.4 ECO
 Release 1.3 (commit 0c5bf43, run 18) is signed off. Its metal-only ECO left the faults that its
 spares could not take, review findings M1, M2 and M5, and a reading of its RTL outside the
 scoreboard found two more. The review of release 1.4 found two faults in the first fixes, N1
-and N2. Release 1.4 fixes all seven as a functional ECO on the release 1.3 layout, by the method
+and N2, and two receive-side faults were found after it: the next operation's early grants are
+dropped at a rank that runs no operation, and the sync header is decoded inverted. Release 1.4
+fixes all nine as a functional ECO on the release 1.3 layout, by the method
 of release 1.2 (see Release 1.2 ECO), so the base layers change. Nothing else in the logic
 changes. The revision becomes 0x0004: bits 0 and 1 move to their tie-low cells and bit 2 to its
 tie-high cell. The RTL and testbench changes are patches in ``eco/`` applied after release
@@ -1229,8 +1231,8 @@ looked only at slot states, so it did not count that wait. Both halves are fixed
   NOT ``busy`` (see N1 below), and ``grant_conflict`` is ANDed with NOT ``stopped``. While the
   operation is stopped or none is busy, a grant that reaches the table therefore enters its
   entry and takes it over.
-  The parser passes only grants of later ids then, because grants of the current id are ignored
-  while it is not running and older ones are stale.
+  The parser judges the grants that reach a rank running no operation against the next
+  operation's configuration (see the early grants below).
 - In ``cxe_scoreboard`` the ``waiting`` term also holds for every record that needs a grant and
   does not hold it, ``needs_grant`` AND NOT ``grant_held``. That is the round-0 grant in
   PHASE_SEND and the round-(k+1) grant in PHASE_MERGE before the last round.
@@ -1330,11 +1332,54 @@ locked (``lock_previous``). The toggle term needs that gate because a core reset
 cycle after the reset. In READ_RUN the lock term meets ``lock_lost`` in the same cycle, and the
 toggle term is as before, so nothing changes there.
 
+**Early grants of the next operation are dropped at a rank that runs no operation (serious).**
+The parser judged every grant against the engine's copy of the last START's configuration in
+``cxe_operation_control``, which a core reset sets to rank 0 and id 0. A grant of the next
+operation that reached a rank before its START was therefore dropped whenever that operation
+took another RANK, and after a core reset or power-up also when its OP_ID was 0 (ignored as the
+id of the operation just ended) or 128 and above (stale against id 0). The chunks whose grants
+came early never sent their frames, so the operation hung with STATUS busy, or ended on cause 4.
+After power-up every rank but rank 0 met this in its first operation whenever a partner started
+first. The fix has three parts:
+
+- ``cxe_cfg_cdc`` copies the configuration registers to the core continuously. The hclk end
+  launches a request whenever the handshake is idle, rather than for a START alone, and the held
+  word gains a START bit, ``cfg_held[74]``, so that ``cfg_start`` pulses only for a copy that
+  carries one. The core's copy (``cfg_rank`` and the rest) follows a register write within
+  seven ``hclk`` cycles, and a START waits for the next launch, up to five cycles more than
+  before.
+- ``cxe_parser`` takes that copy as ``next_rank``, ``next_rounds``, ``next_operation`` and
+  ``next_op_id``, and judges grants against it while ``running`` is low. The next operation has
+  its own subtractor and rank compare beside those of the running operation. Their results are
+  registered with the grant's first beat in four new flops (``next_first_current``,
+  ``next_first_older``, ``next_first_current_match``, ``next_first_later_match``) and selected
+  into ``grant_second_older`` and ``grant_second_match`` a cycle later, so the running
+  operation's checks keep their logic and timing. A grant of the ended operation's id is ignored
+  with no count while ``ended`` is high, which the engine drives with ``stop`` OR ``st_done``,
+  also when it is older than the next id. A rank idle since a reset ignores no id. Data frames
+  keep their checks against the engine's copy, since none is legal before the START.
+- The grant table's scrub judges age against the engine's copy of the id, which a core reset
+  sets to 0, so it cleared an early grant of an id 128 or more ahead of 0 as older. In
+  ``cxe_operation_control`` the copy ``op_id`` now follows ``cfg_op_id`` while the engine is
+  neither busy nor done, which is from a reset to the first start. After a stop or DONE it keeps
+  the ended operation's id, against which the next operation's id is later.
+
+**The lane front end decodes the sync header inverted (serious).** ``cxe_pkg`` gave
+``SYNC_DATA`` as 2'b01 and ``SYNC_CONTROL`` as 2'b10, compared with ``block[1:0]``, where
+``block[0]`` is the first bit on the wire. IEEE 802.3 Clause 49.2.4.3 gives ``01`` in
+transmission order for a data block, which is ``block[1:0]`` = 2'b10. Lanes from a Clause 49
+transmitter therefore gained lock, since both values are valid headers, but never aligned,
+because no marker, idle or start block was recognised. The two constants are swapped, and the
+testbench's lane encoder, which followed the same inverted rule, is corrected with them. Block
+lock does not change. The change reaches the kind decode of ``cxe_lane_rx`` on each lane, in its
+``rx_clkN`` domain.
+
 New registers
 ~~~~~~~~~~~~~
 
-Each new flop has a synchronous reset, as the flops beside it do. None is a synchronizer flop, so
-each can join a scan chain of its own clock.
+Each new flop of the first seven rows has a synchronous reset, as the flops beside it do. The
+parser's check registers and the START bit have none, as the registers beside them. None is a synchronizer flop, so each could join a
+scan chain of its own clock; the ECO leaves them out of the chains (see Scan).
 
 .. list-table::
    :header-rows: 1
@@ -1371,8 +1416,19 @@ each can join a scan chain of its own clock.
      - 1 each
      - ``hclk``
      - ``rst_n`` (hclk reset)
+   * - ``cxe_parser``
+     - ``next_first_current``, ``next_first_older``, ``next_first_current_match``,
+       ``next_first_later_match``
+     - 1 each
+     - ``core_clk``
+     - none, as the parser's other grant check registers
+   * - ``cxe_cfg_cdc``
+     - ``cfg_held[74]`` (START carried by a copy)
+     - 1
+     - ``hclk``
+     - none; loaded at ``cfg_launch``, as the rest of ``cfg_held``
 
-That is six flops on ``core_clk`` and four on ``hclk``. A rise is found against the level of
+That is ten flops on ``core_clk`` and five on ``hclk``. A rise is found against the level of
 the cycle before. Taking it from the set terms in ``cxe_operation_control`` instead would save
 those two flops, but it would add ports on three modules and put the grant conflict's late path
 on the event flags. The new ports are ``stopped`` into ``cxe_grant_table``, ``grant_waiting``
@@ -1434,12 +1490,20 @@ What is left
   cause 5 and is dropped, and the partner's restart then ends on the timeout (cause 4). The
   conflict is what tells the partner to stop, so it stays. The interface states the rule
   (*Sucrose-CXE interface*, section Restart after an error).
-- The timer no longer fires when the transmit port stalls for good, since a stalled grant holds
-  it at zero and a chunk that waits only for the port is not counted. This holds also when a
-  partner has stopped, for example a dead rank that backs up the fabric's credits. Such an
-  operation stays busy with no error and no interrupt, so the link or software must watch
-  ``tx_ready``. Release 1.2 timed out that partner. A bound on such a stall is left to a later
+- A ``tx_ready`` held low for good is not timed out while a grant of this rank waits behind it,
+  since a stalled grant holds the count at zero, and a chunk that waits only for the port is not
+  counted. Once no grant waits, a chunk that waits on a stopped partner is timed out as usual.
+  The link or software must watch ``tx_ready``. A bound on such a stall is left to a later
   release.
+- A grant that reaches a rank running no operation is judged against RANK and OP_CFG as the
+  register file holds them when it arrives. A grant that arrives before software writes the next
+  operation's configuration is dropped if the old values do not match it, and kept if they do,
+  even when the next operation then takes another RANK. Software therefore writes the
+  configuration on every rank before the first rank of the group starts. Checking the ranks when
+  the entry is used would need the destination in each of the 384 grant table entries.
+- A START waits for the next configuration copy, so it reaches the core two to seven ``hclk``
+  cycles after its write, against two before release 1.4, and a START written less than seven
+  cycles before ``hrst_n`` falls starts the operation once or not at all.
 - The grant gate holds the count at zero for every chunk while any grant of this rank waits, so
   a timeout on a stopped partner comes later by the time that grant takes to leave.
 - A rise of DONE or ERROR that the first snapshot after an hclk or core reset carries sets no

@@ -680,6 +680,10 @@ foreach end [concat [all_registers -data_pins] [all_outputs]] {
     if {![dict exists $end_names [get_full_name $end]]} { lappend other_ends $end }
 }
 set_false_path -to $other_ends
+# The tool's own settings for this repair, if any, come from a hook.
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+    source $::env(REPAIR_HOOK)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_placing_again
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 foreach object $held { $object setDoNotTouch 0 }

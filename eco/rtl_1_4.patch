@@ -1,6 +1,6 @@
 --- a/rtl/cxe_ahb_regs.sv
 +++ b/rtl/cxe_ahb_regs.sv
-@@ -31,6 +31,8 @@ module cxe_ahb_regs (
+@@ -31,6 +31,8 @@
    input  logic        status_busy,
    input  logic        status_done,
    input  logic        status_error,
@@ -9,7 +9,7 @@
    input  logic        status_aligned,
    input  logic [3:0]  status_lane_lock,
    input  logic [15:0] status_retired,
-@@ -57,10 +59,10 @@ module cxe_ahb_regs (
+@@ -57,10 +59,10 @@
    localparam logic [5:0] WORD_IRQ_STATUS = 6'h0C;
  
    // IDENTIFICATION
@@ -23,7 +23,7 @@
  
    logic [15:0] revision;
  
-@@ -175,12 +177,19 @@ module cxe_ahb_regs (
+@@ -175,12 +177,19 @@
    logic       status_seen;
    logic       done_seen;
    logic       error_seen;
@@ -45,7 +45,7 @@
  
    always_ff @(posedge hclk) begin
      if (!rst_n) begin
-@@ -194,6 +203,16 @@ module cxe_ahb_regs (
+@@ -194,6 +203,16 @@
      end
    end
  
@@ -64,7 +64,7 @@
      if (!rst_n) begin
 --- a/rtl/cxe_cfg_cdc.sv
 +++ b/rtl/cxe_cfg_cdc.sv
-@@ -15,6 +15,8 @@ module cxe_cfg_cdc (
+@@ -15,6 +15,8 @@
    output logic        status_busy,
    output logic        status_done,
    output logic        status_error,
@@ -73,7 +73,57 @@
    output logic        status_aligned,
    output logic [3:0]  status_lane_lock,
    output logic [15:0] status_retired,
-@@ -191,6 +193,55 @@ module cxe_cfg_cdc (
+@@ -48,7 +50,7 @@
+   input  logic [15:0] st_cnt_lane
+ );
+ 
+-  localparam int CFG_BITS = 74;
++  localparam int CFG_BITS = 75;
+   localparam int STATUS_BITS = 95;
+ 
+   // HANDSHAKE RESETS
+@@ -97,8 +99,10 @@
+ 
+   assign rounds_limited = (reg_rounds > 4'd12) ? 4'd12 : reg_rounds;
+ 
+-  // A start written while the previous one is still crossing waits for it.
+-  assign cfg_launch = (reg_start | start_pending) & ~cfg_req & ~cfg_ack_hclk;
++  // The registers are copied to the core continuously, so that a grant that arrives before the
++  // start is judged against the operation that software has configured. A start rides on the
++  // next copy.
++  assign cfg_launch = ~cfg_req & ~cfg_ack_hclk;
+ 
+   cxe_sync_bit u_cfg_ack_sync (
+     .clk(hclk),
+@@ -122,7 +126,8 @@
+ 
+   always_ff @(posedge hclk) begin
+     if (cfg_launch) begin
+-      cfg_held <= {reg_timeout, reg_chunks, reg_op_id, reg_operation, rounds_limited, reg_rank};
++      cfg_held <= {reg_start | start_pending, reg_timeout, reg_chunks, reg_op_id, reg_operation,
++                   rounds_limited, reg_rank};
+     end
+   end
+ 
+@@ -146,7 +151,7 @@
+       cfg_start <= 1'b0;
+     end else begin
+       cfg_ack <= cfg_req_core;
+-      cfg_start <= cfg_take;
++      cfg_start <= cfg_take & cfg_held[CFG_BITS-1];
+     end
+   end
+ 
+@@ -155,7 +160,7 @@
+     if (!rst_n) begin
+       {cfg_timeout, cfg_chunks, cfg_op_id, cfg_operation, cfg_rounds, cfg_rank} <= '0;
+     end else if (cfg_take) begin
+-      {cfg_timeout, cfg_chunks, cfg_op_id, cfg_operation, cfg_rounds, cfg_rank} <= cfg_held;
++      {cfg_timeout, cfg_chunks, cfg_op_id, cfg_operation, cfg_rounds, cfg_rank} <= cfg_held[CFG_BITS-2:0];
+     end
+   end
+ 
+@@ -191,6 +196,55 @@
      end
    end
  
@@ -129,7 +179,7 @@
    // STATUS CAPTURE
    // Just after its reset the hclk end can still see a request from before it in the
    // synchronizer, so it takes nothing until it has seen the request low.
-@@ -232,4 +283,14 @@ module cxe_cfg_cdc (
+@@ -232,4 +286,14 @@
      end
    end
  
@@ -146,7 +196,7 @@
  endmodule
 --- a/rtl/cxe_elastic_read.sv
 +++ b/rtl/cxe_elastic_read.sv
-@@ -72,7 +72,11 @@ module cxe_elastic_read
+@@ -72,7 +72,11 @@
  
    assign lock_lost = running && lock_previous && !lane_locked;
    assign overflowed = running && overflow_sync;
@@ -161,7 +211,20 @@
      if (!rst_n) begin
 --- a/rtl/cxe_engine.sv
 +++ b/rtl/cxe_engine.sv
-@@ -220,6 +220,7 @@ module cxe_engine
+@@ -164,7 +164,12 @@
+     .cfg_rounds     (rounds),
+     .cfg_operation  (operation),
+     .cfg_op_id      (op_id),
++    .next_rank      (cfg_rank),
++    .next_rounds    (cfg_rounds),
++    .next_operation (cfg_operation),
++    .next_op_id     (cfg_op_id),
+     .running        (running),
++    .ended          (stop | st_done),
+     .stopped        (stop),
+     .col_valid      (col_valid),
+     .col_data       (col_data),
+@@ -220,6 +225,7 @@
      .clk            (clk),
      .rst_n          (table_rst_n),
      .clear          (clear),
@@ -169,7 +232,7 @@
      .current_id     (op_id),
      .grant_valid    (grant_valid),
      .grant_chunk    (grant_chunk),
-@@ -314,6 +315,7 @@ module cxe_engine
+@@ -314,6 +320,7 @@
    );
  
    // SCOREBOARD
@@ -177,7 +240,7 @@
    logic                  admit_request;
    logic                  admit_done;
    logic [3:0]            admit_record;
-@@ -410,6 +412,7 @@ module cxe_engine
+@@ -410,6 +417,7 @@
      .start_grant_chunk       (start_grant_chunk),
      .start_grant_round       (start_grant_round),
      .start_grant_free        (start_grant_free),
@@ -185,7 +248,7 @@
      .framer_idle             (framer_idle),
      .framer_open             (framer_open),
      .framer_record           (framer_record),
-@@ -673,6 +676,11 @@ module cxe_engine
+@@ -673,6 +681,11 @@
      .tx_last       (tx_last)
    );
  
@@ -199,7 +262,7 @@
    logic read_port_ready;
 --- a/rtl/cxe_grant_table.sv
 +++ b/rtl/cxe_grant_table.sv
-@@ -5,6 +5,7 @@ module cxe_grant_table
+@@ -5,6 +5,7 @@
    input  logic                  clk,
    input  logic                  rst_n,
    input  logic                  clear,
@@ -207,7 +270,7 @@
    input  logic [7:0]            current_id,
  
    // GRANTS FROM THE PARSER
-@@ -205,7 +206,10 @@ module cxe_grant_table
+@@ -205,7 +206,10 @@
  
    assign consume_read = used_valid && read_row == used_row && read_round == used_round;
    assign grant_access = (read_kind == ACCESS_GRANT) & !consume_read;
@@ -219,9 +282,74 @@
    assign grant_duplicate = grant_access & held_valid & (held_id == read_grant_id);
    assign grant_enter = grant_access & !grant_conflict & !grant_duplicate;
    assign scrub_clear = (read_kind == ACCESS_SCRUB) & held_valid & held_older & !forwarded;
+--- a/rtl/cxe_operation_control.sv
++++ b/rtl/cxe_operation_control.sv
+@@ -72,6 +72,8 @@
+     end
+   end
+ 
++  // Until the first start after a reset, the id follows OP_CFG, so that the grant table keeps
++  // the early grants of the first operation rather than take them as older than id 0.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       rank <= '0;
+@@ -87,6 +89,8 @@
+       op_id <= pending_op_id;
+       chunks <= pending_chunks;
+       timeout <= pending_timeout;
++    end else if (!busy && !done) begin
++      op_id <= cfg_op_id;
+     end
+   end
+ 
 --- a/rtl/cxe_parser.sv
 +++ b/rtl/cxe_parser.sv
-@@ -134,9 +134,11 @@ module cxe_parser (
+@@ -7,7 +7,12 @@
+   input  logic [3:0]   cfg_rounds,
+   input  logic [1:0]   cfg_operation,
+   input  logic [7:0]   cfg_op_id,
++  input  logic [11:0]  next_rank,
++  input  logic [3:0]   next_rounds,
++  input  logic [1:0]   next_operation,
++  input  logic [7:0]   next_op_id,
+   input  logic         running,
++  input  logic         ended,
+   input  logic         stopped,
+ 
+   input  logic         col_valid,
+@@ -115,6 +120,31 @@
+                              && (col_data[HDR_OPERATION_LSB +: 2] == cfg_operation);
+   assign later_fields_match = ranks_match && (round < 4'(MAX_ROUNDS));
+ 
++  // NEXT OPERATION CHECKS
++  // While no operation runs, a grant is judged against the configuration in the registers,
++  // which is the next operation's, and one of the ended operation's id is ignored. These checks
++  // are registered with the grant's first beat and joined with the others a cycle later, so
++  // that the running operation's checks keep their timing.
++  logic [7:0]  next_ahead;
++  logic [11:0] next_partner;
++  logic        next_current;
++  logic        next_ranks_match;
++  logic        next_current_match;
++  logic        next_later_match;
++  logic        id_ignored;
++
++  assign next_ahead = col_data[HDR_OP_ID_LSB +: 8] - next_op_id;
++  assign next_partner = next_rank ^ (12'd1 << round);
++  assign next_current = (next_ahead == 8'd0);
++  assign id_ignored = ended & id_current;
++
++  assign next_ranks_match = (col_data[HDR_DEST_LSB +: RANK_BITS] == next_rank)
++                         && (col_data[HDR_SOURCE_LSB +: RANK_BITS] == next_partner);
++  assign next_current_match = next_ranks_match
++                           && (round < next_rounds)
++                           && (col_data[HDR_OPERATION_LSB +: 2] == next_operation);
++  assign next_later_match = next_ranks_match && (round < 4'(MAX_ROUNDS));
++
+   // START COLUMN VERDICTS
+   logic header_accept;
+   logic header_stale;
+@@ -134,9 +164,11 @@
    assign response_taken = response_due & !discard;
    assign lookup_miss = response_taken & !lookup_hit;
  
@@ -234,9 +362,54 @@
        state_next = FRAME_HUNT;
      end else if (start_column) begin
        if (header_accept) begin
+@@ -279,6 +311,10 @@
+   logic        grant_first_older;
+   logic        grant_first_ignored;
+   logic        grant_first_match;
++  logic        next_first_current;
++  logic        next_first_older;
++  logic        next_first_current_match;
++  logic        next_first_later_match;
+   logic        grant_second;
+   logic        grant_second_older;
+   logic        grant_second_ignored;
+@@ -298,11 +334,16 @@
+ 
+   always_ff @(posedge clk) begin
+     grant_first_older <= id_older;
+-    grant_first_ignored <= id_current & !running;
++    grant_first_ignored <= id_ignored;
+     grant_first_match <= id_current ? current_fields_match : later_fields_match;
+-    grant_second_older <= grant_first_older;
++    next_first_current <= next_current;
++    next_first_older <= next_ahead[7];
++    next_first_current_match <= next_current_match;
++    next_first_later_match <= next_later_match;
++    grant_second_older <= running ? grant_first_older : next_first_older & !grant_first_ignored;
+     grant_second_ignored <= grant_first_ignored;
+-    grant_second_match <= grant_first_match;
++    grant_second_match <= running ? grant_first_match
++                                  : next_first_current ? next_first_current_match : next_first_later_match;
+     grant_crc <= column_data[GRANT_CRC_LSB +: 32];
+   end
+ 
+--- a/rtl/cxe_pkg.sv
++++ b/rtl/cxe_pkg.sv
+@@ -20,8 +20,9 @@
+   localparam int HOST_BUFFER = 16;
+ 
+   // BLOCK TYPES
+-  localparam logic [1:0] SYNC_DATA = 2'b01;
+-  localparam logic [1:0] SYNC_CONTROL = 2'b10;
++  // Bit 0 of a block is its first bit on the wire, so a data header (0 then 1) reads as 2'b10.
++  localparam logic [1:0] SYNC_DATA = 2'b10;
++  localparam logic [1:0] SYNC_CONTROL = 2'b01;
+   localparam logic [7:0] BLOCK_START = 8'h78;
+   localparam logic [7:0] BLOCK_MARKER = 8'h4B;
+   localparam logic [7:0] BLOCK_IDLE = 8'h1E;
 --- a/rtl/cxe_scoreboard.sv
 +++ b/rtl/cxe_scoreboard.sv
-@@ -70,6 +70,7 @@ module cxe_scoreboard
+@@ -70,6 +70,7 @@
    output logic [CHUNK_BITS-1:0] start_grant_chunk,
    output logic [3:0]            start_grant_round,
    input  logic                  start_grant_free,
@@ -244,7 +417,7 @@
  
    // FRAMER-BOUND STREAM
    input  logic                  framer_idle,
-@@ -610,11 +611,21 @@ module cxe_scoreboard
+@@ -610,11 +611,21 @@
          if (active[j] && (partner_state[j] == SLOT_EXPECT || partner_state[j] == SLOT_FILLING)) begin
            waiting <= 1'b1;
          end
@@ -271,7 +444,7 @@
    end
 --- a/rtl/sucrose_cxe.sv
 +++ b/rtl/sucrose_cxe.sv
-@@ -205,6 +205,8 @@ module sucrose_cxe
+@@ -205,6 +205,8 @@
    logic                  status_busy;
    logic                  status_done;
    logic                  status_error;
@@ -280,7 +453,7 @@
    logic                  status_aligned;
    logic [LANES-1:0]      status_lane_lock;
    logic [CHUNK_BITS-1:0] status_retired;
-@@ -240,6 +242,8 @@ module sucrose_cxe
+@@ -240,6 +242,8 @@
      .status_busy(status_busy),
      .status_done(status_done),
      .status_error(status_error),
@@ -289,7 +462,7 @@
      .status_aligned(status_aligned),
      .status_lane_lock(status_lane_lock),
      .status_retired(status_retired),
-@@ -285,6 +289,8 @@ module sucrose_cxe
+@@ -285,6 +289,8 @@
      .status_busy(status_busy),
      .status_done(status_done),
      .status_error(status_error),

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -125,16 +125,16 @@
+@@ -125,16 +125,19 @@
      "plusargs": [
        "+test=workload",
        "+test=latency",
@@ -20,13 +20,28 @@
 -      "+test=skew_window",
 -      "+test=protocol"
 +      "+test=skew_window,mixed_start_column",
-+      "+test=protocol,timeout_tx_stall"
++      "+test=protocol,timeout_tx_stall",
++      "+test=early_grants_power_up,early_grants_core_reset,early_grants_new_rank,early_grants_mixed",
++      "+test=clause49_lanes",
++      "+test=early_grants_judged,stopped_id_ignored"
      ]
    },
    "spec": "doc/interface.rst",
 --- a/tb/cxe_tb_pkg.sv
 +++ b/tb/cxe_tb_pkg.sv
-@@ -40,7 +40,7 @@
+@@ -4,8 +4,9 @@
+   localparam int LANES = 4;
+   localparam int MARKER_PERIOD = 16384;
+   localparam int MAX_SKEW = 24;
+-  localparam logic [1:0] SYNC_DATA = 2'b01;
+-  localparam logic [1:0] SYNC_CONTROL = 2'b10;
++  // Block bit 0 goes first on the wire, so the Clause 49 data header (0 then 1) is 2'b10 here.
++  localparam logic [1:0] SYNC_DATA = 2'b10;
++  localparam logic [1:0] SYNC_CONTROL = 2'b01;
+   localparam logic [7:0] TYPE_START = 8'h78;
+   localparam logic [7:0] TYPE_MARKER = 8'h4B;
+   localparam logic [7:0] TYPE_IDLE = 8'h1E;
+@@ -40,7 +41,7 @@
    localparam logic [7:0] REG_CNT_STALE = 8'h28;
    localparam logic [7:0] REG_CNT_LANE = 8'h2C;
    localparam logic [7:0] REG_IRQ_STATUS = 8'h30;
@@ -85,7 +100,66 @@
      end else begin
        beat = {224'd0, ~item_crc};
        kind = COLUMN_DATA;
-@@ -3813,6 +3833,694 @@
+@@ -534,6 +554,31 @@
+   logic [31:0] lane_wire_tag [LANES];
+   bit skew_check = 1'b1;
+   int skew_seen = 0;
++  bit explicit_headers = 1'b0;
++
++  // CLAUSE 49 BLOCKS
++  // These blocks are built without the package's sync constants, so that a bench and an
++  // engine that agree on the wrong polarity still fail here.
++  function automatic logic [65:0] clause49_block(logic [1:0] kind, logic [255:0] beat, int lane);
++    logic [65:0] block;
++    if (kind == COLUMN_DATA) begin
++      block[0] = 1'b0;                // first bit on the wire
++      block[1] = 1'b1;
++    end else begin
++      block[0] = 1'b1;
++      block[1] = 1'b0;
++    end
++    case (kind)
++      COLUMN_DATA, COLUMN_START: block[65:2] = beat[64*lane +: 64];
++      COLUMN_MARKER: block[65:2] = {48'd0, 8'(lane), TYPE_MARKER};
++      default: block[65:2] = {56'd0, TYPE_IDLE};
++    endcase
++    return block;
++  endfunction
++
++  function automatic logic [65:0] link_block(logic [1:0] kind, logic [255:0] beat, int lane);
++    return explicit_headers ? clause49_block(kind, beat, lane) : column_block(kind, beat, lane);
++  endfunction
+ 
+   function automatic void produce_column();
+     logic [1:0] kind;
+@@ -570,7 +615,7 @@
+         fail("bench lane buffer overflow");
+       end else begin
+         lane_fifo[lane][lane_tail[lane] % LANE_FIFO] = lane == override_lane ? override_block
+-                                                                             : column_block(kind, beat, lane);
++                                                                             : link_block(kind, beat, lane);
+         lane_fifo_tag[lane][lane_tail[lane] % LANE_FIFO] = tag;
+         lane_tail[lane]++;
+       end
+@@ -632,7 +677,7 @@
+     // next block
+     tag = '0;
+     if (lane_prefix[lane] > 0 || lane_stall[lane] > 0) begin
+-      entry = column_block(COLUMN_IDLE, '0, lane);
++      entry = link_block(COLUMN_IDLE, '0, lane);
+       if (lane_prefix[lane] > 0) begin
+         lane_prefix[lane]--;
+       end else begin
+@@ -656,7 +701,7 @@
+       tag = lane_fifo_tag[lane][lane_head[lane] % LANE_FIFO];
+       lane_head[lane]++;
+       lane_pops[lane]++;
+-      if (lane_fill[lane] > 0 && entry == column_block(COLUMN_IDLE, '0, lane)) begin
++      if (lane_fill[lane] > 0 && entry == link_block(COLUMN_IDLE, '0, lane)) begin
+         entry = {48'd0, 16'(lane_fill[lane]), SYNC_DATA};
+         lane_fill[lane]--;
+       end
+@@ -3813,6 +3858,938 @@
      end
    endtask
  
@@ -777,10 +851,254 @@
 +    core_reset_sweep(1'b1, "core reset after a stop");
 +  endtask
 +
++  // EARLY GRANTS AT AN IDLE RANK
++  // The round-0 partner has started first, and its grants reach this rank before the START.
++  // An idle rank judges them against RANK and OP_CFG as they stand in the register file, so
++  // the configuration is written first and given time to cross to the core.
++  localparam int CONFIG_SETTLE = 100;           // hclk cycles from the last write to the first grant
++
++  task automatic program_early(output int record, input string name, logic [7:0] id, logic [11:0] rank,
++                               int chunks);
++    record = next_record();
++    prepare_op(record, name, id, chunks);
++    op_rank[record] = int'(rank);
++    program_op(record, 0, -1);
++    wait_hclk(CONFIG_SETTLE);
++  endtask
++
++  // Grants of every step-th chunk, from chunk 0. The partner does not send them again.
++  task automatic send_early_grants(int record, int step, string what);
++    real deadline;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk += step) begin
++      push_remote_grant(record, chunk, 0);
++    end
++    deadline = $realtime + 3000.0;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk += step) begin
++      while (remote_grant_at[record][chunk][0] < 0.0) begin
++        step_until(deadline, {what, ": partner grants before the start"});
++      end
++    end
++    wait_core(40);
++    wait_hclk(40);
++    check_counters(0, 0, 0, 0, 0, {what, ": grants before the start"});
++  endtask
++
++  task automatic finish_early(int record, string what);
++    finish_op(record, 10000.0);
++    check_counters(0, 0, 0, 0, 0, what);
++  endtask
++
++  task automatic run_early_grants_power_up();
++    int record;
++    if (op_sequence != 0) begin
++      fail("early grants at power-up: not reached, the test must be the first of its run");
++    end
++    reg_expect(REG_STATUS, 32'hFFFF_000F, 32'h8, "early grants at power-up: idle and aligned");
++    program_early(record, "k1_fsum", 8'h26, 12'h5A3, 6);
++    send_early_grants(record, 1, "early grants at power-up");
++    engine_start(record, 1'b0);
++    remote_begin(record);
++    finish_early(record, "early grants at power-up");
++    next_op_id = 8'h27;
++  endtask
++
++  task automatic run_early_grants_core_reset();
++    int record;
++    counters_after_core_reset("early grants after a core reset");
++    program_early(record, "k1_fsum", 8'h9C, 12'h000, 6);
++    send_early_grants(record, 1, "early grants after a core reset");
++    engine_start(record, 1'b0);
++    remote_begin(record);
++    finish_early(record, "early grants after a core reset");
++    next_op_id = 8'h9D;
++  endtask
++
++  // The rank finishes an operation and takes another RANK and operation for the next one.
++  task automatic run_early_grants_new_rank();
++    int record;
++    start_op("k1_fsum", 2, 0, record);
++    finish_op(record, 10000.0);
++    read_counters(counters);
++    program_early(record, "k1_isum", next_op_id, 12'h2C4, 6);
++    next_op_id++;
++    send_early_grants(record, 1, "early grants at a new rank");
++    engine_start(record, 1'b0);
++    remote_begin(record);
++    finish_early(record, "early grants at a new rank");
++  endtask
++
++  // Grants of the even chunks arrive before the START and those of the odd chunks once STATUS
++  // reads BUSY, at a rank that has finished and takes another RANK and K.
++  task automatic run_early_grants_mixed();
++    int record;
++    int early;
++    int late;
++    real busy_at;
++    start_op("k1_fsum", 2, 0, record);
++    finish_op(record, 10000.0);
++    read_counters(counters);
++    program_early(record, "k2_fsum", next_op_id, 12'h6B1, 6);
++    next_op_id++;
++    send_early_grants(record, 2, "early and late grants");
++    engine_start(record, 1'b0);
++    wait_status(32'h1, 32'h1, 45, "early and late grants: BUSY after the start");
++    busy_at = $realtime;
++    remote_begin(record);
++    finish_early(record, "early and late grants");
++    early = 0;
++    late = 0;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      early += remote_grant_at[record][chunk][0] < op_started_at;
++      late += remote_grant_at[record][chunk][0] > busy_at;
++    end
++    if (early != op_chunks[record] / 2 || late != op_chunks[record] / 2) begin
++      fail($sformatf("early and late grants: not reached, %0d grants before the start and %0d after BUSY", early,
++                     late));
++    end
++  endtask
++
++  // JUDGEMENT BEFORE THE NEXT START
++  // Each item is sent alone and must move exactly the given counters once it has reached the
++  // parser and the status has been refreshed.
++  task automatic judge_link_item(link_item_t entry, int unexpected, int stale, string what);
++    push_item(entry);
++    wait_link_quiet(100);
++    wait_hclk(40);
++    check_counters(0, unexpected, stale, 0, 0, what);
++  endtask
++
++  // The rank finishes an operation of id X and takes the next configuration with OP_ID X + 2,
++  // another RANK, K and operation. Single grants and a frame with the next operation's ranks
++  // arrive before the START. Those of X are ignored, a grant of X + 1 is older than the next
++  // OP_ID, and a grant of the next id with a round or operation outside the next operation is
++  // unexpected, without an error.
++  task automatic run_early_grants_judged();
++    int finished_record;
++    int record;
++    logic [7:0] finished_id;
++    link_item_t entry;
++    start_op("k1_fsum", 2, 0, finished_record);
++    finish_op(finished_record, 10000.0);
++    finished_id = op_id[finished_record];
++    read_counters(counters);
++    program_early(record, "k2_isum", finished_id + 8'd2, 12'h3D2, 6);
++    next_op_id = finished_id + 8'd3;
++
++    // finished id
++    entry = remote_item(record, ITEM_GRANT, 0, 0);
++    entry.op_id = finished_id;
++    entry.tracked = 1'b0;
++    judge_link_item(entry, 0, 0, "judged at a done rank: grant of the finished id");
++    entry.kind = ITEM_DATA;
++    judge_link_item(entry, 0, 0, "judged at a done rank: data frame of the finished id");
++
++    // id between the two
++    entry.kind = ITEM_GRANT;
++    entry.op_id = finished_id + 8'd1;
++    judge_link_item(entry, 0, 1, "judged at a done rank: grant older than the next OP_ID");
++
++    // next id outside the next operation
++    entry = remote_item(record, ITEM_GRANT, 0, op_rounds[record]);
++    entry.tracked = 1'b0;
++    judge_link_item(entry, 1, 0, "judged at a done rank: grant of the next id with its round not below K");
++    entry = remote_item(record, ITEM_GRANT, 1, 0);
++    entry.operation = 2'(op_operation[record] ^ 1);
++    entry.tracked = 1'b0;
++    judge_link_item(entry, 1, 0, "judged at a done rank: grant of the next id for another operation");
++    reg_expect(REG_STATUS, 32'h7, 32'h2, "judged at a done rank: DONE without ERROR");
++    reg_expect(REG_ERR_CAUSE, 32'h7F, 32'h0, "judged at a done rank: ERR_CAUSE");
++
++    send_early_grants(record, 1, "judged at a done rank");
++    engine_start(record, 1'b0);
++    remote_begin(record);
++    finish_early(record, "judged at a done rank");
++  endtask
++
++  // STOPPED ID AFTER THE NEXT CONFIGURATION
++  // The operation stops with the partner's round-0 grants held, and software writes the next
++  // configuration with the next OP_ID. A grant and a data frame of the stopped id then arrive
++  // and are ignored, while those of the id before it are still counted as stale. The group
++  // restarts after that.
++  task automatic run_stopped_id_ignored();
++    int stopped_record;
++    int record;
++    link_item_t entry;
++    stopped_record = next_record();
++    prepare_op(stopped_record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    stop_with_grants_held(stopped_record, "stopped id ignored: stop");
++    record = next_record();
++    prepare_op(record, "k1_fsum", next_op_id, 2);
++    next_op_id++;
++    program_op(record, 0, -1);
++    wait_hclk(CONFIG_SETTLE);
++
++    // stopped id
++    entry = remote_item(stopped_record, ITEM_GRANT, 1, 0);
++    entry.tracked = 1'b0;
++    judge_link_item(entry, 0, 0, "stopped id ignored: grant of the stopped id");
++    entry = remote_item(stopped_record, ITEM_DATA, 0, 0);
++    entry.tracked = 1'b0;
++    judge_link_item(entry, 0, 0, "stopped id ignored: data frame of the stopped id");
++
++    // id before it
++    entry.op_id = op_id[stopped_record] - 8'd1;
++    judge_link_item(entry, 0, 1, "stopped id ignored: data frame of an older id");
++    entry.kind = ITEM_GRANT;
++    judge_link_item(entry, 0, 1, "stopped id ignored: grant of an older id");
++    reg_expect(REG_ERR_CAUSE, 32'h7F, 32'h40, "stopped id ignored: ERR_CAUSE before the restart");
++
++    engine_start(record, 1'b0);
++    remote_begin(record);
++    finish_op(record, 10000.0);
++    check_counters(0, 0, 0, 0, 0, "stopped id ignored: restart");
++  endtask
++
++  // CLAUSE 49 LANES
++  // The four lanes are reset while the link changes to blocks with explicit Clause 49 headers,
++  // long enough that every block built before goes out during the reset. They must lock,
++  // align at the first marker column after lock, and carry an operation with no lane event,
++  // because an engine that takes the data header as invalid still keeps its blocks as data.
++  task automatic run_clause49_lanes();
++    int record;
++    int markers;
++    logic [31:0] value;
++    wait_marker_distance(3000);
++    link_hold = 1'b1;
++    wait_link_quiet(0);
++    for (int lane = 0; lane < LANES; lane++) begin
++      rx_rst_n[lane] = 1'b0;
++    end
++    explicit_headers = 1'b1;
++    #(link_period * 64.0);
++    for (int lane = 0; lane < LANES; lane++) begin
++      rx_rst_n[lane] = 1'b1;
++    end
++    markers = markers_done;
++    wait_status(32'h0000_00F0, 32'h0000_00F0, 800, "Clause 49 lanes: block lock");
++    reg_expect(REG_STATUS, 32'h8, 32'h0, "Clause 49 lanes: ALIGNED before a marker column");
++    if (markers_done != markers) begin
++      fail("Clause 49 lanes: not reached, a marker column passed before lock");
++    end
++    while (markers_done == markers) begin
++      @(posedge core_clk);
++    end
++    wait_status(32'h0000_00F8, 32'h0000_00F8, 80, "Clause 49 lanes: ALIGNED at the first marker column after lock");
++    reg_read(REG_STATUS, value);
++    if (value[3] !== 1'b1) begin
++      finish_run();
++    end
++    read_counters(counters);
++    link_hold = 1'b0;
++    start_op("k1_fsum", 2, 0, record);
++    finish_op(record, 10000.0);
++    check_counters(0, 0, 0, 0, 0, "Clause 49 lanes: counters while the lanes carry an operation");
++  endtask
++
    // SETTINGS
    function automatic logic [31:0] name_seed(string name);
      logic [31:0] seed;
-@@ -3923,6 +4631,18 @@
+@@ -3923,6 +4900,25 @@
          "reset_hclk_first_cycle": run_reset_hclk_first_cycle();
          "reset_hclk_early_error": run_reset_hclk_early_error();
          "timeout_boundary": run_timeout_boundary();
@@ -796,6 +1114,13 @@
 +        "restart_finished_rank": run_restart_finished_rank();
 +        "irq_core_reset_done": run_irq_core_reset_done();
 +        "irq_core_reset_error": run_irq_core_reset_error();
++        "early_grants_power_up": run_early_grants_power_up();
++        "early_grants_core_reset": run_early_grants_core_reset();
++        "early_grants_new_rank": run_early_grants_new_rank();
++        "early_grants_mixed": run_early_grants_mixed();
++        "clause49_lanes": run_clause49_lanes();
++        "early_grants_judged": run_early_grants_judged();
++        "stopped_id_ignored": run_stopped_id_ignored();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
      end

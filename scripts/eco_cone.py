@@ -106,6 +106,8 @@ def main():
     parser.add_argument("--targets", type=int, default=0, help="nets of the layout tried for one more gate")
     parser.add_argument("--signals", type=int, default=40, help="signals tried at each of those nets")
     parser.add_argument("--skip", action="append", default=[], help="endpoint name pattern that the layout drives otherwise")
+    parser.add_argument("--partial", action="store_true",
+                        help="take a replacement that sets endpoints right and none wrong that were right")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -308,15 +310,19 @@ def main():
             if kind == "output":
                 layout_pins.setdefault(port, []).append((port, ""))
 
+        # With --partial a replacement may leave endpoints wrong that were wrong before, so that
+        # two changes whose cones overlap are taken one after the other.
         def rectifies(values):
             fixed = 0
             for net, value in values.items():
                 for key in layout_pins.get(net, []):
                     if key not in patched_endpoint_values:
                         continue
-                    if patched_endpoint_values[key] != value:
-                        return 0
-                    if layout.memo.get(net) != value:
+                    wanted = patched_endpoint_values[key]
+                    if wanted != value:
+                        if not arguments.partial or layout.memo.get(net) == wanted:
+                            return 0
+                    elif layout.memo.get(net) != value:
                         fixed += 1
             return fixed
 

@@ -155,41 +155,48 @@ max = 205
 # FROZEN LAYOUT
 # Against release 1.3's final layout, which make rebuilds: no cell of it moves, and its clock
 # trees, pins and outline stay. The ECO removes only the cells of release 1.3 that drove the
-# changed logic alone, listed below from the ECO's record by eco/frozen_except.py. The ten new
+# changed logic alone, listed below from the ECO's record by eco/frozen_except.py. The fifteen new
 # flops are new sinks of the clock trees, and the new spare flops are flops that no clock reaches.
 [frozen]
 start = "build/eco13/flow/4_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the cells of the old cones, which the new ones replace; the new flops, new sinks of the clock trees; and the new spare flops, which no clock reaches"
 except = [
-    "spare_*_dff2", "u_cfg_cdc.done_previous$_DFF_P_", "u_cfg_cdc.error_previous$_DFF_P_",
-    "u_cfg_cdc.done_event$_SDFF_PP0_", "u_cfg_cdc.error_event$_SDFF_PP0_", "u_cfg_cdc.done_toggle$_SDFFE_PP0P_",
+    "spare_*_dff2", "u_ahb_regs.done_toggle_seen$_DFF_P_", "u_ahb_regs.error_toggle_seen$_DFF_P_",
+    "u_cfg_cdc.cfg_held[74]$_DFFE_PP_", "u_cfg_cdc.done_event$_SDFF_PP0_", "u_cfg_cdc.done_previous$_DFF_P_",
+    "u_cfg_cdc.done_toggle$_SDFFE_PP0P_", "u_cfg_cdc.error_event$_SDFF_PP0_", "u_cfg_cdc.error_previous$_DFF_P_",
     "u_cfg_cdc.error_toggle$_SDFFE_PP0P_", "u_cfg_cdc.status_done_toggle$_DFFE_PP_", "u_cfg_cdc.status_error_toggle$_DFFE_PP_",
-    "u_ahb_regs.done_toggle_seen$_DFF_P_", "u_ahb_regs.error_toggle_seen$_DFF_P_",
-    "_137279_", "_137278_", "remap24676", "_131729_", "_130918_", "_139145_",
-    "_139146_", "_134811_", "_132348_", "_137271_", "remap24675", "_122871_",
-    "_122872_", "rebuffer23908", "_132366_", "rebuffer6662", "_114452_", "rebuffer13476",
-    "_130907_", "_132128_", "_116828_", "_114453_", "_098882_", "_116827_",
-    "_116826_", "_116821_", "_101680_",
+    "u_engine.parser.next_first_current$_DFF_P_", "u_engine.parser.next_first_current_match$_DFF_P_", "u_engine.parser.next_first_later_match$_DFF_P_",
+    "u_engine.parser.next_first_older$_DFF_P_",
+    "remap24675", "_137271_", "_119080_", "_130907_", "_131729_", "_130918_",
+    "_130671_", "_122375_", "_122376_", "_122377_", "_122378_", "_122379_",
+    "_122380_", "_122381_", "_122382_", "_132368_", "_139145_", "_139146_",
+    "_134841_", "_133985_", "_134115_", "_128089_", "_128103_", "_127621_",
+    "_127622_", "_128090_", "_127291_", "_127618_", "_127619_", "_128094_",
+    "_126292_", "_126286_", "_126287_", "_126288_", "_134811_", "_122871_",
+    "_122872_", "rebuffer15435", "rebuffer23908", "_132366_", "_134840_", "_127620_",
+    "_128102_", "_115487_", "_126291_", "rebuffer15621", "rebuffer6662", "_114452_",
+    "rebuffer13476", "_132128_", "_116828_", "_134839_", "_128101_", "_115486_",
+    "_126290_", "_114453_", "_098881_", "_098882_", "_116827_", "rebuffer5353",
+    "_134838_", "_128100_", "_115485_", "_126289_", "_098884_", "_098883_",
+    "_116826_", "_116821_", "rebuffer5354", "_099707_", "_099108_", "rebuffer9852",
+    "_097988_", "_099691_",
 ]
 
 # ECO GOALS
-# Set from the plan line that the stage (eco/functional.tcl) prints before it places and routes: 159
-# cells of the new cones, 131 isolation buffers, 584 spares, and the three revision bits, each of
-# which sign-off counts as one tie cell added and one removed (release 1.3's goals say why); 27
-# cells of the old cones removed; no cell moved or resized. The plan changes the connections of
-# 548 nets, and release 1.2 rerouted 2.07 nets for each net whose connections changed.
-# Run 20 met 877 exactly. Its stage took the input ports ahb_hwdata[0] and [1] without their
-# input buffers, which are hold cells; with them the two buffer outputs gain new loads beside old
-# ones and get isolation buffers, so the plan line of the fixed stage gives 133 isolation buffers
-# and the bound is 879.
+# Set from the plan line that the stage (eco/functional.tcl) prints before it places and routes,
+# and from its record: 366 cells of the new cones, 264 isolation buffers, 60 buffers of the
+# setup repair, 584 spares, and the three revision bits, each of which sign-off counts as one tie
+# cell added and one removed (release 1.3's goals say why); 74 cells of the old cones removed; no
+# cell moved or resized. The plan changes the connections of 1,066 nets, and release 1.2
+# rerouted 2.07 nets for each net whose connections changed.
 [[goal]]
 figure = "cells_added"
-max = 879
+max = 1277
 
 [[goal]]
 figure = "cells_removed"
-max = 30
+max = 77
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -200,4 +207,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1135
+max = 2207
