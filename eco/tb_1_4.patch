@@ -23,7 +23,7 @@
 +      "+test=protocol,timeout_tx_stall",
 +      "+test=early_grants_power_up,early_grants_core_reset,early_grants_new_rank,early_grants_mixed",
 +      "+test=clause49_lanes",
-+      "+test=early_grants_judged,stopped_id_ignored"
++      "+test=early_grants_judged,stopped_id_ignored,config_written_while_running"
      ]
    },
    "spec": "doc/interface.rst",
@@ -159,7 +159,7 @@
          entry = {48'd0, 16'(lane_fill[lane]), SYNC_DATA};
          lane_fill[lane]--;
        end
-@@ -3813,6 +3858,938 @@
+@@ -3813,6 +3858,996 @@
      end
    endtask
  
@@ -1054,6 +1054,64 @@
 +    check_counters(0, 0, 0, 0, 0, "stopped id ignored: restart");
 +  endtask
 +
++  // CONFIGURATION WRITTEN WHILE RUNNING
++  // Once chunks have retired, and while the partner still sends grants of the running
++  // operation, software writes the next operation's configuration with another RANK and the
++  // next OP_ID. The running operation judges its grants against its own configuration, so it
++  // must finish with no counter moving. The next operation then starts from the written
++  // registers.
++  task automatic run_config_written_while_running();
++    int record;
++    int next_operation_record;
++    int grants_pending;
++    int grants_after;
++    real settled_at;
++    start_op("k2_chain", -1, 0, record);
++    next_operation_record = next_record();
++    prepare_op(next_operation_record, "k2_rows", next_op_id, op_chunks[record]);
++    next_op_id++;
++    if (op_rank[next_operation_record] == op_rank[record]) begin
++      fail("configuration written while running: not reached, both operations take one RANK");
++    end
++
++    // write while running
++    while (retired_count < 2) begin
++      check_unexpected_error();
++      @(posedge core_clk);
++    end
++    grants_pending = 0;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      for (int round = 0; round < op_rounds[record]; round++) begin
++        grants_pending += remote_grant_at[record][chunk][round] < 0.0;
++      end
++    end
++    note($sformatf("next configuration written with %0d chunks retired and %0d partner grants to come",
++                   retired_count, grants_pending));
++    program_op(next_operation_record, 0, -1);
++    wait_hclk(CONFIG_SETTLE);
++    settled_at = $realtime;
++
++    // running operation
++    finish_op(record, 30000.0);
++    check_counters(0, 0, 0, 0, 0, "configuration written while running: running operation");
++    grants_after = 0;
++    for (int chunk = 0; chunk < op_chunks[record]; chunk++) begin
++      for (int round = 0; round < op_rounds[record]; round++) begin
++        grants_after += remote_grant_at[record][chunk][round] >= settled_at;
++      end
++    end
++    note($sformatf("%0d partner grants arrived after the next configuration had reached the core", grants_after));
++    if (grants_after == 0) begin
++      fail("configuration written while running: not reached, no partner grant arrived after the write");
++    end
++
++    // next operation
++    engine_start(next_operation_record, 1'b0);
++    remote_begin(next_operation_record);
++    finish_op(next_operation_record, 30000.0);
++    check_counters(0, 0, 0, 0, 0, "configuration written while running: next operation");
++  endtask
++
 +  // CLAUSE 49 LANES
 +  // The four lanes are reset while the link changes to blocks with explicit Clause 49 headers,
 +  // long enough that every block built before goes out during the reset. They must lock,
@@ -1098,7 +1156,7 @@
    // SETTINGS
    function automatic logic [31:0] name_seed(string name);
      logic [31:0] seed;
-@@ -3923,6 +4900,25 @@
+@@ -3923,6 +4958,26 @@
          "reset_hclk_first_cycle": run_reset_hclk_first_cycle();
          "reset_hclk_early_error": run_reset_hclk_early_error();
          "timeout_boundary": run_timeout_boundary();
@@ -1121,6 +1179,7 @@
 +        "clause49_lanes": run_clause49_lanes();
 +        "early_grants_judged": run_early_grants_judged();
 +        "stopped_id_ignored": run_stopped_id_ignored();
++        "config_written_while_running": run_config_written_while_running();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
      end

@@ -11,7 +11,7 @@ u_cfg_cdc.status_done_toggle$_DFFE_PP_
 u_cfg_cdc.status_error_toggle$_DFFE_PP_
 u_ahb_regs.done_toggle_seen$_DFF_P_
 u_ahb_regs.error_toggle_seen$_DFF_P_
-u_cfg_cdc.cfg_held[74]$_DFFE_PP_
+u_cfg_cdc.cfg_held\[74\]$_DFFE_PP_
 u_engine.parser.next_first_current$_DFF_P_
 u_engine.parser.next_first_older$_DFF_P_
 u_engine.parser.next_first_current_match$_DFF_P_
