@@ -432,7 +432,7 @@ if {[info exists ::env(UNSCANNED)]} {
     set list_file [open $::env(UNSCANNED)]
     foreach line [split [read $list_file] "\n"] {
         set line [string trim $line]
-        if {$line ne "" && ![string match "#*" $line]} { dict set listed [lindex $line 0] 1 }
+        if {$line ne "" && ![string match "#*" $line]} { dict set listed $line 1 }
     }
     close $list_file
 }
