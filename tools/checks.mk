@@ -65,6 +65,13 @@ unit_control:
 unit_gating:
 	SIMULATOR="$(SIMULATOR)" WORK=$(CHECKS)/unit/gating bash tests/unit/gating/run.sh
 
+# UNIT BENCH OF THE CONFIGURATION COPY
+# Release 1.4's crossing: START latency, register copy delay and STARTs at an hclk reset, on the
+# patched RTL and on a copy that starts on every transfer, which must fail.
+unit_config: build/eco14/design.json
+	SIMULATOR="$(SIMULATOR) --timescale 1ns/1ps" SOURCE=build/eco14/src \
+	    CELLS="-v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v" WORK=$(CHECKS)/unit/config bash tests/unit/config/run.sh
+
 # UNIT BENCHES OF THE DATAPATH
 # The merge array, the CRC accumulator and the framer-to-parser link, each on the RTL and on a
 # bad input that it must reject, with a behavioural clock gate.
