@@ -216,7 +216,7 @@ bench:
 mutants: bench
 	signoff run $(CONFIG) --only mutants
 
-ci: bench mutants unit_control unit_gating unit_datapath final gate picture early check equiv \
+ci: bench mutants unit_control unit_gating unit_datapath unit_config final gate picture early check equiv \
     eco_bench eco_checks eco_final eco_spares eco_gate eco_check eco_equiv \
     eco13_bench eco13_checks eco13_mutants_new eco13_final eco13_spares eco13_layers eco13_gate eco13_check eco13_equiv \
     eco13_difference eco14_bench eco14_checks eco14_mutants_new eco14_final eco14_spares eco14_gate eco14_check \

@@ -475,15 +475,17 @@ answers them.
        of 8 offsets)
    * - N3
      - While a grant of this rank waits to leave, ``waiting`` is held at 0. With ``tx_ready``
-       low for good, a stopped partner is never timed out and the operation stays busy with no
-       interrupt, where release 1.2 timed it out.
+       low for good and a grant of this rank waiting behind the stall, a stopped partner is not
+       timed out and the operation stays busy with no interrupt, where release 1.2 timed it out.
+       Once no grant waits, the chunk that waits on the stopped partner is timed out as usual
+       (TIMEOUT 2,116 fired after 2,203 cycles).
      - moderate
      - The interface (progress timeout) and the integration notes say that the link or
        software must supervise ``tx_ready``. A bound on such a stall is left to a later
        release.
      - Documents.
    * - N4
-     - The plan kept the ten new flops out of the chains so as to keep the tester's patterns,
+     - The plan kept the new flops (ten then, fifteen in the release) out of the chains so as to keep the tester's patterns,
        but every changed register captures differently, so the patterns are generated again in
        any case, and the layout check did not list plain flops outside the chains.
      - minor
@@ -515,7 +517,8 @@ answers them.
      - The ECO's timing of the changed paths at SS and FF (``make eco14_paths``); sign-off's
        slack and electrical checks.
    * - N8
-     - The ten new flops join leaf nets of the core and hclk trees; each leaf gains one sink.
+     - The new flops (fifteen in the release) join leaf nets of the core and hclk trees; each
+       leaf gains one sink.
      - note
      - None beyond the checks; the new sinks are exceptions of the frozen clock tree.
      - The tree script on the ECO layout; sign-off's clocks, electrical and frozen checks.
@@ -532,3 +535,64 @@ interface calls unsafe), back-to-back stops with the error interrupt enabled, th
 after each reset for the other new registers and terms, or the new crossing in normal
 operation. It did not run synthesis, the ECO, equivalence or sign-off, and its scratch cases
 drive one engine against the bench's partner model, not two engines.
+
+Early grants and the sync header
+--------------------------------
+
+Two receive-side faults were found in release 1.4's RTL after that review, and fixed in the same
+ECO (specification, Release 1.4 ECO). These weaknesses of the fixes were found by reasoning and
+by the bench cases written for them. None is a fault against the interface as it now reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - id
+     - case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - A grant that reaches a rank running no operation is judged against RANK and OP_CFG as
+       the registers hold them when it arrives. Grants that arrive before software writes the
+       next configuration are judged against the old one: with another RANK they are dropped
+       (CNT_UNEXP +6 and a hang in a scratch case), and a grant that the old values accept is
+       used even if the next operation takes another RANK.
+     - minor
+     - The interface makes software write the configuration on every rank before the first
+       rank starts. Checking the ranks at use would need the destination in each of the 384
+       grant table entries.
+     - Documents; ``early_grants_*`` write the configuration 100 ``hclk`` cycles before the
+       first grant.
+   * - P2
+     - A START now waits for the next configuration copy: it reaches the core two to seven
+       ``hclk`` cycles after its write, against two before, and a START written less than seven
+       cycles before ``hrst_n`` falls starts the operation once or not at all (less than two
+       before).
+     - minor
+     - Documented in the interface (Registers, Resets). A START could take its own request
+       channel, at the cost of a second handshake.
+     - ``make unit_config``: 300 STARTs, 300 register writes and 2,800 hclk resets at random
+       phases against ``cxe_cfg_cdc`` alone; a copy that starts on every transfer fails it.
+   * - P3
+     - At a stopped or finished rank a data frame is judged against the ended operation's id,
+       not the next one's, so a stale data frame between the two ids is unexpected there rather
+       than stale. No data frame of the next operation is legal before its START.
+     - note
+     - None. Grants are the only traffic that the next operation sends before this rank
+       starts.
+     - ``early_grants_judged`` (a data frame of the finished id is ignored).
+   * - P4
+     - A configuration written while an operation runs is tested for RANK and OP_CFG only.
+       CHUNKS and TIMEOUT are written with the running operation's values.
+     - note
+     - None: the running operation uses the copy that its START took, and the RTL takes CHUNKS
+       and TIMEOUT only from that copy.
+     - ``config_written_while_running``
+   * - P5
+     - Fifteen flops of the ECO are outside the scan chains (N4 above); four of them hold the
+       parser's new checks.
+     - minor
+     - As N4.
+     - ``make eco14_check`` (unscanned_flops)
+
