@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -125,16 +125,19 @@
+@@ -125,16 +125,16 @@
      "plusargs": [
        "+test=workload",
        "+test=latency",
@@ -11,19 +11,17 @@
 +      "+test=reset_hclk,reset_hclk_first_cycle,reset_hclk_early_error,irq_short_ops",
 +      "+test=reset_lanes,restart_open_frame_lane,lane_loss_in_flush",
        "+test=errors_link,timeout_boundary,timeout_next_round,stop_status",
-       "+test=errors_frame",
+-      "+test=errors_frame",
 -      "+test=back_to_back",
 -      "+test=rounds",
++      "+test=early_grants_power_up,early_grants_core_reset,early_grants_new_rank,early_grants_mixed,errors_frame",
 +      "+test=back_to_back,restart_partner_first,restart_orders,restart_finished_rank",
-+      "+test=rounds,restart_timeout,restart_open_frame",
++      "+test=rounds,restart_timeout,restart_open_frame,early_grants_judged,stopped_id_ignored,config_written_while_running",
        "+test=operations",
 -      "+test=skew_window",
 -      "+test=protocol"
-+      "+test=skew_window,mixed_start_column",
-+      "+test=protocol,timeout_tx_stall",
-+      "+test=early_grants_power_up,early_grants_core_reset,early_grants_new_rank,early_grants_mixed",
-+      "+test=clause49_lanes",
-+      "+test=early_grants_judged,stopped_id_ignored,config_written_while_running"
++      "+test=skew_window,mixed_start_column,clause49_lanes",
++      "+test=protocol,timeout_tx_stall"
      ]
    },
    "spec": "doc/interface.rst",
