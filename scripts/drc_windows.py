@@ -40,7 +40,10 @@ for path in paths:
     if windows[-1].width() > 15 or windows[-1].height() > 15:
         sys.exit(f"drc_windows: {path} gives a window of {windows[-1]}, larger than one sample")
 
-names = [line.split("\t")[0] for line in open(args.nets).read().splitlines()[1:] if line.strip()]
+# A net that the change removed has no wiring left to check.
+rows = [line.split("\t") for line in open(args.nets).read().splitlines()[1:] if line.strip()]
+names = [row[0] for row in rows if len(row) < 2 or row[1] != "removed"]
+removed = len(rows) - len(names)
 if not names:
     sys.exit(f"drc_windows: no net in {args.nets}")
 text = open(args.def_file).read()
@@ -51,6 +54,7 @@ if start < 0 or end < 0:
 nets = text[start:end]
 
 covered = 0
+empty = []
 total_points = 0
 total_inside = 0
 print(f"{len(windows)} windows; net, wiring points inside a window / all")
@@ -63,6 +67,12 @@ for name in names:
     for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", entry):
         previous = points[-1] if points else (0, 0)
         points.append((previous[0] if x == "*" else int(x) / units, previous[1] if y == "*" else int(y) / units))
+    # A net that the ECO created and then left without pins has nothing to route; it is
+    # reported and left out of the count. A net with pins and no wiring fails.
+    if not points and "(" not in entry:
+        empty.append(name)
+        print(f"{name}\tno pins, no wiring")
+        continue
     if not points:
         sys.exit(f"drc_windows: net {name} has no wiring")
     inside = sum(1 for x, y in points if any(w.contains(db.DPoint(x, y)) for w in windows))
@@ -70,5 +80,6 @@ for name in names:
     total_inside += inside
     covered += inside > 0
     print(f"{name}\t{inside}/{len(points)}")
-print(f"nets with wiring in a sampled window: {covered} of {len(names)}; "
+print(f"nets with wiring in a sampled window: {covered} of {len(names) - len(empty)} "
+      f"({len(empty)} without pins, {removed} removed nets not looked up); "
       f"wiring points inside: {total_inside} of {total_points}")
