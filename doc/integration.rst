@@ -8,7 +8,12 @@ other. The port behaviour, registers and reset effects are specified in *Sucrose
 interface*, and these notes give what the chip needs around them.
 
 Every measured figure below names the run that made it (the runs are listed in
-``runs/README.rst``). Release 1.3 is run 18, a metal-only ECO on release 1.2's layout that
+``runs/README.rst``). Release 1.4 is run 23, a functional ECO on release 1.3's layout: ID reads
+0x5C3E0004, setup is +15.2 ps and hold +9.4 ps, and the Figures table at the end gives its
+values where they changed. It changes no port or timing budget, but a START reaches the core up
+to five ``hclk`` cycles later, software writes the next configuration before a group starts, and
+the lanes take Clause 49's sync header (see Resets and Clocks). Its views were read back in run
+24. Release 1.3 is run 18, a metal-only ECO on release 1.2's layout that
 changes no port timing budget and leaves every figure of the table at the end as run 16 gives
 it, except setup (+15.0 ps) and ID (0x5C3E0003); its views were read back in run 19. Release 1.2 is run 16, a functional ECO on the routed layout of release 1.1
 (run 13): ID reads 0x5C3E0002, and spare cells lie in the rows for later changes in metal alone.
@@ -119,7 +124,9 @@ Clocks
 
 Each clock is defined at its pin with no source latency, a 50% duty cycle, 22 ps of setup
 uncertainty and 8 ps of hold uncertainty. Jitter and skew outside the block must be covered by
-the chip's own timing. The rx periods are taken at +100 ppm.
+the chip's own timing. The rx periods are taken at +100 ppm. The four lane clocks are recovered
+from one transmitter and share its frequency, so only their phases differ and the lane skew
+stays within the deskew's 24 blocks.
 
 Each SRAM clock pin has a clock gate of its own inside the block, 40 ``ICGx1_ASAP7_75t_SL``
 cells in all. Thirty-six are on ``core_clk`` (the 32 bank SRAMs and the read clocks of the four
@@ -128,6 +135,11 @@ enabled by its SRAM's own access enable, and ``scan_en`` opens every gate in ``s
 add no port and no timing exception. Their enables have at least +104.8 ps of setup slack at SS
 and +77.0 ps of hold slack at FF (run 13). The tree figures above count the 40 gated SRAM clock
 pins among the sinks.
+
+The lanes carry IEEE 802.3 Clause 49 blocks, bit 0 of each 66-bit word first on the wire, with
+the sync header of Clause 49.2.4.3 (a data block's first bit 0, its second 1). Releases before
+1.4 take the two header values the other way round, so they lock to a Clause 49 transmitter but
+never align, and a link for them must send the headers inverted.
 
 The lanes are timed against ``rx_clkN`` at the block's pin. Each ``rx_dataN`` bit is taken to
 arrive 500 ps after the rising edge of its clock, as both the earliest and the latest arrival,
@@ -175,8 +187,15 @@ Resets
 - The AHB-Lite manager should be reset with ``hrst_n``. From release 1.3, ``ahb_hreadyout``,
   ``ahb_hresp`` and ``irq`` are masked from the first cycle of the hclk reset; a response begun
   before the reset keeps its second cycle.
-- After an error, software must stop every rank before any rank starts the next operation, or
-  reset their cores (*Sucrose-CXE interface*, section Restart after an error).
+- Software writes the next operation's RANK and OP_CFG on every rank of the group before the
+  first rank starts it, because a rank that runs no operation judges the grants that reach it
+  against the registers as they stand. A START reaches the core two to seven ``hclk`` cycles
+  after its write, and a START written less than seven cycles before ``hrst_n`` falls starts
+  the operation once or not at all.
+- After an error, software waits until every rank has stopped or finished, writes the next
+  configuration and resets each host read channel, and then starts the ranks in any order
+  (*Sucrose-CXE interface*, section Restart after an error). The link or software must watch
+  ``tx_ready``: a rank whose grant waits behind a stall that never ends is not timed out.
 - The Liberty views show each reset pin as a setup check against every clock that it reaches.
   These checks stand for the block's internal 600 ps bound (exceptions F3 and S2 below). The
   chip should time its reset nets as asynchronous, with a bound of its own, and not as
@@ -194,7 +213,8 @@ Test mode and scan
   chain. The scan report lists every chain's clock, length and inversion, then its flops from
   ``scan_in``.
 - The flops of every synchronizer and reset synchronizer are outside the chains, and pattern
-  generation must treat them as non-scan flops of unknown state.
+  generation must treat them as non-scan flops of unknown state. So must the fifteen flops that
+  release 1.4's ECO adds, which ``eco/unscanned_1_4.txt`` lists.
 - The SRAMs have no test bypass and the block has no memory test. Their read data is unknown
   to pattern generation.
 - The 40 SRAM clock gates take ``scan_en`` as their test enable, so in shift they pass every
@@ -580,8 +600,11 @@ Other constraints that carry an assumption, although they are not exceptions:
 Hand-off views
 --------------
 
-``make eco_handoff`` builds every view of release 1.2 from the ECO's routed database into
-``build/eco/handoff/`` (``make handoff`` does the same for release 1.1 into ``build/handoff/``).
+``make eco14_handoff`` builds every view of release 1.4 from its ECO's routed database into
+``build/eco14/handoff/``, each corner's timing model in a session of its own, with the list of
+unscanned flops beside the scan report. ``make eco13_handoff``, ``make eco_handoff`` and ``make
+handoff`` do the same for releases 1.3, 1.2 and 1.1. The release 1.4 views were written from the
+layout that run 23 signed off (the working checkout's, byte for byte) and read back in run 24.
 Each view is written in a session of its own, with the extracted parasitics read before the
 constraints. The timing models take constraints without ``set_driving_cell``, so that the clock
 port's driver is not counted into every arc. The release 1.2 views were made from the layout of
@@ -764,45 +787,46 @@ The README keeps the full table of targets and results.
    * - transmit throughput at K = 4
      - at least 200 Gb/s
      - 206.1 Gb/s (bench)
-     - 16, as in runs 7 to 13
+     - 23, as in runs 7 to 18
    * - round latency, uncontended
      - at most 32 core cycles
-     - 22.7 cycles (bench). ``round_latency.txt`` holds the same figure from the simulator's
-       own run of that case.
-     - 16, as in runs 7 to 13 (the file from the patched RTL)
+     - 22.6 cycles (bench; 22.7 on the RTL of run 21, before the early-grant fix).
+       ``round_latency.txt`` holds the same figure from the simulator's own run of that
+       case.
+     - 23 (the file from the patched RTL)
    * - Gray bus, bit-to-bit spread
      - under 120 ps
      - 22.6 ps at SS
-     - 16
+     - 22 (own script on run 23's layout)
    * - Gray bus, launch flop to first synchronizer
      - under 600 ps
      - 146.3 ps at SS
-     - 16
+     - 22 (own script on run 23's layout)
    * - setup and hold, worst of both modes and every corner
      - 0
-     - +15.5 ps, +9.4 ps
-     - 16
+     - +15.2 ps, +9.4 ps
+     - 23
    * - static IR drop
      - 3% per rail
-     - 0.92% (VDD), 0.89% (VSS), estimates
-     - 16
+     - 0.92% on the worse rail, an estimate
+     - 23
    * - power on the workload
      -
-     - 190.0 mW at TT, estimate
-     - 16
+     - 190.3 mW at TT, estimate
+     - 23
    * - outline
      - 2:1, 66% utilization
-     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 69.18%
-       utilization by the plan's definition (68.81% before the spares)
-     - 16
+     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 69.73%
+       utilization by the plan's definition (68.81% before the ECOs' spares and logic)
+     - 23
    * - crossings found by sign-off
      -
-     - 794, none unlisted
-     - 16
+     - 797, none unlisted
+     - 23
    * - scan chains
      - at most 1,000 flops each
-     - 32 chains, 25,439 flops, longest 860
-     - 16
+     - 32 chains, 25,439 flops, longest 860; 15 flops of release 1.4 outside them
+     - 22 (own simulation on run 23's layout)
 
 What the views do not cover
 ---------------------------

@@ -502,8 +502,7 @@ discarded data frame leaves its slot reserved.
 
 The progress timeout counts ``core_clk`` cycles while some chunk of the running operation waits
 on a partner, and restarts whenever a data frame of the running operation is taken with a good
-CRC. A chunk waits on a
-partner while one of these holds:
+CRC. A chunk waits on a partner while one of these holds:
 
 - the partner frame of its current round is expected or being received;
 - for k + 1 < K, the partner frame of round k+1 is expected or being received, which is from the
@@ -541,9 +540,8 @@ ERROR and the first cause bit are set together. The receive path (bad CRC, unexp
 truncated frame, lane loss in a frame) registers each error it finds one to three ``core_clk``
 cycles after the column that carries it reaches the parser, by kind. The receive path stops the
 operation at most 200 ``core_clk`` cycles after the last block of the column in error reaches
-the lane input. An error that it registers
-while ERROR is still clear is recorded in ERR_CAUSE and counted, even if it reaches them a cycle
-later than the first. One that it would register once ERROR is set is dropped, with no cause bit
+the lane input. An error that it registers while ERROR is still clear is recorded in ERR_CAUSE
+and counted, even if it reaches them a cycle later than the first. One that it would register once ERROR is set is dropped, with no cause bit
 and no count in CNT_CRC or CNT_UNEXP. So a frame that was open at the stop leaves ERR_CAUSE and
 those counters as they were. CNT_LANE goes on counting lane events and CNT_STALE
 frames of older ids, as at any time. The progress timeout and late grants count only while the
@@ -558,7 +556,8 @@ stopped id are ignored. Any other grant is judged as a grant of the operation th
 registers describe. One of its id is entered when its destination is RANK, its source is RANK
 XOR 2^round, its round is below ROUNDS and its operation is OPERATION. One of a later id is
 entered when its ranks match and its round is below 12, and one of an older id is counted in
-CNT_STALE. Where the entry of a grant that is entered still holds a grant of another id, it
+CNT_STALE. A grant that fails its checks is dropped, and counted in CNT_UNEXP where ERROR is
+clear, which is at a rank that is done or idle. Where the entry of a grant that is entered still holds a grant of another id, it
 takes over the entry, with no error and no count. The same holds at a rank that is done, whose
 operation's id is ignored in the same way, and at a rank that is idle since a core reset or
 power-up, where no id is ignored. A second grant of the same id for one entry is a duplicate

@@ -396,9 +396,11 @@ the Gray-bus bound from launch flop to first synchronizer, and the bits of each 
 arrive within 120 ps of each other. Our own script reports both for all eight buses.
 
 The configuration goes to the core through a request and acknowledge handshake, with the
-data held stable. Either domain's reset, synchronized into each side, resets both ends, so a
-reset of one side can neither repeat a transfer nor lose one. Status comes back by
-continuous refresh.
+data held stable. The handshake runs continuously, so the core's copy follows the registers
+within seven ``hclk`` cycles, and a START rides on the next copy as one more held bit. Either
+domain's reset, synchronized into each side, resets both ends, so a reset of one side never
+repeats a transfer; a START that has not yet left with a copy is lost to an hclk reset. Status
+comes back by continuous refresh.
 
 Elastic buffers
 ~~~~~~~~~~~~~~~
@@ -1472,13 +1474,27 @@ own, and the ECO replaces the cones of these alone.
    * - ``u_rx_path.u_deskew.lane_event``
      - CNT_LANE
      - ``lane_error`` of each lane
+   * - ``u_engine.parser.grant_second_match``, ``grant_second_older``, ``grant_first_ignored``
+     - early grants
+     - ``running``, the ``next_first_*`` registers, ``ended``
+   * - ``u_engine.operation_control.op_id``
+     - early grants
+     - ``cfg_op_id`` while neither busy nor done
+   * - ``u_cfg_cdc.cfg_req``, ``cfg_held`` (load enable), ``cfg_start``
+     - early grants
+     - ``cfg_launch`` and the START bit
+   * - ``u_rx_path.g_lane[N].u_lane.store_kind``, ``store_valid``, ``error_toggle``
+     - sync header
+     - ``is_control``, ``is_data``
    * - the revision ties of bits 0, 1 and 2
      - revision
      - ``u_ahb_regs.u_revision``
 
 The function of ``grant_held`` changes, but not its behaviour: the grants that now enter while
-the operation is stopped or none is busy are of later ids, which never set it. The ``error_cause`` bits other than 5 do
-not depend on the conflict. An equivalence check of the release 1.3 netlist against
+the operation is stopped or none is busy are of later ids, which never set it. The
+``error_cause`` bits other than 5 do not depend on the conflict. The synthesis of the patched
+RTL also moves a few gates shared with these cones, so the ECO's endpoint comparison finds
+2,287 changed register inputs, nearly all of them the grant table's entries. An equivalence check of the release 1.3 netlist against
 the release 1.4 RTL should therefore differ at the registers above and the new ones, and nowhere
 else.
 

@@ -44,18 +44,18 @@ sucrose_cxe-eco13,setup_slack_ns,0.015036
 sucrose_cxe-eco13,synth_cells,82984
 sucrose_cxe-eco13,timed_endpoints,134534
 sucrose_cxe-eco13,wire_length_um,1.14031e+06
-sucrose_cxe-eco14,bench_round_latency_cycles,22.7
+sucrose_cxe-eco14,bench_round_latency_cycles,22.6
 sucrose_cxe-eco14,bench_tx_gbps,206.1
-sucrose_cxe-eco14,cell_area_um2,16002.1
+sucrose_cxe-eco14,cell_area_um2,16030.8
 sucrose_cxe-eco14,core_area_um2,48372.9
 sucrose_cxe-eco14,die_area_um2,50407.1
-sucrose_cxe-eco14,excepted_endpoints,908
+sucrose_cxe-eco14,excepted_endpoints,911
 sucrose_cxe-eco14,exceptions,10
-sucrose_cxe-eco14,hold_slack_ns,0.009434
+sucrose_cxe-eco14,hold_slack_ns,0.009406
 sucrose_cxe-eco14,max_delays_ns,0.6
 sucrose_cxe-eco14,period_ns,0.7407
-sucrose_cxe-eco14,power_mw,189.989
-sucrose_cxe-eco14,setup_slack_ns,0.014894
-sucrose_cxe-eco14,synth_cells,83587
-sucrose_cxe-eco14,timed_endpoints,134554
-sucrose_cxe-eco14,wire_length_um,1.14307e+06
+sucrose_cxe-eco14,power_mw,190.299
+sucrose_cxe-eco14,setup_slack_ns,0.015229
+sucrose_cxe-eco14,synth_cells,83588
+sucrose_cxe-eco14,timed_endpoints,134564
+sucrose_cxe-eco14,wire_length_um,1.14873e+06
