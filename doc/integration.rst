@@ -663,14 +663,14 @@ commit 0f6c6c3, which run 16 rebuilt byte for byte and signed off. The scan chai
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We read the release 1.2 views back with the open tools that an integrator would use. The abstract
+We read the release 1.4 views back with the open tools that an integrator would use. The abstract
 was placed in an empty top, the GDS was compared with the LEF, the netlist, SPEF and written SDC
 were timed flat against sign-off, and each Liberty model was timed in an empty top against the
 flat layout at its own corner. In the empty top each port keeps its hand-off budget, counted
 from the reference register's clock arrival in the flat reading, with a ``BUFx2_ASAP7_75t_R``
 driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading of the release
-1.2 views is recorded as run 17 (runs 11 and 15 read those of releases 1.0 and 1.1), and it is
-not part of CI.
+1.4 views is recorded as run 24 (runs 11, 15, 17 and 19 read those of releases 1.0 to 1.3), and
+it is not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +678,7 @@ not part of CI.
 
    * - view
      - read by
-     - result, run 17
+     - result, run 24
    * - LEF
      - OpenROAD, the block placed as a fixed macro in an empty top
      - outline 315.36 x 159.84 um, and all 1,253 pins placed at their LEF shapes
@@ -688,13 +688,13 @@ not part of CI.
        labels
    * - netlist, SPEF and SDC
      - OpenSTA, one mode and corner in each session
-     - worst setup +18.0 ps and worst hold +10.1 ps, against sign-off's +15.5 ps and +9.4 ps.
-       Every worst slack of both modes is within 2.5 ps of sign-off's, except ``func`` setup
+     - worst setup +17.9 ps and worst hold +10.1 ps, against sign-off's +15.2 ps and +9.4 ps.
+       Every worst slack of both modes is within 2.7 ps of sign-off's, except ``func`` setup
        at TT and FF (see below).
    * - Liberty at SS, TT and FF
      - OpenSTA, the model in an empty top against the flat netlist at the same corner
-     - on the worst bit of eight port groups, setup and hold, the model's slack is within -0.4
-       to +2.6 ps of the flat slack (positive: the model reads more slack)
+     - on the worst bit of eight port groups, setup and hold, the model's slack is within -0.3
+       to +2.4 ps of the flat slack (positive: the model reads more slack)
 
 The chip must derate the model's instance by cell delay, as the empty top does:
 
@@ -711,14 +711,14 @@ slack than the flat layout (``tx_valid`` setup at SS; the ``tx_ready`` hold arc 
 margin at the block's ports.
 
 At TT and FF the flat reading's worst setup, on the host write port's ``dma_wr_data``
-registers fed by ``dma_wr_ready``, is 5.5 ps and 6.4 ps above sign-off's (+108.1 against
-+102.6 ps at TT, +153.8 against +147.4 ps at FF; runs 11 and 15 found 7.0 and 5.8, and 5.7 and
-6.5 ps). The likely cause, not proven, is that the written SDC holds one set of reference
+registers fed by ``dma_wr_ready``, is 4.7 ps and 4.8 ps above sign-off's (+107.2 against
++102.5 ps at TT, +152.0 against +147.2 ps at FF; runs 11, 15 and 17 found 7.0 and 5.8, 5.7 and
+6.5, and 5.5 and 6.4 ps). The likely cause, not proven, is that the written SDC holds one set of reference
 registers, resolved at SS, where sign-off resolves them at each corner. A chip that times the
 block flat at TT or FF with the written SDC should allow 7 ps for it on the ``core_clk`` ports.
 
-The model's minimum period agrees with the flat register-to-register slack within 0.7 ps for
-every clock at every corner, except ``core_clk`` at SS, where it is 3.3 ps pessimistic.
+The model's minimum period agrees with the flat register-to-register slack within 0.5 ps for
+every clock at every corner (run 24; run 17 found ``core_clk`` at SS 3.3 ps pessimistic).
 
 The reading did not cover DRC, LVS, the GDS below the top cell, the LEF obstructions or a route
 at the top. The models were compared on eight port groups only (``tx_data``, ``tx_valid``,

@@ -3,6 +3,105 @@ Releases
 
 Each release is named by its commit. The repository keeps no tags.
 
+Release 1.4
+-----------
+
+Release 1.4 of ``sucrose_cxe`` is commit acacc7d. It is a functional ECO on the routed layout
+of release 1.3 (``runs/20_functional_eco.rst``, ``runs/22_functional_eco.rst``). Its RTL and bench are the
+patches ``eco/rtl_1_4.patch`` and ``eco/tb_1_4.patch`` applied after release 1.3's:
+
+- A partner that restarts first no longer loses its grants to the stopped operation's entries,
+  and a retry at a rank that had finished keeps them too (review findings M1 and N1). A frame
+  left open at a stop no longer reaches into the next operation (M2).
+- The progress timeout counts only waits on a partner: not a chunk that waits for the merge or
+  the transmit port, nor while a grant of this rank waits to leave (M5), and it counts a chunk
+  that waits for a grant.
+- Every rise of DONE or ERROR sets its IRQ_STATUS bit, also when it falls again before the
+  status refresh, and a core reset alone sets none (N2).
+- CNT_LANE counts a lock loss and an invalid header during a flush.
+- A grant that reaches a rank running no operation (stopped, done, or idle since a reset) is
+  judged against the next operation's RANK and OP_CFG as the registers hold them, and is kept
+  and used after the START. Software writes that configuration before the first rank of the
+  group starts.
+- The sync header is decoded as IEEE 802.3 Clause 49 gives it: a data block's first bit on the
+  wire is 0. Earlier releases lock to a Clause 49 transmitter but never align.
+- ID reads 0x5C3E0004: revision bits 0 and 1 move to their tie-low cells, bit 2 to its tie-high
+  cell.
+
+The configuration registers now cross to the core continuously, so a START reaches the core two
+to seven ``hclk`` cycles after its write rather than two. The ECO adds 366 cells of new logic,
+264 isolation buffers, 60 repair buffers, 15 flops (outside the scan chains, listed in
+``eco/unscanned_1_4.txt``) and 584 stronger spares in 73 groups, and removes 74 cells of the old
+logic. No cell of release 1.3 moves or changes size. ``make signoff_eco14`` rebuilds releases 1.1
+to 1.3, applies the ECO and runs our own checks and the sign-off of
+``signoff/sucrose_cxe_eco14.toml``, with the same locked limits and power goal, a frozen table
+against release 1.3's final DEF and goals on what the ECO may change.
+
+Known weaknesses (*Sucrose-CXE specification*, Release 1.4 ECO, What is left): a ``tx_ready``
+held low for good is not timed out while a grant of this rank waits behind it; a grant that
+arrives before the next configuration is written is judged against the old one; a grant of a
+retry that reaches a finished rank in the one or two cycles between its START and the clear is
+still a conflict; a START written less than seven ``hclk`` cycles before ``hrst_n`` falls starts
+the operation once or not at all.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff_eco14 SIGNOFF_FLAGS=--record`` in a fresh clone at commit 6e6b4f7 with an empty
+build folder (run 22) ended SIGNOFF FAIL with 28 checks passed: the design check allows twelve
+bench runs and the bench had fifteen. Commit acacc7d moved the new cases into existing runs and
+changed nothing else, and the same sign-off in the same clone (run 23) ended SIGNOFF PASS, 29
+passed, with ``--record``. The clone's final DEF is byte for byte the working checkout's, and
+``make release_digests`` there found releases 1.1 to 1.3 unchanged. The hand-off views were
+written from run 23's layout and read back as run 24. The commits after acacc7d change
+documents, records, pictures, a report script and a unit bench only.
+
+Figures that differ from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 18)
+     - release 1.4 (run 23)
+   * - power at the workload (goal at most 205 mW)
+     - 190.0 mW
+     - 190.3 mW
+   * - setup, hold (worst of both modes and every corner)
+     - +15.0 ps, +9.4 ps
+     - +15.2 ps, +9.4 ps
+   * - static IR drop
+     - 0.92% VDD
+     - 0.92% VDD (6.4 mV)
+   * - utilization, SLVT share
+     - 69.18%, 16.51%
+     - 69.73%, 16.46%
+   * - cell area (sign-off)
+     - 15,903 um2
+     - 16,031 um2
+   * - synthesized cells (sign-off)
+     - 82,984
+     - 83,588 (the patched RTL's synthesis)
+   * - core tree skew, insertion
+     - 44.3 ps, 345.8 ps
+     - 44.2 ps, 345.8 ps
+   * - lane trees skew, insertion
+     - at most 6.1 ps, 144.9 ps
+     - at most 6.2 ps, 145.1 ps
+   * - Gray buses spread, delay
+     - 22.6 ps, 146.3 ps
+     - 22.6 ps, 146.3 ps
+   * - round latency, throughput (bench)
+     - 22.7 cycles, 206.1 Gb/s
+     - 22.6 cycles, 206.1 Gb/s
+   * - coverage, lines and branches
+     - 99.64%, 99.11%
+     - 99.65%, 99.14%
+   * - ECO: cells added, removed, nets rerouted (sign-off's count)
+     - 1, 1, 55 (metal only)
+     - 1,277, 77, 1,663 (goals 1,277, 77, 2,207)
+
 Release 1.3
 -----------
 
