@@ -221,6 +221,9 @@ Before and after
    * - mutants (all, control)
      - 96.7%, 95%
      - 96.7%, 95%; the 30 targeted mutants of release 1.4 all killed
+   * - hold cells (DEF, instances named ``hold*``; cells of an HB master)
+     - 1,213; 4,797
+     - 1,213; 4,831 (the new cones and the setup repair bring 34)
    * - equivalence of the ECO netlist to its RTL
      - exit 0
      - exit 0 in 27 s (``make eco14_equiv``)
@@ -231,6 +234,6 @@ Before and after
 Not run or not met
 ------------------
 
-- The CI rehearsal's timing of the release 1.4 stages is recorded in the README.
-- Release 1.4's hold cells were not counted again.
+- ``.ci/run`` alone at commit b38dce4 in a fresh clone passed in 60 minutes, 14 of them for
+  release 1.4's stages, against the requirements' 30-minute aim (README).
 - The ECO stage's trials ran in the working checkout, and their figures are the stage's own.
