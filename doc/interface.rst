@@ -131,10 +131,6 @@ A sync header of ``01`` in wire order (bit 0 = 0, bit 1 = 1) marks a data block,
 0 = 1, bit 1 = 0) marks a control block, as in IEEE 802.3 Clause 49.2.4.3. Headers ``00`` and
 ``11`` are invalid.
 
-Changed in release 1.4: earlier releases take the two valid headers the other way round. They
-gain block lock on a Clause 49 transmitter but never align, because every data block is taken
-as a control block and every control block as data.
-
 Block lock
 ~~~~~~~~~~
 
@@ -573,13 +569,8 @@ those do not match it, and used if they do, even when the next operation takes a
 Changed in release 1.4: in release 1.3 a grant of the next operation that meets an entry of the
 stopped one is a grant conflict (cause 5, counted in CNT_UNEXP) and is dropped, and a frame open
 at the stop stays open in the parser across the restart. At a rank that is done or idle, such a
-grant is dropped and counted in CNT_UNEXP without an error. Every earlier release judges a grant
-that reaches a rank running no operation against the configuration of the last START, or
-against rank 0 and id 0 since a core reset or power-up. The next operation's early grants are
-therefore dropped whenever its RANK differs from that configuration's (counted in CNT_UNEXP),
-and since a core reset or power-up also when its OP_ID is 0 (no count) or 128 and above
-(counted in CNT_STALE), and the chunks whose grants came early never finish. Releases before
-1.3 also record and count the receive-path errors after the stop.
+grant is dropped and counted in CNT_UNEXP without an error. Releases before 1.3 also record
+and count the receive-path errors after the stop.
 
 Restart after an error
 ~~~~~~~~~~~~~~~~~~~~~~
