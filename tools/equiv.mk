@@ -95,6 +95,7 @@ $(EQUIV)/in/net.v: $(EQUIV)/netlist.v tools/equiv.py
 $(EQUIV)/in/stages/hints.lec: $(SYNTH)/$(DESIGN).v
 	@test -f $(EQUIV_HINTS)/hints.lec || { echo "equivalence: no $(EQUIV_HINTS)/hints.lec; synthesis must run with -stages"; exit 1; }
 	rm -rf $(@D)
+	@mkdir -p $(dir $(@D))
 	cp -r $(EQUIV_HINTS) $(@D)
 
 # PROOF
@@ -221,5 +222,35 @@ eco14_difference: build/eco14/design.json build/eco14/synth/$(DESIGN).v
 	    [ -n "$$found" ] || { echo "no difference reported"; exit 1; }; \
 	    for point in $$found; do \
 	        known=0; for pattern in $(ECO14_CHANGED_POINTS); do case "$$point" in $$pattern) known=1;; esac; done; \
+	        [ $$known = 1 ] || { echo "$$point is not a changed point"; exit 1; }; \
+	    done
+
+# RELEASE 1.5 ECO
+# The same two proofs for release 1.5: its routed netlist against its RTL, and release 1.4's routed
+# netlist against it, which must fail at a point that release 1.5 changes.
+ECO15_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco15/design.json"))["files"]))')
+ECO15_CHANGED_POINTS := ahb_hrdata?[0]? u_engine.parser.* u_engine.grant_table.* u_engine.table_rst_n* \
+    u_engine.operation_control.op_id* u_engine.event_counters.* u_engine.scoreboard.*
+
+.PHONY: eco15_equiv eco15_difference
+
+eco15_equiv: build/eco15/design.json build/eco15/synth/$(DESIGN).v
+	@mkdir -p build/eco15/equiv
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO15_EQUIV_RTL)" EQUIV=build/eco15/equiv \
+	    FLOW=build/eco15/flow EQUIV_STAGE=3_final SYNTH=build/eco15/synth EQUIV_HINTS=build/eco15/synth/$(DESIGN).stages \
+	    EQUIV_NAMES="--names-like build/eco15/synth/$(DESIGN).v"
+
+eco15_difference: build/eco15/design.json build/eco15/synth/$(DESIGN).v
+	@mkdir -p build/eco15/difference
+	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO15_EQUIV_RTL)" EQUIV=build/eco15/difference \
+	    FLOW=build/eco14/flow EQUIV_STAGE=3_final SYNTH=build/eco15/synth EQUIV_HINTS=build/eco15/synth/$(DESIGN).stages \
+	    EQUIV_NAMES="--names-like build/eco15/synth/$(DESIGN).v" > build/eco15/difference/make.log 2>&1; \
+	    status=$$(sed -n 's/^equivalence: exit \([0-9]*\) in .*/\1/p' build/eco15/difference/make.log); \
+	    found=$$(grep -ho 'Found difference for [A-Za-z]*: [^ ]*' build/eco15/difference/out/run.log | sed 's/.*: //' | sort -u); \
+	    echo "equivalence: exit $$status, differences at:" $$found; \
+	    if [ "$$status" != 1 ]; then echo "equivalence gave exit $$status, not 1"; exit 1; fi; \
+	    [ -n "$$found" ] || { echo "no difference reported"; exit 1; }; \
+	    for point in $$found; do \
+	        known=0; for pattern in $(ECO15_CHANGED_POINTS); do case "$$point" in $$pattern) known=1;; esac; done; \
 	        [ $$known = 1 ] || { echo "$$point is not a changed point"; exit 1; }; \
 	    done

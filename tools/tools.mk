@@ -14,3 +14,6 @@ ECO_SYNTHESIS = gatesyn tools/synth_eco.tcl
 
 # Release 1.4's ECO stage takes laypnr's weight of area against slack from this file.
 ECO14_REPAIR_HOOK = tools/eco14_repair.tcl
+
+# Release 1.5's ECO stage takes the same weight as release 1.4's.
+ECO15_REPAIR_HOOK = tools/eco14_repair.tcl
