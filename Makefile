@@ -216,11 +216,13 @@ bench:
 mutants: bench
 	signoff run $(CONFIG) --only mutants
 
+# Releases 1.2 to 1.4 are signed off, so CI rebuilds their layouts, on which release 1.5's ECO
+# stands, and holds their DEF and GDS to the recorded digests; their own checks run in their
+# sign-off targets.
 ci: bench mutants unit_control unit_gating unit_datapath unit_config final gate picture early check equiv \
-    eco_bench eco_checks eco_final eco_spares eco_gate eco_check eco_equiv \
-    eco13_bench eco13_checks eco13_mutants_new eco13_final eco13_spares eco13_layers eco13_gate eco13_check eco13_equiv \
-    eco13_difference eco14_bench eco14_checks eco14_mutants_new eco14_final eco14_spares eco14_gate eco14_check \
-    eco14_equiv eco14_difference formal_col_mixed formal_col_mixed_bad_input
+    eco_final eco13_final eco14_final release_digests formal_col_mixed formal_col_mixed_bad_input \
+    eco15_bench eco15_checks eco15_mutants_new eco15_final eco15_spares eco15_gate eco15_check eco15_patterns \
+    eco15_equiv eco15_difference
 
 # SIGN-OFF
 # The whole sign-off and our own checks on the routed layout, outside CI (about 45 minutes). Each
@@ -805,7 +807,7 @@ $(ECO14_FLOW)/1_patch.sha: $(ECO13_FLOW)/4_final.odb $(ECO14)/cone.tcl $(ECO14)/
 	$(digest)
 
 $(ECO14_FLOW)/1_patch.odb: $(ECO14_FLOW)/1_patch.sha
-	ECO_CONE=$(ECO14)/cone.tcl SPARE_SITES=$(ECO14)/spare_sites.tsv SETUP_MARGIN=$(ECO14_SETUP_MARGIN) REPAIR_HOOK=$(ECO14_REPAIR_HOOK) \
+	ECO_PREFIX=eco14_ ECO_CONE=$(ECO14)/cone.tcl SPARE_SITES=$(ECO14)/spare_sites.tsv SETUP_MARGIN=$(ECO14_SETUP_MARGIN) REPAIR_HOOK=$(ECO14_REPAIR_HOOK) \
 	    STAGE_IN=$(ECO13_FLOW)/4_final.odb STAGE_OUT=$(ECO14_FLOW)/1_patch STAGE_SDC=constraints/func.sdc \
 	    $(LAYOUT) eco/functional.tcl > $(ECO14_FLOW)/1_patch.log 2>&1 || { tail -20 $(ECO14_FLOW)/1_patch.log; exit 1; }
 	@grep -E '^(eco:|slack )' $(ECO14_FLOW)/1_patch.log || true
@@ -968,10 +970,10 @@ eco14_paths: $(ECO14_FLOW)/3_final.odb $(ECO14_EXTRACTED) $(ECO13_EXTRACTED) scr
 	    | awk -F'\t' 'NR > 1 { printf "%-60s %s %s before %8s after %8s\n", $$1, $$3, $$4, $$5, $$11 }'; done
 
 # DIGESTS OF THE RELEASES
-# The final DEF and GDS of releases 1.1, 1.2 and 1.3, as this checkout rebuilds them, against the
+# The final DEF and GDS of releases 1.1 to 1.4, as this checkout rebuilds them, against the
 # committed record; a release whose files differ must be signed off again.
 RELEASE_FILES := 1.1 $(FLOW)/$(FINAL).def 1.1 $(FLOW)/$(FINAL).gds 1.2 $(ECO_FLOW)/3_final.def 1.2 $(ECO_FLOW)/3_final.gds \
-    1.3 $(ECO13_FLOW)/4_final.def 1.3 $(ECO13_FLOW)/4_final.gds
+    1.3 $(ECO13_FLOW)/4_final.def 1.3 $(ECO13_FLOW)/4_final.gds 1.4 $(ECO14_FLOW)/3_final.def 1.4 $(ECO14_FLOW)/3_final.gds
 RELEASE_DIGEST_ARGS = $(shell set -- $(RELEASE_FILES); while [ $$# -gt 0 ]; do echo "--file $$1 $$2"; shift 2; done)
 
 .PHONY: release_digests release_digests_record
@@ -1036,3 +1038,281 @@ eco14_handoff: $(ECO14_HANDOFF)/$(DESIGN).gds $(ECO14_HANDOFF)/$(DESIGN).lef $(E
 eco14_drc_windows: $(ECO14_FLOW)/3_final.odb
 	python3 scripts/drc_windows.py --drc build/signoff/$(DESIGN)-eco14/drc --def $(ECO14_FLOW)/3_final.def \
 	    --nets $(ECO14_FLOW)/1_patch.nets.tsv
+
+# RELEASE 1.5 ECO
+# A functional ECO on the final layout of release 1.4, which the rules above rebuild, made in the
+# same way as release 1.4's: make applies release 1.5's patches after release 1.4's to a copy of
+# the RTL and the bench, the endpoints whose logic differs from release 1.4's synthesis get their
+# cones from the new netlist, and the revision moves by its tie cells. No spares are added.
+ECO15 := build/eco15
+ECO15_SRC := $(ECO15)/src
+ECO15_FLOW := $(ECO15)/flow
+ECO15_PATCHES := $(ECO14_PATCHES) eco/rtl_1_5.patch eco/tb_1_5.patch
+ECO15_CONFIG := signoff/$(DESIGN)_eco15.toml
+ECO15_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO15)/design.json"))["files"]))')
+ECO15_SETUP_MARGIN := 20
+ECO15_CUT_SALTS := cut1 cut2 cut3
+ECO15_SALTS := one two three four
+
+.PHONY: eco15_source eco15_synth eco15 eco15_final
+
+# PATCHED SOURCES
+$(ECO15)/src.sha: design.json $(RTL) $(wildcard tb/*.sv tb/macros/*.sv) $(ECO15_PATCHES) eco/design.py FORCE
+	$(digest)
+
+$(ECO15)/design.json: $(ECO15)/src.sha
+	rm -rf $(ECO15_SRC) && mkdir -p $(ECO15_SRC) && cp -r rtl tb design.json $(ECO15_SRC)/
+	for patch in $(ECO15_PATCHES); do patch -d $(ECO15_SRC) -p1 -s < $$patch || exit 1; done
+	python3 eco/design.py $(ECO15_SRC) > $@
+
+eco15_source: $(ECO15)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO15)/synth/inputs.sha: $(ECO15)/src.sha $(ECO15)/design.json tools/synth_eco.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO15)/synth/$(DESIGN).v: $(ECO15)/synth/inputs.sha
+	$(ECO_SYNTHESIS) $@ $(ECO15_RTL) > $(ECO15)/synth/synth.log 2>&1 || { tail -20 $(ECO15)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO15)/synth/synth.log
+
+eco15_synth: $(ECO15)/synth/$(DESIGN).v
+
+# CHANGED ENDPOINTS, CONES AND SPARE SITES
+$(ECO15)/endpoints.tsv: $(ECO14)/synth/$(DESIGN).v $(ECO15)/synth/$(DESIGN).v scripts/eco_endpoints.py scripts/eco_cone.py
+	python3 scripts/eco_endpoints.py --old $(ECO14)/synth/$(DESIGN).v --new $(ECO15)/synth/$(DESIGN).v \
+	    --ties u_ahb_regs.u_revision. $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) > $@.tmp
+	@mv $@.tmp $@
+
+# The cones are cut against release 1.4's routed netlist: what it already computes is reused,
+# and a net that one new gate can replace takes the changed logic behind it. Three more sets of
+# patterns find the endpoints whose change only a rare input shows (the scrub pointer's carry, for
+# one), which then get cones of their own. The scan outputs, which the patched RTL ties low, stay
+# as the chains drive them.
+$(ECO15)/cone.tcl: $(ECO15)/endpoints.tsv $(ECO14_FLOW)/3_final.odb scripts/eco_cone.py
+	python3 scripts/eco_cone.py $(ECO15)/synth/$(DESIGN).v --endpoints $< --ties u_ahb_regs.u_revision. \
+	    --prefix eco15_ --skip 'scan_out*' --partial $(addprefix --extra-salt ,$(ECO15_CUT_SALTS)) \
+	    --match $(ECO14_FLOW)/3_final.v $(addprefix --lef ,$(ECO_LEFS)) \
+	    $(addprefix --lib ,$(ECO_LIBS)) > $@.tmp 2> $(ECO15)/cone.log || { cat $(ECO15)/cone.log; exit 1; }
+	@cat $(ECO15)/cone.log
+	@mv $@.tmp $@
+
+$(ECO15)/spare_sites.tsv:
+	@mkdir -p $(@D)
+	echo "# release 1.5 adds no spare group" > $@
+
+# LAYOUT
+$(ECO15_FLOW)/1_patch.sha: $(ECO14_FLOW)/3_final.odb $(ECO15)/cone.tcl $(ECO15)/spare_sites.tsv eco/functional.tcl \
+    $(ECO15_REPAIR_HOOK) flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO15_FLOW)/1_patch.odb: $(ECO15_FLOW)/1_patch.sha
+	ECO_PREFIX=eco15_ ECO_CONE=$(ECO15)/cone.tcl SPARE_SITES=$(ECO15)/spare_sites.tsv SETUP_MARGIN=$(ECO15_SETUP_MARGIN) REPAIR_HOOK=$(ECO15_REPAIR_HOOK) \
+	    STAGE_IN=$(ECO14_FLOW)/3_final.odb STAGE_OUT=$(ECO15_FLOW)/1_patch STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) eco/functional.tcl > $(ECO15_FLOW)/1_patch.log 2>&1 || { tail -20 $(ECO15_FLOW)/1_patch.log; exit 1; }
+	@grep -E '^(eco:|slack )' $(ECO15_FLOW)/1_patch.log || true
+
+$(ECO15_FLOW)/2_fill.sha: $(ECO15_FLOW)/1_patch.odb flow/fill.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO15_FLOW)/2_fill.odb: $(ECO15_FLOW)/2_fill.sha
+	STAGE_IN=$(ECO15_FLOW)/1_patch.odb STAGE_OUT=$(ECO15_FLOW)/2_fill STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) flow/fill.tcl > $(ECO15_FLOW)/2_fill.log 2>&1 || { tail -20 $(ECO15_FLOW)/2_fill.log; exit 1; }
+
+$(ECO15_FLOW)/3_final.sha: $(ECO15_FLOW)/2_fill.odb flow/final.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO15_FLOW)/3_final.odb: $(ECO15_FLOW)/3_final.sha
+	STAGE_IN=$(ECO15_FLOW)/2_fill.odb STAGE_OUT=$(ECO15_FLOW)/3_final STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) flow/final.tcl > $(ECO15_FLOW)/3_final.log 2>&1 || { tail -20 $(ECO15_FLOW)/3_final.log; exit 1; }
+	@grep -E '^slack ' $(ECO15_FLOW)/3_final.log || true
+
+$(ECO15_FLOW)/3_final.gds: $(ECO15_FLOW)/3_final.odb flow/stream.py
+	STAGE_DEF=$(ECO15_FLOW)/3_final.def GDS=$@ python3 flow/stream.py > $(ECO15_FLOW)/stream.log 2>&1 \
+	    || { tail -20 $(ECO15_FLOW)/stream.log; exit 1; }
+	@tail -1 $(ECO15_FLOW)/stream.log
+
+eco15: $(ECO15_FLOW)/1_patch.odb
+eco15_final: $(ECO15_FLOW)/3_final.odb $(ECO15_FLOW)/3_final.gds
+
+# CHECKS OF THE ECO
+# Lint, four-state and round latency on the patched RTL; every spare kind that is still free, and
+# the revision's ties, whose check must fail on release 1.4's layout; the patched bench.
+ECO15_BENCH_FILES = $(MACRO_MODELS) $(ECO15_SRC)/tb/cxe_tb_pkg.sv $(ECO15_SRC)/tb/sucrose_cxe_tb.sv
+ECO15_EXTRACTED := $(ECO15_FLOW)/3_final_extracted.spef
+
+.PHONY: eco15_checks eco15_spares eco15_bench eco15_mutants eco15_gate eco15_check eco15_own_checks signoff_eco15
+
+eco15_checks: $(ECO15)/design.json
+	$(MAKE) --no-print-directory lint xcheck round_latency RTL="$(ECO15_RTL)" CHECKS=$(ECO15)/checks \
+	    BENCH_FILES="$(ECO15_BENCH_FILES)"
+
+eco15_spares: $(ECO15_FLOW)/3_final.odb $(ECO15)/design.json
+	python3 scripts/spare_coverage.py --strong --def $(ECO15_FLOW)/3_final.def --used $(ECO15_FLOW)/1_patch.spares.tsv
+	python3 scripts/revision_ties.py --def $(ECO15_FLOW)/3_final.def --rtl $(ECO15_SRC)/rtl/cxe_ahb_regs.sv
+	@if python3 scripts/revision_ties.py --def $(ECO14_FLOW)/3_final.def --rtl $(ECO15_SRC)/rtl/cxe_ahb_regs.sv \
+	    > $(ECO15)/ties_release_1_4.log 2>&1; then \
+	    echo "the revision tie check passed release 1.4's layout against revision 0x0005"; exit 1; fi
+	@tail -1 $(ECO15)/ties_release_1_4.log
+
+eco15_bench: $(ECO15)/design.json $(ECO15)/synth/$(DESIGN).v
+	signoff run $(ECO15_CONFIG) --only lock,design,bench,coverage --out build/signoff/eco15_bench
+
+eco15_mutants: eco15_bench
+	signoff run $(ECO15_CONFIG) --only mutants --out build/signoff/eco15_mutants
+
+eco15_check: $(ECO15_FLOW)/3_final.odb
+	UNSCANNED=eco/unscanned_1_5.txt LAYOUT_DEF=$(ECO15_FLOW)/1_patch.def SCAN_REPORT=$(SCAN_REPORT) $(LAYOUT_CHECK)
+
+# LAYOUT GATE OF THE ECO
+$(ECO15_EXTRACTED): $(ECO15_FLOW)/3_final.odb flow/extract.tcl
+	STAGE_DEF=$(ECO15_FLOW)/3_final.def SPEF=$@.tmp openroad -exit flow/extract.tcl > $(ECO15_FLOW)/extract.log 2>&1 \
+	    || { tail -20 $(ECO15_FLOW)/extract.log; exit 1; }
+	@mv $@.tmp $@
+
+ECO15_TIMING_LOGS := $(foreach run,$(TIMING_RUNS),$(ECO15_FLOW)/timing_$(run).log)
+
+$(ECO15_FLOW)/timing_%.log: $(ECO15_FLOW)/3_final.odb $(ECO15_EXTRACTED) flow/timing.tcl $(CONSTRAINTS)
+	STAGE_IN=$(ECO15_FLOW)/3_final.odb SPEF=$(ECO15_EXTRACTED) STAGE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	    CORNER=$(word 2,$(subst _, ,$*)) THREADS=2 $(LAYOUT) flow/timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+eco15_gate: $(ECO15_FLOW)/3_final.odb $(ECO15_TIMING_LOGS)
+	@test -f $(ECO15_FLOW)/1_patch.drc || { echo "no router report"; exit 1; }
+	@violations=$$(grep -c '^violation type' $(ECO15_FLOW)/1_patch.drc || true); \
+	echo "router violations: $$violations"; \
+	if [ "$$violations" -gt 0 ] && ! grep -qs '^$(DESIGN)-eco15:routing:' $(PENDING); then \
+	    echo "router violations that $(PENDING) does not list"; exit 1; fi
+	@for log in $(ECO15_TIMING_LOGS); do \
+	    if ! grep -q '^worst slack min' $$log || ! grep -q '^slack ' $$log; then echo "$$log: no slack report"; exit 1; fi; \
+	    grep -E '^(slack|worst slack)' $$log | sed "s|^|eco15 $$(basename $$log .log): |"; \
+	done
+	@if awk '$$1 == "slack" && $$4 < 0 { found = 1 } END { exit !found }' $(ECO15_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco15:slack:setup/' $(PENDING); then \
+	    echo "negative setup slack that $(PENDING) does not list"; exit 1; fi
+	@if awk '/^worst slack min/ && $$4 < 0 { found = 1 } END { exit !found }' $(ECO15_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco15:slack:hold/' $(PENDING); then \
+	    echo "negative hold slack that $(PENDING) does not list"; exit 1; fi
+
+# ROUTED NETLIST AGAINST THE PATCHED SYNTHESIS
+# The cones are cut and matched on a few sets of random patterns, which can miss a difference that
+# only a rare input shows. The routed netlist's register inputs and output ports are compared with
+# the patched RTL's synthesis on four other sets, where only the scan outputs (tied low in the RTL,
+# driven by the chains in the layout) may differ. Release 1.4's layout against the same synthesis
+# must show the changed ends. The equivalence proof stays the judge.
+ECO15_PATTERNS = python3 scripts/eco_endpoints.py --new $(ECO15)/synth/$(DESIGN).v --ties u_ahb_regs.u_revision. \
+    $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS))
+
+.PHONY: eco15_patterns
+eco15_patterns: $(ECO15_FLOW)/3_final.odb $(ECO15)/synth/$(DESIGN).v scripts/eco_endpoints.py
+	@mkdir -p $(ECO15)/checks/patterns
+	@pids=; for salt in $(ECO15_SALTS); do \
+	    $(ECO15_PATTERNS) --salt $$salt --old $(ECO15_FLOW)/3_final.v > $(ECO15)/checks/patterns/$$salt.tsv \
+	        2> $(ECO15)/checks/patterns/$$salt.log & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status = 0 ] || { cat $(ECO15)/checks/patterns/*.log; exit 1; }
+	@for salt in $(ECO15_SALTS); do \
+	    file=$(ECO15)/checks/patterns/$$salt.tsv; \
+	    grep -q '^# kind' $$file || { echo "eco15_patterns: $$file has no result"; exit 1; }; \
+	    wrong=$$(awk -F'\t' '($$1 == "changed" && $$2 !~ /^scan_out\[/) || $$1 == "added"' $$file); \
+	    echo "patterns $$salt: $$(echo "$$wrong" | grep -c . || true) ends differ beside the scan outputs"; \
+	    [ -z "$$wrong" ] || { echo "$$wrong" | head -20; exit 1; }; \
+	done
+	@$(ECO15_PATTERNS) --salt one --old $(ECO14_FLOW)/3_final.v > $(ECO15)/checks/patterns/release_1_4.tsv \
+	    2> $(ECO15)/checks/patterns/release_1_4.log
+	@awk -F'\t' '($$1 == "changed" && $$2 !~ /^scan_out\[/) || $$1 == "added"' $(ECO15)/checks/patterns/release_1_4.tsv \
+	    | grep -q . || { echo "eco15_patterns: release 1.4's layout shows no changed end"; exit 1; }
+	@echo "patterns release 1.4: $$(awk -F'\t' '($$1 == "changed" && $$2 !~ /^scan_out\[/) || $$1 == "added"' \
+	    $(ECO15)/checks/patterns/release_1_4.tsv | wc -l) ends differ beside the scan outputs, as they must"
+
+# SIGN-OFF OF THE ECO
+eco15_own_checks: $(ECO15_FLOW)/3_final.odb $(ECO15_EXTRACTED)
+	python3 scripts/utilization.py --def $(ECO15_FLOW)/3_final.def
+	python3 scripts/vt_share.py $(ECO15_FLOW)/3_final.def
+	python3 scripts/gray_bus_report.py --def $(ECO15_FLOW)/3_final.def --spef $(ECO15_EXTRACTED) --out $(ECO15)/checks/gray_bus
+	python3 scripts/clock_trees.py --def $(ECO15_FLOW)/3_final.def --spef $(ECO15_EXTRACTED) --out $(ECO15)/checks/clock_trees
+	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(ECO15_FLOW)/3_final.def CHECKS=$(ECO15)/checks
+
+signoff_eco15: eco15_synth eco15_final eco15_spares eco15_checks eco15_mutants_new eco15_check eco15_patterns eco15_own_checks \
+    formal_col_mixed formal_col_mixed_bad_input
+	signoff run $(ECO15_CONFIG) $(SIGNOFF_FLAGS)
+
+# PICTURE OF THE ECO
+$(ECO15_FLOW)/routed.png: $(ECO15_FLOW)/3_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO15_FLOW)/3_final.def PICTURE=$@ \
+	    openroad -gui -exit flow/picture.tcl > $(ECO15_FLOW)/routed_picture.log 2>&1 || { tail -20 $(ECO15_FLOW)/routed_picture.log; exit 1; }
+
+.PHONY: eco15_picture
+eco15_picture: $(ECO15_FLOW)/routed.png
+	convert $< -resize 960x -colors 64 $(ECO15_FLOW)/routed_960.png
+
+# TIMING OF THE CHANGED PATHS
+# The worst setup at SS and hold at FF of each changed end, before (release 1.4's layout) and
+# after the ECO.
+.PHONY: eco15_paths
+eco15_paths: $(ECO15_FLOW)/3_final.odb $(ECO15_EXTRACTED) $(ECO14_EXTRACTED) scripts/eco14_paths.tcl
+	@mkdir -p $(ECO15)/checks/paths
+	for corner in SS FF; do \
+	    STAGE_IN=$(ECO15_FLOW)/3_final.odb SPEF=$(ECO15_EXTRACTED) CORNER=$$corner THREADS=2 ECO_CONE=$(ECO15)/cone.tcl \
+	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO15)/checks/paths/after_$$corner.tsv $(LAYOUT) scripts/eco14_paths.tcl \
+	    > $(ECO15)/checks/paths/after_$$corner.log 2>&1 || { tail -20 $(ECO15)/checks/paths/after_$$corner.log; exit 1; }; \
+	    STAGE_IN=$(ECO14_FLOW)/3_final.odb SPEF=$(ECO14_EXTRACTED) CORNER=$$corner THREADS=2 ECO_CONE=$(ECO15)/cone.tcl \
+	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO15)/checks/paths/before_$$corner.tsv $(LAYOUT) scripts/eco14_paths.tcl \
+	    > $(ECO15)/checks/paths/before_$$corner.log 2>&1 || { tail -20 $(ECO15)/checks/paths/before_$$corner.log; exit 1; }; \
+	done
+	@for corner in SS FF; do paste $(ECO15)/checks/paths/before_$$corner.tsv $(ECO15)/checks/paths/after_$$corner.tsv \
+	    | awk -F'\t' 'NR > 1 { printf "%-60s %s %s before %8s after %8s\n", $$1, $$3, $$4, $$5, $$11 }'; done
+
+# HAND-OFF VIEWS OF RELEASE 1.5
+# The same views as for release 1.4, written from the release 1.5 layout into build/eco15/handoff,
+# each corner in a session of its own. The scan chains are release 1.1's, which no ECO changes;
+# the flops that release 1.5 adds outside them are listed beside the scan report.
+ECO15_HANDOFF := $(ECO15)/handoff
+ECO15_VIEW = NETLIST=$(ECO15)/synth/$(DESIGN).v STAGE_IN=$(ECO15_FLOW)/3_final.odb SPEF=$(ECO15_EXTRACTED) \
+    HANDOFF=$(ECO15_HANDOFF) DESIGN=$(DESIGN) $(LAYOUT) flow/views.tcl
+ECO15_VIEW_INPUTS = $(ECO15_FLOW)/3_final.odb $(ECO15_EXTRACTED) flow/views.tcl flow/config.tcl
+
+.PHONY: eco15_handoff
+
+$(ECO15_HANDOFF)/timing/func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $@
+	cp constraints/crossings.tcl $(@D)/
+
+$(ECO15_HANDOFF)/$(DESIGN)_%.lib: $(ECO15_VIEW_INPUTS) $(ECO15_HANDOFF)/timing/func.sdc
+	VIEW=liberty CORNER=$$(echo $* | tr a-z A-Z) STAGE_SDC=$(ECO15_HANDOFF)/timing/func.sdc $(ECO15_VIEW) \
+	    > $(ECO15_HANDOFF)/timing/$*.log 2>&1 || { tail -20 $(ECO15_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO15_HANDOFF)/$(DESIGN)_%.sdc: $(ECO15_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO15_HANDOFF)/timing
+	VIEW=sdc CORNER=SS MODE=$* STAGE_SDC=constraints/$*.sdc $(ECO15_VIEW) > $(ECO15_HANDOFF)/timing/$*.log 2>&1 \
+	    || { tail -20 $(ECO15_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO15_HANDOFF)/$(DESIGN).lef $(ECO15_HANDOFF)/$(DESIGN).v &: $(ECO15_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO15_HANDOFF)/timing
+	VIEW=abstract CORNER=SS STAGE_SDC=constraints/func.sdc $(ECO15_VIEW) > $(ECO15_HANDOFF)/timing/abstract.log 2>&1 \
+	    || { tail -20 $(ECO15_HANDOFF)/timing/abstract.log; exit 1; }
+
+$(ECO15_HANDOFF)/$(DESIGN).gds: $(ECO15_FLOW)/3_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO15_HANDOFF)/$(DESIGN).spef: $(ECO15_EXTRACTED)
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco15_handoff: $(ECO15_HANDOFF)/$(DESIGN).gds $(ECO15_HANDOFF)/$(DESIGN).lef $(ECO15_HANDOFF)/$(DESIGN).v \
+    $(ECO15_HANDOFF)/$(DESIGN).spef $(ECO15_HANDOFF)/$(DESIGN)_func.sdc $(ECO15_HANDOFF)/$(DESIGN)_shift.sdc \
+    $(foreach corner,$(CORNERS),$(ECO15_HANDOFF)/$(DESIGN)_$(corner).lib) eco15_own_checks eco15_checks
+	@mkdir -p $(ECO15_HANDOFF)/constraints
+	cp $(CONSTRAINTS) $(ECO15_HANDOFF)/constraints/
+	cp $(ECO15)/checks/gray_bus/gray_bus_report.txt $(ECO15_HANDOFF)/gray_bus_report.txt
+	cp $(FLOW)/$(ORDERED).scan $(ECO15_HANDOFF)/$(DESIGN).scan
+	cp eco/unscanned_1_5.txt $(ECO15_HANDOFF)/$(DESIGN).unscanned
+	grep '^FIGURE round_latency_cycles' $(ECO15)/checks/latency/sim.log > $(ECO15_HANDOFF)/round_latency.txt
+	@ls -l $(ECO15_HANDOFF)
+
+# DRC WINDOWS OVER THE CHANGED NETS
+.PHONY: eco15_drc_windows
+eco15_drc_windows: $(ECO15_FLOW)/3_final.odb
+	python3 scripts/drc_windows.py --drc build/signoff/$(DESIGN)-eco15/drc --def $(ECO15_FLOW)/3_final.def \
+	    --nets $(ECO15_FLOW)/1_patch.nets.tsv

@@ -11,13 +11,16 @@ proc record {change inst} {
         [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
 }
 
+# New gates, nets and buffers are named after the release, as the new cones are.
+set name_prefix $::env(ECO_PREFIX)
+
 proc fail {message} {
     puts "eco: $message"
     exit 1
 }
 
 # START
-# Release 1.3's database comes from its DEF, which carries no supply connection rules, so they
+# The old layout's database comes from its DEF, which carries no supply connection rules, so they
 # are given again for the new cells and the fill that follows.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -166,7 +169,7 @@ set removed 0
 set replaced_drivers 0
 
 # GATED NETS
-# A net of release 1.3 that takes one more term keeps its loads and its driver; the driver's
+# A net of the old layout that takes one more term keeps its loads and its driver; the driver's
 # output moves to a new net, and a new gate that joins it with the added signal drives the loads.
 proc find_net {name} {
     set net [$::block findNet $name]
@@ -187,12 +190,12 @@ foreach entry $eco_gated {
     if {$driver eq ""} { fail "no driver on $target" }
     release [$driver getInst]
     set location [[$driver getInst] getLocation]
-    set before_gate [odb::dbNet_create $block eco14_gate_input_$count]
+    set before_gate [odb::dbNet_create $block ${name_prefix}gate_input_$count]
     $driver disconnect
     $driver connect $before_gate
     if {[string match *_not $operation]} {
-        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] eco14_gate_inverter_$count]
-        set inverted [odb::dbNet_create $block eco14_gate_inverted_$count]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] ${name_prefix}gate_inverter_$count]
+        set inverted [odb::dbNet_create $block ${name_prefix}gate_inverted_$count]
         [$inverter findITerm A] connect $source
         [$inverter findITerm Y] connect $inverted
         $inverter setLocation {*}$location
@@ -200,7 +203,7 @@ foreach entry $eco_gated {
         set source $inverted
     }
     set master [expr {[string match and* $operation] ? "AND2x2_ASAP7_75t_R" : "OR2x2_ASAP7_75t_R"}]
-    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco14_gate_$count]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name_prefix}gate_$count]
     [$gate findITerm A] connect $before_gate
     [$gate findITerm B] connect $source
     [$gate findITerm Y] connect $net
@@ -211,7 +214,7 @@ foreach entry $eco_gated {
 }
 
 # NET ROOTS
-# A new net that takes the place of a net of release 1.3 gets its loads; the gate that drove it
+# A new net that takes the place of a net of the old layout gets its loads; the gate that drove it
 # goes with the old cone behind it.
 set swept {}
 foreach root $eco_net_roots {
@@ -293,9 +296,30 @@ foreach root $eco_pin_roots {
     reconnect $iterm $net_name
 }
 
+# REMOVED REGISTERS
+# A register that the patched netlist no longer has goes, and its input nets join the sweep. Its
+# output net goes with the last gate that read it.
+set removed_flops {}
+if {[info exists eco_removed]} {
+    foreach name $eco_removed {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { fail "no register $name to remove" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            lappend swept [$net getName]
+            if {[$iterm isOutputSignal]} { lappend removed_flops [$net getName] }
+        }
+        release $inst
+        record removed $inst
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+
 # DEAD LOGIC
-# A cell of release 1.3 whose outputs no longer reach anything is removed, back to registers,
-# macros and ports. A spare that release 1.3 wired goes back to its group's ties instead.
+# A cell of the old layout whose outputs no longer reach anything is removed, back to registers,
+# macros and ports. A spare that the old layout wired goes back to its group's ties instead.
 set returned 0
 while {[llength $swept]} {
     set net [$block findNet [lindex $swept 0]]
@@ -339,10 +363,13 @@ while {[llength $swept]} {
     }
     odb::dbNet_destroy $net
 }
-puts "eco: $removed cells of release 1.3 removed, $returned spares returned"
+puts "eco: $removed cells of the old layout removed, $returned spares returned"
+foreach name $removed_flops {
+    if {[$block findNet $name] ne "NULL"} { fail "the output $name of a removed register still has loads" }
+}
 
 # ISOLATION
-# A net of release 1.3 that keeps old loads and gains new ones gets a buffer beside its driver,
+# A net of the old layout that keeps old loads and gains new ones gets a buffer beside its driver,
 # which alone takes the new loads, so that the old paths through it keep their load. Tie nets
 # and nets whose old loads all went with the old cones need none.
 set count 0
@@ -363,8 +390,8 @@ foreach name [lsort -unique [lmap {key net} $edge_nets { $net getName }]] {
     }
     if {$driver eq "" || !$old_loads || ![llength $new_loads]} continue
     if {[string match TIE* [[[$driver getInst] getMaster] getName]]} continue
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco14_isolation_$count]
-    set output [odb::dbNet_create $block eco14_isolated_$count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name_prefix}isolation_$count]
+    set output [odb::dbNet_create $block ${name_prefix}isolated_$count]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     foreach iterm $new_loads {
@@ -375,14 +402,14 @@ foreach name [lsort -unique [lmap {key net} $edge_nets { $net getName }]] {
     $buffer setPlacementStatus PLACED
     incr count
 }
-puts "eco: $count nets of release 1.3 read through isolation buffers"
+puts "eco: $count nets of the old layout read through isolation buffers"
 foreach name $released {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
 }
 
 # SPARES
-# Release 1.4 adds groups of stronger cells, inputs and data tied low, clocks too.
+# Groups of stronger cells from the sites file, inputs and data tied low, clocks too.
 set spare_kinds {
     inv3 INVx3_ASAP7_75t_R {A}
     buf4 BUFx4f_ASAP7_75t_R {A}
@@ -426,7 +453,7 @@ puts "eco: [llength $spares] spare cells"
 
 # PLACEMENT
 # A new cell starts at the mean place of what it connects to, found by a few rounds of averaging
-# from the cells of release 1.3 at the edge.
+# from the cells of the old layout at the edge.
 set neighbours {}
 foreach entry $eco_pins {
     lassign $entry name pin net_name
@@ -466,7 +493,7 @@ foreach inst $new_cells {
         }
     }
 }
-if {$anchors == 0} { fail "the cones touch no cell of release 1.3" }
+if {$anchors == 0} { fail "the cones touch no cell of the old layout" }
 foreach inst $new_cells { $inst setLocation [expr {$anchor_x / $anchors}] [expr {$anchor_y / $anchors}] }
 
 for {set round 0} {$round < 30} {incr round} {
@@ -558,7 +585,7 @@ puts "eco: plan [llength $eco_cells] cells added in cones, [llength $spares] spa
     $returned spares returned, $tie_moves revision bits moved, [llength $new_flops] new flops, $changed_nets nets changed"
 if {[info exists ::env(PLAN_ONLY)]} { exit 0 }
 
-# Only new cells move: every cell of release 1.3 is locked while they are legalized, and gets its
+# Only new cells move: every cell of the old layout is locked while they are legalized, and gets its
 # own status back afterwards.
 proc legalize {} {
     global block status
@@ -605,7 +632,7 @@ route first
 
 # REPAIR
 # The carried cones come as synthesis mapped them, so they are repaired against the extracted
-# wires. Every cell and net of release 1.3, the spares and their ties are held meanwhile, so that
+# wires. Every cell and net of the old layout, the spares and their ties are held meanwhile, so that
 # only the new cones change.
 # The constraints find crossings by the registers that they read, so they are read again now
 # that the new flops stand in the layout.
@@ -639,7 +666,7 @@ foreach net [$block getNets] {
     lappend held $net
 }
 
-# Every cell of release 1.3 is locked as well, since the repair may move cells for shorter wires.
+# Every cell of the old layout is locked as well, since the repair may move cells for shorter wires.
 foreach inst [$block getInsts] {
     if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }

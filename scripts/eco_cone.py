@@ -108,6 +108,10 @@ def main():
     parser.add_argument("--skip", action="append", default=[], help="endpoint name pattern that the layout drives otherwise")
     parser.add_argument("--partial", action="store_true",
                         help="take a replacement that sets endpoints right and none wrong that were right")
+    parser.add_argument("--extra-salt", action="append", default=[],
+                        help="another set of patterns on which an endpoint that differs also gets its cone")
+    parser.add_argument("--whole", action="store_true",
+                        help="give every changed endpoint a cone of its own, with no layout net gated or replaced")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -137,6 +141,7 @@ def main():
     # but for its clock, which the layout's clock net of a neighbour gives.
     pin_roots = []
     added = []
+    removed = []
     if arguments.endpoints:
         for line in open(arguments.endpoints):
             if line.startswith("#") or not line.strip():
@@ -162,6 +167,10 @@ def main():
                 if name not in cells or not cells[name]["master"].startswith("DFF"):
                     sys.exit(f"eco_cone: {name} is not a flop of the netlist")
                 added.append(name)
+            elif kind == "removed" and arguments.match:
+                if name in cells:
+                    sys.exit(f"eco_cone: {name} is listed as removed but the netlist has it")
+                removed.append(name)
             else:
                 sys.exit(f"eco_cone: endpoint kind {kind} can't be patched")
     for name in added:
@@ -329,6 +338,32 @@ def main():
         by_value = index_layout()
         changed_before = changed_endpoints()
 
+        # A change that only a rare input shows can look the same on one set of patterns, so
+        # the endpoints are compared on each further set too, the layout as it stands.
+        import eco_endpoints
+        changed_extra = []
+        for salt in arguments.extra_salt:
+            eco_endpoints.SALT = salt
+            salted_layout = Netlist(arguments.match, directions, functions, arguments.ties)
+            salted_patched = Netlist(arguments.netlist, directions, functions, arguments.ties)
+            salted_layout_endpoints = salted_layout.endpoints()
+            for key, (name, net) in sorted(salted_patched.endpoints().items()):
+                if name in added_set or key not in salted_layout_endpoints:
+                    continue
+                if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.skip):
+                    continue
+                if (name, key[1]) in changed_before or (name, key[1]) in changed_extra:
+                    continue
+                if salted_layout.signature(salted_layout_endpoints[key][1]) != salted_patched.signature(net):
+                    changed_extra.append((name, key[1]))
+            eco_endpoints.SALT = ""
+        if arguments.extra_salt:
+            print(f"eco_cone: {len(changed_extra)} more endpoints differ on {len(arguments.extra_salt)} further "
+                  f"pattern sets", file=sys.stderr)
+        if arguments.whole:
+            arguments.targets = 0
+            arguments.attempts = 0
+
         # Only the unmatched nets in the fan-in of the changed endpoints are tried, each against
         # the nets in the layout's fan-in of the same endpoints.
         def fan_in(netlist, start_nets, stop):
@@ -463,7 +498,7 @@ def main():
                     print(f"eco_cone: {net} replaces the layout's {other} ({distance} of {MASK.bit_length()} values "
                           f"differ, {mask.bit_count()} endpoints behind it)", file=sys.stderr)
                     break
-        changed_after = changed_endpoints()
+        changed_after = changed_endpoints() + changed_extra
         by_value = index_layout()
         print(f"eco_cone: {len(changed_before)} endpoints differ from the layout, {len(changed_after)} after "
               f"{len(net_roots)} replaced nets", file=sys.stderr)
@@ -591,6 +626,15 @@ def main():
         for name, pin in pin_roots:
             print("    " + tcl_word(" ".join([tcl_word(layout_cell(name)), pin,
                                               tcl_word(new_net(cells[name]["pins"][pin]))])))
+        print("}")
+        # A register that only the layout has is removed by the stage, with the logic that then
+        # drives nothing.
+        print("set eco_removed {")
+        from eco_endpoints import base_name
+        for name in removed:
+            if base_name(name) not in layout_names:
+                sys.exit(f"eco_cone: the layout has no register {name}")
+            print("    " + tcl_word(layout_cell(name)))
         print("}")
         print("set eco_gated {")
         for target, signal, operation in gated:

@@ -22,6 +22,7 @@ from eco_cone import BOUNDARY, read_directions, read_netlist  # noqa: E402
 # judge.
 WIDTH = 65536
 MASK = (1 << WIDTH) - 1
+SALT = ""
 
 
 def base_name(name):
@@ -33,7 +34,7 @@ def base_name(name):
 def random_word(name):
     # A third of the patterns are even, a third mostly low and a third mostly high, so that wide
     # compares and gates of many inputs also see both values.
-    seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "little")
+    seed = int.from_bytes(hashlib.sha256((SALT + name).encode()).digest()[:8], "little")
     generator = random.Random(seed)
     third = WIDTH // 3
     even = generator.getrandbits(third)
@@ -146,7 +147,10 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--lib", action="append", required=True, help="Liberty with the cells' functions")
     parser.add_argument("--ties", help="cell name prefix of tie pairs whose bits change by wires alone")
+    parser.add_argument("--salt", default="", help="text mixed into every random word, for another set of patterns")
     arguments = parser.parse_args()
+    global SALT
+    SALT = arguments.salt
 
     directions = read_directions(arguments.lef)
     functions = read_functions(arguments.lib)
