@@ -9,7 +9,8 @@ from a review of the SRAM clock gates of release 1.1, given the requirements and
 specification alone, and E1 to E8 from a review of the release 1.2 ECO on the same terms. M1 to M7 come from a review of the
 release 1.3 metal-only ECO, given the requirements, the changed specification and interface,
 the gate plan and the RTL patch, and N1 to N9 from a review of the release 1.4 functional ECO on
-the same terms, with its bench patch. The specification already carries every fix.
+the same terms, with its bench patch. Q1 to Q5 come from a review of the release 1.5 ECO on the
+same terms, with the RTL patch and its bench. The specification already carries every fix.
 
 Bench figures come from commit 6f16669 and were measured again in run 7 (commit 6103d17),
 unchanged. Bench runs are named as in the specification, the two protocol models run by
@@ -595,4 +596,67 @@ by the bench cases written for them. None is a fault against the interface as it
      - minor
      - As N4.
      - ``make eco14_check`` (unscanned_flops)
+
+Review of release 1.5
+---------------------
+
+Release 1.5 (specification, Release 1.5 ECO) judges the next operation's early grants on their
+own fields and checks their destination against the START that uses them. The review traced the
+parser's grant pipeline, the grant table's pipeline and the start sequence cycle by cycle, and
+found the main grant path sound: the choice and START wipes drop exactly the grants judged
+against the old destination, a grant of the clear cycle is judged as an early one, and an hclk
+reset no longer reaches the verdicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - id
+     - case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Q1
+     - A rank idle since a reset holds an abandoned attempt's grants (id 0x40). The retry's
+       grants (0x41) reach the grant table while its START waits for the engine to drain. The
+       table's id is still 0, so 0x40 is not older, the grant is a conflict and is dropped
+       (CNT_UNEXP 1), and the retry ends on cause 4 with one chunk unretired. Shown in
+       simulation by the review; a regression against release 1.4, whose id followed OP_CFG.
+     - minor
+     - At a rank that has run no operation since its reset, ``op_id`` takes the id of the
+       first early grant that the parser keeps, and the START's id at the START
+       (``cxe_operation_control``). Making the table's ``stopped`` follow NOT
+       ``running`` would fix finished ranks too (release 1.4's N1 window), but synthesis then
+       reshapes the table's decision stage, which the ECO carries as new cones. Two such trials
+       began their setup repair 496 and 626 ps short, and the first ended 153 ps short.
+     - ``idle_rank_retry``
+   * - Q2
+     - An early grant that fails its own checks and arrives just before the START's arrival in
+       the core has its verdict after the operation has started, and stops it with cause 1.
+     - note
+     - Documented in the interface (Errors after a stop). A grant with a wrong source or
+       round is a fault of the sender in any case.
+     - reasoning only
+   * - Q3
+     - A first early grant with a bad CRC whose destination and source bits are hit alike
+       passes the source check, chooses another destination and empties the grant table before
+       its CRC is known. Later-id grants that the rank entered while it ran are lost, and the
+       next operation waits for them.
+     - note
+     - Documented (specification, Release 1.5 ECO, What is left). Waiting for the CRC would put
+       the wipe a cycle after the grant's entry.
+     - reasoning only
+   * - Q4
+     - A running rank judges a later-id grant against its running RANK, so a partner that
+       starts a next operation in which this rank has another RANK stops it with cause 1. The
+       interface did not say so.
+     - note
+     - Stated in the interface (Operation ids). Older than release 1.5.
+     - reasoning only
+   * - Q5
+     - The interface called a duplicate grant at a rank running no operation "cause 1, as at
+       any time", but only a stopped rank sets the cause bit; a done rank counts it alone.
+     - note
+     - Interface text corrected. Older than release 1.5.
+     - reasoning only
 

@@ -187,11 +187,10 @@ Resets
 - The AHB-Lite manager should be reset with ``hrst_n``. From release 1.3, ``ahb_hreadyout``,
   ``ahb_hresp`` and ``irq`` are masked from the first cycle of the hclk reset; a response begun
   before the reset keeps its second cycle.
-- Software writes the next operation's RANK and OP_CFG on every rank of the group before the
-  first rank starts it, because a rank that runs no operation judges the grants that reach it
-  against the registers as they stand. A START reaches the core two to seven ``hclk`` cycles
-  after its write, and a START written less than seven cycles before ``hrst_n`` falls starts
-  the operation once or not at all.
+- A START reaches the core two to seven ``hclk`` cycles after its write, and a START written
+  less than seven cycles before ``hrst_n`` falls starts the operation once or not at all.
+  Software that resets ``hclk`` writes the configuration and START again; grants that partners
+  send meanwhile are kept (*Sucrose-CXE interface*, section Errors after a stop).
 - After an error, software waits until every rank has stopped or finished, writes the next
   configuration and resets each host read channel, and then starts the ranks in any order
   (*Sucrose-CXE interface*, section Restart after an error). The link or software must watch

@@ -340,7 +340,8 @@ Start
 
 Software writes RANK, OP_CFG, CHUNKS and TIMEOUT and then sets CTRL.START. The engine takes a
 copy of all four at the start, so later writes to them act only at the next start. A start
-clears every slot, the grant table entries of older operations, the sticky error, ERR_CAUSE
+clears every slot, the grant table entries of older operations (all of them when RANK differs
+from the destination of the kept grants, see Errors after a stop), the sticky error, ERR_CAUSE
 and the done flag. A start while the engine is busy and without error is ignored.
 
 With K rounds (OP_CFG.ROUNDS, 0 to 12) the operation combines 2^K ranks. Rank r's partner at
@@ -409,29 +410,33 @@ Each frame and grant carries the operation id of OP_CFG.
 - A grant with the current id is entered in the grant table.
 - A grant with a later id is entered too and kept with its id, and it is used when that
   operation starts. Later is taken modulo 256: ids 1 to 127 ahead of the current one are
-  later, the others older.
+  later, the others older. While an operation runs, such a grant is judged against its RANK:
+  one whose destination is not RANK, whose source is not RANK XOR 2^round or whose round is 12
+  or more is an unexpected frame, also when it belongs to a next operation that gives this rank
+  another RANK.
 - A grant or data frame with an older id is dropped and counted in CNT_STALE. It does not stop
   the operation.
 - A data frame with a later id cannot be legal, because no grant was sent for it. It is an
   unexpected frame.
 
-While no operation runs (after a stop, after DONE, or since a core reset), a grant is judged
-against RANK and OP_CFG as the register file holds them (see Errors after a stop). A data frame
-is then judged against the id of the operation that ended, or against OP_ID at a rank that has
-started none since its reset.
+While no operation runs (after a stop, after DONE, since a core reset, and from a START until
+the operation starts), a grant is judged on its own fields (see Errors after a stop). A data
+frame is then judged against the id of the operation that ended, or against id 0 at a rank that
+has started none since its reset.
 
 The grant table has one entry for each chunk index modulo 32 and round. An entry is freed
 when the data frame that it allows is scheduled, which is at the latest when its header beat
 is first offered on ``tx_data``. A grant arriving for an entry that already holds a grant of
-another id is a grant conflict while an operation runs. After a stop, after DONE, or after a
-core reset, the grant takes over the entry instead (see Errors after a stop), until the next
-START reaches the core, two to seven ``hclk`` cycles after it is written. At a rank that had
-finished, a grant in the one or two cycles between START
-and the operation's start is still a conflict. A grant of a later id for the entry of a frame that is
-being scheduled is therefore a conflict before the frame is scheduled and held once the header
-is offered, and either of the two in between. A second current-id grant for (c, k) is
-unexpected in every case, as a duplicate before the frame is scheduled and as a late grant
-after.
+another id is a grant conflict while an operation runs. While none runs, the grant takes over
+the entry instead (see Errors after a stop). While a START waits for the engine to drain (one
+or two ``core_clk`` cycles with the transmit port ready), a stopped rank still takes entries
+over, a rank that has run no operation since its reset takes over entries of ids earlier than
+the START's, and a rank that had finished takes over entries of ids earlier than the finished
+operation's. A grant that meets any other entry then is a conflict. A grant of a later id for
+the entry of a frame that is being scheduled is therefore a conflict before the frame is
+scheduled and held once the header is offered, and either of the two in between. A second
+current-id grant for (c, k) is unexpected in every case, as a duplicate before the frame is
+scheduled and as a late grant after.
 
 Errors
 ~~~~~~
@@ -546,25 +551,35 @@ operation runs.
 While the operation is stopped the parser takes no data frame and drops every payload beat, so
 a frame that was open at the stop ends there, and after the restart it takes no payload beat
 until the next start beat. A payload beat before that start beat is dropped without an error.
-Grant beats are still checked, against RANK and OP_CFG as the register file holds them when the
-grant arrives, which describe the next operation once software has written them. Grants of the
-stopped id are ignored. Any other grant is judged as a grant of the operation that the
-registers describe. One of its id is entered when its destination is RANK, its source is RANK
-XOR 2^round, its round is below ROUNDS and its operation is OPERATION. One of a later id is
-entered when its ranks match and its round is below 12, and one of an older id is counted in
-CNT_STALE. A grant that fails its checks is dropped, and counted in CNT_UNEXP where ERROR is
-clear, which is at a rank that is done or idle. Where the entry of a grant that is entered still holds a grant of another id, it
-takes over the entry, with no error and no count. The same holds at a rank that is done, whose
-operation's id is ignored in the same way, and at a rank that is idle since a core reset or
-power-up, where no id is ignored. A second grant of the same id for one entry is a duplicate
-(cause 1, counted in CNT_UNEXP), as at any time. An entry kept in this way is used by the next
-START whose OP_ID it holds.
+Grant beats are still checked. A partner may start the next operation before this rank's
+software has written its configuration, so a grant whose first beat reaches the parser while no
+operation runs is judged on its own fields and not against the registers. This holds after a
+stop, after DONE, at a rank that is idle since a core reset or power-up, and from a START's
+arrival in the core until the operation starts. Such a grant is handled as follows:
 
-The register file copies RANK and OP_CFG to the core continuously. A write reaches the core
-within seven ``hclk`` cycles after its data phase, so software writes the next operation's
-configuration on every rank before the first rank of the group starts it. A grant that arrives
-before the write is judged against the values that the registers held then. It is dropped if
-those do not match it, and used if they do, even when the next operation takes another RANK.
+- A grant with the id of the operation that stopped or is done is ignored, with no count.
+- At a rank that has stopped or is done, a grant with an older id than that operation's is
+  counted in CNT_STALE. At a rank that has started no operation since its reset, no id is
+  older, but the id of the first grant that it keeps stands for the operation's until a START,
+  and entries of older ids are later removed from the grant table with no count.
+- Its source must be its destination XOR 2^round, and its round must be below 12.
+- The grants kept in the grant table have one destination. While no START waits, the first
+  grant that passes the checks above sets it. If it differs from the destination that the table
+  held (the last START's RANK, or 0 after a core reset), every entry is dropped first. Later
+  grants must carry the same destination, and from a START on, the START's RANK.
+
+A grant that fails a check is dropped, and counted in CNT_UNEXP where ERROR is clear (at a rank
+that is done or idle). Its verdict comes three ``core_clk`` cycles after its column, so for a
+grant that arrives just before a START's arrival in the core it can fall after the operation has
+started, and it then stops that operation as an unexpected frame (cause 1). A grant that passes
+is entered. Where its entry still holds a grant of another id, it takes over the entry, with no
+error and no count. A second grant of the same id for one entry is a duplicate: it is counted in
+CNT_UNEXP, and at a stopped rank it also sets ERR_CAUSE bit 1. ROUNDS and OPERATION are not
+checked for these grants, and a grant of a round that the operation does not have is never used.
+
+A START whose RANK differs from the destination of the kept grants drops every entry. Otherwise
+an entry kept in this way is used by the next START whose OP_ID it holds, whatever the registers
+held when the grant arrived, and an ``hclk`` reset drops none.
 
 Changed in release 1.4: in release 1.3 a grant of the next operation that meets an entry of the
 stopped one is a grant conflict (cause 5, counted in CNT_UNEXP) and is dropped, and a frame open
@@ -589,17 +604,17 @@ A group restarts after a stop in three steps:
    clears IRQ_STATUS (see Interrupt). ``dma_rd_valid`` may then fall without its beat moving.
    Then it starts the ranks. Stopped ranks may start in any order, including in the same cycle.
    When the group retries an attempt that it abandoned, software starts the ranks that had
-   finished before the others: at such a rank a grant of the retry that arrives in the one or
-   two ``core_clk`` cycles between the START's arrival in the core and the operation's start,
-   and meets an entry of the abandoned attempt, is still a grant conflict.
+   finished before the others: at such a rank a grant of the retry that arrives while its START
+   waits for the engine to drain, and meets an entry of the abandoned attempt, is still a grant
+   conflict (see Operation ids).
 
 A rank that has stopped, is done, or is idle since a core reset runs no operation. A grant of
 the next operation that reaches it before it restarts takes over the entry that it meets, of the
 stopped operation or of an attempt that the group abandoned, and is used after the restart. It
-is judged against RANK and OP_CFG as the register file holds them when it arrives (see Errors
-after a stop), so the configuration is written before the first rank restarts. Frames and grants of the stopped operation that are still in flight are dropped, with no count
-before the rank restarts and counted in CNT_STALE after it, and a partner frame that was open at
-the stop was dropped at the stop.
+is judged on its own fields (see Errors after a stop). Frames and grants of the stopped
+operation that are still in flight are dropped, with no count before the rank restarts and
+counted in CNT_STALE after it, and a partner frame that was open at the stop was dropped at the
+stop.
 
 The next operation must take a later OP_ID than the stopped or finished one. A rank ignores
 grants of its stopped id until it restarts, and after a restart with the same id it would still hold the
@@ -805,8 +820,8 @@ Requests that meet
      - the merge starts only after every beat of the frame has been read
    * - the grant table
      - two grants for one entry with different ids
-     - grant conflict error while an operation runs. After a stop, after DONE or after a core
-       reset, until the next START, the grant that arrives second takes over the entry.
+     - grant conflict error while an operation runs. While none runs, the grant that arrives
+       second takes over the entry (see Operation ids for the cycles in which a START waits).
    * - the grant table
      - a grant of the next operation before it starts
      - kept, used when the operation starts

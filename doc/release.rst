@@ -21,8 +21,7 @@ patches ``eco/rtl_1_4.patch`` and ``eco/tb_1_4.patch`` applied after release 1.3
 - CNT_LANE counts a lock loss and an invalid header during a flush.
 - A grant that reaches a rank running no operation (stopped, done, or idle since a reset) is
   judged against the next operation's RANK and OP_CFG as the registers hold them, and is kept
-  and used after the START. Software writes that configuration before the first rank of the
-  group starts.
+  and used after the START.
 - The sync header is decoded as IEEE 802.3 Clause 49 gives it: a data block's first bit on the
   wire is 0. Earlier releases lock to a Clause 49 transmitter but never align.
 - ID reads 0x5C3E0004: revision bits 0 and 1 move to their tie-low cells, bit 2 to its tie-high

@@ -1512,11 +1512,7 @@ What is left
   The link or software must watch ``tx_ready``. A bound on such a stall is left to a later
   release.
 - A grant that reaches a rank running no operation is judged against RANK and OP_CFG as the
-  register file holds them when it arrives. A grant that arrives before software writes the next
-  operation's configuration is dropped if the old values do not match it, and kept if they do,
-  even when the next operation then takes another RANK. Software therefore writes the
-  configuration on every rank before the first rank of the group starts. Checking the ranks when
-  the entry is used would need the destination in each of the 384 grant table entries.
+  register file holds them when it arrives. Release 1.5 replaces this (see Release 1.5 ECO).
 - A START waits for the next configuration copy, so it reaches the core two to seven ``hclk``
   cycles after its write, against two before release 1.4, and a START written less than seven
   cycles before ``hrst_n`` falls starts the operation once or not at all.
@@ -1529,6 +1525,159 @@ What is left
 - With TIMEOUT 0, a rank whose partner stopped inside a frame sent to it never stops, so a
   recovery must reset that rank's core, and every core reset must end before the first rank
   restarts (*Sucrose-CXE interface*, section Restart after an error).
+
+Release 1.5 ECO
+---------------
+
+Release 1.4 (commit acacc7d, run 23) is signed off. Two faults of its early-grant fix were found
+after it, both serious. Release 1.5 fixes them as a functional ECO on the release 1.4 layout, by
+the method of release 1.4, and nothing else in the logic changes. The revision becomes 0x0005:
+bit 0 moves to its tie-high cell. The RTL and testbench changes are patches in ``eco/`` applied
+after release 1.4's.
+
+Faults and fixes
+~~~~~~~~~~~~~~~~
+
+**A grant in the cycle of a start's clear stops the operation.** The parser computes the running
+operation's verdict on a grant in the cycle of its first beat, against the engine's copy of the
+configuration, and picks it by ``running`` a cycle later. A first beat in the clear cycle is
+judged against the copy from before the start (rank 0 and ROUNDS 0 after a reset) and is then
+picked as the running operation's verdict, so the grant is unexpected (cause 1). The parser now
+registers ``running`` with the first beat (``grant_first_running``) and picks by that register,
+so the grant is judged as an early grant.
+
+**Early grants are judged against the register file.** A grant that reaches a rank running no
+operation is judged against the configuration that the register file copies to the core. The
+registers hold the next operation's values only once software has written them, and hold their
+reset values after an hclk reset, so the next operation's early grants are dropped after an hclk
+reset at a rank that is done, after a START lost to an hclk reset, and whenever a partner starts
+before software writes this rank's configuration. An early grant is now judged on its own
+fields, and its destination is checked against the START that uses it:
+
+- The parser loses its four ``next_first`` registers and the register file's inputs. A grant
+  whose first beat comes while no operation runs is ignored with the ended operation's id, stale
+  with an id older than that (at a rank that has run no operation since its reset, nothing is
+  older), and unexpected unless its source is its destination XOR 2^round and its round is
+  below 12.
+- The grant table's entries are kept for one destination, ``table_rank`` in the parser. While no
+  operation runs and no START waits, the first early grant that passes the checks above sets it
+  (``claim``, once, with ``early_seen``), and later early grants must match it. In the first
+  cycle in which a START waits (``start_first``), ``table_rank`` takes the START's RANK, and
+  early grants are compared with that RANK from then on. When either step changes
+  ``table_rank``, the parser empties the grant table by holding its reset register
+  (``table_rst_n``) for one cycle. The grants that are in the table's three pipeline stages then
+  were judged against the old destination and are dropped with it, and the grant that sets a new
+  destination reaches the table a cycle after the reset. The destination's match joins
+  ``grant_second_match``, so ``grant_valid`` and the unexpected-grant pulse keep their logic and
+  the CRC compare feeds no changed logic.
+- Every compare with a destination is registered with the grant's column: against
+  ``table_rank``, against the previous grant's destination (for a grant right behind a choice),
+  against ``pending_rank``, and against the register copy of RANK (for a grant whose first beat
+  comes in the cycle in which the START is taken, as ``pending_rank`` loads from that copy). The
+  START's own compare is registered in the cycle in which the START is taken, against both
+  ``table_rank`` and the destination of a choice made in that cycle.
+- A choice is made before the grant's CRC is known. A first grant that is not taken (a bad CRC)
+  clears ``early_seen`` two cycles later, when ``grant_valid`` stays low behind it
+  (``third_claim``), so the next good grant makes the choice again.
+- ``cxe_operation_control`` no longer lets ``op_id`` follow OP_CFG before the first start. At a
+  rank that has run no operation since its reset, ``op_id`` takes the id of the grant that makes
+  the choice (``choice_valid``, ``choice_id`` from the parser), and the START's id when the START
+  is taken. The grant table's scrub then keeps the next operation's early grants, which it would
+  take as older than id 0, and while the START waits the table takes entries of earlier ids as
+  older (review finding Q1). At a rank that is done or stopped, ``op_id`` stays the ended
+  operation's, whose later ids the scrub keeps. ``cxe_operation_control`` also gives the parser
+  ``start_pending`` and ``pending_rank``. The grant table is unchanged.
+
+New and removed registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new register is in ``cxe_parser`` on ``core_clk``. ``table_rank``, ``early_seen``,
+``start_seen`` and ``second_claim`` have a synchronous reset, as the parser's state does; the
+check and compare registers have none, as the grant check registers beside them. The ECO removes
+``next_first_current``, ``next_first_older``, ``next_first_current_match`` and
+``next_first_later_match``, and leaves the new flops out of the scan chains, as release 1.4's
+(see Scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - register
+     - width
+     - holds
+   * - ``grant_first_running``
+     - 1
+     - ``running`` in the cycle of a grant's first beat
+   * - ``early_first_match``, ``early_first_stale``
+     - 1 each
+     - the early checks of the grant's own fields and of its id against the ended one, from its
+       column
+   * - ``first_dest_is_table``, ``first_dest_is_previous``, ``first_dest_is_start``,
+       ``first_dest_is_next``
+     - 1 each
+     - the grant's destination against ``table_rank``, the previous grant's destination,
+       ``pending_rank`` and the register copy of RANK, from its column
+   * - ``second_claim``, ``third_claim``
+     - 1 each
+     - the grant chose the destination, one and two cycles later
+   * - ``table_rank``
+     - 12
+     - the destination of the grant table's entries
+   * - ``early_seen``, ``start_seen``
+     - 1 each
+     - a destination was chosen since the operation ended; a START waits since the cycle before
+   * - ``start_differs_table``, ``start_differs_choice``
+     - 1 each
+     - the register copy's RANK against ``table_rank`` and against the destination of a choice
+       in the same cycle
+
+That is 25 flops added and four removed, all on ``core_clk``.
+
+Changed logic
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - registers
+     - through
+   * - ``u_engine.parser.grant_second_match``, ``grant_second_older``
+     - ``grant_first_running``, the early checks and the destination compares
+   * - ``u_engine.table_rst_n``
+     - ``table_wipe``
+   * - ``u_engine.operation_control.op_id``
+     - the load at the clear, and at a choice or a START taken at a rank that has run no
+       operation
+   * - the revision tie of bit 0
+     - ``u_ahb_regs.u_revision``
+
+What is left
+~~~~~~~~~~~~
+
+- The destination of the early grants is the first good one's. A first early grant with a wrong
+  destination and a good CRC (a fault of the fabric) makes the right ones unexpected, and the
+  START then drops the wrong entry, so the chunks wait for grants that never come and the
+  operation ends on the timeout (cause 4), or hangs with TIMEOUT 0.
+- A grant on the two columns right after a first early grant with a bad CRC is judged against
+  that grant's destination, since the choice comes back two cycles later. A good grant is dropped
+  there only if the bad grant's destination field was hit as well.
+- ROUNDS and OPERATION are not checked for early grants. One for a round that the operation does
+  not have is never used and gets no count, and one for another operation is used.
+- At a rank that had finished, a grant of a retry that arrives while its START waits for the
+  engine to drain, and meets an entry of the abandoned attempt, is still a grant conflict, as in
+  release 1.4. The wait is one or two cycles with the transmit port ready, longer behind a
+  ``tx_ready`` stall. Making the table's ``stopped`` input follow NOT ``running`` would end it,
+  but it reshapes the table's decision stage (design review, Q1).
+- An early grant that fails its own checks just before a START's arrival in the core has its
+  verdict after the operation has started, and stops it with cause 1 (design review, Q2).
+- A first early grant with a bad CRC whose destination and source are hit alike chooses another
+  destination and empties the grant table before its CRC is known, so later-id grants entered
+  while the rank ran are lost (design review, Q3).
+- A data frame at a rank that has run no operation since its reset is judged against id 0.
+- At a rank that has run no operation since its reset, early grants of ids older than the
+  chosen grant's are removed by the scrub, as stale.
+- The 25 new flops, with release 1.4's 11 that remain, are outside the scan chains.
 
 Protocol models
 ---------------
