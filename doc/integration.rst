@@ -8,12 +8,14 @@ other. The port behaviour, registers and reset effects are specified in *Sucrose
 interface*, and these notes give what the chip needs around them.
 
 Every measured figure below names the run that made it (the runs are listed in
-``runs/README.rst``). Release 1.4 is run 23, a functional ECO on release 1.3's layout: ID reads
-0x5C3E0004, setup is +15.2 ps and hold +9.4 ps, and the Figures table at the end gives its
-values where they changed. It changes no port or timing budget, but a START reaches the core up
-to five ``hclk`` cycles later, software writes the next configuration before a group starts, and
-the lanes take Clause 49's sync header (see Resets and Clocks). Its views were read back in run
-24. Release 1.3 is run 18, a metal-only ECO on release 1.2's layout that
+``runs/README.rst``). Release 1.5 is run 25, a functional ECO on release 1.4's layout that
+changes no port or timing budget: ID reads 0x5C3E0005, setup is +15.2 ps and hold +9.4 ps, and
+the Figures table at the end gives its values. Its sign-off ended SIGNOFF FAIL on two items that
+``tb/pending`` lists (one register that sign-off's equivalence left undecided, which our own proof
+covers, and the ECO's own goal on rerouted nets), so it is not signed off. Its views were read
+back in run 26. Release 1.4 is run 23, a functional ECO on release 1.3's layout: a START reaches
+the core up to five ``hclk`` cycles later than before, and the lanes take Clause 49's sync
+header (see Resets and Clocks); its views were read back in run 24. Release 1.3 is run 18, a metal-only ECO on release 1.2's layout that
 changes no port timing budget and leaves every figure of the table at the end as run 16 gives
 it, except setup (+15.0 ps) and ID (0x5C3E0003); its views were read back in run 19. Release 1.2 is run 16, a functional ECO on the routed layout of release 1.1
 (run 13): ID reads 0x5C3E0002, and spare cells lie in the rows for later changes in metal alone.
@@ -212,8 +214,8 @@ Test mode and scan
   chain. The scan report lists every chain's clock, length and inversion, then its flops from
   ``scan_in``.
 - The flops of every synchronizer and reset synchronizer are outside the chains, and pattern
-  generation must treat them as non-scan flops of unknown state. So must the fifteen flops that
-  release 1.4's ECO adds, which ``eco/unscanned_1_4.txt`` lists.
+  generation must treat them as non-scan flops of unknown state. So must the 36 flops that the
+  ECOs of releases 1.4 and 1.5 add, which ``eco/unscanned_1_5.txt`` lists.
 - The SRAMs have no test bypass and the block has no memory test. Their read data is unknown
   to pattern generation.
 - The 40 SRAM clock gates take ``scan_en`` as their test enable, so in shift they pass every
@@ -599,11 +601,13 @@ Other constraints that carry an assumption, although they are not exceptions:
 Hand-off views
 --------------
 
-``make eco14_handoff`` builds every view of release 1.4 from its ECO's routed database into
-``build/eco14/handoff/``, each corner's timing model in a session of its own, with the list of
-unscanned flops beside the scan report. ``make eco13_handoff``, ``make eco_handoff`` and ``make
-handoff`` do the same for releases 1.3, 1.2 and 1.1. The release 1.4 views were written from the
-layout that run 23 signed off (the working checkout's, byte for byte) and read back in run 24.
+``make eco15_handoff`` builds every view of release 1.5 from its ECO's routed database into
+``build/eco15/handoff/``, each corner's timing model in a session of its own, with the list of
+unscanned flops beside the scan report. ``make eco14_handoff``, ``make eco13_handoff``, ``make
+eco_handoff`` and ``make handoff`` do the same for releases 1.4 to 1.1. The release 1.5 views
+were written from the layout of run 25 (the working checkout's, byte for byte) and read back in
+run 26; the flat reading's functional setup at TT and FF lies 6.7 and 7.8 ps above sign-off's
+there (4.7 and 4.8 ps for release 1.4).
 Each view is written in a session of its own, with the extracted parasitics read before the
 constraints. The timing models take constraints without ``set_driving_cell``, so that the clock
 port's driver is not counted into every arc. The release 1.2 views were made from the layout of
@@ -786,46 +790,45 @@ The README keeps the full table of targets and results.
    * - transmit throughput at K = 4
      - at least 200 Gb/s
      - 206.1 Gb/s (bench)
-     - 23, as in runs 7 to 18
+     - 25, as in runs 7 to 23
    * - round latency, uncontended
      - at most 32 core cycles
-     - 22.6 cycles (bench; 22.7 on the RTL of run 21, before the early-grant fix).
-       ``round_latency.txt`` holds the same figure from the simulator's own run of that
-       case.
-     - 23 (the file from the patched RTL)
+     - 22.6 cycles (bench). ``round_latency.txt`` holds the same figure from the simulator's
+       own run of that case.
+     - 25 (the file from the patched RTL)
    * - Gray bus, bit-to-bit spread
      - under 120 ps
-     - 22.6 ps at SS
-     - 22 (own script on run 23's layout)
+     - 22.8 ps at SS
+     - own script on run 25's layout
    * - Gray bus, launch flop to first synchronizer
      - under 600 ps
      - 146.3 ps at SS
-     - 22 (own script on run 23's layout)
+     - own script on run 25's layout
    * - setup and hold, worst of both modes and every corner
      - 0
      - +15.2 ps, +9.4 ps
-     - 23
+     - 25
    * - static IR drop
      - 3% per rail
      - 0.92% on the worse rail, an estimate
-     - 23
+     - 25
    * - power on the workload
      -
-     - 190.3 mW at TT, estimate
-     - 23
+     - 190.4 mW at TT, estimate
+     - 25
    * - outline
      - 2:1, 66% utilization
-     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 69.73%
+     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 69.81%
        utilization by the plan's definition (68.81% before the ECOs' spares and logic)
-     - 23
+     - 25
    * - crossings found by sign-off
      -
      - 797, none unlisted
-     - 23
+     - 25
    * - scan chains
      - at most 1,000 flops each
-     - 32 chains, 25,439 flops, longest 860; 15 flops of release 1.4 outside them
-     - 22 (own simulation on run 23's layout)
+     - 32 chains, 25,439 flops, longest 860; 36 flops of releases 1.4 and 1.5 outside them
+     - own simulation on run 25's layout
 
 What the views do not cover
 ---------------------------

@@ -3,6 +3,107 @@ Releases
 
 Each release is named by its commit. The repository keeps no tags.
 
+Release 1.5
+-----------
+
+Release 1.5 of ``sucrose_cxe`` is commit 6cc634f, whose RTL, bench, ECO stage and sign-off
+configuration are those of commit 3e4d5b8, and it is not signed off (Release run below). It is
+a functional ECO on the routed layout of release 1.4 (``runs/25_functional_eco.rst``). Its RTL
+and bench are the patches ``eco/rtl_1_5.patch`` and ``eco/tb_1_5.patch`` applied after release
+1.4's:
+
+- A grant of the next operation that reaches a rank running no operation (stopped, done, idle
+  since a reset, or a START waiting) is judged on its own fields, never against the register
+  file, and kept whatever RANK and OP_CFG software writes and whenever it writes them; an hclk
+  reset drops none. The grant table's entries are kept for one destination, which the first
+  kept grant chooses and a START with another RANK drops. Software no longer has to write the
+  next configuration before the group starts.
+- A grant whose first beat reaches the parser in the cycle of a start's clear is entered, where
+  release 1.4 stopped the operation with cause 1.
+- At a rank that has run no operation since its reset, a retry's grant that meets an entry of an
+  abandoned attempt while the START waits takes it over (review finding Q1).
+- ID reads 0x5C3E0005: revision bit 0 moves to its tie-high cell.
+
+The ECO adds 269 cells of new logic with 25 flops (outside the scan chains, listed in
+``eco/unscanned_1_5.txt`` with release 1.4's eleven that remain), 124 isolation buffers and 7
+repair buffers, and removes 233 cells of the old logic, release 1.4's four ``next_first`` flops
+among them. No cell of release 1.4 moves or changes size. ``make signoff_eco15`` rebuilds releases
+1.1 to 1.4, applies the ECO and runs our own checks and the sign-off of
+``signoff/sucrose_cxe_eco15.toml``, with the same locked limits and power goal, a frozen table
+against release 1.4's final DEF and goals on what the ECO may change.
+
+Known weaknesses (*Sucrose-CXE specification*, Release 1.5 ECO, What is left): the first kept
+grant's destination stands until the START, so a misrouted first grant makes the right ones
+unexpected; ROUNDS and OPERATION are not checked for early grants; at a rank that had finished, a
+retry's grant that meets an abandoned attempt's entry while its START waits is still a conflict;
+a failed early grant whose verdict comes after the START stops the new operation; a START written
+less than seven ``hclk`` cycles before ``hrst_n`` falls starts the operation once or not at all;
+a ``tx_ready`` held low for good is not timed out while a grant of this rank waits behind it.
+
+Release run
+~~~~~~~~~~~
+
+``.ci/run`` in a fresh clone at commit 6cc634f with an empty build folder and HOME passed in 37
+minutes, and ``make signoff_eco15 SIGNOFF_FLAGS=--record`` then ran in the same clone (run 25):
+SIGNOFF FAIL, 27 passed. Sign-off's equivalence left the next state of one register of the
+parser's CRC accumulator undecided, whose routed cone is release 1.4's, cell for cell, and whose
+logic release 1.5 does not change; our own proof of the routed netlist against the RTL ends with
+exit 0. And the ECO rerouted 1,950 nets against its own goal of 1,224. Both stand in
+``tb/pending``, the first as a fault of the command, and release 1.5 is not signed off. Every
+other check passed. The clone's final DEF is byte for byte the working checkout's, and CI there
+found releases 1.1 to 1.4 equal to their recorded digests. The hand-off views were written from
+the same layout and read back as run 26. The commits after 6cc634f change documents, records,
+pictures, the open list and a comment of the sign-off configuration only.
+
+Figures that differ from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run 23)
+     - release 1.5 (run 25)
+   * - power at the workload (goal at most 205 mW)
+     - 190.3 mW
+     - 190.4 mW
+   * - setup, hold (worst of both modes and every corner)
+     - +15.2 ps, +9.4 ps
+     - +15.2 ps, +9.4 ps
+   * - static IR drop
+     - 0.92% VDD (6.4 mV)
+     - 0.92% VDD (6.4 mV)
+   * - utilization, SLVT share
+     - 69.73%, 16.46%
+     - 69.81%, 16.39%
+   * - cell area (sign-off)
+     - 16,031 um2
+     - 16,048 um2
+   * - synthesized cells (sign-off)
+     - 83,588
+     - 82,830 (the patched RTL's synthesis)
+   * - core tree skew, insertion
+     - 44.2 ps, 345.8 ps
+     - 43.9 ps, 345.7 ps
+   * - lane trees skew, insertion
+     - at most 6.2 ps, 145.1 ps
+     - at most 6.1 ps, 145.0 ps
+   * - Gray buses spread, delay
+     - 22.6 ps, 146.3 ps
+     - 22.8 ps, 146.3 ps
+   * - round latency, throughput (bench)
+     - 22.6 cycles, 206.1 Gb/s
+     - 22.6 cycles, 206.1 Gb/s
+   * - coverage, lines and branches
+     - 99.65%, 99.14%
+     - 99.66%, 99.16%
+   * - mutants, all and control
+     - 96.7%, 95%
+     - 96.7%, 100%
+   * - ECO: cells added, removed, nets rerouted (sign-off's count)
+     - 1,277, 77, 1,663 (goals 1,277, 77, 2,207)
+     - 401, 234, 1,950 (goals 401, 234, 1,224)
+
 Release 1.4
 -----------
 

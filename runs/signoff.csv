@@ -59,3 +59,18 @@ sucrose_cxe-eco14,setup_slack_ns,0.015229
 sucrose_cxe-eco14,synth_cells,83588
 sucrose_cxe-eco14,timed_endpoints,134564
 sucrose_cxe-eco14,wire_length_um,1.14873e+06
+sucrose_cxe-eco15,bench_round_latency_cycles,22.6
+sucrose_cxe-eco15,bench_tx_gbps,206.1
+sucrose_cxe-eco15,cell_area_um2,16048.4
+sucrose_cxe-eco15,core_area_um2,48372.9
+sucrose_cxe-eco15,die_area_um2,50407.1
+sucrose_cxe-eco15,excepted_endpoints,911
+sucrose_cxe-eco15,exceptions,10
+sucrose_cxe-eco15,hold_slack_ns,0.009406
+sucrose_cxe-eco15,max_delays_ns,0.6
+sucrose_cxe-eco15,period_ns,0.7407
+sucrose_cxe-eco15,power_mw,190.409
+sucrose_cxe-eco15,setup_slack_ns,0.015242
+sucrose_cxe-eco15,synth_cells,82830
+sucrose_cxe-eco15,timed_endpoints,134607
+sucrose_cxe-eco15,wire_length_um,1.15446e+06

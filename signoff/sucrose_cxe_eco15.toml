@@ -214,11 +214,11 @@ except = [
 
 # ECO GOALS
 # Set from the plan line that the stage (eco/functional.tcl) prints before it places and routes,
-# and from its record: 269 cells of the new cones, 124 isolation buffers, 7 buffers of the setup
-# repair, and revision bit 0, which sign-off counts as one tie cell added and one removed; 233
-# cells of the old cones removed, the four flops among them; no cell moved or resized. The plan
-# changes the connections of 591 nets, and release 1.2 rerouted 2.07 nets for each net whose
-# connections changed.
+# and from its record: 269 cells of the new cones, 124 isolation buffers, 6 slew buffers and one
+# hold buffer of the repair, and revision bit 0, which sign-off counts as one tie cell added and
+# one removed; 233 cells of the old cones removed, the four flops among them; no cell moved or
+# resized. The plan changes the connections of 591 nets, and release 1.2 rerouted 2.07 nets for
+# each net whose connections changed. Run 25 rerouted 1,950, above that goal (tb/pending).
 [[goal]]
 figure = "cells_added"
 max = 401
