@@ -49,7 +49,8 @@ SIGNOFF FAIL, 27 passed. Sign-off's equivalence left the next state of one regis
 parser's CRC accumulator undecided, whose routed cone is release 1.4's, cell for cell, and whose
 logic release 1.5 does not change; our own proof of the routed netlist against the RTL ends with
 exit 0. And the ECO rerouted 1,950 nets against its own goal of 1,224. Both stand in
-``tb/pending``, the first as a fault of the command, and release 1.5 is not signed off. Every
+``tb/pending``, the first as a fault of the command, and the same sign-off with them (run 27)
+ends SIGNOFF OPEN, 28 passed; release 1.5 is not signed off. Every
 other check passed. The clone's final DEF is byte for byte the working checkout's, and CI there
 found releases 1.1 to 1.4 equal to their recorded digests. The hand-off views were written from
 the same layout and read back as run 26. The commits after 6cc634f change documents, records,

@@ -183,7 +183,10 @@ FAIL**, 27 passed, with two items failed (``runs/25_signoff_report.txt``)::
   the 124 isolation buffers and the new cones among them. The item stands in ``tb/pending`` with
   its figure; the goal was not raised.
 
-Sign-off was not run again with the two rows, which would turn the verdict to SIGNOFF OPEN.
+Run 27 is the same sign-off in the same clone at commit 1aacde5, which adds the two rows to
+``tb/pending`` and changes no file that the layout or the checks read: **SIGNOFF OPEN**, 28
+passed, open: equiv, goals (``runs/27_signoff_report.txt``), from 08:18 to 08:51, without
+``--record``.
 Figures of run 25 (``signoff.csv`` under ``sucrose_cxe-eco15``): setup +15.2 ps (the host write
 port, release 1.1's logic), hold +9.4 ps, power 190.4 mW, IR drop 0.92% (VDD) and 0.89% (VSS),
 cell area 16,048 um2, 82,830 synthesized cells, coverage 99.66% and 99.16%, mutants 29 of 30 and

@@ -185,6 +185,15 @@ counts it.
      - 0
      - 0
      - 16,048 um2 (69.81%)
+   * - 27 the same sign-off with run 25's two items in ``tb/pending``, same clone
+       (:doc:`25_functional_eco`)
+     - whole sign-off, SIGNOFF OPEN (equiv, goals)
+     - +15.2 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 16,048 um2 (69.81%)
 
 Run 11 (:doc:`11_view_readback`) built no layout: it read the hand-off views of runs 8 and 10
 back with the tools that would use them. Run 15 (:doc:`15_view_readback`) read those of run 13, the
