@@ -254,3 +254,33 @@ eco15_difference: build/eco15/design.json build/eco15/synth/$(DESIGN).v
 	        known=0; for pattern in $(ECO15_CHANGED_POINTS); do case "$$point" in $$pattern) known=1;; esac; done; \
 	        [ $$known = 1 ] || { echo "$$point is not a changed point"; exit 1; }; \
 	    done
+
+# RELEASE 1.6 ECO
+# The same two proofs for release 1.6: its routed netlist against its RTL, and release 1.5's routed
+# netlist against it, which must fail at a point that release 1.6 changes.
+ECO16_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco16/design.json"))["files"]))')
+ECO16_CHANGED_POINTS := ahb_hrdata?[01]? u_engine.parser.* u_engine.grant_table.* u_engine.table_rst_n* \
+    u_engine.operation_control.op_id* u_engine.event_counters.* u_engine.scoreboard.*
+
+.PHONY: eco16_equiv eco16_difference
+
+eco16_equiv: build/eco16/design.json build/eco16/synth/$(DESIGN).v
+	@mkdir -p build/eco16/equiv
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO16_EQUIV_RTL)" EQUIV=build/eco16/equiv \
+	    FLOW=build/eco16/flow EQUIV_STAGE=3_final SYNTH=build/eco16/synth EQUIV_HINTS=build/eco16/synth/$(DESIGN).stages \
+	    EQUIV_NAMES="--names-like build/eco16/synth/$(DESIGN).v"
+
+eco16_difference: build/eco16/design.json build/eco16/synth/$(DESIGN).v
+	@mkdir -p build/eco16/difference
+	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO16_EQUIV_RTL)" EQUIV=build/eco16/difference \
+	    FLOW=build/eco15/flow EQUIV_STAGE=3_final SYNTH=build/eco16/synth EQUIV_HINTS=build/eco16/synth/$(DESIGN).stages \
+	    EQUIV_NAMES="--names-like build/eco16/synth/$(DESIGN).v" > build/eco16/difference/make.log 2>&1; \
+	    status=$$(sed -n 's/^equivalence: exit \([0-9]*\) in .*/\1/p' build/eco16/difference/make.log); \
+	    found=$$(grep -ho 'Found difference for [A-Za-z]*: [^ ]*' build/eco16/difference/out/run.log | sed 's/.*: //' | sort -u); \
+	    echo "equivalence: exit $$status, differences at:" $$found; \
+	    if [ "$$status" != 1 ]; then echo "equivalence gave exit $$status, not 1"; exit 1; fi; \
+	    [ -n "$$found" ] || { echo "no difference reported"; exit 1; }; \
+	    for point in $$found; do \
+	        known=0; for pattern in $(ECO16_CHANGED_POINTS); do case "$$point" in $$pattern) known=1;; esac; done; \
+	        [ $$known = 1 ] || { echo "$$point is not a changed point"; exit 1; }; \
+	    done

@@ -17,3 +17,6 @@ ECO14_REPAIR_HOOK = tools/eco14_repair.tcl
 
 # Release 1.5's ECO stage takes the same weight as release 1.4's.
 ECO15_REPAIR_HOOK = tools/eco14_repair.tcl
+
+# Release 1.6's ECO stage takes the same weight again.
+ECO16_REPAIR_HOOK = tools/eco14_repair.tcl
