@@ -216,13 +216,12 @@ bench:
 mutants: bench
 	signoff run $(CONFIG) --only mutants
 
-# Releases 1.2 to 1.4 are signed off, so CI rebuilds their layouts, on which release 1.5's ECO
-# stands, and holds their DEF and GDS to the recorded digests; their own checks run in their
-# sign-off targets.
+# CI rebuilds the layouts of releases 1.2 to 1.5, on which release 1.6's ECO stands, and holds
+# their DEF and GDS to the recorded digests; their own checks run in their sign-off targets.
 ci: bench mutants unit_control unit_gating unit_datapath unit_config final gate picture early check equiv \
-    eco_final eco13_final eco14_final release_digests formal_col_mixed formal_col_mixed_bad_input \
-    eco15_bench eco15_checks eco15_mutants_new eco15_final eco15_spares eco15_gate eco15_check eco15_patterns \
-    eco15_equiv eco15_difference
+    eco_final eco13_final eco14_final eco15_final release_digests formal_col_mixed formal_col_mixed_bad_input \
+    eco16_bench eco16_checks eco16_mutants_new eco16_final eco16_spares eco16_gate eco16_check eco16_patterns \
+    eco16_equiv eco16_difference
 
 # SIGN-OFF
 # The whole sign-off and our own checks on the routed layout, outside CI (about 45 minutes). Each
@@ -970,10 +969,11 @@ eco14_paths: $(ECO14_FLOW)/3_final.odb $(ECO14_EXTRACTED) $(ECO13_EXTRACTED) scr
 	    | awk -F'\t' 'NR > 1 { printf "%-60s %s %s before %8s after %8s\n", $$1, $$3, $$4, $$5, $$11 }'; done
 
 # DIGESTS OF THE RELEASES
-# The final DEF and GDS of releases 1.1 to 1.4, as this checkout rebuilds them, against the
+# The final DEF and GDS of releases 1.1 to 1.5, as this checkout rebuilds them, against the
 # committed record; a release whose files differ must be signed off again.
 RELEASE_FILES := 1.1 $(FLOW)/$(FINAL).def 1.1 $(FLOW)/$(FINAL).gds 1.2 $(ECO_FLOW)/3_final.def 1.2 $(ECO_FLOW)/3_final.gds \
-    1.3 $(ECO13_FLOW)/4_final.def 1.3 $(ECO13_FLOW)/4_final.gds 1.4 $(ECO14_FLOW)/3_final.def 1.4 $(ECO14_FLOW)/3_final.gds
+    1.3 $(ECO13_FLOW)/4_final.def 1.3 $(ECO13_FLOW)/4_final.gds 1.4 $(ECO14_FLOW)/3_final.def 1.4 $(ECO14_FLOW)/3_final.gds \
+    1.5 build/eco15/flow/3_final.def 1.5 build/eco15/flow/3_final.gds
 RELEASE_DIGEST_ARGS = $(shell set -- $(RELEASE_FILES); while [ $$# -gt 0 ]; do echo "--file $$1 $$2"; shift 2; done)
 
 .PHONY: release_digests release_digests_record
@@ -1316,3 +1316,286 @@ eco15_handoff: $(ECO15_HANDOFF)/$(DESIGN).gds $(ECO15_HANDOFF)/$(DESIGN).lef $(E
 eco15_drc_windows: $(ECO15_FLOW)/3_final.odb
 	python3 scripts/drc_windows.py --drc build/signoff/$(DESIGN)-eco15/drc --def $(ECO15_FLOW)/3_final.def \
 	    --nets $(ECO15_FLOW)/1_patch.nets.tsv
+# RELEASE 1.6 ECO
+# A functional ECO on the final layout of release 1.5, which the rules above rebuild, made in the
+# same way as release 1.5's: make applies release 1.6's patches after release 1.5's to a copy of
+# the RTL and the bench, the endpoints whose logic differs from release 1.5's synthesis get their
+# cones from the new netlist, and the revision moves by its tie cells. No spares are added.
+# Synthesis reads the patched RTL alone, so a change of the bench patch leaves the layout as it is.
+ECO16 := build/eco16
+ECO16_SRC := $(ECO16)/src
+ECO16_FLOW := $(ECO16)/flow
+ECO16_PATCHES := $(ECO15_PATCHES) eco/rtl_1_6.patch eco/tb_1_6.patch
+ECO16_CONFIG := signoff/$(DESIGN)_eco16.toml
+ECO16_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO16)/design.json"))["files"]))')
+ECO16_SETUP_MARGIN := 20
+ECO16_CUT_SALTS := cut1 cut2 cut3
+ECO16_SALTS := one two three four
+
+.PHONY: eco16_source eco16_synth eco16 eco16_final
+
+# PATCHED SOURCES
+$(ECO16)/src.sha: design.json $(RTL) $(wildcard tb/*.sv tb/macros/*.sv) $(ECO16_PATCHES) eco/design.py FORCE
+	$(digest)
+
+$(ECO16)/design.json: $(ECO16)/src.sha
+	rm -rf $(ECO16_SRC) && mkdir -p $(ECO16_SRC) && cp -r rtl tb design.json $(ECO16_SRC)/
+	for patch in $(ECO16_PATCHES); do patch -d $(ECO16_SRC) -p1 -s < $$patch || exit 1; done
+	python3 eco/design.py $(ECO16_SRC) > $@
+
+eco16_source: $(ECO16)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+ECO16_RTL_PATCHES := $(filter eco/rtl%,$(ECO16_PATCHES))
+
+$(ECO16)/synth/inputs.sha: design.json $(RTL) $(ECO16_RTL_PATCHES) tools/synth_eco.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO16)/synth/$(DESIGN).v: | $(ECO16)/design.json
+
+$(ECO16)/synth/$(DESIGN).v: $(ECO16)/synth/inputs.sha
+	$(ECO_SYNTHESIS) $@ $(ECO16_RTL) > $(ECO16)/synth/synth.log 2>&1 || { tail -20 $(ECO16)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO16)/synth/synth.log
+
+eco16_synth: $(ECO16)/synth/$(DESIGN).v
+
+# CHANGED ENDPOINTS, CONES AND SPARE SITES
+$(ECO16)/endpoints.tsv: $(ECO15)/synth/$(DESIGN).v $(ECO16)/synth/$(DESIGN).v scripts/eco_endpoints.py scripts/eco_cone.py
+	python3 scripts/eco_endpoints.py --old $(ECO15)/synth/$(DESIGN).v --new $(ECO16)/synth/$(DESIGN).v \
+	    --ties u_ahb_regs.u_revision. $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) > $@.tmp
+	@mv $@.tmp $@
+
+# The cones are cut against release 1.5's routed netlist: what it already computes is reused,
+# and a net that one new gate can replace takes the changed logic behind it. Three more sets of
+# patterns find the endpoints whose change only a rare input shows, which then get cones of their
+# own, and every reused net and replacement must hold on them too, since one that only the first
+# set supports can set endpoints wrong. The scan outputs, which the patched RTL ties low, stay as
+# the chains drive them.
+$(ECO16)/cone.tcl: $(ECO16)/endpoints.tsv $(ECO15_FLOW)/3_final.odb scripts/eco_cone.py
+	python3 scripts/eco_cone.py $(ECO16)/synth/$(DESIGN).v --endpoints $< --ties u_ahb_regs.u_revision. \
+	    --prefix eco16_ --skip 'scan_out*' --partial --check-salts $(addprefix --extra-salt ,$(ECO16_CUT_SALTS)) \
+	    --match $(ECO15_FLOW)/3_final.v $(addprefix --lef ,$(ECO_LEFS)) \
+	    $(addprefix --lib ,$(ECO_LIBS)) > $@.tmp 2> $(ECO16)/cone.log || { cat $(ECO16)/cone.log; exit 1; }
+	@cat $(ECO16)/cone.log
+	@mv $@.tmp $@
+
+$(ECO16)/spare_sites.tsv:
+	@mkdir -p $(@D)
+	echo "# release 1.6 adds no spare group" > $@
+
+# LAYOUT
+$(ECO16_FLOW)/1_patch.sha: $(ECO15_FLOW)/3_final.odb $(ECO16)/cone.tcl $(ECO16)/spare_sites.tsv eco/functional.tcl \
+    $(ECO16_REPAIR_HOOK) flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO16_FLOW)/1_patch.odb: $(ECO16_FLOW)/1_patch.sha
+	ECO_PREFIX=eco16_ ECO_CONE=$(ECO16)/cone.tcl SPARE_SITES=$(ECO16)/spare_sites.tsv SETUP_MARGIN=$(ECO16_SETUP_MARGIN) REPAIR_HOOK=$(ECO16_REPAIR_HOOK) \
+	    STAGE_IN=$(ECO15_FLOW)/3_final.odb STAGE_OUT=$(ECO16_FLOW)/1_patch STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) eco/functional.tcl > $(ECO16_FLOW)/1_patch.log 2>&1 || { tail -20 $(ECO16_FLOW)/1_patch.log; exit 1; }
+	@grep -E '^(eco:|slack )' $(ECO16_FLOW)/1_patch.log || true
+
+$(ECO16_FLOW)/2_fill.sha: $(ECO16_FLOW)/1_patch.odb flow/fill.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO16_FLOW)/2_fill.odb: $(ECO16_FLOW)/2_fill.sha
+	STAGE_IN=$(ECO16_FLOW)/1_patch.odb STAGE_OUT=$(ECO16_FLOW)/2_fill STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) flow/fill.tcl > $(ECO16_FLOW)/2_fill.log 2>&1 || { tail -20 $(ECO16_FLOW)/2_fill.log; exit 1; }
+
+$(ECO16_FLOW)/3_final.sha: $(ECO16_FLOW)/2_fill.odb flow/final.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO16_FLOW)/3_final.odb: $(ECO16_FLOW)/3_final.sha
+	STAGE_IN=$(ECO16_FLOW)/2_fill.odb STAGE_OUT=$(ECO16_FLOW)/3_final STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) flow/final.tcl > $(ECO16_FLOW)/3_final.log 2>&1 || { tail -20 $(ECO16_FLOW)/3_final.log; exit 1; }
+	@grep -E '^slack ' $(ECO16_FLOW)/3_final.log || true
+
+$(ECO16_FLOW)/3_final.gds: $(ECO16_FLOW)/3_final.odb flow/stream.py
+	STAGE_DEF=$(ECO16_FLOW)/3_final.def GDS=$@ python3 flow/stream.py > $(ECO16_FLOW)/stream.log 2>&1 \
+	    || { tail -20 $(ECO16_FLOW)/stream.log; exit 1; }
+	@tail -1 $(ECO16_FLOW)/stream.log
+
+eco16: $(ECO16_FLOW)/1_patch.odb
+eco16_final: $(ECO16_FLOW)/3_final.odb $(ECO16_FLOW)/3_final.gds
+
+# CHECKS OF THE ECO
+# Lint, four-state and round latency on the patched RTL; every spare kind that is still free, and
+# the revision's ties, whose check must fail on release 1.5's layout; the patched bench.
+ECO16_BENCH_FILES = $(MACRO_MODELS) $(ECO16_SRC)/tb/cxe_tb_pkg.sv $(ECO16_SRC)/tb/sucrose_cxe_tb.sv
+ECO16_EXTRACTED := $(ECO16_FLOW)/3_final_extracted.spef
+
+.PHONY: eco16_checks eco16_spares eco16_bench eco16_mutants eco16_gate eco16_check eco16_own_checks signoff_eco16
+
+eco16_checks: $(ECO16)/design.json
+	$(MAKE) --no-print-directory lint xcheck round_latency RTL="$(ECO16_RTL)" CHECKS=$(ECO16)/checks \
+	    BENCH_FILES="$(ECO16_BENCH_FILES)"
+
+eco16_spares: $(ECO16_FLOW)/3_final.odb $(ECO16)/design.json
+	python3 scripts/spare_coverage.py --strong --def $(ECO16_FLOW)/3_final.def --used $(ECO16_FLOW)/1_patch.spares.tsv
+	python3 scripts/revision_ties.py --def $(ECO16_FLOW)/3_final.def --rtl $(ECO16_SRC)/rtl/cxe_ahb_regs.sv
+	@if python3 scripts/revision_ties.py --def $(ECO15_FLOW)/3_final.def --rtl $(ECO16_SRC)/rtl/cxe_ahb_regs.sv \
+	    > $(ECO16)/ties_release_1_5.log 2>&1; then \
+	    echo "the revision tie check passed release 1.5's layout against revision 0x0006"; exit 1; fi
+	@tail -1 $(ECO16)/ties_release_1_5.log
+
+eco16_bench: $(ECO16)/design.json $(ECO16)/synth/$(DESIGN).v
+	signoff run $(ECO16_CONFIG) --only lock,design,bench,coverage --out build/signoff/eco16_bench
+
+eco16_mutants: eco16_bench
+	signoff run $(ECO16_CONFIG) --only mutants --out build/signoff/eco16_mutants
+
+eco16_check: $(ECO16_FLOW)/3_final.odb
+	UNSCANNED=eco/unscanned_1_6.txt LAYOUT_DEF=$(ECO16_FLOW)/1_patch.def SCAN_REPORT=$(SCAN_REPORT) $(LAYOUT_CHECK)
+
+# LAYOUT GATE OF THE ECO
+$(ECO16_EXTRACTED): $(ECO16_FLOW)/3_final.odb flow/extract.tcl
+	STAGE_DEF=$(ECO16_FLOW)/3_final.def SPEF=$@.tmp openroad -exit flow/extract.tcl > $(ECO16_FLOW)/extract.log 2>&1 \
+	    || { tail -20 $(ECO16_FLOW)/extract.log; exit 1; }
+	@mv $@.tmp $@
+
+ECO16_TIMING_LOGS := $(foreach run,$(TIMING_RUNS),$(ECO16_FLOW)/timing_$(run).log)
+
+$(ECO16_FLOW)/timing_%.log: $(ECO16_FLOW)/3_final.odb $(ECO16_EXTRACTED) flow/timing.tcl $(CONSTRAINTS)
+	STAGE_IN=$(ECO16_FLOW)/3_final.odb SPEF=$(ECO16_EXTRACTED) STAGE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	    CORNER=$(word 2,$(subst _, ,$*)) THREADS=2 $(LAYOUT) flow/timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+eco16_gate: $(ECO16_FLOW)/3_final.odb $(ECO16_TIMING_LOGS)
+	@test -f $(ECO16_FLOW)/1_patch.drc || { echo "no router report"; exit 1; }
+	@violations=$$(grep -c '^violation type' $(ECO16_FLOW)/1_patch.drc || true); \
+	echo "router violations: $$violations"; \
+	if [ "$$violations" -gt 0 ] && ! grep -qs '^$(DESIGN)-eco16:routing:' $(PENDING); then \
+	    echo "router violations that $(PENDING) does not list"; exit 1; fi
+	@for log in $(ECO16_TIMING_LOGS); do \
+	    if ! grep -q '^worst slack min' $$log || ! grep -q '^slack ' $$log; then echo "$$log: no slack report"; exit 1; fi; \
+	    grep -E '^(slack|worst slack)' $$log | sed "s|^|eco16 $$(basename $$log .log): |"; \
+	done
+	@if awk '$$1 == "slack" && $$4 < 0 { found = 1 } END { exit !found }' $(ECO16_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco16:slack:setup/' $(PENDING); then \
+	    echo "negative setup slack that $(PENDING) does not list"; exit 1; fi
+	@if awk '/^worst slack min/ && $$4 < 0 { found = 1 } END { exit !found }' $(ECO16_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco16:slack:hold/' $(PENDING); then \
+	    echo "negative hold slack that $(PENDING) does not list"; exit 1; fi
+
+# ROUTED NETLIST AGAINST THE PATCHED SYNTHESIS
+# The cones are cut and matched on a few sets of random patterns, which can miss a difference that
+# only a rare input shows. The routed netlist's register inputs and output ports are compared with
+# the patched RTL's synthesis on four other sets, where only the scan outputs (tied low in the RTL,
+# driven by the chains in the layout) may differ. Release 1.5's layout against the same synthesis
+# must show the changed ends. The equivalence proof stays the judge.
+ECO16_PATTERNS = python3 scripts/eco_endpoints.py --new $(ECO16)/synth/$(DESIGN).v --ties u_ahb_regs.u_revision. \
+    $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS))
+
+.PHONY: eco16_patterns
+eco16_patterns: $(ECO16_FLOW)/3_final.odb $(ECO16)/synth/$(DESIGN).v scripts/eco_endpoints.py
+	@mkdir -p $(ECO16)/checks/patterns
+	@pids=; for salt in $(ECO16_SALTS); do \
+	    $(ECO16_PATTERNS) --salt $$salt --old $(ECO16_FLOW)/3_final.v > $(ECO16)/checks/patterns/$$salt.tsv \
+	        2> $(ECO16)/checks/patterns/$$salt.log & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status = 0 ] || { cat $(ECO16)/checks/patterns/*.log; exit 1; }
+	@for salt in $(ECO16_SALTS); do \
+	    file=$(ECO16)/checks/patterns/$$salt.tsv; \
+	    grep -q '^# kind' $$file || { echo "eco16_patterns: $$file has no result"; exit 1; }; \
+	    wrong=$$(awk -F'\t' '($$1 == "changed" && $$2 !~ /^scan_out\[/) || $$1 == "added"' $$file); \
+	    echo "patterns $$salt: $$(echo "$$wrong" | grep -c . || true) ends differ beside the scan outputs"; \
+	    [ -z "$$wrong" ] || { echo "$$wrong" | head -20; exit 1; }; \
+	done
+	@$(ECO16_PATTERNS) --salt one --old $(ECO15_FLOW)/3_final.v > $(ECO16)/checks/patterns/release_1_5.tsv \
+	    2> $(ECO16)/checks/patterns/release_1_5.log
+	@awk -F'\t' '($$1 == "changed" && $$2 !~ /^scan_out\[/) || $$1 == "added"' $(ECO16)/checks/patterns/release_1_5.tsv \
+	    | grep -q . || { echo "eco16_patterns: release 1.5's layout shows no changed end"; exit 1; }
+	@echo "patterns release 1.5: $$(awk -F'\t' '($$1 == "changed" && $$2 !~ /^scan_out\[/) || $$1 == "added"' \
+	    $(ECO16)/checks/patterns/release_1_5.tsv | wc -l) ends differ beside the scan outputs, as they must"
+
+# SIGN-OFF OF THE ECO
+eco16_own_checks: $(ECO16_FLOW)/3_final.odb $(ECO16_EXTRACTED)
+	python3 scripts/utilization.py --def $(ECO16_FLOW)/3_final.def
+	python3 scripts/vt_share.py $(ECO16_FLOW)/3_final.def
+	python3 scripts/gray_bus_report.py --def $(ECO16_FLOW)/3_final.def --spef $(ECO16_EXTRACTED) --out $(ECO16)/checks/gray_bus
+	python3 scripts/clock_trees.py --def $(ECO16_FLOW)/3_final.def --spef $(ECO16_EXTRACTED) --out $(ECO16)/checks/clock_trees
+	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(ECO16_FLOW)/3_final.def CHECKS=$(ECO16)/checks
+
+signoff_eco16: eco16_synth eco16_final eco16_spares eco16_checks eco16_mutants_new eco16_check eco16_patterns eco16_own_checks \
+    formal_col_mixed formal_col_mixed_bad_input
+	signoff run $(ECO16_CONFIG) $(SIGNOFF_FLAGS)
+
+# PICTURE OF THE ECO
+$(ECO16_FLOW)/routed.png: $(ECO16_FLOW)/3_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO16_FLOW)/3_final.def PICTURE=$@ \
+	    openroad -gui -exit flow/picture.tcl > $(ECO16_FLOW)/routed_picture.log 2>&1 || { tail -20 $(ECO16_FLOW)/routed_picture.log; exit 1; }
+
+.PHONY: eco16_picture
+eco16_picture: $(ECO16_FLOW)/routed.png
+	convert $< -resize 960x -colors 64 $(ECO16_FLOW)/routed_960.png
+
+# TIMING OF THE CHANGED PATHS
+# The worst setup at SS and hold at FF of each changed end, before (release 1.5's layout) and
+# after the ECO.
+.PHONY: eco16_paths
+eco16_paths: $(ECO16_FLOW)/3_final.odb $(ECO16_EXTRACTED) $(ECO15_EXTRACTED) scripts/eco15_paths.tcl
+	@mkdir -p $(ECO16)/checks/paths
+	for corner in SS FF; do \
+	    STAGE_IN=$(ECO16_FLOW)/3_final.odb SPEF=$(ECO16_EXTRACTED) CORNER=$$corner THREADS=2 ECO_CONE=$(ECO16)/cone.tcl \
+	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO16)/checks/paths/after_$$corner.tsv $(LAYOUT) scripts/eco15_paths.tcl \
+	    > $(ECO16)/checks/paths/after_$$corner.log 2>&1 || { tail -20 $(ECO16)/checks/paths/after_$$corner.log; exit 1; }; \
+	    STAGE_IN=$(ECO15_FLOW)/3_final.odb SPEF=$(ECO15_EXTRACTED) CORNER=$$corner THREADS=2 ECO_CONE=$(ECO16)/cone.tcl \
+	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO16)/checks/paths/before_$$corner.tsv $(LAYOUT) scripts/eco15_paths.tcl \
+	    > $(ECO16)/checks/paths/before_$$corner.log 2>&1 || { tail -20 $(ECO16)/checks/paths/before_$$corner.log; exit 1; }; \
+	done
+	@for corner in SS FF; do paste $(ECO16)/checks/paths/before_$$corner.tsv $(ECO16)/checks/paths/after_$$corner.tsv \
+	    | awk -F'\t' 'NR > 1 { printf "%-60s %s %s before %8s after %8s\n", $$1, $$3, $$4, $$5, $$11 }'; done
+
+# HAND-OFF VIEWS OF RELEASE 1.6
+# The same views as for release 1.5, written from the release 1.6 layout into build/eco16/handoff,
+# each corner in a session of its own. The scan chains are release 1.1's, which no ECO changes;
+# the flops that release 1.6 adds outside them are listed beside the scan report.
+ECO16_HANDOFF := $(ECO16)/handoff
+ECO16_VIEW = NETLIST=$(ECO16)/synth/$(DESIGN).v STAGE_IN=$(ECO16_FLOW)/3_final.odb SPEF=$(ECO16_EXTRACTED) \
+    HANDOFF=$(ECO16_HANDOFF) DESIGN=$(DESIGN) $(LAYOUT) flow/views.tcl
+ECO16_VIEW_INPUTS = $(ECO16_FLOW)/3_final.odb $(ECO16_EXTRACTED) flow/views.tcl flow/config.tcl
+
+.PHONY: eco16_handoff
+
+$(ECO16_HANDOFF)/timing/func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $@
+	cp constraints/crossings.tcl $(@D)/
+
+$(ECO16_HANDOFF)/$(DESIGN)_%.lib: $(ECO16_VIEW_INPUTS) $(ECO16_HANDOFF)/timing/func.sdc
+	VIEW=liberty CORNER=$$(echo $* | tr a-z A-Z) STAGE_SDC=$(ECO16_HANDOFF)/timing/func.sdc $(ECO16_VIEW) \
+	    > $(ECO16_HANDOFF)/timing/$*.log 2>&1 || { tail -20 $(ECO16_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO16_HANDOFF)/$(DESIGN)_%.sdc: $(ECO16_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO16_HANDOFF)/timing
+	VIEW=sdc CORNER=SS MODE=$* STAGE_SDC=constraints/$*.sdc $(ECO16_VIEW) > $(ECO16_HANDOFF)/timing/$*.log 2>&1 \
+	    || { tail -20 $(ECO16_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO16_HANDOFF)/$(DESIGN).lef $(ECO16_HANDOFF)/$(DESIGN).v &: $(ECO16_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO16_HANDOFF)/timing
+	VIEW=abstract CORNER=SS STAGE_SDC=constraints/func.sdc $(ECO16_VIEW) > $(ECO16_HANDOFF)/timing/abstract.log 2>&1 \
+	    || { tail -20 $(ECO16_HANDOFF)/timing/abstract.log; exit 1; }
+
+$(ECO16_HANDOFF)/$(DESIGN).gds: $(ECO16_FLOW)/3_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO16_HANDOFF)/$(DESIGN).spef: $(ECO16_EXTRACTED)
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco16_handoff: $(ECO16_HANDOFF)/$(DESIGN).gds $(ECO16_HANDOFF)/$(DESIGN).lef $(ECO16_HANDOFF)/$(DESIGN).v \
+    $(ECO16_HANDOFF)/$(DESIGN).spef $(ECO16_HANDOFF)/$(DESIGN)_func.sdc $(ECO16_HANDOFF)/$(DESIGN)_shift.sdc \
+    $(foreach corner,$(CORNERS),$(ECO16_HANDOFF)/$(DESIGN)_$(corner).lib) eco16_own_checks eco16_checks
+	@mkdir -p $(ECO16_HANDOFF)/constraints
+	cp $(CONSTRAINTS) $(ECO16_HANDOFF)/constraints/
+	cp $(ECO16)/checks/gray_bus/gray_bus_report.txt $(ECO16_HANDOFF)/gray_bus_report.txt
+	cp $(FLOW)/$(ORDERED).scan $(ECO16_HANDOFF)/$(DESIGN).scan
+	cp eco/unscanned_1_6.txt $(ECO16_HANDOFF)/$(DESIGN).unscanned
+	grep '^FIGURE round_latency_cycles' $(ECO16)/checks/latency/sim.log > $(ECO16_HANDOFF)/round_latency.txt
+	@ls -l $(ECO16_HANDOFF)
+
+# DRC WINDOWS OVER THE CHANGED NETS
+.PHONY: eco16_drc_windows
+eco16_drc_windows: $(ECO16_FLOW)/3_final.odb
+	python3 scripts/drc_windows.py --drc build/signoff/$(DESIGN)-eco16/drc --def $(ECO16_FLOW)/3_final.def \
+	    --nets $(ECO16_FLOW)/1_patch.nets.tsv

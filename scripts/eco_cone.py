@@ -110,6 +110,9 @@ def main():
                         help="take a replacement that sets endpoints right and none wrong that were right")
     parser.add_argument("--extra-salt", action="append", default=[],
                         help="another set of patterns on which an endpoint that differs also gets its cone")
+    parser.add_argument("--check-salts", action="store_true",
+                        help="take a replacement only where it also leaves right every endpoint that was right on "
+                             "the further pattern sets, and give a cone to every endpoint that differs on them after")
     parser.add_argument("--whole", action="store_true",
                         help="give every changed endpoint a cone of its own, with no layout net gated or replaced")
     arguments = parser.parse_args()
@@ -279,7 +282,8 @@ def main():
                 if directions[(cell["master"], pin)] == "INPUT":
                     loads.setdefault(net, []).append(name)
 
-        def fanout_values(net, value):
+        def fanout_values(net, value, netlist=None):
+            netlist = netlist or layout
             order = []
             state = {}
             stack = [(name, False) for name in loads.get(net, [])]
@@ -299,7 +303,7 @@ def main():
             values = {net: value}
             for name in reversed(order):
                 cell = layout.cells[name]
-                inputs = {pin: values.get(input_net, layout.memo.get(input_net)) for pin, input_net in cell["pins"].items()
+                inputs = {pin: values.get(input_net, netlist.memo.get(input_net)) for pin, input_net in cell["pins"].items()
                           if directions[(cell["master"], pin)] == "INPUT"}
                 for pin, output in cell["pins"].items():
                     if directions[(cell["master"], pin)] == "OUTPUT":
@@ -360,6 +364,36 @@ def main():
         if arguments.extra_salt:
             print(f"eco_cone: {len(changed_extra)} more endpoints differ on {len(arguments.extra_salt)} further "
                   f"pattern sets", file=sys.stderr)
+
+        # With --check-salts each further set keeps its own copy of both netlists' values, which
+        # every replacement updates, so that a replacement that only the first set supports is
+        # refused.
+        salted = []
+        if arguments.check_salts:
+            for salt in arguments.extra_salt:
+                eco_endpoints.SALT = salt
+                salted_layout = Netlist(arguments.match, directions, functions, arguments.ties)
+                salted_patched = Netlist(arguments.netlist, directions, functions, arguments.ties)
+                for net in salted_layout.driver:
+                    salted_layout.signature(net)
+                for net in salted_patched.driver:
+                    salted_patched.signature(net)
+                wanted = {}
+                for key, (name, net) in salted_patched.endpoints().items():
+                    wanted[key] = salted_patched.memo.get(net) if net in salted_patched.memo else salted_patched.signature(net)
+                salted.append((salted_layout, salted_patched, wanted))
+            eco_endpoints.SALT = ""
+
+        def keeps_salted(net, other):
+            updates = []
+            for salted_layout, salted_patched, wanted in salted:
+                values = fanout_values(other, salted_patched.memo[net], salted_layout)
+                for changed, value in values.items():
+                    for key in layout_pins.get(changed, []):
+                        if key in wanted and wanted[key] != value and salted_layout.memo.get(changed) == wanted[key]:
+                            return None
+                updates.append(values)
+            return updates
         if arguments.whole:
             arguments.targets = 0
             arguments.attempts = 0
@@ -492,6 +526,11 @@ def main():
                 attempts += 1
                 values = fanout_values(other, value)
                 if rectifies(values):
+                    updates = keeps_salted(net, other)
+                    if updates is None:
+                        continue
+                    for (salted_layout, _, _), salted_values in zip(salted, updates):
+                        salted_layout.memo.update(salted_values)
                     layout.memo.update(values)
                     net_roots.append((net, other))
                     explained.add(other)
@@ -499,6 +538,15 @@ def main():
                           f"differ, {mask.bit_count()} endpoints behind it)", file=sys.stderr)
                     break
         changed_after = changed_endpoints() + changed_extra
+        for salted_layout, salted_patched, wanted in salted:
+            salted_layout_endpoints = salted_layout.endpoints()
+            for key, (name, net) in sorted(salted_patched.endpoints().items()):
+                if name in added_set or key not in salted_layout_endpoints or (name, key[1]) in changed_after:
+                    continue
+                if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.skip):
+                    continue
+                if salted_layout.signature(salted_layout_endpoints[key][1]) != wanted[key]:
+                    changed_after.append((name, key[1]))
         by_value = index_layout()
         print(f"eco_cone: {len(changed_before)} endpoints differ from the layout, {len(changed_after)} after "
               f"{len(net_roots)} replaced nets", file=sys.stderr)
@@ -521,9 +569,13 @@ def main():
                 continue
             value = patched.memo[net]
             if value in by_value and depth[by_value[value]] <= patched_depth[net] + 2:
-                matched[net] = by_value[value]
+                if all(salted_patched.memo[net] == salted_layout.memo[by_value[value]]
+                       for salted_layout, salted_patched, _ in salted):
+                    matched[net] = by_value[value]
             elif value ^ MASK in by_value and depth[by_value[value ^ MASK]] <= patched_depth[net] + 1:
-                inverted[net] = by_value[value ^ MASK]
+                if all(salted_patched.memo[net] == salted_layout.memo[by_value[value ^ MASK]] ^ MASK
+                       for salted_layout, salted_patched, _ in salted):
+                    inverted[net] = by_value[value ^ MASK]
         print(f"eco_cone: {len(matched)} nets of the patched netlist match nets of the layout, "
               f"{len(inverted)} their complements", file=sys.stderr)
 
