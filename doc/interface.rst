@@ -421,8 +421,9 @@ Each frame and grant carries the operation id of OP_CFG.
 
 While no operation runs (after a stop, after DONE, since a core reset, and from a START until
 the operation starts), a grant is judged on its own fields (see Errors after a stop). A data
-frame is then judged against the id of the operation that ended, or against id 0 at a rank that
-has started none since its reset.
+frame is then judged against the id of the operation that ended, or, at a rank that has started
+none since its reset, against the id of the grant that the grant table last chose since then (0
+before one, see Errors after a stop).
 
 The grant table has one entry for each chunk index modulo 32 and round. An entry is freed
 when the data frame that it allows is scheduled, which is at the latest when its header beat
@@ -560,13 +561,21 @@ arrival in the core until the operation starts. Such a grant is handled as follo
 - A grant with the id of the operation that stopped or is done is ignored, with no count.
 - At a rank that has stopped or is done, a grant with an older id than that operation's is
   counted in CNT_STALE. At a rank that has started no operation since its reset, no id is
-  older, but the id of the first grant that it keeps stands for the operation's until a START,
-  and entries of older ids are later removed from the grant table with no count.
+  older, but the id of the grant that the table last chose stands for the operation's until a
+  START, and entries of older ids are later removed from the grant table with no count.
 - Its source must be its destination XOR 2^round, and its round must be below 12.
-- The grants kept in the grant table have one destination. While no START waits, the first
-  grant that passes the checks above sets it. If it differs from the destination that the table
-  held (the last START's RANK, or 0 after a core reset), every entry is dropped first. Later
-  grants must carry the same destination, and from a START on, the START's RANK.
+- The grants kept in the grant table have one destination, that of the latest operation whose
+  grants have arrived. While no START waits, the first grant that passes the checks above
+  chooses the destination and the id, and so does each later one whose id is later than the
+  chosen id. If a choice's destination differs from the one that the table held (the last
+  START's RANK, the previous choice's, or 0 after a core reset), every entry is dropped first.
+  A grant of the chosen id must carry the chosen destination. A grant of an older id than the
+  chosen one belongs to an operation that this rank will not run, and is dropped with no count
+  whatever its destination. From a START on, grants must carry the START's RANK, and a START
+  whose RANK differs from the table's destination drops every entry.
+- The choice is made before the grant's CRC is checked. A grant with a bad CRC that would be
+  chosen sets the destination and the id, and drops the entries where its destination differs,
+  and the next grant that passes the checks above then chooses again.
 
 A grant that fails a check is dropped, and counted in CNT_UNEXP where ERROR is clear (at a rank
 that is done or idle). Its verdict comes three ``core_clk`` cycles after its column, so for a
@@ -614,11 +623,14 @@ stopped operation or of an attempt that the group abandoned, and is used after t
 is judged on its own fields (see Errors after a stop). Frames and grants of the stopped
 operation that are still in flight are dropped, with no count before the rank restarts and
 counted in CNT_STALE after it, and a partner frame that was open at the stop was dropped at the
-stop.
+stop. At a rank whose core was reset, such a grant can be kept until a grant of a later id or
+the START removes it, and it is never used. A data frame there is counted as Operation ids
+gives.
 
-The next operation must take a later OP_ID than the stopped or finished one. A rank ignores
-grants of its stopped id until it restarts, and after a restart with the same id it would still hold the
-stopped operation's grants as its own.
+The next operation must take a later OP_ID than the stopped or finished one, and than every
+attempt that the group abandoned, because a rank that runs no operation keeps the grants of the
+latest id. A rank ignores grants of its stopped id until it restarts, and after a restart with
+the same id it would still hold the stopped operation's grants as its own.
 
 Only one order is unsafe, and the first step rules it out: a rank that starts while one of
 its partners (rank r XOR 2^k, k < K) still runs an operation, which reads as STATUS.BUSY 1 with
@@ -766,7 +778,8 @@ The revision field names the release. Releases 1.0 and 1.1 share a revision alth
 netlists differ (release 1.1 adds the SRAM clock gates), so software and the test program
 cannot tell them apart. Release 1.2 is the first with a revision of its own. Release 1.3 moves
 revision bit 0 from its tie-low cell to its tie-high cell in metal alone. Release 1.4 moves bits
-0 and 1 to their tie-low cells and bit 2 to its tie-high cell.
+0 and 1 to their tie-low cells and bit 2 to its tie-high cell. Release 1.5 moves bit 0 to its
+tie-high cell. Release 1.6 moves bit 0 to its tie-low cell and bit 1 to its tie-high cell.
 
 .. list-table::
    :header-rows: 1
@@ -789,6 +802,12 @@ revision bit 0 from its tie-low cell to its tie-high cell in metal alone. Releas
    * - 1.4
      - 0x0004
      - 0x5C3E0004
+   * - 1.5
+     - 0x0005
+     - 0x5C3E0005
+   * - 1.6
+     - 0x0006
+     - 0x5C3E0006
 
 ID is a constant of the layout, not a register, and it has no reset. The first read that the
 register file accepts after an hclk reset, four to five cycles after ``hrst_n`` rises (see

@@ -1674,10 +1674,126 @@ What is left
 - A first early grant with a bad CRC whose destination and source are hit alike chooses another
   destination and empties the grant table before its CRC is known, so later-id grants entered
   while the rank ran are lost (design review, Q3).
-- A data frame at a rank that has run no operation since its reset is judged against id 0.
+- A data frame at a rank that has run no operation since its reset is judged against the id of
+  the first early grant that the rank has kept since then, or against id 0 before one.
 - At a rank that has run no operation since its reset, early grants of ids older than the
   chosen grant's are removed by the scrub, as stale.
 - The 25 new flops, with release 1.4's 11 that remain, are outside the scan chains.
+
+Release 1.6 ECO
+---------------
+
+Release 1.5 (commit 6cc634f, runs 25 and 27) is not signed off. One fault of its early-grant
+rule was found after it: the grant table's destination could be chosen by a grant of an
+operation that the rank will never run. Release 1.6 fixes it as a functional ECO on the release
+1.5 layout, by the method of releases 1.4 and 1.5, and nothing else in the logic changes. The
+revision becomes 0x0006: bit 0 moves to its tie-low cell and bit 1 to its tie-high cell. The RTL
+and testbench changes are patches in ``eco/`` applied after release 1.5's.
+
+Fault and fix
+~~~~~~~~~~~~~
+
+**A grant of another operation fixes the early grants' destination.** In release 1.5 the first
+early grant that passes its own checks sets ``table_rank`` once (``claim`` needs ``!early_seen``),
+whatever its id. A grant still in flight after a core reset, or one of an attempt that the group
+abandoned, can be that grant. When the next operation gives the rank another RANK, every one of
+its early grants is then unexpected and dropped, and the operation hangs after its START.
+
+The table now keeps the grants of the latest operation whose early grants have arrived. The
+interface requires every attempt of a group to take a later OP_ID than the attempts before it,
+so the operation that the next START runs is that one.
+
+- The parser holds the id of the choice (``chosen_id``). An early grant that passes its own
+  checks also makes the choice when its id is later than ``chosen_id`` (1 to 127 ahead, modulo
+  256), and the table is emptied as before when the new destination differs from ``table_rank``.
+  The wipe now takes the destination compare that covers a choice in the cycle before
+  (``dest_table_now``), since two choices can follow each other.
+- A grant of ``chosen_id`` must still match ``table_rank``. A grant of an older id than
+  ``chosen_id`` joins the ignored grants (``early_other`` into ``grant_second_ignored``), which
+  are dropped with no count, whatever its destination. With the chosen destination it would
+  otherwise be entered and could take over an entry of the chosen operation, whose chunk would
+  then wait for good.
+- The id compares are registered with the grant's column, against ``chosen_id`` and against the
+  previous column's id, and ``second_claim`` picks between them, as for the destination. The
+  previous column's id has a register of its own (``previous_id``) beside the compares, because
+  the column register's outputs are loaded across the parser and too slow for the subtraction.
+- ``op_id`` at a rank that has run no operation since its reset follows every choice, so the
+  grant table's scrub keeps the latest operation's entries, and a data frame there is judged
+  against the id of the last choice.
+
+New registers
+~~~~~~~~~~~~~
+
+Every new register is in ``cxe_parser`` on ``core_clk``, and none has a reset. ``chosen_id`` is
+read only while ``early_seen`` is set, which a choice sets together with it. The ECO leaves the
+new flops out of the scan chains, as those of releases 1.4 and 1.5 (see Scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - register
+     - width
+     - holds
+   * - ``chosen_id``
+     - 8
+     - the id of the grant that made the last choice
+   * - ``first_id_later_chosen``, ``first_id_is_chosen``
+     - 1 each
+     - the grant's id later than, and equal to, ``chosen_id``, from its column
+   * - ``previous_id``
+     - 8
+     - the previous column's id field
+   * - ``first_id_later_previous``, ``first_id_is_previous``
+     - 1 each
+     - the grant's id later than, and equal to, ``previous_id``, from its column
+
+That is 20 flops added, all on ``core_clk``.
+
+Changed logic
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - registers
+     - through
+   * - ``u_engine.parser.table_rank``, ``second_claim``
+     - ``claim``
+   * - ``u_engine.parser.grant_second_match``, ``grant_second_ignored``
+     - ``claim`` and ``early_other``
+   * - ``u_engine.table_rst_n``
+     - ``table_wipe``
+   * - ``u_engine.operation_control.op_id``
+     - ``choice_valid``
+   * - the revision ties of bits 0 and 1
+     - ``u_ahb_regs.u_revision``
+
+What is left
+~~~~~~~~~~~~
+
+- The rule rests on the group's ids. A group that gives an abandoned attempt a later id than
+  the operation that follows it (within 127) makes the table keep the abandoned attempt's
+  grants, and the next operation's early grants are then dropped with no count, so it hangs as
+  in release 1.5. The interface forbids such ids.
+- A choice is still made before the grant's CRC is known. A grant with a bad CRC whose id
+  field reads later and whose source and destination fields are hit alike empties the table
+  when its destination differs. One whose id field alone reads later moves ``chosen_id`` for
+  the two cycles until it is given back, and a grant of the right id on those columns is
+  dropped with no count. Either needs a corruption that keeps the source equal to the
+  destination XOR 2^round. Once a choice is given back, the next early grant that passes its
+  checks chooses again whatever its id.
+- A grant conflict while a START waits is counted in CNT_UNEXP, but ``cxe_operation_control``
+  takes error events only while an operation is live (``busy & !start_pending``), so it sets no
+  ERR_CAUSE bit and stops nothing, and the grant is dropped. The chunk then waits for that grant
+  (TIMEOUT ends it on cause 4, or it hangs with TIMEOUT 0), where the interface gives a grant
+  conflict that stops the operation. This predates release 1.6, which leaves it as it is; the
+  bench's ``rechoice_wipe_start_window`` and ``back_to_back_choice_wipe`` assert only that no
+  conflict arises on the right RTL.
+- The other items of release 1.5 remain: ROUNDS and OPERATION unchecked for early grants, the
+  conflict window at a finished rank while a START waits (Q1), the verdict after a START (Q2).
+- The 20 new flops, with the 36 of releases 1.4 and 1.5, are outside the scan chains.
 
 Protocol models
 ---------------
