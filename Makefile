@@ -1532,14 +1532,14 @@ eco16_picture: $(ECO16_FLOW)/routed.png
 # The worst setup at SS and hold at FF of each changed end, before (release 1.5's layout) and
 # after the ECO.
 .PHONY: eco16_paths
-eco16_paths: $(ECO16_FLOW)/3_final.odb $(ECO16_EXTRACTED) $(ECO15_EXTRACTED) scripts/eco15_paths.tcl
+eco16_paths: $(ECO16_FLOW)/3_final.odb $(ECO16_EXTRACTED) $(ECO15_EXTRACTED) scripts/eco14_paths.tcl
 	@mkdir -p $(ECO16)/checks/paths
 	for corner in SS FF; do \
 	    STAGE_IN=$(ECO16_FLOW)/3_final.odb SPEF=$(ECO16_EXTRACTED) CORNER=$$corner THREADS=2 ECO_CONE=$(ECO16)/cone.tcl \
-	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO16)/checks/paths/after_$$corner.tsv $(LAYOUT) scripts/eco15_paths.tcl \
+	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO16)/checks/paths/after_$$corner.tsv $(LAYOUT) scripts/eco14_paths.tcl \
 	    > $(ECO16)/checks/paths/after_$$corner.log 2>&1 || { tail -20 $(ECO16)/checks/paths/after_$$corner.log; exit 1; }; \
 	    STAGE_IN=$(ECO15_FLOW)/3_final.odb SPEF=$(ECO15_EXTRACTED) CORNER=$$corner THREADS=2 ECO_CONE=$(ECO16)/cone.tcl \
-	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO16)/checks/paths/before_$$corner.tsv $(LAYOUT) scripts/eco15_paths.tcl \
+	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO16)/checks/paths/before_$$corner.tsv $(LAYOUT) scripts/eco14_paths.tcl \
 	    > $(ECO16)/checks/paths/before_$$corner.log 2>&1 || { tail -20 $(ECO16)/checks/paths/before_$$corner.log; exit 1; }; \
 	done
 	@for corner in SS FF; do paste $(ECO16)/checks/paths/before_$$corner.tsv $(ECO16)/checks/paths/after_$$corner.tsv \

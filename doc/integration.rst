@@ -8,12 +8,13 @@ other. The port behaviour, registers and reset effects are specified in *Sucrose
 interface*, and these notes give what the chip needs around them.
 
 Every measured figure below names the run that made it (the runs are listed in
-``runs/README.rst``). Release 1.5 is run 25, a functional ECO on release 1.4's layout that
-changes no port or timing budget: ID reads 0x5C3E0005, setup is +15.2 ps and hold +9.4 ps, and
-the Figures table at the end gives its values. Its sign-off ended SIGNOFF FAIL on two items that
-``tb/pending`` lists (one register that sign-off's equivalence left undecided, which our own proof
-covers, and the ECO's own goal on rerouted nets), so it is not signed off. Its views were read
-back in run 26. Release 1.4 is run 23, a functional ECO on release 1.3's layout: a START reaches
+``runs/README.rst``). Release 1.6 is run 28, a functional ECO on release 1.5's layout that
+changes no port or timing budget: ID reads 0x5C3E0006, setup is +15.4 ps and hold +9.4 ps, and
+the Figures table at the end gives its values. Its sign-off ended SIGNOFF FAIL on one item that
+``tb/pending`` lists (two registers that sign-off's equivalence left undecided, which our own
+proof covers), so it is not signed off. Its views were read back in run 29. Release 1.5 is run
+25, a functional ECO on release 1.4's layout, not signed off either (two items in
+``tb/pending``); its views were read back in run 26. Release 1.4 is run 23, a functional ECO on release 1.3's layout: a START reaches
 the core up to five ``hclk`` cycles later than before, and the lanes take Clause 49's sync
 header (see Resets and Clocks); its views were read back in run 24. Release 1.3 is run 18, a metal-only ECO on release 1.2's layout that
 changes no port timing budget and leaves every figure of the table at the end as run 16 gives
@@ -214,8 +215,8 @@ Test mode and scan
   chain. The scan report lists every chain's clock, length and inversion, then its flops from
   ``scan_in``.
 - The flops of every synchronizer and reset synchronizer are outside the chains, and pattern
-  generation must treat them as non-scan flops of unknown state. So must the 36 flops that the
-  ECOs of releases 1.4 and 1.5 add, which ``eco/unscanned_1_5.txt`` lists.
+  generation must treat them as non-scan flops of unknown state. So must the 56 flops that the
+  ECOs of releases 1.4 to 1.6 add, which ``eco/unscanned_1_6.txt`` lists.
 - The SRAMs have no test bypass and the block has no memory test. Their read data is unknown
   to pattern generation.
 - The 40 SRAM clock gates take ``scan_en`` as their test enable, so in shift they pass every
@@ -601,13 +602,13 @@ Other constraints that carry an assumption, although they are not exceptions:
 Hand-off views
 --------------
 
-``make eco15_handoff`` builds every view of release 1.5 from its ECO's routed database into
-``build/eco15/handoff/``, each corner's timing model in a session of its own, with the list of
-unscanned flops beside the scan report. ``make eco14_handoff``, ``make eco13_handoff``, ``make
-eco_handoff`` and ``make handoff`` do the same for releases 1.4 to 1.1. The release 1.5 views
-were written from the layout of run 25 (the working checkout's, byte for byte) and read back in
-run 26; the flat reading's functional setup at TT and FF lies 6.7 and 7.8 ps above sign-off's
-there (4.7 and 4.8 ps for release 1.4).
+``make eco16_handoff`` builds every view of release 1.6 from its ECO's routed database into
+``build/eco16/handoff/``, each corner's timing model in a session of its own, with the list of
+unscanned flops beside the scan report. ``make eco15_handoff``, ``make eco14_handoff``, ``make
+eco13_handoff``, ``make eco_handoff`` and ``make handoff`` do the same for releases 1.5 to 1.1.
+The release 1.6 views were written from the layout of run 28 (the working checkout's, byte for
+byte) and read back in run 29; the flat reading's functional setup at TT and FF lies 6.7 and 7.2
+ps above sign-off's there (6.7 and 7.8 ps for release 1.5).
 Each view is written in a session of its own, with the extracted parasitics read before the
 constraints. The timing models take constraints without ``set_driving_cell``, so that the clock
 port's driver is not counted into every arc. The release 1.2 views were made from the layout of
@@ -666,14 +667,14 @@ commit 0f6c6c3, which run 16 rebuilt byte for byte and signed off. The scan chai
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We read the release 1.4 views back with the open tools that an integrator would use. The abstract
+We read the release 1.6 views back with the open tools that an integrator would use. The abstract
 was placed in an empty top, the GDS was compared with the LEF, the netlist, SPEF and written SDC
 were timed flat against sign-off, and each Liberty model was timed in an empty top against the
 flat layout at its own corner. In the empty top each port keeps its hand-off budget, counted
 from the reference register's clock arrival in the flat reading, with a ``BUFx2_ASAP7_75t_R``
 driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading of the release
-1.4 views is recorded as run 24 (runs 11, 15, 17 and 19 read those of releases 1.0 to 1.3), and
-it is not part of CI.
+1.6 views is recorded as run 29 (runs 11, 15, 17, 19, 24 and 26 read those of releases 1.0 to
+1.5), and it is not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +682,7 @@ it is not part of CI.
 
    * - view
      - read by
-     - result, run 24
+     - result, run 29
    * - LEF
      - OpenROAD, the block placed as a fixed macro in an empty top
      - outline 315.36 x 159.84 um, and all 1,253 pins placed at their LEF shapes
@@ -691,8 +692,8 @@ it is not part of CI.
        labels
    * - netlist, SPEF and SDC
      - OpenSTA, one mode and corner in each session
-     - worst setup +17.9 ps and worst hold +10.1 ps, against sign-off's +15.2 ps and +9.4 ps.
-       Every worst slack of both modes is within 2.7 ps of sign-off's, except ``func`` setup
+     - worst setup +17.5 ps and worst hold +10.1 ps, against sign-off's +15.4 ps and +9.4 ps.
+       Every worst slack of both modes is within 2.1 ps of sign-off's, except ``func`` setup
        at TT and FF (see below).
    * - Liberty at SS, TT and FF
      - OpenSTA, the model in an empty top against the flat netlist at the same corner
@@ -708,20 +709,21 @@ The chip must derate the model's instance by cell delay, as the empty top does:
 
 Here ``u_block`` stands for the block's instance. The model's clock-to-output arcs carry no
 OCV derate, while its setup and hold arcs already contain it. A cell-delay derate leaves the
-check arcs as they are, so ``-cell_check`` must not be used. The models read up to 2.6 ps more
+check arcs as they are, so ``-cell_check`` must not be used. The models read up to 2.4 ps more
 slack than the flat layout (``tx_valid`` setup at SS; the ``tx_ready`` hold arc 2.0 ps at SS,
-1.3 at TT and 0.9 at FF), so a chip that times the block by its models should keep 3 ps of
+1.2 at TT and 0.8 at FF), so a chip that times the block by its models should keep 3 ps of
 margin at the block's ports.
 
 At TT and FF the flat reading's worst setup, on the host write port's ``dma_wr_data``
-registers fed by ``dma_wr_ready``, is 4.7 ps and 4.8 ps above sign-off's (+107.2 against
-+102.5 ps at TT, +152.0 against +147.2 ps at FF; runs 11, 15 and 17 found 7.0 and 5.8, 5.7 and
-6.5, and 5.5 and 6.4 ps). The likely cause, not proven, is that the written SDC holds one set of reference
-registers, resolved at SS, where sign-off resolves them at each corner. A chip that times the
-block flat at TT or FF with the written SDC should allow 7 ps for it on the ``core_clk`` ports.
+registers fed by ``dma_wr_ready``, is 6.7 ps and 7.2 ps above sign-off's (+109.0 against
++102.3 ps at TT, +154.5 against +147.4 ps at FF; runs 11, 15, 17, 24 and 26 found 7.0 and 5.8,
+5.7 and 6.5, 5.5 and 6.4, 4.7 and 4.8, and 6.7 and 7.8 ps). The likely cause, not proven, is that
+the written SDC holds one set of reference registers, resolved at SS, where sign-off resolves
+them at each corner. A chip that times the block flat at TT or FF with the written SDC should
+allow 8 ps for it on the ``core_clk`` ports.
 
 The model's minimum period agrees with the flat register-to-register slack within 0.5 ps for
-every clock at every corner (run 24; run 17 found ``core_clk`` at SS 3.3 ps pessimistic).
+every clock at every corner (run 29; run 17 found ``core_clk`` at SS 3.3 ps pessimistic).
 
 The reading did not cover DRC, LVS, the GDS below the top cell, the LEF obstructions or a route
 at the top. The models were compared on eight port groups only (``tx_data``, ``tx_valid``,
@@ -790,45 +792,45 @@ The README keeps the full table of targets and results.
    * - transmit throughput at K = 4
      - at least 200 Gb/s
      - 206.1 Gb/s (bench)
-     - 25, as in runs 7 to 23
+     - 28, as in runs 7 to 25
    * - round latency, uncontended
      - at most 32 core cycles
      - 22.6 cycles (bench). ``round_latency.txt`` holds the same figure from the simulator's
        own run of that case.
-     - 25 (the file from the patched RTL)
+     - 28 (the file from the patched RTL)
    * - Gray bus, bit-to-bit spread
      - under 120 ps
      - 22.8 ps at SS
-     - own script on run 25's layout
+     - own script on run 28's layout
    * - Gray bus, launch flop to first synchronizer
      - under 600 ps
      - 146.3 ps at SS
-     - own script on run 25's layout
+     - own script on run 28's layout
    * - setup and hold, worst of both modes and every corner
      - 0
-     - +15.2 ps, +9.4 ps
-     - 25
+     - +15.4 ps, +9.4 ps
+     - 28
    * - static IR drop
      - 3% per rail
      - 0.92% on the worse rail, an estimate
-     - 25
+     - 28
    * - power on the workload
      -
-     - 190.4 mW at TT, estimate
-     - 25
+     - 190.5 mW at TT, estimate
+     - 28
    * - outline
      - 2:1, 66% utilization
-     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 69.81%
+     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 69.89%
        utilization by the plan's definition (68.81% before the ECOs' spares and logic)
-     - 25
+     - 28
    * - crossings found by sign-off
      -
      - 797, none unlisted
-     - 25
+     - 28
    * - scan chains
      - at most 1,000 flops each
-     - 32 chains, 25,439 flops, longest 860; 36 flops of releases 1.4 and 1.5 outside them
-     - own simulation on run 25's layout
+     - 32 chains, 25,439 flops, longest 860; 56 flops of releases 1.4 to 1.6 outside them
+     - own simulation on run 28's layout
 
 What the views do not cover
 ---------------------------

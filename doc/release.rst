@@ -3,6 +3,115 @@ Releases
 
 Each release is named by its commit. The repository keeps no tags.
 
+Release 1.6
+-----------
+
+Release 1.6 of ``sucrose_cxe`` is commit afc8e52, whose RTL, bench, ECO stage and sign-off
+configuration are those of commit a7b29ab, and it is not signed off (Release run below). It is a
+functional ECO on the routed layout of release 1.5 (``runs/28_functional_eco.rst``). Its RTL and
+bench are the patches ``eco/rtl_1_6.patch`` and ``eco/tb_1_6.patch`` applied after release 1.5's:
+
+- While no operation runs and no START waits, the grant table keeps the early grants of the
+  latest operation whose grants have arrived. The first early grant that passes its own checks
+  chooses the destination and the id, and so does each later one of a later id, which drops the
+  entries when the destination changes. An early grant of an older id than the chosen one is
+  dropped with no count. A grant of an abandoned attempt, or one still in flight after a core
+  reset, therefore no longer makes the next operation's grants unexpected when that operation
+  gives the rank another RANK, where release 1.5 hung.
+- At a rank idle since a reset, the engine's id follows every choice, and a data frame there is
+  judged against the id of the last choice.
+- Software gives each attempt of a group a later OP_ID than the attempts before it, abandoned
+  ones included (interface, Restart after an error).
+- ID reads 0x5C3E0006: revision bit 0 moves to its tie-low cell and bit 1 to its tie-high cell.
+
+The ECO adds 95 cells of new logic with 20 flops (outside the scan chains, listed in
+``eco/unscanned_1_6.txt`` with the 36 of releases 1.4 and 1.5), 39 isolation buffers and 52
+repair buffers, and removes 18 cells of the old logic. No cell of release 1.5 moves or changes
+size. ``make signoff_eco16`` rebuilds releases 1.1 to 1.5, applies the ECO and runs our own
+checks and the sign-off of ``signoff/sucrose_cxe_eco16.toml``, with the same locked limits and
+power goal, a frozen table against release 1.5's final DEF and goals on what the ECO may change.
+The bench patch adds eight cases to the existing twelve runs; the three of the fault report's
+forms fail on release 1.5. Eleven targeted mutants of the change are all killed
+(``make eco16_mutants_new``).
+
+Known weaknesses (*Sucrose-CXE specification*, Release 1.6 ECO, What is left): the rule rests on
+the group's ids, so an abandoned attempt with a later id than the next operation keeps its
+grants and the next one hangs; a choice is made before the grant's CRC is known; a grant
+conflict while a START waits is counted but does not stop the operation, and the grant is
+dropped; ROUNDS and OPERATION are not checked for early grants; a failed early grant whose
+verdict comes after the START stops the new operation; a START written less than seven ``hclk``
+cycles before ``hrst_n`` falls starts the operation once or not at all; a ``tx_ready`` held low
+for good is not timed out while a grant of this rank waits behind it.
+
+Release run
+~~~~~~~~~~~
+
+``.ci/run`` in a fresh clone at commit a7b29ab with an empty build folder and HOME passed in 49
+minutes, and ``make signoff_eco16 SIGNOFF_FLAGS=--record`` then ran in the same clone (run 28):
+SIGNOFF FAIL, 28 passed. Sign-off's equivalence left the next states of two registers of the
+parser's CRC accumulator undecided, whose routed cones are release 1.5's and release 1.4's, cell
+for cell, and whose logic release 1.6 does not change; our own proof of the routed netlist
+against the RTL ends with exit 0. That item stands in ``tb/pending`` as a fault of the command
+(run 30, the same sign-off with that row in the working checkout, ends SIGNOFF OPEN, 29
+passed), and release 1.6 is not signed off. Every other check passed, the ECO's goals among
+them (565 nets rerouted against 647). The clone's final DEF is byte for byte the working
+checkout's, and CI there found releases 1.1 to 1.5 equal to their recorded digests. The
+hand-off views were written from the same layout and read back as run 29. The commits after
+a7b29ab change documents, records, pictures, the open list and one make rule outside CI
+(``eco16_paths``) only.
+
+Figures that differ from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (run 25)
+     - release 1.6 (run 28)
+   * - power at the workload (goal at most 205 mW)
+     - 190.4 mW
+     - 190.5 mW
+   * - setup, hold (worst of both modes and every corner)
+     - +15.2 ps, +9.4 ps
+     - +15.4 ps, +9.4 ps
+   * - static IR drop
+     - 0.92% VDD (6.4 mV)
+     - 0.92% VDD (6.4 mV)
+   * - utilization, SLVT share
+     - 69.81%, 16.39%
+     - 69.89%, 16.43%
+   * - cell area (sign-off)
+     - 16,048 um2
+     - 16,066 um2
+   * - synthesized cells (sign-off)
+     - 82,830 (the patched RTL's synthesis)
+     - 83,479 (the patched RTL's synthesis)
+   * - core tree skew, insertion
+     - 43.9 ps, 345.7 ps
+     - 43.9 ps, 345.8 ps
+   * - lane trees skew, insertion
+     - at most 6.1 ps, 145.0 ps
+     - at most 6.1 ps, 145.0 ps
+   * - Gray buses spread, delay
+     - 22.8 ps, 146.3 ps
+     - 22.8 ps, 146.3 ps
+   * - round latency, throughput (bench)
+     - 22.6 cycles, 206.1 Gb/s
+     - 22.6 cycles, 206.1 Gb/s
+   * - bench simulation time (sign-off's count, limit 40 s)
+     - 22.7 s
+     - 31.9 s
+   * - coverage, lines and branches
+     - 99.66%, 99.16%
+     - 99.66%, 99.16%
+   * - mutants, all and control
+     - 96.7%, 100%
+     - 96.7%, 95% (the equivalent ``col_mixed`` mutant, proved in run 25, counted as surviving)
+   * - ECO: cells added, removed, nets rerouted (sign-off's count)
+     - 401, 234, 1,950 (goals 401, 234, 1,224)
+     - 188, 20, 565 (goals 188, 20, 647)
+
 Release 1.5
 -----------
 

@@ -74,3 +74,18 @@ sucrose_cxe-eco15,setup_slack_ns,0.015242
 sucrose_cxe-eco15,synth_cells,82830
 sucrose_cxe-eco15,timed_endpoints,134607
 sucrose_cxe-eco15,wire_length_um,1.15446e+06
+sucrose_cxe-eco16,bench_round_latency_cycles,22.6
+sucrose_cxe-eco16,bench_tx_gbps,206.1
+sucrose_cxe-eco16,cell_area_um2,16066.4
+sucrose_cxe-eco16,core_area_um2,48372.9
+sucrose_cxe-eco16,die_area_um2,50407.1
+sucrose_cxe-eco16,excepted_endpoints,911
+sucrose_cxe-eco16,exceptions,10
+sucrose_cxe-eco16,hold_slack_ns,0.009406
+sucrose_cxe-eco16,max_delays_ns,0.6
+sucrose_cxe-eco16,period_ns,0.7407
+sucrose_cxe-eco16,power_mw,190.497
+sucrose_cxe-eco16,setup_slack_ns,0.015445
+sucrose_cxe-eco16,synth_cells,83479
+sucrose_cxe-eco16,timed_endpoints,134647
+sucrose_cxe-eco16,wire_length_um,1.15594e+06
