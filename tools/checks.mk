@@ -5,7 +5,8 @@ KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
 CHECKS = build/checks
 
-.PHONY: lint xcheck scan_shift round_latency unit_control unit_gating unit_datapath checks_bad_inputs eco13_mutants_new eco14_mutants_new eco15_mutants_new eco16_mutants_new
+.PHONY: lint xcheck scan_shift round_latency unit_control unit_gating unit_datapath checks_bad_inputs eco13_mutants_new eco14_mutants_new eco15_mutants_new eco16_mutants_new \
+    eco17_mutants_new
 
 # LINT
 # poppy's lint of the RTL with the kit's cell models, where any warning fails.
@@ -63,6 +64,11 @@ eco15_mutants_new: build/eco15/design.json
 eco16_mutants_new: build/eco16/design.json
 	SIMULATOR="$(MUTANT_SIMULATOR)" python3 scripts/eco13_mutants.py --design build/eco16/design.json \
 	    --source build/eco16/src --mutants tests/cases/eco16_mutants.txt --work build/eco16/mutants
+
+# MUTANTS OF RELEASE 1.7
+eco17_mutants_new: build/eco17/design.json
+	SIMULATOR="$(MUTANT_SIMULATOR)" python3 scripts/eco13_mutants.py --design build/eco17/design.json \
+	    --source build/eco17/src --mutants tests/cases/eco17_mutants.txt --work build/eco17/mutants
 
 # UNIT BENCH OF THE READY-SELECT
 # The script runs the RTL and the cases that must fail under the simulator given here.

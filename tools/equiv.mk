@@ -284,3 +284,33 @@ eco16_difference: build/eco16/design.json build/eco16/synth/$(DESIGN).v
 	        known=0; for pattern in $(ECO16_CHANGED_POINTS); do case "$$point" in $$pattern) known=1;; esac; done; \
 	        [ $$known = 1 ] || { echo "$$point is not a changed point"; exit 1; }; \
 	    done
+
+# RELEASE 1.7 ECO
+# The same two proofs for release 1.7: its routed netlist against its RTL, and release 1.6's routed
+# netlist against it, which must fail at a point that release 1.7 changes.
+ECO17_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco17/design.json"))["files"]))')
+ECO17_CHANGED_POINTS := ahb_hrdata?[01]? u_engine.operation_control.* u_engine.grant_table.* u_engine.event_counters.* \
+    u_cfg_cdc.*
+
+.PHONY: eco17_equiv eco17_difference
+
+eco17_equiv: build/eco17/design.json build/eco17/synth/$(DESIGN).v
+	@mkdir -p build/eco17/equiv
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO17_EQUIV_RTL)" EQUIV=build/eco17/equiv \
+	    FLOW=build/eco17/flow EQUIV_STAGE=3_final SYNTH=build/eco17/synth EQUIV_HINTS=build/eco17/synth/$(DESIGN).stages \
+	    EQUIV_NAMES="--names-like build/eco17/synth/$(DESIGN).v"
+
+eco17_difference: build/eco17/design.json build/eco17/synth/$(DESIGN).v
+	@mkdir -p build/eco17/difference
+	@$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_RTL="$(ECO17_EQUIV_RTL)" EQUIV=build/eco17/difference \
+	    FLOW=build/eco16/flow EQUIV_STAGE=3_final SYNTH=build/eco17/synth EQUIV_HINTS=build/eco17/synth/$(DESIGN).stages \
+	    EQUIV_NAMES="--names-like build/eco17/synth/$(DESIGN).v" > build/eco17/difference/make.log 2>&1; \
+	    status=$$(sed -n 's/^equivalence: exit \([0-9]*\) in .*/\1/p' build/eco17/difference/make.log); \
+	    found=$$(grep -ho 'Found difference for [A-Za-z]*: [^ ]*' build/eco17/difference/out/run.log | sed 's/.*: //' | sort -u); \
+	    echo "equivalence: exit $$status, differences at:" $$found; \
+	    if [ "$$status" != 1 ]; then echo "equivalence gave exit $$status, not 1"; exit 1; fi; \
+	    [ -n "$$found" ] || { echo "no difference reported"; exit 1; }; \
+	    for point in $$found; do \
+	        known=0; for pattern in $(ECO17_CHANGED_POINTS); do case "$$point" in $$pattern) known=1;; esac; done; \
+	        [ $$known = 1 ] || { echo "$$point is not a changed point"; exit 1; }; \
+	    done

@@ -20,3 +20,6 @@ ECO15_REPAIR_HOOK = tools/eco14_repair.tcl
 
 # Release 1.6's ECO stage takes the same weight again.
 ECO16_REPAIR_HOOK = tools/eco14_repair.tcl
+
+# Release 1.7's ECO stage takes the same weight again.
+ECO17_REPAIR_HOOK = tools/eco14_repair.tcl
