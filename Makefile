@@ -216,12 +216,12 @@ bench:
 mutants: bench
 	signoff run $(CONFIG) --only mutants
 
-# CI rebuilds the layouts of releases 1.2 to 1.5, on which release 1.6's ECO stands, and holds
+# CI rebuilds the layouts of releases 1.2 to 1.6, on which release 1.7's ECO stands, and holds
 # their DEF and GDS to the recorded digests; their own checks run in their sign-off targets.
 ci: bench mutants unit_control unit_gating unit_datapath unit_config final gate picture early check equiv \
-    eco_final eco13_final eco14_final eco15_final release_digests formal_col_mixed formal_col_mixed_bad_input \
-    eco16_bench eco16_checks eco16_mutants_new eco16_final eco16_spares eco16_gate eco16_check eco16_patterns \
-    eco16_equiv eco16_difference
+    eco_final eco13_final eco14_final eco15_final eco16_final release_digests formal_col_mixed formal_col_mixed_bad_input \
+    eco17_bench eco17_checks eco17_mutants_new eco17_final eco17_spares eco17_gate eco17_check eco17_patterns \
+    eco17_equiv eco17_difference
 
 # SIGN-OFF
 # The whole sign-off and our own checks on the routed layout, outside CI (about 45 minutes). Each
@@ -969,11 +969,12 @@ eco14_paths: $(ECO14_FLOW)/3_final.odb $(ECO14_EXTRACTED) $(ECO13_EXTRACTED) scr
 	    | awk -F'\t' 'NR > 1 { printf "%-60s %s %s before %8s after %8s\n", $$1, $$3, $$4, $$5, $$11 }'; done
 
 # DIGESTS OF THE RELEASES
-# The final DEF and GDS of releases 1.1 to 1.5, as this checkout rebuilds them, against the
+# The final DEF and GDS of releases 1.1 to 1.6, as this checkout rebuilds them, against the
 # committed record; a release whose files differ must be signed off again.
 RELEASE_FILES := 1.1 $(FLOW)/$(FINAL).def 1.1 $(FLOW)/$(FINAL).gds 1.2 $(ECO_FLOW)/3_final.def 1.2 $(ECO_FLOW)/3_final.gds \
     1.3 $(ECO13_FLOW)/4_final.def 1.3 $(ECO13_FLOW)/4_final.gds 1.4 $(ECO14_FLOW)/3_final.def 1.4 $(ECO14_FLOW)/3_final.gds \
-    1.5 build/eco15/flow/3_final.def 1.5 build/eco15/flow/3_final.gds
+    1.5 build/eco15/flow/3_final.def 1.5 build/eco15/flow/3_final.gds 1.6 build/eco16/flow/3_final.def \
+    1.6 build/eco16/flow/3_final.gds
 RELEASE_DIGEST_ARGS = $(shell set -- $(RELEASE_FILES); while [ $$# -gt 0 ]; do echo "--file $$1 $$2"; shift 2; done)
 
 .PHONY: release_digests release_digests_record
@@ -1599,3 +1600,291 @@ eco16_handoff: $(ECO16_HANDOFF)/$(DESIGN).gds $(ECO16_HANDOFF)/$(DESIGN).lef $(E
 eco16_drc_windows: $(ECO16_FLOW)/3_final.odb
 	python3 scripts/drc_windows.py --drc build/signoff/$(DESIGN)-eco16/drc --def $(ECO16_FLOW)/3_final.def \
 	    --nets $(ECO16_FLOW)/1_patch.nets.tsv
+
+# RELEASE 1.7 ECO
+# A functional ECO on the final layout of release 1.6, which the rules above rebuild, made in the
+# same way as release 1.6's: make applies release 1.7's patches after release 1.6's to a copy of
+# the RTL and the bench, the endpoints whose logic differs from release 1.6's synthesis get their
+# cones from the new netlist, and the revision moves by its tie cells. No spares are added.
+# Synthesis reads the patched RTL alone, so a change of the bench patch leaves the layout as it is.
+ECO17 := build/eco17
+ECO17_SRC := $(ECO17)/src
+ECO17_FLOW := $(ECO17)/flow
+ECO17_PATCHES := $(ECO16_PATCHES) eco/rtl_1_7.patch eco/tb_1_7.patch
+ECO17_CONFIG := signoff/$(DESIGN)_eco17.toml
+ECO17_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO17)/design.json"))["files"]))')
+ECO17_SETUP_MARGIN := 20
+ECO17_CUT_SALTS := cut1 cut2 cut3
+ECO17_SALTS := one two three four
+
+.PHONY: eco17_source eco17_synth eco17 eco17_final
+
+# PATCHED SOURCES
+$(ECO17)/src.sha: design.json $(RTL) $(wildcard tb/*.sv tb/macros/*.sv) $(ECO17_PATCHES) eco/design.py FORCE
+	$(digest)
+
+$(ECO17)/design.json: $(ECO17)/src.sha
+	rm -rf $(ECO17_SRC) && mkdir -p $(ECO17_SRC) && cp -r rtl tb design.json $(ECO17_SRC)/
+	for patch in $(ECO17_PATCHES); do patch -d $(ECO17_SRC) -p1 -s < $$patch || exit 1; done
+	python3 eco/design.py $(ECO17_SRC) > $@
+
+eco17_source: $(ECO17)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+ECO17_RTL_PATCHES := $(filter eco/rtl%,$(ECO17_PATCHES))
+
+$(ECO17)/synth/inputs.sha: design.json $(RTL) $(ECO17_RTL_PATCHES) tools/synth_eco.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO17)/synth/$(DESIGN).v: | $(ECO17)/design.json
+
+$(ECO17)/synth/$(DESIGN).v: $(ECO17)/synth/inputs.sha
+	$(ECO_SYNTHESIS) $@ $(ECO17_RTL) > $(ECO17)/synth/synth.log 2>&1 || { tail -20 $(ECO17)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO17)/synth/synth.log
+
+eco17_synth: $(ECO17)/synth/$(DESIGN).v
+
+# CHANGED ENDPOINTS, CONES AND SPARE SITES
+$(ECO17)/endpoints.tsv: $(ECO16)/synth/$(DESIGN).v $(ECO17)/synth/$(DESIGN).v scripts/eco_endpoints.py scripts/eco_cone.py
+	python3 scripts/eco_endpoints.py --old $(ECO16)/synth/$(DESIGN).v --new $(ECO17)/synth/$(DESIGN).v \
+	    --ties u_ahb_regs.u_revision. $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) > $@.tmp
+	@mv $@.tmp $@
+
+# The cones are cut against release 1.6's routed netlist: what it already computes is reused,
+# and a net that one new gate can replace takes the changed logic behind it. Three more sets of
+# patterns find the endpoints whose change only a rare input shows, and every reused net and
+# replacement must hold on them too, since one that only the first set supports can set
+# endpoints wrong. Release 1.7's change reaches the grant table's 3,456 entry registers, each of
+# which differs only for its own row and round, so most of them show on the further sets alone:
+# those are judged there again after the replacements (--recheck-extra), and only the ones that
+# still differ get cones of their own. The scan outputs, which the patched RTL ties low, stay as
+# the chains drive them.
+$(ECO17)/cone.tcl: $(ECO17)/endpoints.tsv $(ECO16_FLOW)/3_final.odb scripts/eco_cone.py
+	python3 scripts/eco_cone.py $(ECO17)/synth/$(DESIGN).v --endpoints $< --ties u_ahb_regs.u_revision. \
+	    --prefix eco17_ --skip 'scan_out*' --partial --check-salts --recheck-extra \
+	    $(addprefix --extra-salt ,$(ECO17_CUT_SALTS)) \
+	    --match $(ECO16_FLOW)/3_final.v $(addprefix --lef ,$(ECO_LEFS)) \
+	    $(addprefix --lib ,$(ECO_LIBS)) > $@.tmp 2> $(ECO17)/cone.log || { cat $(ECO17)/cone.log; exit 1; }
+	@cat $(ECO17)/cone.log
+	@mv $@.tmp $@
+
+$(ECO17)/spare_sites.tsv:
+	@mkdir -p $(@D)
+	echo "# release 1.7 adds no spare group" > $@
+
+# LAYOUT
+$(ECO17_FLOW)/1_patch.sha: $(ECO16_FLOW)/3_final.odb $(ECO17)/cone.tcl $(ECO17)/spare_sites.tsv eco/functional.tcl \
+    $(ECO17_REPAIR_HOOK) flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO17_FLOW)/1_patch.odb: $(ECO17_FLOW)/1_patch.sha
+	ECO_PREFIX=eco17_ ECO_CONE=$(ECO17)/cone.tcl SPARE_SITES=$(ECO17)/spare_sites.tsv SETUP_MARGIN=$(ECO17_SETUP_MARGIN) REPAIR_HOOK=$(ECO17_REPAIR_HOOK) \
+	    STAGE_IN=$(ECO16_FLOW)/3_final.odb STAGE_OUT=$(ECO17_FLOW)/1_patch STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) eco/functional.tcl > $(ECO17_FLOW)/1_patch.log 2>&1 || { tail -20 $(ECO17_FLOW)/1_patch.log; exit 1; }
+	@grep -E '^(eco:|slack )' $(ECO17_FLOW)/1_patch.log || true
+
+$(ECO17_FLOW)/2_fill.sha: $(ECO17_FLOW)/1_patch.odb flow/fill.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO17_FLOW)/2_fill.odb: $(ECO17_FLOW)/2_fill.sha
+	STAGE_IN=$(ECO17_FLOW)/1_patch.odb STAGE_OUT=$(ECO17_FLOW)/2_fill STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) flow/fill.tcl > $(ECO17_FLOW)/2_fill.log 2>&1 || { tail -20 $(ECO17_FLOW)/2_fill.log; exit 1; }
+
+$(ECO17_FLOW)/3_final.sha: $(ECO17_FLOW)/2_fill.odb flow/final.tcl flow/config.tcl $(CONSTRAINTS) FORCE
+	$(digest)
+
+$(ECO17_FLOW)/3_final.odb: $(ECO17_FLOW)/3_final.sha
+	STAGE_IN=$(ECO17_FLOW)/2_fill.odb STAGE_OUT=$(ECO17_FLOW)/3_final STAGE_SDC=constraints/func.sdc \
+	    $(LAYOUT) flow/final.tcl > $(ECO17_FLOW)/3_final.log 2>&1 || { tail -20 $(ECO17_FLOW)/3_final.log; exit 1; }
+	@grep -E '^slack ' $(ECO17_FLOW)/3_final.log || true
+
+$(ECO17_FLOW)/3_final.gds: $(ECO17_FLOW)/3_final.odb flow/stream.py
+	STAGE_DEF=$(ECO17_FLOW)/3_final.def GDS=$@ python3 flow/stream.py > $(ECO17_FLOW)/stream.log 2>&1 \
+	    || { tail -20 $(ECO17_FLOW)/stream.log; exit 1; }
+	@tail -1 $(ECO17_FLOW)/stream.log
+
+eco17: $(ECO17_FLOW)/1_patch.odb
+eco17_final: $(ECO17_FLOW)/3_final.odb $(ECO17_FLOW)/3_final.gds
+
+# CHECKS OF THE ECO
+# Lint, four-state and round latency on the patched RTL; every spare kind that is still free, and
+# the revision's ties, whose check must fail on release 1.6's layout; the patched bench.
+ECO17_BENCH_FILES = $(MACRO_MODELS) $(ECO17_SRC)/tb/cxe_tb_pkg.sv $(ECO17_SRC)/tb/sucrose_cxe_tb.sv
+ECO17_EXTRACTED := $(ECO17_FLOW)/3_final_extracted.spef
+
+.PHONY: eco17_checks eco17_spares eco17_bench eco17_mutants eco17_gate eco17_check eco17_own_checks signoff_eco17
+
+eco17_checks: $(ECO17)/design.json
+	$(MAKE) --no-print-directory lint xcheck round_latency RTL="$(ECO17_RTL)" CHECKS=$(ECO17)/checks \
+	    BENCH_FILES="$(ECO17_BENCH_FILES)"
+
+eco17_spares: $(ECO17_FLOW)/3_final.odb $(ECO17)/design.json
+	python3 scripts/spare_coverage.py --strong --def $(ECO17_FLOW)/3_final.def --used $(ECO17_FLOW)/1_patch.spares.tsv
+	python3 scripts/revision_ties.py --def $(ECO17_FLOW)/3_final.def --rtl $(ECO17_SRC)/rtl/cxe_ahb_regs.sv
+	@if python3 scripts/revision_ties.py --def $(ECO16_FLOW)/3_final.def --rtl $(ECO17_SRC)/rtl/cxe_ahb_regs.sv \
+	    > $(ECO17)/ties_release_1_6.log 2>&1; then \
+	    echo "the revision tie check passed release 1.6's layout against revision 0x0007"; exit 1; fi
+	@tail -1 $(ECO17)/ties_release_1_6.log
+
+eco17_bench: $(ECO17)/design.json $(ECO17)/synth/$(DESIGN).v
+	signoff run $(ECO17_CONFIG) --only lock,design,bench,coverage --out build/signoff/eco17_bench
+
+eco17_mutants: eco17_bench
+	signoff run $(ECO17_CONFIG) --only mutants --out build/signoff/eco17_mutants
+
+eco17_check: $(ECO17_FLOW)/3_final.odb
+	UNSCANNED=eco/unscanned_1_7.txt LAYOUT_DEF=$(ECO17_FLOW)/1_patch.def SCAN_REPORT=$(SCAN_REPORT) $(LAYOUT_CHECK)
+
+# LAYOUT GATE OF THE ECO
+$(ECO17_EXTRACTED): $(ECO17_FLOW)/3_final.odb flow/extract.tcl
+	STAGE_DEF=$(ECO17_FLOW)/3_final.def SPEF=$@.tmp openroad -exit flow/extract.tcl > $(ECO17_FLOW)/extract.log 2>&1 \
+	    || { tail -20 $(ECO17_FLOW)/extract.log; exit 1; }
+	@mv $@.tmp $@
+
+ECO17_TIMING_LOGS := $(foreach run,$(TIMING_RUNS),$(ECO17_FLOW)/timing_$(run).log)
+
+$(ECO17_FLOW)/timing_%.log: $(ECO17_FLOW)/3_final.odb $(ECO17_EXTRACTED) flow/timing.tcl $(CONSTRAINTS)
+	STAGE_IN=$(ECO17_FLOW)/3_final.odb SPEF=$(ECO17_EXTRACTED) STAGE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	    CORNER=$(word 2,$(subst _, ,$*)) THREADS=2 $(LAYOUT) flow/timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+eco17_gate: $(ECO17_FLOW)/3_final.odb $(ECO17_TIMING_LOGS)
+	@test -f $(ECO17_FLOW)/1_patch.drc || { echo "no router report"; exit 1; }
+	@violations=$$(grep -c '^violation type' $(ECO17_FLOW)/1_patch.drc || true); \
+	echo "router violations: $$violations"; \
+	if [ "$$violations" -gt 0 ] && ! grep -qs '^$(DESIGN)-eco17:routing:' $(PENDING); then \
+	    echo "router violations that $(PENDING) does not list"; exit 1; fi
+	@for log in $(ECO17_TIMING_LOGS); do \
+	    if ! grep -q '^worst slack min' $$log || ! grep -q '^slack ' $$log; then echo "$$log: no slack report"; exit 1; fi; \
+	    grep -E '^(slack|worst slack)' $$log | sed "s|^|eco17 $$(basename $$log .log): |"; \
+	done
+	@if awk '$$1 == "slack" && $$4 < 0 { found = 1 } END { exit !found }' $(ECO17_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco17:slack:setup/' $(PENDING); then \
+	    echo "negative setup slack that $(PENDING) does not list"; exit 1; fi
+	@if awk '/^worst slack min/ && $$4 < 0 { found = 1 } END { exit !found }' $(ECO17_TIMING_LOGS) \
+	    && ! grep -qs '^$(DESIGN)-eco17:slack:hold/' $(PENDING); then \
+	    echo "negative hold slack that $(PENDING) does not list"; exit 1; fi
+
+# ROUTED NETLIST AGAINST THE PATCHED SYNTHESIS
+# The cones are cut and matched on a few sets of random patterns, which can miss a difference that
+# only a rare input shows. The routed netlist's register inputs and output ports are compared with
+# the patched RTL's synthesis on four other sets, where only the scan outputs (tied low in the RTL,
+# driven by the chains in the layout) may differ. Release 1.6's layout against the same synthesis
+# must show the changed ends. The equivalence proof stays the judge.
+ECO17_PATTERNS = python3 scripts/eco_endpoints.py --new $(ECO17)/synth/$(DESIGN).v --ties u_ahb_regs.u_revision. \
+    $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS))
+
+.PHONY: eco17_patterns
+eco17_patterns: $(ECO17_FLOW)/3_final.odb $(ECO17)/synth/$(DESIGN).v scripts/eco_endpoints.py
+	@mkdir -p $(ECO17)/checks/patterns
+	@pids=; for salt in $(ECO17_SALTS); do \
+	    $(ECO17_PATTERNS) --salt $$salt --old $(ECO17_FLOW)/3_final.v > $(ECO17)/checks/patterns/$$salt.tsv \
+	        2> $(ECO17)/checks/patterns/$$salt.log & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status = 0 ] || { cat $(ECO17)/checks/patterns/*.log; exit 1; }
+	@for salt in $(ECO17_SALTS); do \
+	    file=$(ECO17)/checks/patterns/$$salt.tsv; \
+	    grep -q '^# kind' $$file || { echo "eco17_patterns: $$file has no result"; exit 1; }; \
+	    wrong=$$(awk -F'\t' '($$1 == "changed" && $$2 !~ /^scan_out\[/) || $$1 == "added"' $$file); \
+	    echo "patterns $$salt: $$(echo "$$wrong" | grep -c . || true) ends differ beside the scan outputs"; \
+	    [ -z "$$wrong" ] || { echo "$$wrong" | head -20; exit 1; }; \
+	done
+	@$(ECO17_PATTERNS) --salt one --old $(ECO16_FLOW)/3_final.v > $(ECO17)/checks/patterns/release_1_6.tsv \
+	    2> $(ECO17)/checks/patterns/release_1_6.log
+	@awk -F'\t' '($$1 == "changed" && $$2 !~ /^scan_out\[/) || $$1 == "added"' $(ECO17)/checks/patterns/release_1_6.tsv \
+	    | grep -q . || { echo "eco17_patterns: release 1.6's layout shows no changed end"; exit 1; }
+	@echo "patterns release 1.6: $$(awk -F'\t' '($$1 == "changed" && $$2 !~ /^scan_out\[/) || $$1 == "added"' \
+	    $(ECO17)/checks/patterns/release_1_6.tsv | wc -l) ends differ beside the scan outputs, as they must"
+
+# SIGN-OFF OF THE ECO
+eco17_own_checks: $(ECO17_FLOW)/3_final.odb $(ECO17_EXTRACTED)
+	python3 scripts/utilization.py --def $(ECO17_FLOW)/3_final.def
+	python3 scripts/vt_share.py $(ECO17_FLOW)/3_final.def
+	python3 scripts/gray_bus_report.py --def $(ECO17_FLOW)/3_final.def --spef $(ECO17_EXTRACTED) --out $(ECO17)/checks/gray_bus
+	python3 scripts/clock_trees.py --def $(ECO17_FLOW)/3_final.def --spef $(ECO17_EXTRACTED) --out $(ECO17)/checks/clock_trees
+	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(ECO17_FLOW)/3_final.def CHECKS=$(ECO17)/checks
+
+signoff_eco17: eco17_synth eco17_final eco17_spares eco17_checks eco17_mutants_new eco17_check eco17_patterns eco17_own_checks \
+    formal_col_mixed formal_col_mixed_bad_input
+	signoff run $(ECO17_CONFIG) $(SIGNOFF_FLAGS)
+
+# PICTURE OF THE ECO
+$(ECO17_FLOW)/routed.png: $(ECO17_FLOW)/3_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO17_FLOW)/3_final.def PICTURE=$@ \
+	    openroad -gui -exit flow/picture.tcl > $(ECO17_FLOW)/routed_picture.log 2>&1 || { tail -20 $(ECO17_FLOW)/routed_picture.log; exit 1; }
+
+.PHONY: eco17_picture
+eco17_picture: $(ECO17_FLOW)/routed.png
+	convert $< -resize 960x -colors 64 $(ECO17_FLOW)/routed_960.png
+
+# TIMING OF THE CHANGED PATHS
+# The worst setup at SS and hold at FF of each changed end, before (release 1.6's layout) and
+# after the ECO.
+.PHONY: eco17_paths
+eco17_paths: $(ECO17_FLOW)/3_final.odb $(ECO17_EXTRACTED) $(ECO16_EXTRACTED) scripts/eco14_paths.tcl
+	@mkdir -p $(ECO17)/checks/paths
+	for corner in SS FF; do \
+	    STAGE_IN=$(ECO17_FLOW)/3_final.odb SPEF=$(ECO17_EXTRACTED) CORNER=$$corner THREADS=2 ECO_CONE=$(ECO17)/cone.tcl \
+	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO17)/checks/paths/after_$$corner.tsv $(LAYOUT) scripts/eco14_paths.tcl \
+	    > $(ECO17)/checks/paths/after_$$corner.log 2>&1 || { tail -20 $(ECO17)/checks/paths/after_$$corner.log; exit 1; }; \
+	    STAGE_IN=$(ECO16_FLOW)/3_final.odb SPEF=$(ECO16_EXTRACTED) CORNER=$$corner THREADS=2 ECO_CONE=$(ECO17)/cone.tcl \
+	    STAGE_SDC=constraints/func.sdc REPORT=$(ECO17)/checks/paths/before_$$corner.tsv $(LAYOUT) scripts/eco14_paths.tcl \
+	    > $(ECO17)/checks/paths/before_$$corner.log 2>&1 || { tail -20 $(ECO17)/checks/paths/before_$$corner.log; exit 1; }; \
+	done
+	@for corner in SS FF; do paste $(ECO17)/checks/paths/before_$$corner.tsv $(ECO17)/checks/paths/after_$$corner.tsv \
+	    | awk -F'\t' 'NR > 1 { printf "%-60s %s %s before %8s after %8s\n", $$1, $$3, $$4, $$5, $$11 }'; done
+
+# HAND-OFF VIEWS OF RELEASE 1.7
+# The same views as for release 1.6, written from the release 1.7 layout into build/eco17/handoff,
+# each corner in a session of its own. The scan chains are release 1.1's, which no ECO changes;
+# the flops that release 1.7 adds outside them are listed beside the scan report.
+ECO17_HANDOFF := $(ECO17)/handoff
+ECO17_VIEW = NETLIST=$(ECO17)/synth/$(DESIGN).v STAGE_IN=$(ECO17_FLOW)/3_final.odb SPEF=$(ECO17_EXTRACTED) \
+    HANDOFF=$(ECO17_HANDOFF) DESIGN=$(DESIGN) $(LAYOUT) flow/views.tcl
+ECO17_VIEW_INPUTS = $(ECO17_FLOW)/3_final.odb $(ECO17_EXTRACTED) flow/views.tcl flow/config.tcl
+
+.PHONY: eco17_handoff
+
+$(ECO17_HANDOFF)/timing/func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $@
+	cp constraints/crossings.tcl $(@D)/
+
+$(ECO17_HANDOFF)/$(DESIGN)_%.lib: $(ECO17_VIEW_INPUTS) $(ECO17_HANDOFF)/timing/func.sdc
+	VIEW=liberty CORNER=$$(echo $* | tr a-z A-Z) STAGE_SDC=$(ECO17_HANDOFF)/timing/func.sdc $(ECO17_VIEW) \
+	    > $(ECO17_HANDOFF)/timing/$*.log 2>&1 || { tail -20 $(ECO17_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO17_HANDOFF)/$(DESIGN)_%.sdc: $(ECO17_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO17_HANDOFF)/timing
+	VIEW=sdc CORNER=SS MODE=$* STAGE_SDC=constraints/$*.sdc $(ECO17_VIEW) > $(ECO17_HANDOFF)/timing/$*.log 2>&1 \
+	    || { tail -20 $(ECO17_HANDOFF)/timing/$*.log; exit 1; }
+
+$(ECO17_HANDOFF)/$(DESIGN).lef $(ECO17_HANDOFF)/$(DESIGN).v &: $(ECO17_VIEW_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO17_HANDOFF)/timing
+	VIEW=abstract CORNER=SS STAGE_SDC=constraints/func.sdc $(ECO17_VIEW) > $(ECO17_HANDOFF)/timing/abstract.log 2>&1 \
+	    || { tail -20 $(ECO17_HANDOFF)/timing/abstract.log; exit 1; }
+
+$(ECO17_HANDOFF)/$(DESIGN).gds: $(ECO17_FLOW)/3_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO17_HANDOFF)/$(DESIGN).spef: $(ECO17_EXTRACTED)
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco17_handoff: $(ECO17_HANDOFF)/$(DESIGN).gds $(ECO17_HANDOFF)/$(DESIGN).lef $(ECO17_HANDOFF)/$(DESIGN).v \
+    $(ECO17_HANDOFF)/$(DESIGN).spef $(ECO17_HANDOFF)/$(DESIGN)_func.sdc $(ECO17_HANDOFF)/$(DESIGN)_shift.sdc \
+    $(foreach corner,$(CORNERS),$(ECO17_HANDOFF)/$(DESIGN)_$(corner).lib) eco17_own_checks eco17_checks
+	@mkdir -p $(ECO17_HANDOFF)/constraints
+	cp $(CONSTRAINTS) $(ECO17_HANDOFF)/constraints/
+	cp $(ECO17)/checks/gray_bus/gray_bus_report.txt $(ECO17_HANDOFF)/gray_bus_report.txt
+	cp $(FLOW)/$(ORDERED).scan $(ECO17_HANDOFF)/$(DESIGN).scan
+	cp eco/unscanned_1_7.txt $(ECO17_HANDOFF)/$(DESIGN).unscanned
+	grep '^FIGURE round_latency_cycles' $(ECO17)/checks/latency/sim.log > $(ECO17_HANDOFF)/round_latency.txt
+	@ls -l $(ECO17_HANDOFF)
+
+# DRC WINDOWS OVER THE CHANGED NETS
+.PHONY: eco17_drc_windows
+eco17_drc_windows: $(ECO17_FLOW)/3_final.odb
+	python3 scripts/drc_windows.py --drc build/signoff/$(DESIGN)-eco17/drc --def $(ECO17_FLOW)/3_final.def \
+	    --nets $(ECO17_FLOW)/1_patch.nets.tsv

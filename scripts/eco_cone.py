@@ -113,9 +113,14 @@ def main():
     parser.add_argument("--check-salts", action="store_true",
                         help="take a replacement only where it also leaves right every endpoint that was right on "
                              "the further pattern sets, and give a cone to every endpoint that differs on them after")
+    parser.add_argument("--recheck-extra", action="store_true",
+                        help="with --check-salts, judge the endpoints that only the further pattern sets showed "
+                             "after the replacements, and give cones only to those that still differ there")
     parser.add_argument("--whole", action="store_true",
                         help="give every changed endpoint a cone of its own, with no layout net gated or replaced")
     arguments = parser.parse_args()
+    if arguments.recheck_extra and not arguments.check_salts:
+        parser.error("--recheck-extra needs --check-salts")
 
     directions = read_directions(arguments.lef)
     cells, ports = read_netlist(arguments.netlist)
@@ -537,7 +542,12 @@ def main():
                     print(f"eco_cone: {net} replaces the layout's {other} ({distance} of {MASK.bit_length()} values "
                           f"differ, {mask.bit_count()} endpoints behind it)", file=sys.stderr)
                     break
-        changed_after = changed_endpoints() + changed_extra
+        # With --recheck-extra the endpoints that only the further sets showed are judged there
+        # again below, after the replacements, rather than all given cones.
+        if arguments.recheck_extra and salted:
+            changed_after = changed_endpoints()
+        else:
+            changed_after = changed_endpoints() + changed_extra
         for salted_layout, salted_patched, wanted in salted:
             salted_layout_endpoints = salted_layout.endpoints()
             for key, (name, net) in sorted(salted_patched.endpoints().items()):
