@@ -24,7 +24,15 @@
    logic                  drained;
    logic [ERR_CAUSES-1:0] error_events;
    logic                  retire_valid;
-@@ -135,6 +136,7 @@ module cxe_engine
+@@ -128,6 +129,7 @@ module cxe_engine
+     .drained       (drained),
+     .retire_valid  (retire_valid),
+     .error_events  (error_events),
++    .table_emptying(table_wipe | !table_rst_n),
+     .clear         (clear),
+     .start_pending (start_pending),
+     .pending_rank  (pending_rank),
+@@ -135,6 +137,7 @@ module cxe_engine
      .choice_id     (choice_id),
      .running       (running),
      .stop          (stop),
@@ -32,7 +40,16 @@
      .busy          (st_busy),
      .done          (st_done),
      .error         (st_error),
-@@ -238,7 +240,7 @@ module cxe_engine
+@@ -177,7 +180,7 @@ module cxe_engine
+     .cfg_op_id      (op_id),
+     .running        (running),
+     .ended          (stop | st_done),
+-    .stopped        (stop),
++    .stopped        (stop | start_conflict),
+     .start_pending  (start_pending),
+     .start_rank     (pending_rank),
+     .next_rank      (cfg_rank),
+@@ -238,7 +241,7 @@ module cxe_engine
      .clk            (clk),
      .rst_n          (table_rst_n),
      .clear          (clear),
@@ -55,7 +72,15 @@
    assign grant_enter = grant_access & !grant_conflict & !grant_duplicate;
 --- a/rtl/cxe_operation_control.sv
 +++ b/rtl/cxe_operation_control.sv
-@@ -33,6 +33,7 @@ module cxe_operation_control
+@@ -26,6 +26,7 @@ module cxe_operation_control
+   input  logic                  drained,
+   input  logic                  retire_valid,
+   input  logic [ERR_CAUSES-1:0] error_events,
++  input  logic                  table_emptying,
+   output logic                  clear,
+   output logic                  start_pending,
+   output logic [RANK_BITS-1:0]  pending_rank,
+@@ -33,6 +34,7 @@ module cxe_operation_control
    input  logic [7:0]            choice_id,
    output logic                  running,
    output logic                  stop,
@@ -63,15 +88,17 @@
    output logic                  busy,
    output logic                  done,
    output logic                  error,
-@@ -100,11 +101,30 @@ module cxe_operation_control
+@@ -100,11 +102,32 @@ module cxe_operation_control
    end
  
    // STATE
 +  // While the START waits, the grant table judges grants against the ended operation's id, and a
 +  // grant conflict there belongs to the operation that the START starts. The first one is held
 +  // until the clear, which starts that operation stopped on it, and from the cycle after it the
-+  // grant table takes entries over as at a stopped rank, so that no later grant of the window is
-+  // counted. A conflict in the clear's own cycle is taken there directly.
++  // parser and the grant table take the window as at a stopped rank. A conflict in the clear's
++  // own cycle is taken there directly. A START that empties the grant table drops the grants
++  // still in its pipeline, which were judged against the old destination, so a conflict in the
++  // two cycles of that wipe stops nothing.
    logic operation_live;
 +  logic start_conflict_now;
 +  logic start_stopped;
@@ -79,7 +106,7 @@
    assign operation_live = busy & !start_pending;
    assign running = operation_live & !error;
    assign stop = busy & error;
-+  assign start_conflict_now = start_pending & error_events[ERR_GRANT_CONFLICT];
++  assign start_conflict_now = start_pending & error_events[ERR_GRANT_CONFLICT] & !table_emptying;
 +  assign start_stopped = start_conflict | start_conflict_now;
 +
 +  always_ff @(posedge clk) begin
@@ -94,7 +121,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -118,8 +138,8 @@ module cxe_operation_control
+@@ -118,8 +141,8 @@ module cxe_operation_control
        start_pending <= 1'b0;
        busy <= 1'b1;
        done <= 1'b0;

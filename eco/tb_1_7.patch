@@ -22,7 +22,7 @@
    localparam int CAUSE_CRC = 0;
 --- a/tb/sucrose_cxe_tb.sv
 +++ b/tb/sucrose_cxe_tb.sv
-@@ -5746,6 +5746,217 @@ module sucrose_cxe_tb;
+@@ -5746,6 +5746,315 @@ module sucrose_cxe_tb;
      next_op_id = op_id[record] + 8'd1;
    endtask
  
@@ -113,11 +113,13 @@
 +      end
 +    end
 +    wait_link_quiet(60);
++    push_item(foreign_grant(record, op_id[record], CONFLICT_RANK ^ 12'h0C0, 0, 0));
++    wait_link_quiet(60);
 +    wait_hclk(40);
 +    if (admitted_count != 0 || dma_rd_ready !== 1'b0 || irq_rises != error_baseline) begin
 +      fail($sformatf("%s: not reached, the operation started before tx_ready was released", what));
 +    end
-+    check_counters(0, 1, 0, 0, 0, {what, ": grants while the START waits"});
++    check_counters(0, 1, 0, 0, 0, {what, ": grants while the START waits, and one for another destination after them"});
 +    tx_ready_hold = 1'b0;
 +    conflict_stop(record, 0, meet, what);
 +    next_op_id = op_id[record] + 8'd1;
@@ -159,6 +161,101 @@
 +    next_op_id = op_id[record] + 8'd1;
 +  endtask
 +
++  // A START with another RANK than the table's destination empties the table in its first two
++  // cycles, and a grant that the parser judged against the old destination before the START can
++  // still meet an abandoned attempt's entry there. The wipe drops both, so the operation must not
++  // stop on a grant conflict. One grant of another abandoned attempt for the old destination is
++  // moved against the START's arrival from try to try. It is judged after the START in the later
++  // tries, where it fails the destination check and, once its verdict falls after the start,
++  // stops the operation with cause 1 (interface, Errors after a stop).
++  localparam int WIPE_TRIES = 16;
++  localparam real WIPE_FIRST = -16.0;    // ns from the START write to the grant
++  localparam real WIPE_STEP = 0.4;       // ns
++
++  task automatic wipe_window_tries();
++    int record;
++    int done_count;
++    int stop_count;
++    logic [7:0] abandoned_id;
++    logic [11:0] old_rank;
++    logic [31:0] cause;
++    logic [31:0] status;
++    logic [15:0] now_counters [4];
++    real deadline;
++    real offset;
++    string what;
++    read_counters(counters);
++    read_ready_armed = 1'b1;
++    finish_with_rank(record, "k1_fsum", next_op_id, CONFLICT_RANK, 2,
++                     "START with another RANK over abandoned entries: first finished operation");
++    done_count = 0;
++    stop_count = 0;
++    for (int try_index = 0; try_index < WIPE_TRIES; try_index++) begin
++      offset = WIPE_FIRST + WIPE_STEP * try_index;
++      what = $sformatf("START with another RANK over abandoned entries, a grant for the old one %0.1f ns after the START write",
++                       offset);
++      old_rank = 12'(op_rank[record]);
++      abandoned_id = op_id[record] + CONFLICT_ABANDONED_STEP;
++      record = next_record();
++      prepare_op(record, "k1_fsum", abandoned_id + CONFLICT_RETRY_STEP, 2);
++      op_rank[record] = int'(old_rank ^ 12'h0C0);
++      for (int chunk = 0; chunk < 2; chunk++) begin
++        push_item(foreign_grant(record, abandoned_id, old_rank, chunk, 1));
++      end
++      settle_grants(0, {what, ": grants of the abandoned attempt"});
++      program_op(record, 0, -1);
++      while (int'($floor(($realtime - read_ready_at) / hclk_period)) % COPY_CYCLE != 0) begin
++        @(posedge hclk);
++      end
++
++      // START and the grant
++      fork
++        begin
++          wait_hclk(3 * COPY_CYCLE);
++          read_ready_armed = 1'b1;
++          engine_start(record, 1'b0);
++          arm_error();
++        end
++        begin
++          #(3 * COPY_CYCLE * hclk_period + offset);
++          push_item(foreign_grant(record, abandoned_id + 8'd1, old_rank, 0, 1));
++        end
++      join
++      remote_begin(record);
++      deadline = $realtime + 4000.0;
++      while (irq_rises == error_baseline) begin
++        step_until(deadline, {what, ": a stop or DONE"});
++      end
++      wait_hclk(4);
++      reg_read(REG_STATUS, status);
++      if (status[2] === 1'b1) begin
++        reg_read(REG_ERR_CAUSE, cause);
++        if (cause[6:0] !== 7'h02) begin
++          fail($sformatf("%s: stopped with ERR_CAUSE %02h, where only a late destination check (cause 1) may stop it",
++                         what, cause[6:0]));
++        end
++        expect_error(CAUSE_UNEXPECTED, 1000.0, what);
++        check_counters(0, 1, 0, 0, 0, what);
++        host_channel_reset();
++        stop_count++;
++        finish_with_rank(record, "k1_fsum", op_id[record] + 8'd1, 12'(op_rank[record]), 2,
++                         {what, ": finished operation"});
++      end else begin
++        error_expected = 1'b0;
++        finish_op(record, 4000.0);
++        read_counters(now_counters);
++        if (int'(now_counters[1]) - int'(counters[1]) > 1) begin
++          fail($sformatf("%s: CNT_UNEXP moved by %0d for one grant", what, int'(now_counters[1]) - int'(counters[1])));
++        end
++        counters = now_counters;
++        done_count++;
++      end
++    end
++    note($sformatf("START with another RANK over abandoned entries: %0d finished operations and %0d stops on cause 1",
++                   done_count, stop_count));
++    next_op_id = op_id[record] + 8'd1;
++  endtask
++
 +  task automatic run_start_window_conflict();
 +    int record;
 +    int stops;
@@ -168,6 +265,7 @@
 +    logic [31:0] status;
 +    string what;
 +    held_window_unexpected("grant for another destination while a held START waits");
++    wipe_window_tries();
 +    held_window_conflict(CONFLICT_CHUNKS'(1 << 5), 32'd3000, "grant conflict while a held START waits");
 +    held_window_conflict(CONFLICT_CHUNKS'(8'b1000_0100), 32'd0,
 +                         "two grant conflicts while a held START waits, TIMEOUT 0");
@@ -240,7 +338,7 @@
    // CLAUSE 49 LANES
    // The four lanes are reset while the link changes to blocks with explicit Clause 49 headers,
    // long enough that every block built before goes out during the reset. They must lock,
-@@ -5934,6 +6145,7 @@ module sucrose_cxe_tb;
+@@ -5934,6 +6243,7 @@ module sucrose_cxe_tb;
          "interleaved_attempt_grants": run_interleaved_attempt_grants();
          "rechoice_wipe_start_window": run_rechoice_wipe_start_window();
          "back_to_back_choice_wipe": run_back_to_back_choice_wipe();

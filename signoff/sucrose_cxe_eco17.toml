@@ -156,30 +156,34 @@ max = 205
 # Against release 1.6's final layout, which make rebuilds: no cell of it moves, and its clock
 # trees, pins and outline stay. The ECO removes the cells of release 1.6 that drove the changed
 # logic alone, listed below from the ECO's record by eco/frozen_except.py after the new flop,
-# which is a new sink of the core clock tree.
+# which is a new sink of the core clock tree. One of them is a spare that release 1.3's metal ECO
+# wired into the parser's error gating; the six other spares of that cone go back to their ties
+# in place.
 [frozen]
 start = "build/eco16/flow/3_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the new flop, a new sink of the core clock tree, and the cells of the old cone, which the new ones replace"
+reason = "the new flop, a new sink of the core clock tree, and the cells of the old cones, which the new ones replace"
 except = [
     "u_engine.operation_control.start_conflict$_DFFE_PP_",
-    "eco14__107421_", "eco14_isolation_233", "eco14_isolation_106", "_138890_", "_138883_", "_138882_",
+    "eco14__107421_", "spare_20_mux2", "eco14_isolation_233", "eco14_isolation_106", "_138890_", "_138883_",
+    "_138882_", "_138419_", "rebuffer18542", "rebuffer18541", "_136854_", "_110431_",
+    "_110430_",
 ]
 
 # ECO GOALS
 # Set from the plan line that the stage (eco/functional.tcl) prints before it places and routes,
-# and from its record: 25 cells of the new cones with the one flop, 23 isolation buffers, no
-# buffer of the setup repair, and revision bit 0, which sign-off counts as a tie cell added and one
-# removed; 6 cells of the old cone removed; no cell moved or resized. The plan changes the
-# connections of 79 nets, and the most that an earlier functional ECO rerouted for each net whose
-# connections changed is release 1.5's 3.30 (run 25).
+# and from its record: 34 cells of the new cones with the one flop, 41 isolation buffers, one
+# buffer of the slew repair and none of the setup repair, and revision bit 0, which sign-off
+# counts as a tie cell added and one removed; 13 cells of the old cones removed; no cell moved or
+# resized. The plan changes the connections of 131 nets, and the most that an earlier functional
+# ECO rerouted for each net whose connections changed is release 1.5's 3.30 (run 25).
 [[goal]]
 figure = "cells_added"
-max = 49
+max = 77
 
 [[goal]]
 figure = "cells_removed"
-max = 7
+max = 14
 
 [[goal]]
 figure = "cells_moved"
@@ -191,4 +195,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 261
+max = 433
