@@ -8,11 +8,12 @@ other. The port behaviour, registers and reset effects are specified in *Sucrose
 interface*, and these notes give what the chip needs around them.
 
 Every measured figure below names the run that made it (the runs are listed in
-``runs/README.rst``). Release 1.6 is run 28, a functional ECO on release 1.5's layout that
-changes no port or timing budget: ID reads 0x5C3E0006, setup is +15.4 ps and hold +9.4 ps, and
-the Figures table at the end gives its values. Its sign-off ended SIGNOFF FAIL on one item that
-``tb/pending`` lists (two registers that sign-off's equivalence left undecided, which our own
-proof covers), so it is not signed off. Its views were read back in run 29. Release 1.5 is run
+``runs/README.rst``). Release 1.7 is run 31, a functional ECO on release 1.6's layout that
+changes no port or timing budget: ID reads 0x5C3E0007, setup is +14.9 and hold +9.4, and
+the Figures table at the end gives its values. Its sign-off ended SIGNOFF FAIL on one item that ``tb/pending`` lists (three registers that sign-off's equivalence left undecided, which our own proof covers), so it is not signed off. Its views were read back in run 32.
+Release 1.6 is run 28, a functional ECO on release 1.5's layout. Its sign-off ended SIGNOFF FAIL
+on one item that ``tb/pending`` lists (two registers that sign-off's equivalence left undecided,
+which our own proof covers), so it is not signed off. Its views were read back in run 29. Release 1.5 is run
 25, a functional ECO on release 1.4's layout, not signed off either (two items in
 ``tb/pending``); its views were read back in run 26. Release 1.4 is run 23, a functional ECO on release 1.3's layout: a START reaches
 the core up to five ``hclk`` cycles later than before, and the lanes take Clause 49's sync
@@ -602,13 +603,12 @@ Other constraints that carry an assumption, although they are not exceptions:
 Hand-off views
 --------------
 
-``make eco16_handoff`` builds every view of release 1.6 from its ECO's routed database into
-``build/eco16/handoff/``, each corner's timing model in a session of its own, with the list of
-unscanned flops beside the scan report. ``make eco15_handoff``, ``make eco14_handoff``, ``make
-eco13_handoff``, ``make eco_handoff`` and ``make handoff`` do the same for releases 1.5 to 1.1.
-The release 1.6 views were written from the layout of run 28 (the working checkout's, byte for
-byte) and read back in run 29; the flat reading's functional setup at TT and FF lies 6.7 and 7.2
-ps above sign-off's there (6.7 and 7.8 ps for release 1.5).
+``make eco17_handoff`` builds every view of release 1.7 from its ECO's routed database into
+``build/eco17/handoff/``, each corner's timing model in a session of its own, with the list of
+unscanned flops beside the scan report. ``make eco16_handoff``, ``make eco15_handoff``, ``make
+eco14_handoff``, ``make eco13_handoff``, ``make eco_handoff`` and ``make handoff`` do the same
+for releases 1.6 to 1.1. The release 1.7 views were written from the layout of run 31 (the
+working checkout's, byte for byte) and read back in run 32; the flat reading's functional setup lies 3.2, 6.1 and 6.7 ps above sign-off's at SS, TT and FF there (2.1, 6.7 and 7.2 ps for release 1.6).
 Each view is written in a session of its own, with the extracted parasitics read before the
 constraints. The timing models take constraints without ``set_driving_cell``, so that the clock
 port's driver is not counted into every arc. The release 1.2 views were made from the layout of
@@ -667,14 +667,14 @@ commit 0f6c6c3, which run 16 rebuilt byte for byte and signed off. The scan chai
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We read the release 1.6 views back with the open tools that an integrator would use. The abstract
+We read the release 1.7 views back with the open tools that an integrator would use. The abstract
 was placed in an empty top, the GDS was compared with the LEF, the netlist, SPEF and written SDC
 were timed flat against sign-off, and each Liberty model was timed in an empty top against the
 flat layout at its own corner. In the empty top each port keeps its hand-off budget, counted
 from the reference register's clock arrival in the flat reading, with a ``BUFx2_ASAP7_75t_R``
 driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading of the release
-1.6 views is recorded as run 29 (runs 11, 15, 17, 19, 24 and 26 read those of releases 1.0 to
-1.5), and it is not part of CI.
+1.7 views is recorded as run 32 (runs 11, 15, 17, 19, 24, 26 and 29 read those of releases 1.0
+to 1.6), and it is not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +682,7 @@ driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading 
 
    * - view
      - read by
-     - result, run 29
+     - result, run 32
    * - LEF
      - OpenROAD, the block placed as a fixed macro in an empty top
      - outline 315.36 x 159.84 um, and all 1,253 pins placed at their LEF shapes
@@ -692,9 +692,9 @@ driver and 10 fF of load. The scripts are in ``scripts/readback/``, the reading 
        labels
    * - netlist, SPEF and SDC
      - OpenSTA, one mode and corner in each session
-     - worst setup +17.5 ps and worst hold +10.1 ps, against sign-off's +15.4 ps and +9.4 ps.
+     - worst setup +18.1 ps and worst hold +10.1 ps, against sign-off's +14.9 ps and +9.4 ps.
        Every worst slack of both modes is within 2.1 ps of sign-off's, except ``func`` setup
-       at TT and FF (see below).
+       at SS, TT and FF (see below).
    * - Liberty at SS, TT and FF
      - OpenSTA, the model in an empty top against the flat netlist at the same corner
      - on the worst bit of eight port groups, setup and hold, the model's slack is within -0.3
@@ -715,15 +715,16 @@ slack than the flat layout (``tx_valid`` setup at SS; the ``tx_ready`` hold arc 
 margin at the block's ports.
 
 At TT and FF the flat reading's worst setup, on the host write port's ``dma_wr_data``
-registers fed by ``dma_wr_ready``, is 6.7 ps and 7.2 ps above sign-off's (+109.0 against
-+102.3 ps at TT, +154.5 against +147.4 ps at FF; runs 11, 15, 17, 24 and 26 found 7.0 and 5.8,
-5.7 and 6.5, 5.5 and 6.4, 4.7 and 4.8, and 6.7 and 7.8 ps). The likely cause, not proven, is that
+registers fed by ``dma_wr_ready``, is 6.1 ps and 6.7 ps above sign-off's (+108.6 against
++102.5 ps at TT, +154.0 against +147.3 ps at FF; runs 11, 15, 17, 24, 26 and 29 found 7.0 and
+5.8, 5.7 and 6.5, 5.5 and 6.4, 4.7 and 4.8, 6.7 and 7.8, and 6.7 and 7.2 ps), and at SS 3.2 ps
+above (+18.1 against +14.9 ps; 2.1 ps in run 29). The likely cause, not proven, is that
 the written SDC holds one set of reference registers, resolved at SS, where sign-off resolves
-them at each corner. A chip that times the block flat at TT or FF with the written SDC should
+them at each corner. A chip that times the block flat at any corner with the written SDC should
 allow 8 ps for it on the ``core_clk`` ports.
 
 The model's minimum period agrees with the flat register-to-register slack within 0.5 ps for
-every clock at every corner (run 29; run 17 found ``core_clk`` at SS 3.3 ps pessimistic).
+every clock at every corner (run 32; run 17 found ``core_clk`` at SS 3.3 ps pessimistic).
 
 The reading did not cover DRC, LVS, the GDS below the top cell, the LEF obstructions or a route
 at the top. The models were compared on eight port groups only (``tx_data``, ``tx_valid``,
@@ -792,45 +793,45 @@ The README keeps the full table of targets and results.
    * - transmit throughput at K = 4
      - at least 200 Gb/s
      - 206.1 Gb/s (bench)
-     - 28, as in runs 7 to 25
+     - 31, as in runs 7 to 28
    * - round latency, uncontended
      - at most 32 core cycles
      - 22.6 cycles (bench). ``round_latency.txt`` holds the same figure from the simulator's
        own run of that case.
-     - 28 (the file from the patched RTL)
+     - 31 (the file from the patched RTL)
    * - Gray bus, bit-to-bit spread
      - under 120 ps
      - 22.8 ps at SS
-     - own script on run 28's layout
+     - own script on run 31's layout
    * - Gray bus, launch flop to first synchronizer
      - under 600 ps
-     - 146.3 ps at SS
-     - own script on run 28's layout
+     - 146.4 ps at SS
+     - own script on run 31's layout
    * - setup and hold, worst of both modes and every corner
      - 0
-     - +15.4 ps, +9.4 ps
-     - 28
+     - +14.9 ps, +9.4 ps
+     - 31
    * - static IR drop
      - 3% per rail
      - 0.92% on the worse rail, an estimate
-     - 28
+     - 31
    * - power on the workload
      -
      - 190.5 mW at TT, estimate
-     - 28
+     - 31
    * - outline
      - 2:1, 66% utilization
-     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 69.89%
+     - die 315.36 x 159.84 um and core 311.04 x 155.52 um, fixed at RTL freeze, with 69.91%
        utilization by the plan's definition (68.81% before the ECOs' spares and logic)
-     - 28
+     - 31
    * - crossings found by sign-off
      -
      - 797, none unlisted
-     - 28
+     - 31
    * - scan chains
      - at most 1,000 flops each
-     - 32 chains, 25,439 flops, longest 860; 56 flops of releases 1.4 to 1.6 outside them
-     - own simulation on run 28's layout
+     - 32 chains, 25,439 flops, longest 860; 57 flops of releases 1.4 to 1.7 outside them
+     - own simulation on run 31's layout
 
 What the views do not cover
 ---------------------------

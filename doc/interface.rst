@@ -439,6 +439,17 @@ scheduled and held once the header is offered, and either of the two in between.
 current-id grant for (c, k) is unexpected in every case, as a duplicate before the frame is
 scheduled and as a late grant after.
 
+A grant conflict while a START waits stops the operation that the START starts, with cause 5,
+and from that conflict on the rank takes the rest of the wait as a stopped rank (see Errors after
+a stop), so CNT_UNEXP counts the stop once. A START whose RANK differs from the table's
+destination drops the grants that reach the table in its first two cycles together with every
+entry, since the parser judged them against the old destination. A conflict there is counted in
+CNT_UNEXP and stops nothing, as for any grant that fails the START's destination.
+
+Changed in release 1.7: in releases 1.1 to 1.6 a grant conflict while a START waits is counted in
+CNT_UNEXP but sets no ERR_CAUSE bit and stops nothing, and the grant is dropped, so its chunk
+waits for it until the progress timeout (cause 4), or for good with TIMEOUT 0.
+
 Errors
 ~~~~~~
 
@@ -780,6 +791,7 @@ cannot tell them apart. Release 1.2 is the first with a revision of its own. Rel
 revision bit 0 from its tie-low cell to its tie-high cell in metal alone. Release 1.4 moves bits
 0 and 1 to their tie-low cells and bit 2 to its tie-high cell. Release 1.5 moves bit 0 to its
 tie-high cell. Release 1.6 moves bit 0 to its tie-low cell and bit 1 to its tie-high cell.
+Release 1.7 moves bit 0 to its tie-high cell.
 
 .. list-table::
    :header-rows: 1
@@ -808,6 +820,9 @@ tie-high cell. Release 1.6 moves bit 0 to its tie-low cell and bit 1 to its tie-
    * - 1.6
      - 0x0006
      - 0x5C3E0006
+   * - 1.7
+     - 0x0007
+     - 0x5C3E0007
 
 ID is a constant of the layout, not a register, and it has no reset. The first read that the
 register file accepts after an hclk reset, four to five cycles after ``hrst_n`` rises (see

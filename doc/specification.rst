@@ -1784,16 +1784,98 @@ What is left
   dropped with no count. Either needs a corruption that keeps the source equal to the
   destination XOR 2^round. Once a choice is given back, the next early grant that passes its
   checks chooses again whatever its id.
-- A grant conflict while a START waits is counted in CNT_UNEXP, but ``cxe_operation_control``
-  takes error events only while an operation is live (``busy & !start_pending``), so it sets no
-  ERR_CAUSE bit and stops nothing, and the grant is dropped. The chunk then waits for that grant
-  (TIMEOUT ends it on cause 4, or it hangs with TIMEOUT 0), where the interface gives a grant
-  conflict that stops the operation. This predates release 1.6, which leaves it as it is; the
-  bench's ``rechoice_wipe_start_window`` and ``back_to_back_choice_wipe`` assert only that no
-  conflict arises on the right RTL.
+- A grant conflict while a START waits stops nothing in release 1.6 (Release 1.7 ECO mends it).
 - The other items of release 1.5 remain: ROUNDS and OPERATION unchecked for early grants, the
   conflict window at a finished rank while a START waits (Q1), the verdict after a START (Q2).
 - The 20 new flops, with the 36 of releases 1.4 and 1.5, are outside the scan chains.
+
+Release 1.7 ECO
+---------------
+
+Release 1.6 (commit afc8e52, runs 28 and 30) is not signed off. One fault that predates it was
+left open there: a grant conflict while a START waits stopped nothing. Release 1.7 mends it as a
+functional ECO on the release 1.6 layout, by the method of releases 1.4 to 1.6, and nothing else
+in the logic changes. The revision becomes 0x0007: bit 0 moves to its tie-high cell. The RTL and
+testbench changes are patches in ``eco/`` applied after release 1.6's.
+
+Fault and fix
+~~~~~~~~~~~~~
+
+**A grant conflict while a START waits is counted and lost.** While a START waits for the engine
+to drain (``start_pending``, the clear's own cycle included), the grant table judges grants
+against the ended operation's id, and at a rank that had finished or is idle since a reset its
+``stopped`` input is low, because the START has set BUSY. A grant that meets an entry of another
+id that is not older then sets ``grant_conflict``, as the interface gives (Operation ids). Up to
+release 1.6, ``cxe_operation_control`` took error events only while ``busy & !start_pending``, and
+the clear set ERROR and ERR_CAUSE to zero, so the conflict was counted in CNT_UNEXP, set no cause
+and stopped nothing, and the grant was dropped. Its chunk then waited for that grant for good:
+the operation ended on the progress timeout (cause 4), or with TIMEOUT 0 stayed busy.
+
+The conflict now stops the operation that the START starts:
+
+- ``cxe_operation_control`` holds a grant conflict that comes while ``start_pending`` is set in
+  ``start_conflict``, and the clear loads ERROR and ERR_CAUSE bit 5 from it, or directly from a
+  conflict in the clear's own cycle. The operation then starts stopped: BUSY and ERROR are set,
+  ERR_CAUSE reads 0x20, the error interrupt rises with ERROR, and no chunk is admitted.
+- From the cycle after the conflict, ``start_conflict`` joins the ``stopped`` inputs of the grant
+  table and the parser, so the rest of the window is taken as at a stopped rank: a later grant of
+  the window takes over the entry that it meets, one that fails its own checks is dropped, both
+  with no count, and CNT_UNEXP counts the stop once. After the clear, ERROR keeps them so, as
+  after any stop.
+- A START whose RANK differs from ``table_rank`` empties the table (``table_wipe`` in its first
+  cycle, ``table_rst_n`` low in the second). A grant in the table's decision stage in those two
+  cycles was judged against the old destination and is dropped with its entries, so its
+  conflict is not held (``table_emptying``). It is still counted in CNT_UNEXP, as in release
+  1.6.
+- Other error events in the window are not held: a grant that fails its own checks there before
+  any conflict is counted and dropped and the operation runs, as the interface gives (Errors
+  after a stop).
+
+New register
+~~~~~~~~~~~~
+
+``start_conflict`` in ``cxe_operation_control``, on ``core_clk`` with the control's synchronous
+reset: set by a grant conflict while ``start_pending`` is set outside a wipe, and cleared by the
+clear. One flop added. The ECO leaves it out of the scan chains, as the flops of releases 1.4 to
+1.6 (see Scan).
+
+Changed logic
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - registers
+     - through
+   * - ``u_engine.operation_control.error``, ``error_cause[5]``, ``start_conflict``
+     - ``start_pending``, ``grant_conflict`` and ``table_emptying`` at the clear
+   * - the grant table's entries and ``last_commit``, ``u_engine.event_counters.unexpected_count``
+     - ``grant_conflict`` and ``grant_enter``, through ``stopped``
+   * - the parser's error pulses and frame state
+     - its ``stopped`` input
+   * - the revision tie of bit 0
+     - ``u_ahb_regs.u_revision``
+
+What is left
+~~~~~~~~~~~~
+
+- The items of release 1.6 other than the mended one remain: the rule rests on the group's ids;
+  a choice of the early grants' destination is made before the grant's CRC is known; ROUNDS and
+  OPERATION are unchecked for early grants; the conflict window at a finished rank while a START
+  waits (Q1), which now stops the operation that the START starts; the verdict after a START
+  (Q2).
+- An operation with CHUNKS 0 whose START meets a grant conflict stops on cause 5 and stays
+  BUSY, where one without a conflict is done at once.
+- A duplicate grant in the window is still counted after a conflict there, as at a stopped
+  rank.
+- The bench reaches the window at its own length of two cycles by timing: the two sweeps of
+  ``start_window_conflict`` move grants against the START's arrival with the lane delay that the
+  cases before it in its run leave. A grant in the clear's own cycle, and one in each cycle of a
+  wipe, which only a few tries give, are what kill the mutants that drop those terms. The held
+  window needs the framer to hold the tail of a frame while ``tx_ready`` is low, as
+  ``back_to_back_choice_wipe``.
+- The new flop, with the 56 of releases 1.4 to 1.6, is outside the scan chains.
 
 Protocol models
 ---------------

@@ -213,21 +213,33 @@ counts it.
      - 0
      - 0
      - 16,066 um2 (69.89%)
+   * - 31 release 1.7, a grant conflict while a START waits stops the operation, clean checkout
+       (:doc:`31_functional_eco`)
+     - functional ECO to GDS, whole sign-off, SIGNOFF FAIL (equiv: three registers undecided, a
+       fault of the command)
+     - +14.9 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 16,071 um2 (69.91%)
 
 Run 11 (:doc:`11_view_readback`) built no layout: it read the hand-off views of runs 8 and 10
 back with the tools that would use them. Run 15 (:doc:`15_view_readback`) read those of run 13, the
 release 1.1 layout, the same way, and run 17 (:doc:`17_view_readback`) those of run 16's ECO
 layout, release 1.2, run 19 (:doc:`19_view_readback`) those of run 18's layout, release 1.3,
 run 24 (:doc:`24_view_readback`) those of run 23's layout, release 1.4, run 26
-(:doc:`26_view_readback`) those of run 25's layout, release 1.5, and run 29
-(:doc:`29_view_readback`) those of run 28's layout, release 1.6.
+(:doc:`26_view_readback`) those of run 25's layout, release 1.5, run 29
+(:doc:`29_view_readback`) those of run 28's layout, release 1.6, and run 32
+(:doc:`32_view_readback`) those of run 31's layout, release 1.7.
 
 Run 13's figures are in ``signoff.csv``, written by sign-off's ``--record`` (runs 10 and 7 before
 it), and its routed picture is ``13_routed_layout.png``. Run 16's stand in the same file under
 ``sucrose_cxe-eco``, and its routed picture is ``16_routed_layout.png``; run 18's is ``18_routed_layout.png`` and run 23's ``23_routed_layout.png``. Runs 22 and 23 stand
 under ``sucrose_cxe-eco14``, run 23's figures last, run 25 under ``sucrose_cxe-eco15``, whose
-routed picture is ``25_routed_layout.png``, and run 28 under ``sucrose_cxe-eco16``, whose routed
-picture is ``28_routed_layout.png``. Run 7's pictures are
+routed picture is ``25_routed_layout.png``, run 28 under ``sucrose_cxe-eco16``, whose routed
+picture is ``28_routed_layout.png``, and run 31 under ``sucrose_cxe-eco17``, whose routed picture is
+``31_routed_layout.png``. Run 7's pictures are
 ``07_placed_layout.png`` (after global route, supply grid hidden), ``07_routed_layout.png`` and
 the global-route congestion map ``07_congestion.png``, reduced copies of what ``make picture``
 draws (``make small_pictures``). Run 8 is the same flow rebuilt

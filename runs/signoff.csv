@@ -89,3 +89,18 @@ sucrose_cxe-eco16,setup_slack_ns,0.015445
 sucrose_cxe-eco16,synth_cells,83479
 sucrose_cxe-eco16,timed_endpoints,134647
 sucrose_cxe-eco16,wire_length_um,1.15594e+06
+sucrose_cxe-eco17,bench_round_latency_cycles,22.6
+sucrose_cxe-eco17,bench_tx_gbps,206.1
+sucrose_cxe-eco17,cell_area_um2,16071.1
+sucrose_cxe-eco17,core_area_um2,48372.9
+sucrose_cxe-eco17,die_area_um2,50407.1
+sucrose_cxe-eco17,excepted_endpoints,911
+sucrose_cxe-eco17,exceptions,10
+sucrose_cxe-eco17,hold_slack_ns,0.009406
+sucrose_cxe-eco17,max_delays_ns,0.6
+sucrose_cxe-eco17,period_ns,0.7407
+sucrose_cxe-eco17,power_mw,190.508
+sucrose_cxe-eco17,setup_slack_ns,0.014918
+sucrose_cxe-eco17,synth_cells,83716
+sucrose_cxe-eco17,timed_endpoints,134649
+sucrose_cxe-eco17,wire_length_um,1.15645e+06
