@@ -154,9 +154,9 @@ layout. ``make signoff_eco17 SIGNOFF_FLAGS=--record`` then ran in the same clone
         antenna, rebuilt, levels, faults, record
 
 The three registers are slices of the parser's CRC accumulator, whose logic release 1.7 does
-not change, as were release 1.6's two and release 1.5's one. Sign-off's equivalence alone,
-run on the first form's layout in the working checkout, passed (6 of 6 in 154 s), so the same
-solver decides or leaves them by run. ``make eco17_equiv`` proves the whole routed netlist equal
+not change, as were release 1.6's two and release 1.5's one. Sign-off's equivalence alone, run
+again on the same layout in the working checkout, left the same three undecided; on the first
+form's layout it had decided every register (6 of 6 in 154 s). ``make eco17_equiv`` proves the whole routed netlist equal
 to the patched RTL (exit 0 in 45 s in the clone's CI), so the item stands in ``tb/pending`` as a
 fault of the command. The whole sign-off was not run again with that row before the hand-over.
 Every other check passed. The run took 5,242 s with our own checks before it, where run 30 took
